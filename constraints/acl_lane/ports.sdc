@@ -1,0 +1,65 @@
+# acl_lane port drivers, loads and budgets; the mode file sets scan_shift
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Lane budgets, derived from the top's
+# At 7.5 ns less 0.225 ns of setup uncertainty, 7.275 ns are shared by the outside, the top's route and the lane.
+# Every lane input is registered next to its pin and every output comes from a flop, so the lane keeps 1.275 ns
+# on each side (input buffer and setup, or clock to output and output buffer) and leaves 6.0 ns outside its pins.
+# The tightest user is desc_ready of lanes 2 and 3: the top gives 3.0 ns at its north port, which leaves 3.0 ns
+# for the route from the lane's spine edge over the spine and lane 0 (about 1.3 mm), where the plan estimates
+# the whole path at 6.9 ns. desc_valid and desc_data take the same split in the other direction. The act, cfg
+# and bist ports meet top registers in the spine, where the top has the whole 6.0 ns.
+# In capture the top bypasses its reset synchronizer and rst_n comes from the south port (3.75 ns outside). We
+# allow 1.25 ns for the route to the lanes, so rst_n has 5.0 ns outside and the lane 2.275 ns for its reset tree.
+# In shift the top gives its test ports 10 ns of the 40 ns cycle and its route another 10, so every lane port has
+# 20 ns outside.
+if {$scan_shift} {
+    lassign {20.0 20.0} port_ns reset_ns
+} else {
+    lassign {6.0 5.0} port_ns reset_ns
+}
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Reset from the top's synchronizer, or from its port while test_mode bypasses it
+set_input_delay {*}$core -max $reset_ns [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+
+# Descriptors
+set_input_delay {*}$core -max $port_ns [get_ports {desc_valid desc_data*}]
+set_input_delay {*}$core -min 0.0 [get_ports {desc_valid desc_data*}]
+set_output_delay {*}$core -max $port_ns [get_ports desc_ready]
+set_output_delay {*}$core -min 0.0 [get_ports desc_ready]
+
+# Actions and credits
+set_input_delay {*}$core -max $port_ns [get_ports act_credit]
+set_input_delay {*}$core -min 0.0 [get_ports act_credit]
+set_output_delay {*}$core -max $port_ns [get_ports {act_valid act_action* act_length*}]
+set_output_delay {*}$core -min 0.0 [get_ports {act_valid act_action* act_length*}]
+
+# Configuration
+set config_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
+set config_outputs [get_ports {cfg_ack cfg_err cfg_rdata* cfg_ready_state}]
+set_input_delay {*}$core -max $port_ns $config_inputs
+set_input_delay {*}$core -min 0.0 $config_inputs
+set_output_delay {*}$core -max $port_ns $config_outputs
+set_output_delay {*}$core -min 0.0 $config_outputs
+
+# BIST
+set bist_inputs [get_ports {bist_stop bist_run}]
+set bist_outputs [get_ports {bist_quiet bist_done bist_fail*}]
+set_input_delay {*}$core -max $port_ns $bist_inputs
+set_input_delay {*}$core -min 0.0 $bist_inputs
+set_output_delay {*}$core -max $port_ns $bist_outputs
+set_output_delay {*}$core -min 0.0 $bist_outputs
+
+# Test
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -max $port_ns $test_inputs
+set_input_delay {*}$core -min 0.0 $test_inputs
+set_output_delay {*}$core -max $port_ns [get_ports scan_out*]
+set_output_delay {*}$core -min 0.0 [get_ports scan_out*]

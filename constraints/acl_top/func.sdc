@@ -1,0 +1,15 @@
+# acl_top functional mode
+
+set core_period 7.5
+set fabric_period 10.0
+set scan_shift 0
+set here [file dirname [info script]]
+
+source [file join $here clocks.sdc]
+
+# Test logic off: clock gates enabled by function, reset through its synchronizer, no shift
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $here ports.sdc]
+source [file join $here crossings.sdc]

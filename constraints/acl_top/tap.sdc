@@ -1,0 +1,15 @@
+# acl_top TAP mode: the TAP and its data registers run on tck while the core keeps clk
+
+set core_period 7.5
+set fabric_period 10.0
+set scan_shift 0
+set here [file dirname [info script]]
+
+source [file join $here clocks.sdc]
+
+# Test logic off, as in function
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $here ports.sdc]
+source [file join $here crossings.sdc]
