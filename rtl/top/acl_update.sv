@@ -39,7 +39,7 @@ module acl_update
   output logic                    clear_done,
 
   // BIST side of the three memories (0 counter, 1 token, 2 policer configuration)
-  input  logic [2:0]              bist_en,
+  input  logic                    bist_en,
   input  logic                    a_bist_men,
   input  logic                    a_bist_wen,
   input  logic                    a_bist_ren,
@@ -449,7 +449,7 @@ module acl_update
     .b_addr      (b_addr[COUNTER]),
     .b_din       (b_din[COUNTER]),
     .b_dout      (b_dout[COUNTER]),
-    .bist_en     (bist_en[COUNTER]),
+    .bist_en     (bist_en),
     .a_bist_men  (a_bist_men),
     .a_bist_wen  (a_bist_wen),
     .a_bist_ren  (a_bist_ren),
@@ -477,7 +477,7 @@ module acl_update
     .b_addr      (b_addr[TOKEN]),
     .b_din       (b_din[TOKEN]),
     .b_dout      (b_dout[TOKEN]),
-    .bist_en     (bist_en[TOKEN]),
+    .bist_en     (bist_en),
     .a_bist_men  (a_bist_men),
     .a_bist_wen  (a_bist_wen),
     .a_bist_ren  (a_bist_ren),
@@ -505,7 +505,7 @@ module acl_update
     .b_addr      (b_addr[POLCFG]),
     .b_din       (b_din[POLCFG]),
     .b_dout      (b_dout[POLCFG]),
-    .bist_en     (bist_en[POLCFG]),
+    .bist_en     (bist_en),
     .a_bist_men  (a_bist_men),
     .a_bist_wen  (a_bist_wen),
     .a_bist_ren  (a_bist_ren),
@@ -534,10 +534,10 @@ module acl_update
     assign any_access = a_men[m] || b_men[m] || a_bist_men || b_bist_men;
 
     quiet_around_switch: assert property (@(posedge clk) disable iff (!rst_n)
-      $changed(bist_en[m]) |-> !any_access && !$past(any_access));
+      $changed(bist_en) |-> !any_access && !$past(any_access));
 
     no_function_in_bist: assert property (@(posedge clk) disable iff (!rst_n)
-      bist_en[m] |-> !a_men[m] && !b_men[m]);
+      bist_en |-> !a_men[m] && !b_men[m]);
   end
 
 endmodule
