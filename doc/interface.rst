@@ -1,0 +1,697 @@
+=====================
+gahnite-acl interface
+=====================
+
+gahnite-acl (``acl_top``) classifies the frames of four port groups. Port group
+*i* offers 64-bit key descriptors on ``desc{i}_*`` and gets back one 32-bit
+action per descriptor on ``res{i}_*``, in the order in which its descriptors
+were accepted. Software sets up profiles, rules, counters and policers over
+AHB-Lite. The tester starts the memory BIST and reads its result over the TAP
+(or over AHB-Lite), and shifts the sixteen scan chains. The 528-bit frame bus
+passes through the block from west to east, two cycles late.
+
+This document gives everything that can be seen at the ports and registers of
+``acl_top``, and the ports of the lane partition ``acl_lane`` for those who
+integrate or verify a lane alone. The architecture behind it is in the
+*gahnite-acl specification*.
+
+Throughout, a transfer on a valid/ready pair happens at a rising edge of
+``clk`` at which both are 1. An input budget is the latest time after the
+launching clock edge at which the input settles at the pin. An output budget is
+the time before the next clock edge that the receiver needs, so the output
+must have settled that long before the edge. Every input may change right
+after a clock edge, and every output may change right after one (0 ns minimum
+in both directions).
+
+
+Clocks
+======
+
+=========  ==================  =============  =========================================
+Clock      Function, capture,  Scan shift     Domain
+           BIST and TAP modes
+=========  ==================  =============  =========================================
+``clk``    7.5 ns (133.3 MHz)  40 ns          lanes, update pipeline, frame bus, BIST
+``hclk``   10 ns (100 MHz)     40 ns          AHB-Lite slave
+``tck``    50 ns (20 MHz)      50 ns          TAP controller and its data registers
+=========  ==================  =============  =========================================
+
+The three clocks are asynchronous to each other. ``tck`` must run at less
+than half the frequency of ``clk``, because the TAP's BIST start is a one-``tck`` pulse that the
+core samples with ``clk``.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset. Each is asserted
+asynchronously and may be asserted alone, in any state and in any cycle of a
+transfer.
+
+===========  ========  ===============================================  ========================================  =======
+Reset        Domain    Release                                          Minimum low time                          Budget
+===========  ========  ===============================================  ========================================  =======
+``rst_n``    ``clk``   any time, synchronized in the block (two flops)  16 ``clk`` cycles and 6 ``hclk`` cycles   3.75 ns
+``hresetn``  ``hclk``  in step with ``hclk``, as AMBA requires          6 ``hclk`` cycles and 4 ``clk`` cycles    5.0 ns
+``trst_n``   ``tck``   with TMS held at 1, as IEEE 1149.1 requires      2 ``tck`` cycles                          20 ns
+===========  ========  ===============================================  ========================================  =======
+
+``clk`` and ``rst_n`` enter on the south edge. The budget of ``rst_n`` matters
+in test mode, where it bypasses the synchronizer and reaches the core
+registers directly.
+
+The clocks named in the last column must be running while the reset is low.
+The TAP can also be reset without ``trst_n`` by five ``tck`` cycles with TMS at
+1. In test mode (``test_mode`` = 1) the core reset bypasses its synchronizer
+and acts directly.
+
+What each reset does alone, as seen at the ports:
+
+===================  =========================================  =====================================  ==================================
+Port or register     ``rst_n`` alone                            ``hresetn`` alone                      ``trst_n`` alone
+===================  =========================================  =====================================  ==================================
+``desc{i}_ready``    0 from assertion until the post-reset      unchanged                              unchanged
+                     clear ends, at least 512 ``clk`` cycles
+                     after release
+``res{i}_valid``     0 from assertion, and results and          unchanged                              unchanged
+                     descriptors in flight are lost
+``bus_out``          unchanged (the bus stages have no reset)   unchanged                              unchanged
+AHB-Lite             ID and STATUS answer, every other access   ``hreadyout`` = 1, ``hresp`` = OKAY,   unchanged
+                     gets ERROR (see Access classes)            an open transfer is abandoned
+TAP                  unchanged, BIST_STATUS reads 0             unchanged                              Test-Logic-Reset, IR = IDCODE,
+                                                                                                       ``tdo`` = 0
+Core registers       CTRL = 0, BIST_STATUS = 0, BIST may be     unchanged                              unchanged, a running BIST goes on
+                     started again
+Memories             rule tables, counters, token levels and    unchanged                              unchanged
+                     policer configuration read 0 after the
+                     clear, PROFILE and PASSPROF = 0
+===================  =========================================  =====================================  ==================================
+
+A core reset during BIST ends the BIST at once, and its report is lost.
+
+An AHB-Lite transfer that is open when ``hresetn`` is asserted is abandoned
+without a response. A write in it takes effect once or not at all, and never
+in part. A core reset during an open transfer ends it with ERROR, or with OKAY
+if the core had already answered, and in both cases what the transfer wrote is
+then reset or cleared. Neither reset makes the other side replay an earlier
+transfer or start one that no master issued.
+
+The first transfer after a reset is served normally:
+
+* After ``hresetn`` the slave takes the address phase of a NONSEQ transfer in
+  the first ``hclk`` cycle. ID and STATUS give correct data in that transfer.
+* After ``trst_n`` the TAP is in Test-Logic-Reset with IDCODE selected, so the
+  first Capture-DR returns the IDCODE.
+* After ``rst_n`` the descriptor ports stay not ready until the clear has
+  ended, and memory accesses get ERROR until then (STATUS.initialized = 0).
+
+
+Descriptor ports
+================
+
+There are four descriptor ports, ``i`` = 0 to 3, all on the north edge.
+
+======================  =========  =====  =======  ======
+Port                    Direction  Width  Clock    Budget
+======================  =========  =====  =======  ======
+``desc{i}_valid``       in         1      ``clk``  3.0 ns
+``desc{i}_data[63:0]``  in         64     ``clk``  3.0 ns
+``desc{i}_ready``       out        1      ``clk``  3.0 ns
+======================  =========  =====  =======  ======
+
+``desc{i}_ready`` comes from a flop and never depends on ``desc{i}_valid`` in
+the same cycle. The parser may raise and drop ``desc{i}_valid`` as it likes,
+and data is taken only at a transfer. ``desc{i}_ready`` is 0 during a core
+reset and the post-reset clear, and from the start of BIST until the next core
+reset. Otherwise it is 1 whenever the lane can take a descriptor. A lane holds
+up to 8 descriptors in its ingress queue and up to 64 in classification.
+
+Each accepted descriptor gives exactly one result on ``res{i}_*``, and results
+leave in the order in which the descriptors were accepted. Ports do not wait
+for each other, and there is no order between them.
+
+=========  =======  ==========================================================
+Bits       Field    Meaning
+=========  =======  ==========================================================
+[63:60]    profile  profile number, 0 to 15
+[59:46]    length   frame length in bytes, every value accepted and counted
+                    as given (0 counts 0)
+[45:0]     key      key material, free for the parser
+=========  =======  ==========================================================
+
+For key selection the descriptor is read as eight bytes. Byte *n* is
+``desc_data[8n+7:8n]``, so bytes 6 and 7 also hold length and profile bits and
+can be selected like any other.
+
+
+Result ports
+============
+
+There are four result ports, ``i`` = 0 to 3, all on the south edge.
+
+=======================  =========  =====  =======  ======
+Port                     Direction  Width  Clock    Budget
+=======================  =========  =====  =======  ======
+``res{i}_valid``         out        1      ``clk``  3.4 ns
+``res{i}_action[31:0]``  out        32     ``clk``  3.4 ns
+``res{i}_ready``         in         1      ``clk``  3.4 ns
+=======================  =========  =====  =======  ======
+
+Once ``res{i}_valid`` is 1, it and ``res{i}_action`` hold until the transfer.
+``res{i}_ready`` is sampled at the clock edge itself, so a port held at 1 takes
+one result per cycle. A port may hold ``res{i}_ready`` at 0 for as long as it
+likes. Its lane then stops and ``desc{i}_ready`` falls when that lane is full,
+while the other three lanes keep their full rate. ``res{i}_valid`` is 0 during
+a core reset and from the start of BIST until the next core reset, and the
+results that were waiting are lost.
+
+=======  ===============  ======================================================
+Bits     Field            Meaning
+=======  ===============  ======================================================
+[31]     police_red       policer enabled and the frame did not conform
+[30]     hit              some pass hit a rule
+[29]     drop             OR of the drop bits of all hits
+[28:25]  queue            queue of the last hit that set one, else 0
+[24:17]  counter index    counter of the last hit that enabled one, else 0
+[16]     counter enable   some hit enabled a counter
+[15:8]   policer index    policer of the last hit that enabled one, else 0
+[7]      policer enable   some hit enabled a policer
+[6:4]    passes           number of passes executed, minus 1
+[3]      early exit       a final hit ended the passes before the pass count
+[2:0]    zero             always 0
+=======  ===============  ======================================================
+
+
+Classification
+==============
+
+The action follows from the descriptor and the configuration as below. The
+rule, profile and policer formats are in the register tables further down.
+
+1. The descriptor's profile *p* gives the pass count ``PROFILE[p].count + 1``
+   and, for each pass *k*, a pass profile number ``PROFILE[p].pass[k]``. The
+   pass count is read once, when the descriptor enters classification.
+2. Pass *k* builds a 40-bit key from its pass profile *q*. Key byte *j*
+   (``key[8j+7:8j]``, *j* = 0 to 4) is descriptor byte ``PASSPROF[q].select[j]``
+   if ``PASSPROF[q].enable[j]`` is 1, and 0 otherwise. The pass profile is read
+   when the pass runs.
+3. The bucket is the XOR of the five key bytes. Both ways of the lane's rule
+   table are read at that bucket.
+4. Way *w* hits when its entry is valid, its pass number equals *k*, and its
+   stored key equals ``key[39:8]``. If both ways hit, the higher priority wins,
+   and way 0 wins a tie.
+5. A hit merges the winner's fragment into the action: hit is set, drop is
+   ORed in, and the counter, policer and queue fields are replaced when the
+   fragment enables them (an enable of 0 leaves the field as it was). Passes
+   run in order 0, 1, 2 and so on.
+6. Passes end after the pass count, or after a pass whose winning hit has the
+   final flag. Early exit is 1 only if that happens before the last pass.
+7. The top then applies the counter and the policer. With counter enable,
+   ``COUNTER[index]`` grows by the length, wrapping at 2^32. With policer
+   enable, the frame conforms if ``TOKEN[index]`` is at least the length. A
+   conforming frame takes the length off the token level, and a non-conforming
+   one leaves it unchanged and gets police_red. Without policer enable,
+   police_red is 0.
+
+Every action goes through the top's update step, also with both enables at 0,
+so results stay in order.
+
+While refills are enabled (``CTRL.refill`` = 1), the top refills one policer
+every 16 ``clk`` cycles, in the order 0, 1, ..., 255, 0, and so on, so each
+policer is refilled every 4,096 cycles (30.7 us). A refill sets the level to
+the smaller of level + refill amount and the burst limit. A level above the
+burst limit (written by software) therefore drops to the limit at its next
+refill. Refills start after the post-reset clear and stop at BIST start.
+
+
+Frame bus
+=========
+
+==================  =========  =====  =======  =====  =======
+Port                Direction  Width  Clock    Edge   Budget
+==================  =========  =====  =======  =====  =======
+``bus_in[527:0]``   in         528    ``clk``  west   3.75 ns
+``bus_out[527:0]``  out        528    ``clk``  east   3.4 ns
+==================  =========  =====  =======  =====  =======
+
+The value sampled on ``bus_in`` at rising edge *n* drives ``bus_out`` after
+edge *n* + 1, so the receiver samples it at edge *n* + 2. The delay is exactly
+two ``clk`` cycles in every functional state, including core reset, the
+post-reset clear and BIST, because the two stages have no reset and no enable.
+The bus carries no valid bit. In scan shift its flops are part of the chains.
+
+
+AHB-Lite
+========
+
+==================  =========  =====  ========  ======
+Port                Direction  Width  Clock     Budget
+==================  =========  =====  ========  ======
+``hclk``            in         1
+``hresetn``         in         1      ``hclk``  5.0 ns
+``hsel``            in         1      ``hclk``  5.0 ns
+``haddr[15:0]``     in         16     ``hclk``  5.0 ns
+``htrans[1:0]``     in         2      ``hclk``  5.0 ns
+``hwrite``          in         1      ``hclk``  5.0 ns
+``hsize[2:0]``      in         3      ``hclk``  5.0 ns
+``hwdata[31:0]``    in         32     ``hclk``  5.0 ns
+``hready``          in         1      ``hclk``  5.0 ns
+``hreadyout``       out        1      ``hclk``  5.0 ns
+``hrdata[31:0]``    out        32     ``hclk``  5.0 ns
+``hresp``           out        1      ``hclk``  5.0 ns
+==================  =========  =====  ========  ======
+
+The block is an AHB-Lite slave with a one-bit ``hresp`` (0 OKAY, 1 ERROR).
+An address phase is taken at a rising edge of ``hclk`` with ``hsel``,
+``hready`` and ``htrans[1]`` all 1 (NONSEQ or SEQ). IDLE and BUSY get a
+zero-wait OKAY. ``hwdata`` is taken in the data phase. ``hrdata`` is defined
+only in the last cycle of a read with OKAY.
+
+Every access is one aligned 32-bit word. An access with ``hsize`` other than
+3'b010 or with ``haddr[1:0]`` other than 0 gets ERROR, and so does an access to
+an unmapped address or a write to a read-only register. ERROR is the standard
+two-cycle response (``hreadyout`` = 0 with ``hresp`` = 1, then ``hreadyout`` =
+1 with ``hresp`` = 1). An access that gets ERROR changes nothing.
+
+ID and STATUS are answered with no wait state. Every other register crosses to
+the core domain and back, so its data phase has wait states. Their number is
+not fixed and depends on the clock phases and on traffic in the update
+pipeline. A testbench must accept any number. The block handles one transfer
+at a time, and the next address phase is taken in the cycle in which
+``hreadyout`` returns to 1.
+
+
+Register map
+============
+
+Addresses are byte addresses on ``haddr[15:0]``. Every address not listed is
+unmapped and gets ERROR.
+
+=================  ===============  ======  ===========  =======================================
+Address            Register         Access  Reset        Class
+=================  ===============  ======  ===========  =======================================
+0x0000             ID               RO      0x0AC1_0100  fabric
+0x0004             STATUS           RO                   fabric
+0x0008             CTRL             RW      0            core
+0x000C             BIST_CTRL        W       reads 0      core
+0x0010             BIST_STATUS      RO      0            core
+0x1000 to 0x13FC   COUNTER[0:255]   RW      0 (clear)    memory
+0x1400 to 0x17FC   TOKEN[0:255]     RW      0 (clear)    memory
+0x1800 to 0x1BFC   POLCFG[0:255]    RW      0 (clear)    memory
+0x8000 to 0x9FFF   lane 0 window                         memory
+0xA000 to 0xBFFF   lane 1 window                         memory
+0xC000 to 0xDFFF   lane 2 window                         memory
+0xE000 to 0xFFFF   lane 3 window                         memory
+=================  ===============  ======  ===========  =======================================
+
+Word *n* of COUNTER, TOKEN and POLCFG is at the base plus 4 *n*. The lane
+window of lane *L* starts at 0x8000 + 0x2000 *L* (``haddr[14:13]`` = *L*),
+and the offsets below are ``haddr[12:0]``.
+
+==================  ===============  ======  =====
+Lane offset         Register         Access  Reset
+==================  ===============  ======  =====
+0x000 to 0x03C      PROFILE[0:15]    RW      0
+0x040 to 0x05C      PASSPROF[0:7]    RW      0
+0x080               LANE_STATUS      RO
+0x1000 to 0x1FFC    RULE window      RW      0 (clear)
+==================  ===============  ======  =====
+
+Other lane offsets are unmapped.
+
+Fields that are not listed read 0 and ignore writes.
+
+**ID** reads 0x0AC1_0100 at all times.
+
+**STATUS**
+
+====  ==============  ==========================================================
+Bit   Field           Meaning
+====  ==============  ==========================================================
+[0]   initialized     the core is out of reset and the post-reset clear has
+                      ended in the top and in all four lanes
+[1]   core in reset   the core is in reset, as the fabric side sees it
+[2]   BIST running    same as BIST_STATUS.running
+[3]   BIST done       same as BIST_STATUS.done
+[4]   BIST fail       same as BIST_STATUS.fail
+====  ==============  ==========================================================
+
+STATUS is a synchronized copy of core state, so it lags the core by up to
+three ``hclk`` cycles. It is kept through ``hresetn`` and is correct in the
+first transfer after it. Bit 0 stays 1 after a BIST start that follows the
+clear, and stays 0 if BIST starts during the clear.
+
+**CTRL**: bit [0] is the refill enable.
+
+**BIST_CTRL**: writing 1 to bit [0] starts BIST. The write is ignored, with
+OKAY, if BIST has already started since the last core reset. Writing 0 does
+nothing. It reads 0.
+
+**BIST_STATUS**
+
+=======  =========  ============================================================
+Bits     Field      Meaning
+=======  =========  ============================================================
+[0]      running    BIST has started and has not finished
+[1]      done       BIST has finished, stays 1 until the next core reset
+[2]      fail       some macro failed, valid with done
+[12:8]   macro      lowest-numbered failing macro, 0 to 18, or 0
+[23:16]  address    first failing address of that macro, in test order, or 0
+                    if none failed
+=======  =========  ============================================================
+
+Macros are numbered 4 *L* + 0 (lane *L* rule way 0), 4 *L* + 1 (rule way 1),
+4 *L* + 2 (descriptor memory) and 4 *L* + 3 (state memory) for *L* = 0 to 3,
+then 16 (counters), 17 (token levels) and 18 (policer configuration). The
+64-word macros report addresses 0 to 63. Fail, macro and address settle at
+least two ``clk`` cycles before done rises, so any synchronized copy that
+shows done also shows the final fields.
+
+**COUNTER[n]** is the 32-bit byte count of counter *n*. **TOKEN[n]** is the
+32-bit token level of policer *n*, in bytes.
+
+**POLCFG[n]**
+
+========  =============  ================================
+Bits      Field          Meaning
+========  =============  ================================
+[15:0]    refill         bytes added at each refill
+[31:16]   burst          highest level a refill reaches
+========  =============  ================================
+
+**PROFILE[p]**
+
+========  ======  ==========================================================
+Bits      Field   Meaning
+========  ======  ==========================================================
+[2:0]     pass0   pass profile of pass 0
+[5:3]     pass1   pass profile of pass 1
+...       ...     three bits per pass
+[23:21]   pass7   pass profile of pass 7
+[26:24]   count   number of passes minus 1 (0 is one pass, 7 is eight)
+========  ======  ==========================================================
+
+**PASSPROF[q]**
+
+========  =========  =========================================================
+Bits      Field      Meaning
+========  =========  =========================================================
+[2:0]     select0    descriptor byte for key byte 0 (``key[7:0]``)
+[5:3]     select1    descriptor byte for key byte 1
+[8:6]     select2    descriptor byte for key byte 2
+[11:9]    select3    descriptor byte for key byte 3
+[14:12]   select4    descriptor byte for key byte 4 (``key[39:32]``)
+[19:15]   enable     bit *j* keeps key byte *j*, a disabled byte is 0
+========  =========  =========================================================
+
+With all profiles at their reset value of 0, every descriptor runs one pass
+with key 0 (bucket 0).
+
+**LANE_STATUS**: bits [6:0] give the number of descriptors in classification
+(0 to 64), not counting the ingress queue.
+
+**RULE window**: offset bit [11] selects the way, bits [10:3] the bucket and
+bit [2] the word (0 for bits [31:0] of the entry, 1 for bits [63:32]). For
+example, the high word of lane 1, way 1, bucket 0x3C is at 0xB9E4.
+
+========  ===========  ========================================================
+Bits      Field        Meaning
+========  ===========  ========================================================
+[63]      valid        entry in use
+[62:60]   pass         the pass number that the entry applies to
+[59]      final        a hit on this entry ends the descriptor's passes
+[58:56]   priority     decides between the two ways when both hit
+[55:24]   stored key   compared with ``key[39:8]``
+[23:0]    fragment     see below
+========  ===========  ========================================================
+
+========  ==============  ======================================================
+Bits      Field           Meaning
+========  ==============  ======================================================
+[23]      counter enable  set the action's counter field
+[22:15]   counter index
+[14]      policer enable  set the action's policer field
+[13:6]    policer index
+[5]       drop            ORed into the action's drop bit
+[4]       queue valid     set the action's queue field
+[3:0]     queue
+========  ==============  ======================================================
+
+A write of the low word goes to a staging register of the lane and leaves the
+table as it is. A write of the high word writes the whole entry, its high word
+with the staging register as the low word, in one memory write. One staging
+register serves both ways and all buckets, and it is 0 after a core reset. A
+read of either word returns that half of the entry in the table, never the
+staging register.
+
+
+Access classes
+==============
+
+Registers fall into three classes, which differ only in when they answer.
+
+=========================================  ==============  =================  =======================
+Class                                      Core in reset   Post-reset clear   From BIST start until
+                                                                              the next core reset
+=========================================  ==============  =================  =======================
+fabric: ID, STATUS                         answer          answer             answer
+core: CTRL, BIST_CTRL, BIST_STATUS         ERROR           answer             answer
+memory: COUNTER, TOKEN, POLCFG, lane       ERROR           ERROR              ERROR
+windows
+=========================================  ==============  =================  =======================
+
+"Core in reset" here is what STATUS[1] shows. It lasts from the assertion of
+``rst_n`` until a few cycles after its release. Once STATUS[1] reads 0, core
+registers answer. Once STATUS[0] reads 1, memory accesses are served, up to
+BIST start. Near these changes the outcome of an access may go either way.
+
+During BIST no access waits for the BIST, and none returns a test pattern. A
+memory access that is still waiting in the block when BIST starts gets ERROR
+with no effect.
+
+
+Where requests meet
+===================
+
+Several requests can reach one entry or one resource at once. The outcome is
+as follows, and where it says the order is free, a testbench must accept each
+of the listed outcomes.
+
+Two lanes update one counter or policer
+   Both updates take effect, in the top's grant order. The order between
+   lanes is free. A counter ends at the same value either way, and for a
+   policer the verdicts of the two frames follow that one order.
+
+Configuration access and update on one counter, token level or policer
+   Both take effect in grant order. A write is applied exactly once, before or
+   after each update whose frame is in flight while the access runs. A read
+   returns the value after every update granted before it. Updates of frames
+   whose descriptors are accepted after the access has completed come after
+   it.
+
+Refill and update on one policer
+   Both take effect in grant order, and the order is free when they are
+   requested within a few cycles of each other.
+
+Rule write and a pass reading that bucket
+   The pass sees the whole old entry or the whole new one, never a mix. Every
+   pass of a descriptor accepted after the high-word write has completed sees
+   the new entry. Different passes of an earlier descriptor may see different
+   versions.
+
+Profile write during traffic
+   A descriptor accepted after the write has completed uses the new pass count
+   and pass profile numbers. An earlier one uses the old or the new, and keeps
+   its pass count once it has entered classification.
+
+Pass profile write during traffic
+   Each pass uses the whole old or the whole new value. A descriptor accepted
+   after the write has completed uses the new one on every pass.
+
+AHB access during a core reset or the post-reset clear
+   As in Access classes. Memory accesses get ERROR with no effect.
+
+BIST start during traffic
+   The block stops taking descriptors, stops issuing passes, sending actions
+   and granting updates, and stops refills, configuration and the clear. BIST
+   runs once no pass and no update is in flight. Descriptors in the lanes and
+   results still queued are lost, and ``res{i}_valid`` stays 0 from BIST start
+   on. Traffic stays stopped until the next core reset.
+
+AHB access during BIST
+   Memory accesses get ERROR with no effect. ID, STATUS, CTRL, BIST_CTRL and
+   BIST_STATUS answer.
+
+BIST started twice
+   From AHB and the TAP, or twice from either, BIST runs once. Every start
+   after the first, until the next core reset, is ignored.
+
+BIST started during the post-reset clear
+   BIST starts, the clear stops, and STATUS[0] stays 0 until the next core
+   reset.
+
+Descriptor memory in a lane
+   The final-action write of a descriptor's last pass, the retire read of a
+   finished descriptor and the write of a new one share one port. The final
+   write always goes first, and the other two take turns. This affects only
+   the rate (see the specification), never a result or its order.
+
+
+Test access port
+================
+
+============  =========  =====  ===================================  ======
+Port          Direction  Width  Clock                                Budget
+============  =========  =====  ===================================  ======
+``tck``       in         1
+``trst_n``    in         1      ``tck``                              20 ns
+``tms``       in         1      ``tck`` (rising edge)                20 ns
+``tdi``       in         1      ``tck`` (rising edge)                20 ns
+``tdo``       out        1      ``tck`` (falling edge)               20 ns
+============  =========  =====  ===================================  ======
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
+loads 4'b0101. There is no boundary register, so EXTEST and SAMPLE/PRELOAD
+select the bypass register. ``tdo`` changes on the falling edge of ``tck`` and
+is 0, not high impedance, outside Shift-IR and Shift-DR.
+
+=======  ===============  ==============================================
+Code     Instruction      Data register
+=======  ===============  ==============================================
+4'b0000  EXTEST           bypass (1 bit)
+4'b0001  IDCODE           IDCODE (32 bits), selected after a TAP reset
+4'b0010  SAMPLE/PRELOAD   bypass
+4'b1000  BIST_CTRL        BIST start (1 bit)
+4'b1001  BIST_STATUS      BIST status (32 bits)
+4'b1111  BYPASS           bypass
+others                    bypass
+=======  ===============  ==============================================
+
+IDCODE is 0x1AC1_0001 (version 1, part number 0xAC10, manufacturer field 0,
+bit 0 = 1). The BIST start register captures 0. Update-DR with a 1 in it
+starts BIST, under the same rules as a write to BIST_CTRL. A start that
+arrives while the core is in reset, or a TAP reset, starts nothing. BIST_STATUS
+captures a synchronized copy of the AHB register of the same name, with the
+same layout, and its Update-DR does nothing. Registers shift least significant
+bit first.
+
+
+BIST
+====
+
+A start from either side runs March C- on all 19 memories in parallel and
+reports in BIST_STATUS. The block first stops traffic as described in Where
+requests meet. Done is set at most 18,000 ``clk`` cycles after the start has
+reached the core (the March itself takes 17,920). The test always runs to the
+end, whether or not a macro fails. After BIST the memories hold test patterns,
+and a core reset must come before traffic. The procedure for the tester is in
+the *gahnite-acl integration notes*.
+
+
+Scan and test ports
+===================
+
+===================  =========  =====  ========  =============  ==============
+Port                 Direction  Width  Clock     Budget         Budget in shift
+===================  =========  =====  ========  =============  ==============
+``test_mode``        in         1      static    3.75 ns        10 ns
+``scan_en``          in         1      ``clk``   3.75 ns        10 ns
+``scan_in[15:0]``    in         16     ``clk``   3.75 ns        10 ns
+``scan_out[15:0]``   out        16     ``clk``   3.75 ns        10 ns
+===================  =========  =====  ========  =============  ==============
+
+In scan shift every other port of the block also has 10 ns outside it, and the
+TAP keeps its 20 ns.
+
+``test_mode`` and ``scan_en`` are 0 in function and BIST. In scan shift
+(``test_mode`` = 1, ``scan_en`` = 1) ``clk`` and ``hclk`` run at 40 ns from one
+tester cycle, and chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. In
+capture (``test_mode`` = 1, ``scan_en`` = 0) the clocks run at their functional
+periods. While ``scan_en`` is 1 no memory is accessed. The chain order is
+delivered with the netlists.
+
+
+Lane ports (``acl_lane``)
+=========================
+
+A lane has exactly the ports below, all on ``clk``. Every input is registered
+next to its pin and every output comes from a flop, so each handshake allows
+one register of delay in each direction. The lane keeps 1.275 ns of the cycle
+on each side of its pins and leaves 6.0 ns outside them (5.0 ns for
+``rst_n``), counted from the mean clock arrival at its registers. In scan
+shift every lane port has 20 ns outside. The parameter ``INGRESS_DEPTH``
+(default 8, range 4 to 12) sets the ingress queue, and the top uses the
+default.
+
+=========================  =========  =====  ===================================================
+Port                       Direction  Width  Meaning
+=========================  =========  =====  ===================================================
+``clk``                    in         1      core clock
+``rst_n``                  in         1      the top's synchronized core reset, asynchronous
+                                             assertion
+``desc_valid``             in         1      descriptor offered
+``desc_data[63:0]``        in         64     descriptor
+``desc_ready``             out        1      lane can take a descriptor
+``act_valid``              out        1      one action, spends one credit
+``act_action[31:0]``       out        32     action with bit 31 at 0, valid with ``act_valid``
+``act_length[13:0]``       out        14     frame length, valid with ``act_valid``
+``act_credit``             in         1      one-cycle pulse returns one credit
+``cfg_req``                in         1      configuration request (one-cycle pulse)
+``cfg_write``              in         1      write, valid with ``cfg_req``
+``cfg_addr[12:0]``         in         13     byte offset in the lane window, valid with ``cfg_req``
+``cfg_wdata[31:0]``        in         32     write data, valid with ``cfg_req``
+``cfg_ack``                out        1      request done (one-cycle pulse)
+``cfg_err``                out        1      ERROR, valid with ``cfg_ack``
+``cfg_rdata[31:0]``        out        32     read data, valid with ``cfg_ack``
+``cfg_ready_state``        out        1      the lane's post-reset clear has ended
+``bist_stop``              in         1      stop traffic until reset (level)
+``bist_quiet``             out        1      stopped with no pass in flight (level)
+``bist_run``               in         1      run the lane's BIST engine (level)
+``bist_done``              out        1      engine finished, until reset (level)
+``bist_fail``              out        1      some macro of this lane failed, valid with
+                                             ``bist_done``
+``bist_fail_macro[1:0]``   out        2      lowest-numbered failing local macro
+``bist_fail_addr[7:0]``    out        8      first failing address of that macro
+``test_mode``              in         1      test mode
+``scan_en``                in         1      scan shift enable
+``scan_in[3:0]``           in         4      chain segment inputs
+``scan_out[3:0]``          out        4      chain segment outputs
+=========================  =========  =====  ===================================================
+
+The descriptor handshake is the top's. Because ``desc_valid`` and
+``desc_data`` pass a pin register, the lane keeps room for the descriptor that
+may still arrive after it lowers ``desc_ready``.
+
+**Action port.** The lane holds two credits after reset. Each cycle with
+``act_valid`` = 1 delivers one action and spends one credit, and the lane
+never raises ``act_valid`` without a credit. Each ``act_credit`` pulse returns
+one credit. The receiver must have room for two actions per lane, return a
+credit when it frees an entry, and never return more credits than it has
+received actions. It must be reset with the lane, so both restart from two
+credits. We use credits rather than valid/ready because ``act_credit`` arrives
+one cycle late through the pin register, and a ready signal would then take an
+action twice. From ``bist_stop`` on, ``act_valid`` stays 0.
+
+**Configuration port.** The top sends one request at a time and holds
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``. The lane
+answers each request with exactly one ``cfg_ack`` pulse, after at least two
+cycles (a rule table access waits for the table's free cycle). It sets
+``cfg_err`` for an unmapped offset, while ``cfg_ready_state`` is 0, and from
+``bist_stop`` on, and a request with ``cfg_err`` changes nothing. The lane
+ignores ``cfg_addr[1:0]``.
+
+**BIST ports.** ``bist_stop`` rises once and stays high until reset. From the
+cycle after the lane registers it, the lane takes no descriptor, issues no
+pass, neither writes nor retires a descriptor, sends no action, serves no
+configuration and stops its clear. ``bist_quiet`` rises once the last pass in
+flight has written its state. ``bist_run`` must not rise before
+``bist_quiet``. The lane engine then holds every memory enable low for one
+cycle, switches the macros to their BIST ports, waits one more cycle and runs
+the March. ``bist_done`` rises once the 256-word macros are done (17,920
+cycles of March, plus the switch back), and ``bist_fail``,
+``bist_fail_macro`` and ``bist_fail_addr`` settle at least two cycles
+earlier. Local macros are 0 (rule way 0), 1 (rule way 1), 2 (descriptor) and
+3 (state).
+
+**Scan ports.** The RTL leaves ``scan_in`` unread and drives ``scan_out`` to
+0. The chains are stitched after placement, four per lane with equal length.
