@@ -1,0 +1,174 @@
+# Floorplan of the top: four lanes around a horizontal spine
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Sizes
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite CoreSite]] ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set lane_master [[$block findInst u_lane0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+
+# Margins hold the pins and the top's own supply straps. The core spans the
+# lanes and the spine, and every edge of a lane and of the spine falls on a
+# site or row boundary.
+set margin 20.0
+set channel 40.0
+set spine_height 350.0
+
+set west_x [snap_up $margin $site_width]
+set east_x [snap_up [expr {$west_x + $lane_width + $channel}] $site_width]
+set die_width [snap_up [expr {$east_x + $lane_width + $margin}] $site_width]
+
+set south_y [snap_up $margin $row_height]
+set spine_bottom [snap_up [expr {$south_y + $lane_height}] $row_height]
+set spine_top [expr {$spine_bottom + [snap_up $spine_height $row_height]}]
+set north_y [snap_up [expr {$spine_top + $lane_height}] $row_height]
+set die_height [expr {$north_y + $margin}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $south_y $die_width $north_y]
+
+# Tracks on the cells' grid, 0.48 across and 0.42 along the rows
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Lanes, every one with its ports facing the spine
+place_macro -macro_name u_lane0 -location [list $west_x $spine_top] -orientation R0 -exact
+place_macro -macro_name u_lane1 -location [list $east_x $spine_top] -orientation MY -exact
+place_macro -macro_name u_lane2 -location [list $west_x $south_y] -orientation MX -exact
+place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180 -exact
+
+# Update memories in one row in the spine, counters west, token levels in the
+# middle and policer configuration east. Their pins face south, into the
+# update pipeline below the row; the strip above it serves lanes 0 and 1.
+set update_memories [instances_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]
+set memories [lmap kind {counter token polcfg} {
+  instance_named $update_memories "*${kind}*"
+}]
+
+set memory_master [[lindex $memories 0] getMaster]
+set memory_width [microns [$memory_master getWidth]]
+set memory_height [microns [$memory_master getHeight]]
+set memory_gap 10.0
+set north_strip 60.0
+
+set memory_y [expr {$spine_top - [snap_up [expr {$north_strip + $memory_height}] $row_height]}]
+set memory_x [list \
+  [snap_up [expr {$west_x + $memory_gap}] $site_width] \
+  [snap_down [expr {($die_width - $memory_width) / 2}] $site_width] \
+  [snap_down [expr {$die_width - $west_x - $memory_gap - $memory_width}] $site_width]]
+
+foreach inst $memories x $memory_x {
+  place_macro -macro_name [$inst getName] -location [list $x $memory_y] -orientation R0 -exact
+}
+
+# Frame bus stages in the two gaps of the memory row, at about one third and
+# two thirds of the die width. Other cells may share the gaps.
+set bus_stages {u_bus_stage0 u_bus_stage1}
+foreach stage $bus_stages left [lrange $memories 0 1] right [lrange $memories 1 2] {
+  set x0 [expr {[microns [[$left getBBox] xMax]] + $memory_gap}]
+  set x1 [expr {[microns [[$right getBBox] xMin]] - $memory_gap}]
+  set region [odb::dbRegion_create $block $stage]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $spine_bottom] [dbu $x1] [dbu $spine_top]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "${stage}\[./\]*" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no cells of $stage for its region"
+  }
+  puts "floorplan: $stage region x [format %.1f $x0] to [format %.1f $x1], $members cells"
+}
+
+# Frame bus pins straight across the spine, bit i of bus_in facing bit i of
+# bus_out, alternating Metal3 and Metal5
+set bus_width [llength [get_ports bus_in*]]
+set bus_step 0.42
+set bus_y [snap_down [expr {($spine_bottom + $spine_top - $bus_width * $bus_step) / 2}] $bus_step]
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+  set layer [expr {$bit % 2 ? "Metal5" : "Metal3"}]
+  set y [expr {$bus_y + $bit * $bus_step}]
+  place_pin -pin_name "bus_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "bus_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
+}
+
+# North and south pins on TopMetal1, over the lane that they serve and
+# between the lanes' own TopMetal1 straps
+set lane_straps {}
+foreach name {u_lane0 u_lane1} {
+  set inst [$block findInst $name]
+  set transform [$inst getTransform]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        set box [$shape getBox]
+        $transform apply $box
+        lappend lane_straps [microns [$box xMin]] [microns [$box xMax]]
+      }
+    }
+  }
+}
+
+set keep_clear 2.0
+set excluded [list -exclude left:* -exclude right:*]
+foreach {x0 x1} [concat $lane_straps [list 0 $west_x] \
+                   [list [expr {$west_x + $lane_width}] $east_x] \
+                   [list [expr {$east_x + $lane_width}] $die_width]] {
+  set range [format "%.2f-%.2f" [expr {max(0, $x0 - $keep_clear)}] \
+               [expr {min($die_width, $x1 + $keep_clear)}]]
+  lappend excluded -exclude top:$range -exclude bottom:$range
+}
+
+set west_half [format "%.2f-%.2f" $west_x [expr {$west_x + $lane_width}]]
+set east_half [format "%.2f-%.2f" $east_x [expr {$east_x + $lane_width}]]
+set middle [format "%.2f-%.2f" [expr {$die_width / 2 - 500}] [expr {$die_width / 2 + 500}]]
+
+set_io_pin_constraint -region top:$west_half -pin_names [get_ports {desc0_* desc2_*}]
+set_io_pin_constraint -region top:$east_half -pin_names [get_ports {desc1_* desc3_*}]
+set_io_pin_constraint -region bottom:$west_half \
+  -pin_names [get_ports {res0_* res2_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+                         scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_io_pin_constraint -region bottom:$east_half \
+  -pin_names [get_ports {res1_* res3_* scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                         scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_io_pin_constraint -region bottom:$middle \
+  -pin_names [get_ports {clk rst_n h* tck trst_n tms tdi tdo test_mode scan_en scan_in*}]
+
+suppress_message PPL 70
+place_pins -hor_layers Metal3 -ver_layers TopMetal1 \
+  -min_distance 1 -min_distance_in_tracks {*}$excluded
+
+# Rows stay clear of the lanes and memories. The slivers left beside the
+# lanes, in the channel and the side margins, hold no cells.
+cut_rows -halo_width_x $memory_gap -halo_width_y $row_height -row_min_width [expr {$channel}]
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+check_macros
+check_supplies
+save_stage 2_floorplan
