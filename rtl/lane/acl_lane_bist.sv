@@ -61,13 +61,15 @@ module acl_lane_bist (
   end
 
   // Sequence
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     PREPARE,
     SETTLE,
     RUN,
     LEAVE,
     SETTLE_OFF,
+    REPORT,
+    HOLD,
     DONE
   } state_t;
 
@@ -130,6 +132,12 @@ module acl_lane_bist (
           state <= SETTLE_OFF;
         end
         SETTLE_OFF: begin
+          state <= REPORT;
+        end
+        REPORT: begin
+          state <= HOLD;
+        end
+        HOLD: begin
           state <= DONE;
         end
         default: begin
@@ -238,7 +246,7 @@ module acl_lane_bist (
     end
   end
 
-  // Report
+  // Report; the failure fields settle two cycles ahead of done
   logic [1:0] lowest;
 
   always_comb begin
@@ -256,8 +264,8 @@ module acl_lane_bist (
       bist_fail <= 1'b0;
       bist_fail_macro <= '0;
       bist_fail_addr <= '0;
-    end else if (state == SETTLE_OFF) begin
-      bist_done <= 1'b1;
+    end else begin
+      bist_done <= (state == DONE) | bist_done;
       bist_fail <= (failed != '0);
       bist_fail_macro <= lowest;
       bist_fail_addr <= failed_address[lowest];

@@ -78,7 +78,6 @@ module acl_lane_cfg (
   end
 
   // Decode
-  logic       word_aligned;
   logic       hit_profile;
   logic       hit_passprof;
   logic       hit_status;
@@ -89,12 +88,14 @@ module acl_lane_cfg (
   logic       rule_way;
   logic       rule_high;
 
-  assign word_aligned = (request_addr[1:0] == 2'b00);
-  assign hit_profile = word_aligned & (request_addr[12:6] == CFG_PROFILE_BASE[12:6]);
-  assign hit_passprof = word_aligned & (request_addr[12:5] == CFG_PASSPROF_BASE[12:5]);
-  assign hit_status = (request_addr == CFG_LANE_STATUS);
-  assign hit_rule = word_aligned & request_addr[CFG_RULE_BIT];
-  assign request_error = ~(hit_profile | hit_passprof | hit_status | hit_rule) | clearing | stopped;
+  // The byte lanes of a word, cfg_addr[1:0], are ignored
+  assign hit_profile = (request_addr[12:6] == CFG_PROFILE_BASE[12:6]);
+  assign hit_passprof = (request_addr[12:5] == CFG_PASSPROF_BASE[12:5]);
+  assign hit_status = (request_addr[12:2] == CFG_LANE_STATUS[12:2]);
+  assign hit_rule = request_addr[CFG_RULE_BIT];
+  assign request_error = ~(hit_profile | hit_passprof | (hit_status & ~request_write) | hit_rule)
+                       | clearing
+                       | stopped;
   assign profile_number = request_addr[5:2];
   assign passprof_number = request_addr[4:2];
   assign rule_way = request_addr[CFG_RULE_WAY_BIT];
@@ -191,8 +192,12 @@ module acl_lane_cfg (
     .gclk      (staging_clock)
   );
 
-  always_ff @(posedge staging_clock) begin
-    staging <= request_wdata;
+  always_ff @(posedge staging_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      staging <= '0;
+    end else begin
+      staging <= request_wdata;
+    end
   end
 
   // Rule access: waits for the odd cycle, runs in the even cycle after it

@@ -53,7 +53,6 @@ module acl_lane_ring (
   logic [TAG_WIDTH:0] retire_pointer;
 
   assign head = head_pointer[TAG_WIDTH-1:0];
-  assign tags_in_ring = tail_pointer - head_pointer;
 
   // Credits
   logic       credit_return;
@@ -78,6 +77,7 @@ module acl_lane_ring (
                         & done[retire_pointer[TAG_WIDTH-1:0]]
                         & (credits != 2'd0)
                         & ~stopped;
+  // A full ring holds 64 tags
   assign ingress_request = queue_valid & ~tags_in_ring[TAG_WIDTH] & ~stopped;
   assign retire_grant = ~phase & ~final_valid & retire_request & (retire_first | ~ingress_request);
   assign ingress_grant = ~phase & ~final_valid & ingress_request & ~(retire_first & retire_request);
@@ -98,6 +98,7 @@ module acl_lane_ring (
       tail_pointer <= '0;
       retire_pointer <= '0;
       head_pointer <= '0;
+      tags_in_ring <= '0;
       credits <= 2'd2;
       retire_first <= 1'b0;
       retire_read <= 1'b0;
@@ -122,6 +123,7 @@ module acl_lane_ring (
       if (retire_captured) begin
         head_pointer <= head_pointer + 1'b1;
       end
+      tags_in_ring <= tags_in_ring + (TAG_WIDTH + 1)'(ingress_grant) - (TAG_WIDTH + 1)'(retire_captured);
     end
   end
 
@@ -183,5 +185,6 @@ module acl_lane_ring (
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) credit_return |-> credits != 2'd2 || retire_grant);
   assert property (@(posedge clk) disable iff (!rst_n) retire_grant |-> !ingress_grant && !final_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) tags_in_ring == tail_pointer - head_pointer);
 
 endmodule
