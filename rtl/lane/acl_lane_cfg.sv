@@ -49,12 +49,11 @@ module acl_lane_cfg (
 
   import acl_lane_pkg::*;
 
-  // Request registers, loaded only with a request
+  // Pin registers; the top holds the request fields until cfg_ack
   logic                      request;
   logic                      request_write;
   logic [CFG_ADDR_WIDTH-1:0] request_addr;
   logic [31:0]               request_wdata;
-  logic                      request_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -64,14 +63,7 @@ module acl_lane_cfg (
     end
   end
 
-  acl_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (cfg_req),
-    .test_mode (test_mode),
-    .gclk      (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
+  always_ff @(posedge clk) begin
     request_write <= cfg_write;
     request_addr <= cfg_addr;
     request_wdata <= cfg_wdata;
