@@ -1,0 +1,849 @@
+=========================
+gahnite-acl specification
+=========================
+
+gahnite-acl is the ACL classification engine of an automotive Ethernet switch
+with four 10 Gb/s port groups. Each port group has its own lane, which takes
+64-bit key descriptors from the parser and runs up to eight lookup passes per
+descriptor over a hashed two-way rule table. A shared top applies every
+lane's counter and policer update in one pipeline, returns the actions,
+carries the 528-bit frame bus through two pipeline stages, and holds the
+AHB-Lite configuration port, the TAP and the memory BIST. The process is IHP
+SG13G2, timed at 1.08 V and 125 C for setup and at the fast corner for hold,
+with a 133.3 MHz core clock.
+
+There are two levels. ``acl_lane`` is hardened once and placed four times in
+``acl_top`` as ``u_lane0`` to ``u_lane3``, with no parameter override. Every
+port, register field and ordering rule is given in the *gahnite-acl
+interface* document. This document explains how the design produces that
+behaviour, and derives its sizes and margins.
+
+
+Lane
+====
+
+A descriptor enters a lane on ``desc_valid``/``desc_ready`` and waits in the
+ingress queue (``INGRESS_DEPTH`` entries, 8 planned, 4 to 12 accepted). From
+there it is written into the descriptor memory at the tail of a ring of 64
+tags, which allocates its tag. The pass scheduler then issues the tag's passes
+one at a time, interleaved with those of other tags, through one pass
+pipeline. When the last pass has written the final action, the tag retires at
+the ring head, and the action and the frame length go to the top on the act
+port. Because tags are freed only at the head, results leave each lane in
+descriptor order.
+
+A lane has four single-port memories, all ``_bm_bist`` macros of the kit.
+
+======================  =====================================  ===================================================
+Memory                  Macro                                  Contents
+======================  =====================================  ===================================================
+rule way 0, way 1       ``RM_IHPSG13_1P_256x64_c2_bm_bist``    one 64-bit rule entry per bucket
+descriptor              ``RM_IHPSG13_1P_64x64_c2_bm_bist``     the descriptor by tag, then its final action
+state                   ``RM_IHPSG13_1P_64x64_c2_bm_bist``     the partial match state by tag
+======================  =====================================  ===================================================
+
+
+Classification
+--------------
+
+Each lane has 16 profiles and 8 pass profiles. A descriptor names its
+profile, which gives the pass count and a pass profile for each pass. A pass
+profile says which five descriptor bytes form the 40-bit key and which of
+them to keep. One pass builds its key, hashes it to a bucket, reads both ways
+of the rule table at that bucket and compares. A hit merges the rule's 24-bit
+action fragment into the tag's partial state, and a hit whose rule has the
+final flag ends the passes early. The bit layouts of the descriptor, the
+profiles, the rule entry, the fragment and the action are in the interface
+document (sections Descriptor ports, Register map and Result ports).
+
+The bucket is the XOR of the five key bytes. A rule stores only ``key[39:8]``,
+because the bucket and those 32 bits together fix ``key[7:0]``, so 32 stored
+bits give an exact 40-bit match. The pass number in each entry lets one table
+serve all passes, and the two ways give every bucket room for two rules. A
+bucket that holds two rules for the same pass picks by priority, with way 0
+winning a tie.
+
+Merging keeps, for each of the counter, policer and queue fields, the value of
+the last hit that enabled it, ORs the drop bits, and sets the hit flag. The
+state memory is never cleared, so it holds the previous tag's state or a BIST
+pattern. Pass 0 therefore ignores the state read and starts from an empty
+state.
+
+An example, for lane 0, makes the formats concrete. The descriptor
+0x2010_0055_4433_2211 has profile 2 and length 64, and its bytes 0 to 4 are
+0x11, 0x22, 0x33, 0x44 and 0x55. Software has written these values.
+
+=======================  =======================  ===============================================
+Register                 Value                    Meaning
+=======================  =======================  ===============================================
+PROFILE[2] (0x8008)      0x0100_0019              two passes, pass 0 uses pass profile 1, pass 1
+                                                  uses pass profile 3
+PASSPROF[1] (0x8044)     0x000F_C688              key bytes 0 to 4 from descriptor bytes 0 to 4
+PASSPROF[3] (0x804C)     0x0001_801A              key byte 0 from descriptor byte 2, key byte 1
+                                                  from byte 3, the rest disabled
+way 0, bucket 0x11       0x8055_4433_2282_C1D3    valid, pass 0, stored key 0x5544_3322,
+(0x9088, 0x908C)                                  counter 5, policer 7, queue 3
+way 1, bucket 0x77       0x9A00_0000_4400_0020    valid, pass 1, final, priority 2, stored
+(0x9BB8, 0x9BBC)                                  key 0x0000_0044, drop
+=======================  =======================  ===============================================
+
+Pass 0 builds the key 0x55_4433_2211, whose bucket is 0x11 ^ 0x22 ^ 0x33 ^
+0x44 ^ 0x55 = 0x11, and hits way 0 there. The state now holds counter 5,
+policer 7 and queue 3. Pass 1 builds the key 0x00_0000_4433, whose bucket is
+0x77, and hits way 1, which adds drop. That rule is final, but pass 1 is also
+the last pass, so early exit stays 0. The lane sends the action 0x660B_0790
+(hit, drop, queue 3, counter 5 enabled, policer 7 enabled, two passes) with
+length 64. The top adds 64 to COUNTER[5]. If TOKEN[7] holds at least 64, it
+takes 64 off and the result is 0x660B_0790, and otherwise the result is
+0xE60B_0790 with police_red set.
+
+
+Pass pipeline
+-------------
+
+The macros' clock-to-output time is 5.22 ns at the slow corner, so every read
+is registered at the macro pins, and no logic follows a read in the same
+cycle.
+
+======  ==============================================================================
+Cycle   Work
+======  ==============================================================================
+C0      issue: the scheduler's tag addresses the descriptor and state memories (read
+        edge at the end of C0)
+C1      memory access, read data registered at the pins
+C2      key select by pass profile
+C3      hash, and the bucket addresses both rule ways (read edge at the end of C3)
+C4      rule memory access, read data registered at the pins
+C5      compare both ways
+C6      merge the winner into the partial state
+C7      state write (write edge at the end of C7), or on the last pass the final
+        action written into the descriptor memory
+======  ==============================================================================
+
+Issue to write-back takes 8 cycles, within the 9 that the requirements allow.
+A free-running phase bit splits time into two-cycle slots, and a pass issues
+only in the even cycle. Each single-port memory then sees pass traffic on one
+edge parity only, and its other users take the other parity.
+
+==========  ======================================  ==================================================
+Memory      Even edges                              Odd edges
+==========  ======================================  ==================================================
+descriptor  pass reads                              final-action write (always first), then retire read
+                                                    and ingress write, taking turns
+state       pass reads                              pass writes
+rule ways   configuration writes and reads, clear   pass reads
+==========  ======================================  ==================================================
+
+A rule entry is written in one memory write from a staging register, so a
+pass never sees half an entry.
+
+The scheduler picks the oldest ready tag, counted from the ring head. The pick
+takes the two cycles of one slot, so it masks the tag that issues at the
+slot's first edge, whose ready bit clears on that same edge. A tag is ready
+when it is allocated, has passes left and has no pass in flight. Its ready bit
+sets again at its C7, so the earliest next issue of the same tag is C0 + 10,
+and its state read always follows its state write. The scheduler keeps each
+tag's pass index and pass count (64 x 6 bits). The count is taken from the
+profile at allocation, so a profile write never changes a descriptor already
+in the ring. The pass profile is read at C2 of each pass.
+
+
+Throughput
+----------
+
+At one pass per slot a lane runs 133.3 MHz / 2 = 66.7 M passes/s. At four
+passes per 64-byte frame that is 16.7 Mpps, against 10 Gb/s / ((64 + 20) x 8
+bits) = 14.88 Mpps needed, a margin of 12%. A frame also costs three odd
+descriptor-memory edges (ingress write, final write, retire read), one per
+slot, so frames of one to three passes run at one per three slots, 22.2 Mpps.
+Eight-pass frames run at 8.3 Mpps, which covers line rate for frames of 130
+bytes and longer. A tag needs 10 cycles per pass, so five active tags keep
+the pipeline full, and the rest of the 64 tags cover the retire and result
+latency. The testbench's sustained workload run measures the slowest lane's
+rate (to be measured).
+
+
+Act port and configuration
+--------------------------
+
+Every lane input is registered next to its pin and every output comes from a
+flop, so a lane sees a reply to its own output two cycles late. The act port
+therefore runs on credits. The lane holds two, spends one per action, and gets
+one back on ``act_credit`` when the top's two-entry input buffer for that lane
+frees a place. A ready signal would have made the lane send one action twice.
+
+Configuration arrives from the top on the ``cfg_*`` request and acknowledge
+port, one request at a time. Profile and pass profile registers are written
+in one cycle. Rule accesses wait for an even edge. After every core reset the
+lane writes zero into every rule entry of both ways, one bucket per even edge,
+so the clear takes 512 cycles. Until it ends the lane keeps ``desc_ready`` low,
+answers configuration with an error, and holds ``cfg_ready_state`` low.
+
+
+Top
+===
+
+Update pipeline
+---------------
+
+A round-robin arbiter grants one operation per cycle among the four lanes'
+input buffers, the refill engine and configuration accesses to the counter
+and policer memories. Grant order is the order of effect. A lane is granted
+only while its result FIFO (4 entries) has a free entry for every operation of
+that lane in flight plus this one, so one stalled result port never blocks the
+others.
+
+=======================  ====================================  ===========================================
+Memory                   Macro                                 Word
+=======================  ====================================  ===========================================
+counters                 ``RM_IHPSG13_2P_256x32_c2_bm_bist``   32-bit byte count, wrapping
+token levels             ``RM_IHPSG13_2P_256x32_c2_bm_bist``   token level in bytes
+policer configuration    ``RM_IHPSG13_2P_256x32_c2_bm_bist``   refill amount and burst limit
+=======================  ====================================  ===========================================
+
+======  ===================================================================================
+Cycle   Work
+======  ===================================================================================
+U0      grant
+U1      read address on port A of the three macros (read edge at the end of U1)
+U2      read data registered at the pins
+U3      32-bit add, or refill with burst cap, or token compare and subtract, with bypass
+U4      write on port B (write edge at the end of U4), result into the lane's result FIFO
+======  ===================================================================================
+
+An operation's read comes before the writes of the three operations granted
+just before it, and a two-port read of an address written in the same cycle
+returns undefined data. So U3 compares its indices with those of the last
+three results (distances 1, 2 and 3) for each memory and takes the newest
+match in place of the memory data. The add and the bypass select fit in one
+cycle. Every action passes the pipeline, also with both enables off, so
+results stay in order.
+
+The refill engine asks for one refill every 16 cycles while ``CTRL.refill`` is
+set, the clear has ended and BIST has not started, so each policer is refilled
+every 4,096 cycles (30.7 us). At full rate the pipeline carries
+4 x 16.7 M + 8.3 M = 75 M operations/s, 0.56 per cycle, so a requester waits
+at most five cycles for its grant. Configuration reads and writes of the three
+memories pass the same pipeline and are ordered against updates. After every
+core reset the pipeline writes zero into all 256 words of the three memories,
+which ends before the lanes' clear does.
+
+
+Frame bus
+---------
+
+``bus_in[527:0]`` enters on the west edge and ``bus_out[527:0]`` leaves on the
+east edge after exactly two register stages of 528 scan flops each. The bus
+has no valid bit that the block could use, so both stages are clocked every
+cycle, with no clock gate and no reset. Their clock power (about 3.5 mW) is
+part of the power estimate below. The stages are placed by script as two
+blocks at about one third and two thirds of the die width, in the spine, which
+gives each of the three wire segments about 900 um.
+
+================================  =======================================  ====================
+Segment                           Budget                                   Wire
+================================  =======================================  ====================
+``bus_in`` pin to stage 1         7.5 - 3.75 - 0.225 = 3.53 ns             about 900 um
+stage 1 to stage 2                7.5 - 0.225 = 7.28 ns                    about 900 um
+stage 2 to ``bus_out`` pin        7.5 - 3.4 - 0.225 = 3.88 ns              about 900 um
+================================  =======================================  ====================
+
+
+Configuration bridge
+--------------------
+
+The AHB-Lite slave runs on ``hclk``. ID and STATUS are answered there. Every
+other access crosses to the core domain as one four-phase transfer. The
+fabric side raises a request level, and the core side answers with an
+acknowledge level and then waits for the request to fall. Address, control
+and write data cross in holding registers, and read data and the error flag
+come back in holding registers. These registers have no reset and load only
+when a request or a response starts, so a reset of one domain never changes a
+word that the other domain still reads. Each level crosses through a two-flop
+synchronizer, and the held words are timed to settle within one core period.
+
+The four-phase handshake keeps each reset local:
+
+* The core acts only on a request that it sees rise after its own reset has
+  ended. Its request synchronizer shows "high" while it is in reset, so a
+  request left open across a core reset is never taken as new.
+* The fabric side starts a request only while the synchronized acknowledge is
+  low. Its acknowledge synchronizer shows "high" while ``hresetn`` is low, so
+  after ``hresetn`` the first request waits until the core has dropped an old
+  acknowledge.
+* A core-in-reset flag, set by the core reset and cleared once the core has
+  seen the request low, crosses into ``hclk`` and ends any open transfer with
+  ERROR.
+* STATUS copies the core's flags through synchronizers that ``hresetn`` does
+  not reset, so STATUS is correct in the first transfer after ``hresetn``.
+
+The core side decodes the core registers, the three memories (as operations
+of the update pipeline) and the four lane windows (on the lanes' ``cfg_*``
+ports).
+
+
+Address map and access classes
+------------------------------
+
+========================  ========================================  ==============
+Region                    Contents                                  Class
+========================  ========================================  ==============
+0x0000, 0x0004            ID, STATUS                                fabric
+0x0008 to 0x0010          CTRL, BIST_CTRL, BIST_STATUS              core
+0x1000 to 0x1BFC          COUNTER, TOKEN, POLCFG (256 words each)   memory
+0x8000 to 0xFFFF          lane windows, 0x2000 bytes per lane       memory
+========================  ========================================  ==============
+
+The classes exist because of where each register lives. Fabric registers are
+held on the ``hclk`` side and answer at all times. Core registers need the
+core out of reset. Memory accesses must also wait for the post-reset clear,
+which would otherwise overwrite an early write with zero, and they are refused
+from BIST start until the next core reset, because the memories then hold test
+patterns and an access would wait for the BIST to end. The field layouts and
+the exact conditions are in the interface document (Register map and Access
+classes).
+
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions BYPASS, IDCODE, BIST_CTRL and BIST_STATUS (codes in the interface
+document, Test access port). The block has no boundary register, because its
+ports are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
+register. Update-DR of BIST_CTRL with a 1 makes a one-``tck`` start pulse. The
+core samples it through a synchronizer whose "seen" state it also holds while
+in reset, so a pulse that overlaps the end of a core reset starts nothing, and
+a TAP reset, which clears the pulse, starts nothing either. The pulse lasts 50
+ns, six core cycles, which is why ``tck`` must stay below half the core
+frequency. BIST_STATUS captures a synchronized copy of the controller's status
+word. Its fields settle two core cycles before done rises, so the copy is
+never a mix of old and new fields. The TAP's own flops are not scanned,
+because the TAP controls the test.
+
+
+Memory BIST
+===========
+
+All 19 macros are tested in parallel through their BIST ports, at one
+operation per cycle, with March C- over a set of word backgrounds. March C- is
+the six-element test below, ten operations per word (10N). It is listed as
+March C in the Polish article on March tests for RAM (section *Rodzaje
+algorytmów March*), and it is the 10N form of the 11N March C in the lecture
+*Wykład 5: testy pamięci RAM* (slide *Wydajność testów*). It detects stuck-at,
+transition, address decoder and unlinked coupling faults.
+
+=======  =========  ===================  ================================
+Element  Order      Operations           Two-port macros
+=======  =========  ===================  ================================
+M0       up         w(D)                 write on A
+M1       up         r(D), w(~D)          read on A, write on B
+M2       up         r(~D), w(D)          read on B, write on A
+M3       down       r(D), w(~D)          read on A, write on B
+M4       down       r(~D), w(D)          read on B, write on A
+M5       up         r(D)                 read on A
+=======  =========  ===================  ================================
+
+Here D is the background word and ~D its complement. A word-oriented memory
+needs several backgrounds, so that bits of one word also meet each other in
+different value pairs, and the multiple-background argument of *Algorithme de
+Test de Mémoire pour "Neighborhood Pattern sensitive Faults"* (sections II and
+III) extends the same idea to neighbouring cells. For a w-bit word the
+standard set is the solid background and log2(w) checkerboards, in which bit
+*j* of checkerboard *k* is the inverse of bit *k* of *j*.
+
+**Lanes (64-bit words).** The seven standard backgrounds are
+0x0000_0000_0000_0000, 0x5555_5555_5555_5555, 0x3333_3333_3333_3333,
+0x0F0F_0F0F_0F0F_0F0F, 0x00FF_00FF_00FF_00FF, 0x0000_FFFF_0000_FFFF and
+0x0000_0000_FFFF_FFFF. Bit 63 is 0 in all of them. That is enough, because a
+single-port macro has one port, which reads D in M1, M3 and M5 and ~D in M2
+and M4, and writes both. Every data bit is read and written as 0 and as 1
+through the only port with the solid background alone.
+
+**Top (32-bit two-port words).** The six standard backgrounds are 0x0000_0000,
+0x5555_5555, 0x3333_3333, 0x0F0F_0F0F, 0x00FF_00FF and 0x0000_FFFF. The engine
+reads by port A in M1, M3 and M5 and by port B in M2 and M4, and writes by the
+other port, so that each port reads and writes every address in both
+directions. But then port A reads and writes only D, and port B only ~D. Bit
+31 is 0 in all six backgrounds, so port A would never read or write a 1 in bit
+31, and port B never a 0. A stuck-at-0 on port A's bit 31 would pass. We add
+0xFFFF_FFFF as a seventh background, which gives every bit both values on both
+ports. Simultaneous operations on both ports are not tested.
+
+**Cycle counts.** The 256-word macros take 7 x 10 x 256 = 17,920 cycles, in
+the lanes and in the top alike, and the 64-word macros 7 x 10 x 64 = 4,480.
+With the entry and exit steps below, done is set about 17,945 cycles after the
+start reaches the core, and the interface bounds it at 18,000, within the
+25,000 that the requirements allow.
+
+=============================================================  ==============
+Step (cycles counted from the start seen in the core, s)       Edge
+=============================================================  ==============
+controller raises ``bist_stop``                                s + 1
+lanes register it, no new pass issues                          s + 2
+last pass in flight writes its state                           s + 10 at most
+all ``bist_quiet`` high and update pipeline empty              s + 11
+controller raises ``bist_run``, lanes register it              s + 12, s + 13
+every MEN and BIST_MEN low for one cycle, BIST_EN set, one     s + 14, s + 15
+idle cycle
+March, 17,920 operations                                       s + 16 to
+                                                               s + 17,935
+last compare, MEN low, BIST_EN cleared, one idle cycle         about s + 17,938
+report settles, then done                                      about s + 17,945
+=============================================================  ==============
+
+**Entry.** A start from BIST_CTRL or the TAP raises ``bist_stop``. It stops
+descriptor acceptance, ingress writes, pass issue, retire reads, actions,
+lane grants, refills, configuration operations and the post-reset clear, and
+empties the result FIFOs. The controller waits until no pass and no update is
+in flight, at most 13 cycles, and does not wait for queued results, because a
+stalled result port would hold off BIST for ever. Each engine then holds every
+MEN and BIST_MEN low for one cycle, switches BIST_EN, waits one more cycle and
+runs, because the macros allow no access in the cycle before and after
+BIST_EN changes. Exit mirrors entry. Traffic stays stopped until the next core
+reset, so no lane can send a BIST pattern as a result.
+
+**Report.** Each engine keeps, for each of its macros, the address of the
+first failing read in test order, and reports its lowest-numbered failing
+macro. The controller reports the lowest-numbered failing macro of all 19 (0
+to 18) with that address, and always lets the test run to the end. After BIST
+the memories hold test patterns, so a core reset must follow before traffic.
+
+
+Clocks
+======
+
+==========  =======  ===================================  =========================
+Clock       Period   In scan shift                        Domain
+==========  =======  ===================================  =========================
+``clk``     7.5 ns   40 ns                                lanes, update pipeline,
+                                                          frame bus, BIST
+``hclk``    10 ns    40 ns                                AHB-Lite slave
+``tck``     50 ns    50 ns                                TAP
+==========  =======  ===================================  =========================
+
+The three clocks are asynchronous. Every top-level constraint set defines all
+three, and every crossing is a two-flop synchronizer on a level, or a held word
+whose path is bounded at one core period (7.5 ns), as listed below.
+
+============================================  =============  ==========================
+Crossing                                      Direction      Kind
+============================================  =============  ==========================
+bridge request                                hclk to clk    level, two-flop
+bridge acknowledge                            clk to hclk    level, two-flop
+address, control and write data               hclk to clk    held while request is open
+read data and error flag                      clk to hclk    held while acknowledge is up
+core-in-reset, initialized, BIST flags        clk to hclk    levels, two-flop
+BIST start pulse                              tck to clk     one-``tck`` pulse, two-flop
+BIST status word                              clk to tck     two-flop per bit, fields
+                                                             settle before done
+============================================  =============  ==========================
+
+``clk`` enters on the south edge and is buffered to the spine centre, from
+where the top's tree feeds the spine's registers and the four lanes' clock
+pins. The lane clock pins sit with the other lane ports at the four ends of
+the spine, symmetric about its centre, so the tree reaches them with equal
+length. The requirements allow 0.8
+ns of core skew across partitions. We aim for 0.25 ns between the mean
+arrival at lane registers and at top registers, because hold at the lane
+boundary grows with that skew (see Hold buffers).
+
+Uncertainty is 3% of the period for setup and 50 ps for hold, and OCV is 5%
+early and late.
+
+
+Timing modes
+------------
+
+============  ============================================================
+Mode          Settings
+============  ============================================================
+``func``      ``test_mode`` = 0, ``scan_en`` = 0, functional periods
+``shift``     ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` and ``hclk`` at
+              40 ns, ``tck`` at 50 ns
+``capture``   ``test_mode`` = 1, ``scan_en`` = 0, functional periods
+              (at-speed capture)
+``bist``      the macros' BIST_EN paths active, functional periods
+``tap``       the TAP and its data registers, with the core running
+============  ============================================================
+
+A lane has no TAP logic and keeps running on ``clk`` while the TAP shifts, so
+its ``tap`` mode has the functional constraints. Both levels are timed in all
+five modes, at the slow and the fast corner.
+
+
+Port budgets and the lane boundary
+----------------------------------
+
+The top's port budgets are in the interface document. At 7.5 ns less 0.225 ns
+of setup uncertainty, 7.275 ns are shared by the outside, the top's route and
+the lane. Every lane input is registered next to its pin and every output
+comes from a flop, so the lane keeps 1.275 ns on each side and leaves 6.0 ns
+outside its pins. The tightest path across the boundary is ``desc_ready`` of
+lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
+lane 0 or 1 on TopMetal1 (about 1.25 mm, plus a short jog in the spine) and
+must reach the north port 3.0 ns before the edge. The whole path is estimated at 6.9 of 7.5 ns, and its
+measured slack comes from the flat timing run (to be measured).
+
+The read paths from the macros are 5.22 ns (5.32 ns for the two-port macros)
+of clock-to-output into the pin registers, which leaves about 2 ns for the
+route at the slow corner.
+
+
+Resets
+======
+
+``rst_n`` (core), ``hresetn`` (fabric) and ``trst_n`` (TAP) are asserted
+asynchronously. ``rst_n`` is released through a two-flop synchronizer in the
+core domain, and the lanes get the synchronized reset on their ``rst_n``. In
+test mode the synchronizer is bypassed, so the tester controls the reset
+directly. ``hresetn`` is released in step with ``hclk`` (AMBA) and ``trst_n``
+with TMS held at 1 (IEEE 1149.1), so both are used directly and timed as
+inputs of their own clocks. A synchronizer there would keep the logic in reset
+two cycles longer and lose the master's first transfer.
+
+What each reset does alone is listed in the interface document (Resets). The
+minimum lengths follow from what each reset must clear:
+
+``rst_n``
+   Core flops clear at once on the asynchronous assertion, and the clock must
+   run for the two cycles of the reset synchronizer. Flops without reset need
+   no cycles, because the bus stages carry data only and every pipeline data
+   register is qualified by a valid bit that resets. The fabric side must see the
+   core-in-reset flag through its two-flop synchronizer (up to three ``hclk``
+   cycles from an asynchronous edge), end an open transfer with the two-cycle
+   ERROR, and drop its request (one more cycle), 6 ``hclk`` cycles in all. The
+   core-side synchronizers (request and TAP start) refill in two ``clk``
+   cycles after release. We set the minimum at 16 ``clk`` cycles and 6
+   ``hclk`` cycles, whichever is longer. The clock term has margin for the
+   tester, and it still rules in scan shift, where 6 ``hclk`` cycles are only
+   6 ``clk`` cycles.
+
+``hresetn``
+   The fabric's request falls at once. The core must see it low (up to three
+   ``clk`` cycles) and drop its acknowledge (one more), 4 ``clk`` cycles, and
+   the fabric's acknowledge synchronizer must then show it low (up to three
+   ``hclk`` cycles). At the functional periods that is 30 + 30 = 60 ns, or 6
+   ``hclk`` cycles, so an old acknowledge is gone before the first new
+   request looks at it. The minimum is 6 ``hclk`` cycles and 4 ``clk``
+   cycles.
+
+``trst_n``
+   The TAP flops clear at once, and the start pulse with them. Two ``tck``
+   cycles make a clean pulse for the tester and refill the status
+   synchronizer before the first capture can use it. The minimum is 2 ``tck``
+   cycles, or five ``tck`` cycles with TMS at 1.
+
+The testbench applies each reset at exactly these lengths, alone and
+together, from a random start state, in mid-traffic and in each cycle of a
+transfer between clocks, and makes an access in the first cycle after each
+reset ends.
+
+A core reset during BIST drops BIST_EN and the memory enables at once. The
+word being accessed may then be corrupted, which does not matter, because the
+post-reset clear rewrites the rule, counter and policer memories, and the
+descriptor and state memories are written before they are read. The first
+memory access after the release comes at least two cycles later, so the
+macros' rule for the cycle after a BIST_EN change holds.
+
+
+Scan
+====
+
+The design has 16 scan chains, ordered by placement. Each lane holds four
+equal segments (``scan_in[3:0]`` to ``scan_out[3:0]`` on the lane), stitched
+after placement. Top chain *k* runs from ``scan_in[k]`` through top segment
+*k*, then through segment *k* mod 4 of lane *k* / 4, to ``scan_out[k]``. The
+top's scanned flops are split into 16 equal segments. Since the lanes are
+identical, every chain is T/16 + L/4 flops long, with T and L the scanned flop
+counts of the top and of one lane, and any two chains differ by at most two
+flops, well within the 2% that the requirements allow.
+
+We estimate about 2,500 scanned flops per lane and 3,100 in the top (of them
+1,056 in the frame bus), which gives chains of about 820 flops and a shift of
+about 33 us per load at 25 MHz. The counts come from synthesis (to be
+measured).
+
+A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) ends
+every segment and sits at every change of clock tree inside one, including
+between ``clk`` and ``hclk`` flops in the top. It holds the launching flop's
+new value back by half a cycle, which gives 20 ns of hold margin between trees
+in shift. The TAP flops are not scanned. Clock gates are ``sg13g2_slgcp_1``
+with ``test_mode`` on their test enable, so every flop is clocked in test
+mode. The SRAM wrappers force MEN and BIST_MEN low while ``scan_en`` is high.
+The chain order is written out after stitching and delivered with the
+netlists.
+
+
+Floorplan
+=========
+
+Lane outline
+------------
+
+A lane is a 1.5:1 rectangle at 52% utilization, counting cells and macros. Its
+macros take, by the kit's datasheets:
+
+============================================  ====================  ============
+Macro                                         Height x width (um)   Area (um2)
+============================================  ====================  ============
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` (x 2)     118.78 x 784.48       93,180.5
+``RM_IHPSG13_1P_64x64_c2_bm_bist`` (x 2)      64.36 x 784.48        50,489.1
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (x 3,     136.97 x 702.83       96,266.6
+top)
+============================================  ====================  ============
+
+The lane's macros total 287,339 um2. With a cell area A (um2), the lane area
+is (A + 287,339) / 0.52 and its width is the square root of 1.5 times that.
+The plan's estimate of 300,000 um2 of cells after scan (17,000 cells) gives
+1.13 mm2, or 1,302 x 868 um. We keep the outline at 1,310 x 875 um, which is
+that figure rounded up and reaches 52% at 308,700 um2 of cells. The first
+synthesis gives A, the outline is then recomputed with the same formula and
+fixed at RTL freeze, with the height rounded to whole rows (3.78 um) and the
+width to whole sites (0.48 um). The lane's die and core coincide.
+
+Inside the lane (drawn for ``u_lane0``, spine edge south), the four macros are
+stacked against the north edge, west-aligned, in two facing pairs with a
+30-um logic channel between the members of a pair. The rule ways form the
+upper pair and the descriptor and state memories the lower pair, and the read
+registers sit in the channels next to the macro pins. The stack is 118.78 + 30
++ 118.78 + 10 + 64.36 + 30 + 64.36 = 436 um high, half the lane. All lane
+ports are on the outer 250 um of the spine edge (its west end), where the
+spine has no macro (see Spine). The ingress queue, ring, scheduler and result
+logic sit along the spine edge near the ports, and the pass pipeline's logic
+fills the area between.
+
+
+Die
+---
+
+The lanes sit two by two around a horizontal spine: ``u_lane0`` north-west
+(R0), ``u_lane1`` north-east (MY), ``u_lane2`` south-west (MX) and
+``u_lane3`` south-east (R180). All lane ports are on the lane's spine edge,
+so the mirrored copies face the spine too, and every lane's ports sit at the
+outer end of the spine.
+
+==========================  =======================================  ============
+Size                        Derivation                               Value
+==========================  =======================================  ============
+die width                   2 x 1,310 + 40 (channel) + 2 x 20        2,700 um
+die height                  2 x 875 + 350 (spine) + 2 x 20           2,140 um
+die area                                                             5.78 mm2
+channel between columns     plain, routing and top straps only       40 um
+edge margins (all four)     pins and the top's supply straps         20 um
+==========================  =======================================  ============
+
+**Spine.** The spine holds the three two-port macros in one row (3 x 702.83
+um wide, 136.97 um high), centred along its north side with their pins facing
+south, and below them a logic band of 213 um with the update pipeline along
+the macro pins, the two bus stage blocks, the arbiter, the lanes' input
+buffers and result FIFOs, AHB, TAP and BIST. The spine is 350 um high and
+2,660 um long, so the band is 567,000 um2. The top's own logic (12,000 cells
+planned, about 210,000 um2 with the 1,056 bus flops) fills it to about 37%,
+which we keep low because the band also carries the bus and the lanes' port
+nets. Each bus stage block (about 33,500 um2 of flops) sits in the band at one
+third and two thirds of the die width.
+
+The macro row blocks Metal1 to Metal4 over 2,108 of the spine's 2,660 um, and
+leaves about 265 um free at each end. Lane ports at the inner ends of the
+spine edges, next to the channel, would face the macro row, and the north
+lanes' 2 x 157 port nets plus the 132 descriptor nets of lanes 2 and 3 would
+have to cross it on TopMetal1, about 446 nets against some 500 free tracks.
+We therefore put every lane's ports at the outer end of its spine edge, in
+the free 265 um. The north lanes' nets then enter the band beside the macro
+row, the south lanes' nets enter it directly, and each lane's input buffer and
+result FIFO sit at that end of the band. The four lane clock pins then sit at
+the four ends of the spine, symmetric about its centre.
+
+**Tracks for the frame bus.** The bus needs 528 horizontal tracks along the
+whole spine. Over the macro row only Metal5 is free.
+
+=============================  ======================================  ========
+Where                          Tracks (0.42 um pitch)                  Count
+=============================  ======================================  ========
+over the macro row, Metal5     136.97 / 0.42, less about 57 under the  269
+                               top's Metal5 straps
+logic band, Metal3             213 / 0.42                              507
+logic band, Metal5             213 / 0.42                              507
+total horizontal                                                       1,283
+=============================  ======================================  ========
+
+The bus takes 41% of them, for example 269 bits on Metal5 over the macro row
+and 259 on Metal3 in the band. Between each end and the centre the band also
+carries about 180 long nets per lane (act data, results, configuration and
+BIST), 360 for the two lanes at that end, which brings the long nets to 69% of
+the horizontal tracks there. If the router finds that too congested, the
+spine grows to about 420 um (band 283 um, 55%) and the die to 2,210 um high.
+The router's congestion here is to be measured. The bus pins sit on the west
+and east edges within the spine's height, on Metal3 and Metal5, at twice the
+track pitch.
+
+**TopMetal1 crossings.** Signals between the north and south die edges and
+the spine cross the lanes on TopMetal1 (vertical, 3.28 um pitch), between the
+lanes' own TopMetal1 straps. A lane is 399 tracks wide. Its twelve straps
+(10 um each, with their spacing) block about 60, which leaves 339 per lane and
+678 per row of two lanes.
+
+=============================================================  =======  ==========
+Crossing                                                       Signals  Share
+=============================================================  =======  ==========
+north row: descriptors of all four lanes (4 x 66)              264      39% of 678
+south row: results (136), AHB-Lite (92), TAP (5), ``clk`` and  269      40% of 678
+``rst_n`` (2), test (34)
+=============================================================  =======  ==========
+
+The descriptor pins of lanes 0 and 2 sit on the north edge over the outer 600
+um of lane 0 (168 free tracks for 132 signals), and those of lanes 1 and 3
+over lane 1, so each descriptor wire runs almost straight down to its lane's
+pins, crossing the spine in its free end for lanes 2 and 3.
+Results, AHB-Lite, TAP and test pins use the south edge over both south lanes.
+
+**Layers.** Lanes route Metal1 to Metal5, with their grid on Metal5 and
+TopMetal1 and their supply pins on TopMetal1. The top routes up to TopMetal1
+and uses TopMetal2 for power.
+
+
+Power
+=====
+
+Grid
+----
+
+A lane has Metal1 rails, joined by via stacks to TopMetal1 straps that run the
+full lane height, six per rail, 10 um wide (60 um per rail). Metal5 straps
+cross the whole lane, over the macros too, and join the TopMetal1 straps to
+the macros' Metal4 supply pins. The lane's TopMetal1 straps are its supply
+pins.
+
+The top has TopMetal2 straps across the die, east to west, joined to every
+lane's TopMetal1 straps where they cross, with wider straps (20 um) along the
+north and south edges. It has its own TopMetal1 straps in the channel, the
+margins and the spine, and Metal5 straps over the spine macros. Each rail is
+fed at six TopMetal2 taps, three on the north edge and three on the south
+edge, at one sixth, one half and five sixths of the die width.
+
+TopMetal2 runs east to west, so all current from the taps to the spine and
+the lanes flows north to south on TopMetal1. The top owns only about 32 um of
+TopMetal1 per rail, in the channel and the margins. The lanes' TopMetal1
+straps are therefore the vertical supply path, and the top's IR analysis must
+carry current through them. Whether it does is checked at the first grid, and
+if it does not, the top adds straps of its own and the finding is recorded.
+
+
+Static IR drop
+--------------
+
+The limit is 2% per rail at 1.25 times the peak workload. Drop is linear in
+current, so at the peak workload itself the limit is 1.6%, shared as 0.6%
+inside a lane and 1.0% for the top. Percentages below are of 1.08 V, the slow
+corner's supply. The peak workload is every lane at full rate on four-pass
+64-byte frames with counter and policer updates, and the bus toggling at 50%.
+
+We estimate its power from the macros' energy per access at the slow corner
+(58.31 pJ for 256x64, 47.04 pJ for 64x64, 30.36 pJ per port access for the
+two-port macros), 25 fJ per flop and cycle for the clock, and 1.2 fJ per cell
+and cycle for other logic.
+
+=====================================================  ===================================  ========
+Load                                                   Activity                             Power
+=====================================================  ===================================  ========
+lane rule ways                                         0.5 reads per cycle each             7.8 mW
+lane descriptor memory                                 0.875 accesses per cycle             5.5 mW
+lane state memory                                      1 access per cycle                   6.3 mW
+lane clock (about 2,500 flops)                         every cycle                          8.3 mW
+lane logic (17,000 cells)                              15% toggle                           2.7 mW
+**one lane**                                                                                **30.6 mW**
+top two-port macros                                    2.75 port accesses per cycle         11.1 mW
+bus stage clock (1,056 flops, never gated)             every cycle                          3.5 mW
+bus wires and flops (3 x 900 um per bit, 200 fF)       50% toggle                           13.4 mW
+top clock and logic (about 1,500 flops, 9,400 cells)                                        6.5 mW
+**top**                                                                                     **34.5 mW**
+**block**                                              4 lanes and the top                  **157 mW**
+=====================================================  ===================================  ========
+
+By symmetry the north taps feed the north lanes and half the spine: 78.4 mW,
+or 72.6 mA per rail, of which 56.6 mA is drawn along the lanes' height and 16.0
+mA in the spine.
+
+**Top.** The vertical path from the north edge strap to the spine has 2 x 60
+um of lane straps plus the top's 32 um, 152 um of TopMetal1 at 0.021 ohm per
+square, or 0.121 ohm over a lane's height. With the lanes' current spread over
+their height and the spine's beyond it, the drop is
+1.38e-4 ohm/um x (16.0 mA x 875 um + 56.6 mA x 875 um / 2), plus 0.2 mV in the
+margin, 5.6 mV. Along the 20-um edge strap, each tap feeds 450 um each way,
+which adds 12.1 mA x 7.25e-4 ohm/um x 450 um / 2 = 2.0 mV. The spine's own
+straps add 0.1 mV. The top's drop is then about 7.7 mV, 0.71% against its
+1.0%. With the top's 32 um alone, as first planned, the vertical path would
+drop 26 mV (2.4%).
+
+**Lane.** The lane's own analysis is fed only at the TopMetal2 crossings,
+about every 100 um along each strap, so the drop along its straps is counted
+in its share. Along a TopMetal1 strap between crossings it is 0.01 mV, along a
+Metal1 rail between straps 218 um apart 0.16 mV, and through the via stack
+from rail to strap 0.14 mV. With the macros' feeds and local peaks of three
+times the average we expect about 1 mV, 0.1% against the lane's 0.6%.
+
+The IR runs of both levels use the activity of the testbench's workload run,
+with six taps per rail at the top (to be measured).
+
+
+Hold buffers
+============
+
+The requirements keep hold buffers under 10% of cell area. The macro inputs
+need about 0.41 ns of hold at the fast corner (data, 0.34 ns for address),
+against about 0.15 ns of clock-to-output from the driving flop and 50 ps of
+uncertainty, so each needs about 0.3 ns of delay, one to two
+``sg13g2_dlygate4sd3_1`` (16.3 um2). The bit-mask pins are tied high and need
+none.
+
+=======================================  ======================================  ===========  ==========
+Where                                    Endpoints                               Cells        Share
+=======================================  ======================================  ===========  ==========
+lane macro inputs                        298 functional pins, about 84 BIST      about 570    3.1%
+                                         nets shared by the four macros
+lane scan hops and input registers       about 5% of flops, a few inputs         about 170    0.9%
+**lane**                                                                                      **4%**
+top macro inputs                         258 functional pins, about 100 BIST     about 540    4.2%
+                                         nets shared by the three macros
+top scan hops and lane boundary          at 0.25 ns boundary skew                about 300    2%
+**top**                                                                                       **6%**
+=======================================  ======================================  ===========  ==========
+
+Shares are of 300,000 um2 per lane and 210,000 um2 in the top, with 1.5 cells
+per macro endpoint. If the lane and top trees were 0.8 ns apart, as far as the
+requirements allow, every boundary net in the late direction would need about
+three delay cells, some 24,000 um2 in the top (11% of its cells). That is why
+we balance the trees to 0.25 ns. The figures after the router's repair are to
+be measured.
+
+
+Hazards settled
+===============
+
+Requests meet on one resource in the places below. The outcome seen at the
+ports is in the interface document (Where requests meet). The mechanism is
+as follows.
+
+* Two lanes on one counter or policer, a configuration access and an update
+  on one entry, and a refill and an update on one policer all take effect in
+  grant order, because the arbiter grants one operation per cycle and U3
+  forwards the newest of the last three results.
+* A rule write and a pass on the same bucket cannot mix, because the entry is
+  written in one memory write on an even edge and the pass reads on an odd
+  one.
+* A pass profile write gives a pass the old or new byte selects, because C2
+  reads the whole register in one cycle. The pass count is fixed at
+  allocation.
+* AHB access during core reset, the post-reset clear or after BIST start gets
+  ERROR by class, and the clear is never overwritten by an early write.
+* BIST start during traffic waits only for passes and updates in flight, at
+  most 13 cycles, and queued results are dropped.
+* The descriptor memory's odd edge serves the final write first, then the
+  retire read and the ingress write in turn. The final write cannot wait,
+  because its pass is already in the pipeline.
+* The same-tag spacing of 10 cycles and the masked pick keep a tag's state
+  read after its own state write.
+
+The review table of these cases, with the tests that cover them, is in the
+*gahnite-acl design review*.
