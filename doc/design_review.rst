@@ -1,0 +1,224 @@
+=========================
+gahnite-acl design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and
+pin counts against the floorplan, budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards) and reported only faults
+that they could show with a failing case. DR-1 to DR-11 come from that round.
+DR-12 to DR-16 come from a second pass over the BIST, the frame bus and the
+configuration bridge, and DR-17 and DR-18 from deriving the specification's
+sizes and crossings. Every fix below is in the *gahnite-acl specification*
+and the *gahnite-acl interface*, and the last column names the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - high
+     - TopMetal2 runs east to west, so current from the north and south taps
+       reaches the spine and the lanes only on TopMetal1. The top owns about
+       32 um of it per rail (channel and margins), 0.57 ohm over a lane's
+       height, which drops about 26 mV (2.4%) at peak against the top's 1.0%.
+     - The lanes' TopMetal1 straps run the full lane height, at least 60 um
+       per rail per lane, and are the vertical supply path (0.12 ohm, top drop
+       about 0.71% in all). The lane's IR run is fed only at the TopMetal2
+       crossings. If the top's analysis does not carry current through the
+       lanes' straps, the top adds its own.
+     - Hand estimate in the specification (Static IR drop). IR run of each
+       level, with six taps per rail at the top.
+   * - DR-2
+     - high
+     - ``hresetn`` released through a two-flop synchronizer: the master's
+       first NONSEQ after reset is sampled while the slave is still in reset
+       and is dropped with OKAY. ``trst_n`` alike: the IDCODE sequence right
+       after ``trst_n`` lands in the wrong TAP state.
+     - ``hresetn`` and ``trst_n`` are used directly and timed as inputs of
+       their own clocks. Only ``rst_n`` has a synchronizer.
+     - Testbench: an AHB write and read in the first ``hclk`` cycle after
+       ``hresetn``, and an IDCODE read straight after ``trst_n``.
+   * - DR-3
+     - high
+     - Toggle handshake with one side reset: ``rst_n`` alone after an odd
+       number of transfers replays the last write, ``rst_n`` during an open
+       transfer completes it with OKAY and loses it, and ``hresetn`` alone
+       starts an access that no master issued.
+     - Four-phase handshake. The core acts only on a request seen rising
+       after its own reset, the fabric side starts only while the
+       acknowledge is low, and a synchronized core-in-reset flag ends an open
+       transfer with ERROR. The minimum reset lengths cover the other side's
+       synchronizer.
+     - Testbench: each reset alone during an open AHB transfer and after an
+       odd number of transfers, at its minimum length, in each cycle of the
+       transfer.
+   * - DR-4
+     - medium
+     - ``act_ready`` is a registered lane input, so a lane granted at edge
+       *e* still drives the same action at *e* + 1 and is granted again. The
+       counter gets twice the length, the policer is charged twice, and the
+       result leaves twice.
+     - The act port runs on credits, two per lane, returned on
+       ``act_credit``, with a two-entry input buffer per lane in the top.
+     - Testbench: one lane alone with back-to-back actions, counters,
+       policers and result counts against the model.
+   * - DR-5
+     - medium
+     - The two-cycle pick samples ready bits at the edge where the previous
+       pick issues, so the tag just issued is picked again, and its second
+       pass reads the state before the first pass writes it.
+     - The pick masks the tag in issue.
+     - Testbench: a single descriptor of eight passes, and an assertion that
+       no tag issues while it has a pass in flight.
+   * - DR-6
+     - medium
+     - A profile's pass count rewritten during traffic leaves a tag with no
+       passes left that never ran its last pass. It never retires, the ring
+       fills, and ``desc_ready`` stays low until reset.
+     - Each tag's pass count is taken at allocation and kept in the
+       scheduler (64 x 6 bits with the pass index).
+     - Testbench: profile rewrites during sustained traffic.
+   * - DR-7
+     - medium
+     - The post-reset clear (512 cycles) is not ordered against
+       configuration: a rule or policer write accepted with OKAY in the first
+       cycles after reset is overwritten with zero when the clear reaches it.
+     - Until the clear ends, memory and lane accesses get ERROR and refills
+       stay off. ID and STATUS answer, and STATUS has an initialized bit.
+     - Testbench: configuration accesses in the first cycle after ``rst_n``
+       ends and through the clear.
+   * - DR-8
+     - medium
+     - The state memory is never cleared, so a new tag's first pass merges
+       the previous occupant's state or a BIST pattern into its action.
+     - Pass 0 ignores the state read and starts from an empty state.
+     - Testbench: traffic after BIST and reset. Gate-level runs from random
+       start states.
+   * - DR-9
+     - medium
+     - BIST entry and exit break the macros' rule of no access in the cycle
+       before and after ``BIST_EN`` changes, because refills, configuration
+       and the post-reset clear keep issuing.
+     - A fixed entry and exit sequence stops every requester, waits until no
+       pass and no update is in flight, and holds every MEN and BIST_MEN low
+       for a cycle around the switch.
+     - An assertion on every macro in the testbench. BIST started during
+       traffic and during the clear.
+   * - DR-10
+     - medium
+     - BIST started while one result port is held not ready: that lane's
+       ring can never drain, so BIST never starts and never reports.
+     - BIST waits only until no pass and no update is in flight (at most 13
+       cycles). Queued results are dropped, and the core reset that must
+       follow BIST clears the rest.
+     - Testbench: BIST with ``res2_ready`` held low.
+   * - DR-11
+     - medium
+     - The lane was to be timed in four modes, but the requirements ask for
+       all five modes at every level.
+     - The lane also has a ``tap`` mode, with the functional constraints,
+       because it keeps running on ``clk`` while the TAP shifts.
+     - Sign-off of ``acl_lane`` in five modes.
+   * - DR-12
+     - medium
+     - The two-port BIST reads by port A in March elements 1, 3 and 5 and by
+       port B in 2 and 4, so port A only ever reads and writes the
+       background and port B its complement. Bit 31 is 0 in all six standard
+       32-bit backgrounds, so port A never reads a 1 in bit 31, and a
+       stuck-at-0 on its bit 31 passes.
+     - A seventh background, 0xFFFF_FFFF, gives every bit both values on
+       both ports, at 7 x 10 x 256 = 17,920 cycles. The lanes' single-port
+       macros need no extra background, because their one port reads both
+       the background and its complement.
+     - Testbench: BIST with bit 31 of port A's read data forced to 0 on the
+       counter macro reports macro 16. BIST done within 18,000 cycles.
+   * - DR-13
+     - high
+     - During and after BIST the lanes keep retiring descriptors and the top
+       keeps granting them, so the descriptor memory's test patterns leave as
+       results, and ingress writes corrupt the test.
+     - BIST entry also stops ingress writes, retire reads and lane grants,
+       and empties the result FIFOs. Traffic stays stopped until the next
+       core reset, and no result leaves from BIST start on.
+     - Testbench: BIST started during sustained traffic, with no result from
+       BIST start until the core reset, and traffic after the reset against
+       the model.
+   * - DR-14
+     - medium
+     - The frame bus stages were to be clock-gated by a valid bit, but the
+       bus has no known valid bit, so a gated stage would drop or repeat
+       frame data.
+     - Both stages are clocked every cycle, with no gate and no reset. Their
+       clock power (about 3.5 mW) is in the IR estimate.
+     - Testbench: ``bus_out`` equals ``bus_in`` of two cycles earlier, with
+       new random data every cycle, through core reset and BIST. IR run of
+       the top with the bus at 50% toggle.
+   * - DR-15
+     - high
+     - A reset of one domain clears an AHB holding register (address, write
+       data or read data) that the other domain is still reading, so the
+       core writes a wrong word or the master reads a wrong one.
+     - The holding registers have no reset and load only when a request or
+       a response starts.
+     - Testbench: each reset alone in each cycle of a transfer between
+       clocks, checking the address, write data and read data of every
+       completed transfer.
+   * - DR-16
+     - medium
+     - An AHB access to a memory or a lane during BIST waits for the BIST to
+       end, which blocks the bus for 18,000 cycles, and then returns a test
+       pattern.
+     - From BIST start until the next core reset, memory and lane accesses
+       get ERROR with no effect, also one already waiting in the bridge. ID,
+       STATUS, CTRL and the BIST registers answer.
+     - Testbench: memory and lane accesses during BIST and after it until
+       the core reset, and STATUS and BIST_STATUS polled during BIST.
+   * - DR-17
+     - medium
+     - With lane ports at the inner ends of the spine edges, the north lanes'
+       314 port nets and the 132 descriptor nets of lanes 2 and 3 must cross
+       the spine's macro row, which blocks Metal1 to Metal4. Only TopMetal1
+       crosses it, with about 500 free tracks for 446 nets.
+     - Lane ports sit on the outer 250 um of the spine edge, beside the
+       macro row, and each lane's input buffer and result FIFO at that end of
+       the spine. If the spine's long nets prove too congested, the spine
+       grows from 350 to about 420 um.
+     - The floorplan check of pin sides in CI. Congestion of the top's first
+       global route.
+   * - DR-18
+     - high
+     - A TAP BIST start sent as a toggling level: a core reset after an odd
+       number of TAP starts resets the synchronized copy, and a TAP reset
+       alone clears the level, so the core sees a change and starts BIST in
+       mid-traffic.
+     - The TAP sends a one-``tck`` start pulse. The core holds its
+       synchronized copy as "seen" while in reset, so a pulse that overlaps
+       the end of a core reset starts nothing, and a TAP reset makes no
+       pulse. ``tck`` stays below half the core frequency.
+     - Testbench: ``rst_n`` alone and ``trst_n`` alone after one and after
+       two TAP starts start no BIST, and a TAP start that overlaps the end of
+       a core reset starts none.
+
+Notes from the same rounds that are not faults: the tightest boundary path is
+``desc_ready`` of lanes 2 and 3 to the north edge (about 6.9 of 7.5 ns). The
+macro inputs need about 0.4 ns of hold at the fast corner, so the bit-mask
+pins are tied high, which keeps hold buffers near 4% of the lane's cells and
+6% of the top's. The die is 2 x 1,310 + 40 + 2 x 20 um wide only with 20-um
+margins, which are in the plan.
+
+Cases checked and found sound: the edge parity of every single-port macro and
+the same-tag spacing of 10 cycles; 16.7 Mpps at four passes and 22.2 Mpps at
+one to three; forwarding distances 1 to 3 in the update pipeline and its load
+of 0.56 operations per cycle; the refill period of 30.7 us; the BIST cycle
+counts (17,920 in the lanes and the top, against 25,000); scan chain balance
+and the lockup latch polarity; lane and spine areas against the outline; pin
+and track counts on every edge and on TopMetal1; the macro read paths against
+7.5 ns; the port budgets; and the IR limit conversion (2% at 1.25 times the
+peak is 1.6% at the peak).
