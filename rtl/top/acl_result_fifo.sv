@@ -1,9 +1,11 @@
 // Result queue of one lane, with reservation of its places at grant
 //
-// Every entry is reserved when the arbiter grants an operation of this lane, so
+// Every place is reserved when the arbiter grants an operation of this lane, so
 // the lane is granted only while the queue has a place for every operation still
-// in the update pipeline plus the new one. The head entry drives the result port
-// straight from its flops. Under bist_stop the queue is emptied and stays empty.
+// in the update pipeline plus the new one. The queue is a head register, which
+// drives the result port, and a ring of three entries behind it. res_ready only
+// loads the head and moves the ring's pointers, to keep the port's input path
+// short. Under bist_stop the queue is emptied and stays empty.
 module acl_result_fifo
   import acl_top_pkg::*;
 (
@@ -22,49 +24,83 @@ module acl_result_fifo
   output logic [31:0] res_action
 );
 
-  localparam int DEPTH = 4;
+  localparam int RING = 3;
 
-  logic [DEPTH-1:0]               entry_valid;
-  logic [ACTION_RED:ACTION_LANE_LO] entry_action [DEPTH];
-  logic [2:0]                     reserved;
-  logic                           pop;
-  logic [DEPTH-1:0]               shifted_valid;
-  logic [DEPTH:0]                 filled;
-  logic [DEPTH-1:0]               write_entry;
+  logic                             head_valid;
+  logic [ACTION_RED:ACTION_LANE_LO] head_action;
+  logic [ACTION_RED:ACTION_LANE_LO] ring_action [RING];
+  logic [1:0]                       ring_count;
+  logic [1:0]                       read_index;
+  logic [1:0]                       write_index;
+  logic [2:0]                       reserved;
+  logic                             pop;
+  logic                             load_head;
+  logic                             ring_empty;
+  logic                             bypass;
+  logic                             ring_push;
+  logic                             ring_pop;
 
-  assign pop = entry_valid[0] && res_ready;
+  assign pop        = head_valid && res_ready;
+  assign load_head  = !head_valid || res_ready;
+  assign ring_empty = ring_count == 2'd0;
 
-  // place of a push after this cycle's pop
-  assign shifted_valid = pop ? {1'b0, entry_valid[DEPTH-1:1]} : entry_valid;
+  // A push into an empty ring while the head is free goes straight to the head.
+  assign bypass    = push && ring_empty && load_head;
+  assign ring_push = push && !bypass;
+  assign ring_pop  = load_head && !ring_empty;
 
-  assign filled      = {shifted_valid, 1'b1};
-  assign write_entry = {DEPTH{push}} & filled[DEPTH-1:0] & ~filled[DEPTH:1];
-
+  // head
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
+      head_valid <= 1'b0;
     end else if (bist_stop) begin
-      entry_valid <= '0;
-    end else begin
-      entry_valid <= shifted_valid | write_entry;
+      head_valid <= 1'b0;
+    end else if (load_head) begin
+      head_valid <= !ring_empty || push;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      if (write_entry[i]) begin
-        entry_action[i] <= push_action[ACTION_RED:ACTION_LANE_LO];
-      end else if (pop) begin
-        entry_action[i] <= entry_action[i+1];
-      end
-    end
-    if (write_entry[DEPTH-1]) begin
-      entry_action[DEPTH-1] <= push_action[ACTION_RED:ACTION_LANE_LO];
+    if (load_head) begin
+      head_action <= ring_empty ? push_action[ACTION_RED:ACTION_LANE_LO] : ring_action[read_index];
     end
   end
 
-  assign res_valid  = entry_valid[0];
-  assign res_action = {entry_action[0], 3'b000};
+  // ring; the write place takes every push, which is harmless when it bypasses
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RING; i++) begin
+      if (push && write_index == 2'(i)) begin
+        ring_action[i] <= push_action[ACTION_RED:ACTION_LANE_LO];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_count  <= '0;
+      read_index  <= '0;
+      write_index <= '0;
+    end else if (bist_stop) begin
+      ring_count  <= '0;
+      read_index  <= '0;
+      write_index <= '0;
+    end else begin
+      if (ring_push && !ring_pop) begin
+        ring_count <= ring_count + 2'd1;
+      end else if (ring_pop && !ring_push) begin
+        ring_count <= ring_count - 2'd1;
+      end
+      if (ring_push) begin
+        write_index <= (write_index == 2'(RING - 1)) ? 2'd0 : write_index + 2'd1;
+      end
+      if (ring_pop) begin
+        read_index <= (read_index == 2'(RING - 1)) ? 2'd0 : read_index + 2'd1;
+      end
+    end
+  end
+
+  assign res_valid  = head_valid;
+  assign res_action = {head_action, 3'b000};
 
   // reservations: queued results plus operations in flight
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,10 +113,10 @@ module acl_result_fifo
     end
   end
 
-  assign room = reserved != DEPTH[2:0];
+  assign room = reserved != 3'(RING + 1);
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n || bist_stop)
-    push |-> !shifted_valid[DEPTH-1]);
+    ring_push |-> ring_count != 2'(RING) || ring_pop);
 
   reserve_with_room: assert property (@(posedge clk) disable iff (!rst_n)
     reserve |-> room);

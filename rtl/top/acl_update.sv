@@ -210,19 +210,17 @@ module acl_update
   end
 
   // Operations one, two and three ahead of the U2 operation are in U3, U4 and
-  // the first history stage now; they will be one stage further on when it reaches U3.
+  // the history stage now. The older two are known here, so their data is
+  // chosen now and U3 is left a three-way select.
   logic             u3_valid;
   update_op_t       u3_op;
   logic [2:0]       u4_touch;
   logic [7:0]       u4_counter_index;
   logic [7:0]       u4_policer_index;
   logic [2:0][31:0] u4_data;
-  logic [2:0]       history1_touch;
-  logic [2:0][7:0]  history1_addr;
-  logic [2:0][31:0] history1_data;
-  logic [2:0]       history2_touch;
-  logic [2:0][7:0]  history2_addr;
-  logic [2:0][31:0] history2_data;
+  logic [2:0]       history_touch;
+  logic [2:0][7:0]  history_addr;
+  logic [2:0][31:0] history_data;
 
   logic [2:0][7:0]  u2_addr;
   logic [2:0][7:0]  u3_addr;
@@ -230,10 +228,10 @@ module acl_update
   logic [2:0]       match1;
   logic [2:0]       match2;
   logic [2:0]       match3;
-  logic [2:0]       select1;
-  logic [2:0]       select2;
-  logic [2:0]       select3;
+  logic [2:0]       select_newest;
+  logic [2:0]       select_older;
   logic [2:0]       select_read;
+  logic [2:0][31:0] older_data;
 
   assign u2_addr = {u2_op.policer_index, u2_op.policer_index, u2_op.counter_index};
   assign u3_addr = {u3_op.policer_index, u3_op.policer_index, u3_op.counter_index};
@@ -243,15 +241,17 @@ module acl_update
     for (int m = 0; m < 3; m++) begin
       match1[m] = u3_valid && u3_op.touch[m] && u3_addr[m] == u2_addr[m];
       match2[m] = u4_touch[m] && u4_addr[m] == u2_addr[m];
-      match3[m] = history1_touch[m] && history1_addr[m] == u2_addr[m];
+      match3[m] = history_touch[m] && history_addr[m] == u2_addr[m];
     end
   end
 
   always_ff @(posedge clk) begin
-    select1     <= match1;
-    select2     <= match2 & ~match1;
-    select3     <= match3 & ~match2 & ~match1;
-    select_read <= ~(match1 | match2 | match3);
+    for (int m = 0; m < 3; m++) begin
+      select_newest[m] <= match1[m];
+      select_older[m]  <= !match1[m] && (match2[m] || match3[m]);
+      select_read[m]   <= !(match1[m] || match2[m] || match3[m]);
+      older_data[m]    <= match2[m] ? u4_data[m] : history_data[m];
+    end
   end
 
   // ------------------------------------------------------------------
@@ -273,10 +273,9 @@ module acl_update
 
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      current[m] = (u4_data[m]       & {32{select1[m]}})
-                 | (history1_data[m] & {32{select2[m]}})
-                 | (history2_data[m] & {32{select3[m]}})
-                 | (read_data[m]     & {32{select_read[m]}});
+      current[m] = (u4_data[m]    & {32{select_newest[m]}})
+                 | (older_data[m] & {32{select_older[m]}})
+                 | (read_data[m]  & {32{select_read[m]}});
     end
   end
 
@@ -285,12 +284,14 @@ module acl_update
   logic                    u3_cfg_read;
   logic                    u3_cfg_write;
   logic [2:0]              u3_touch;
-  logic [LENGTH_WIDTH-1:0] length;
+  logic [31:0]             length;
   logic [31:0]             counter_sum;
   logic                    conform;
   logic [31:0]             token_less;
-  logic [32:0]             refill_sum;
+  logic [15:0]             refill;
   logic [15:0]             burst;
+  logic [32:0]             refill_sum;
+  logic [33:0]             refill_over;
   logic [31:0]             token_refilled;
   logic [2:0][31:0]        u3_data;
   logic [2:0]              u3_write;
@@ -302,14 +303,20 @@ module acl_update
   assign u3_cfg_write = u3_valid && u3_op.cfg_op && u3_op.cfg_write;
   assign u3_touch     = u3_op.touch & {3{u3_valid}};
 
-  assign length      = u3_op.operand[LENGTH_WIDTH-1:0];
-  assign counter_sum = current[COUNTER] + u3_op.operand;
-  assign conform     = current[TOKEN] >= {{(32-LENGTH_WIDTH){1'b0}}, length};
-  assign token_less  = current[TOKEN] - {{(32-LENGTH_WIDTH){1'b0}}, length};
+  // Only the low 14 bits of the operand are added, so the upper bits take a
+  // short increment or decrement.
+  assign length      = {{(32-LENGTH_WIDTH){1'b0}}, u3_op.operand[LENGTH_WIDTH-1:0]};
+  assign counter_sum = current[COUNTER] + length;
+  assign conform     = current[TOKEN] >= length;
+  assign token_less  = current[TOKEN] - length;
 
+  // The burst cap is taken from the sign of token + refill - burst - 1, a
+  // three-input sum computed beside token + refill rather than after it.
+  assign refill         = current[POLCFG][POLCFG_REFILL_HI:0];
   assign burst          = current[POLCFG][31:POLCFG_BURST_LO];
-  assign refill_sum     = {1'b0, current[TOKEN]} + {17'd0, current[POLCFG][POLCFG_REFILL_HI:0]};
-  assign token_refilled = (refill_sum > {17'd0, burst}) ? {16'd0, burst} : refill_sum[31:0];
+  assign refill_sum     = {1'b0, current[TOKEN]} + {17'd0, refill};
+  assign refill_over    = {2'b00, current[TOKEN]} + {18'd0, refill} + {18'h3ffff, ~burst};
+  assign token_refilled = refill_over[33] ? refill_sum[31:0] : {16'd0, burst};
 
   always_comb begin
     if (u3_cfg_write) begin
@@ -410,23 +417,19 @@ module acl_update
                      | (u4_data[POLCFG]  & {32{u4_touch[POLCFG]}});
 
   // ------------------------------------------------------------------
-  // Forwarding history, distance 2 and 3
+  // Forwarding history, the operation after U4
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      history1_touch <= '0;
-      history2_touch <= '0;
+      history_touch <= '0;
     end else begin
-      history1_touch <= u4_touch;
-      history2_touch <= history1_touch;
+      history_touch <= u4_touch;
     end
   end
 
   always_ff @(posedge clk) begin
-    history1_addr <= u4_addr;
-    history1_data <= u4_data;
-    history2_addr <= history1_addr;
-    history2_data <= history1_data;
+    history_addr <= u4_addr;
+    history_data <= u4_data;
   end
 
   assign update_idle = !(u1_valid || u2_valid || u3_valid || u4_valid || u4_write != '0);
