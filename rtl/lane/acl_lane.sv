@@ -177,6 +177,7 @@ module acl_lane #(
   logic                          queue_pop;
   logic                          alloc_valid;
   logic [TAG_WIDTH-1:0]          alloc_tag;
+  logic [DESC_PROFILE_WIDTH-1:0] alloc_profile;
   logic [PASS_WIDTH-1:0]         alloc_passes;
   logic                          issue_valid;
   logic [TAG_WIDTH-1:0]          issue_tag;
@@ -222,37 +223,37 @@ module acl_lane #(
   );
 
   acl_lane_ring u_ring (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .test_mode    (test_mode),
-    .phase        (phase),
-    .stopped      (stopped),
-    .queue_valid  (queue_valid),
-    .queue_data   (queue_data),
-    .queue_pop    (queue_pop),
-    .alloc_valid  (alloc_valid),
-    .alloc_tag    (alloc_tag),
-    .issue_valid  (issue_valid),
-    .issue_tag    (issue_tag),
-    .final_valid  (final_valid),
-    .final_tag    (update_tag),
-    .final_word   (final_word),
-    .done         (done),
-    .retire_valid (retire_valid),
-    .retire_tag   (retire_tag),
-    .desc_read    (desc_read),
-    .act_valid    (act_valid),
-    .act_action   (act_action),
-    .act_length   (act_length),
-    .act_credit   (act_credit),
-    .desc_men     (desc_men),
-    .desc_wen     (desc_wen),
-    .desc_ren     (desc_ren),
-    .desc_addr    (desc_addr),
-    .desc_din     (desc_din),
-    .head         (head),
-    .tags_in_ring (tags_in_ring),
-    .busy         (ring_busy)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .phase         (phase),
+    .stopped       (stopped),
+    .queue_valid   (queue_valid),
+    .queue_data    (queue_data),
+    .queue_pop     (queue_pop),
+    .alloc_valid   (alloc_valid),
+    .alloc_tag     (alloc_tag),
+    .alloc_profile (alloc_profile),
+    .issue_valid   (issue_valid),
+    .issue_tag     (issue_tag),
+    .final_valid   (final_valid),
+    .final_tag     (update_tag),
+    .final_word    (final_word),
+    .done          (done),
+    .retire_valid  (retire_valid),
+    .retire_tag    (retire_tag),
+    .desc_read     (desc_read),
+    .act_valid     (act_valid),
+    .act_action    (act_action),
+    .act_length    (act_length),
+    .act_credit    (act_credit),
+    .desc_men      (desc_men),
+    .desc_wen      (desc_wen),
+    .desc_ren      (desc_ren),
+    .desc_addr     (desc_addr),
+    .desc_din      (desc_din),
+    .head          (head),
+    .tags_in_ring  (tags_in_ring),
+    .busy          (ring_busy)
   );
 
   acl_lane_sched u_sched (
@@ -265,7 +266,7 @@ module acl_lane #(
     .alloc_valid   (alloc_valid),
     .alloc_tag     (alloc_tag),
     .alloc_passes  (alloc_passes),
-    .alloc_profile (queue_data[DESC_PROFILE_LSB +: DESC_PROFILE_WIDTH]),
+    .alloc_profile (alloc_profile),
     .update_valid  (update_valid),
     .update_tag    (update_tag),
     .update_last   (update_last),
@@ -330,7 +331,7 @@ module acl_lane #(
     .cfg_err         (cfg_err),
     .cfg_rdata       (cfg_rdata),
     .cfg_ready_state (cfg_ready_state),
-    .alloc_profile   (queue_data[DESC_PROFILE_LSB +: DESC_PROFILE_WIDTH]),
+    .alloc_profile   (alloc_profile),
     .alloc_passes    (alloc_passes),
     .profile_index   (profile_index),
     .profile_pass    (profile_pass),

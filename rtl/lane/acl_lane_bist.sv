@@ -47,16 +47,19 @@ module acl_lane_bist (
 
   // Pin registers; a stop holds until reset
   logic run;
+  logic quiet;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stopped <= 1'b0;
       run <= 1'b0;
       bist_quiet <= 1'b0;
+      quiet <= 1'b0;
     end else begin
       stopped <= stopped | bist_stop;
       run <= bist_run;
       bist_quiet <= stopped & ~lane_busy;
+      quiet <= stopped & ~lane_busy;
     end
   end
 
@@ -111,7 +114,7 @@ module acl_lane_bist (
     end else begin
       case (state)
         IDLE: begin
-          if (run & bist_quiet) begin
+          if (run & quiet) begin
             state <= PREPARE;
           end
         end

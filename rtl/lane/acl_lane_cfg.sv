@@ -210,9 +210,13 @@ module acl_lane_cfg (
 
   assign clear_issue = phase & clearing & ~clear_last & ~stopped;
 
+  // The port flop drives only the pin; clear_done is its copy for the lane
+  logic clear_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ready_state <= 1'b0;
+      clear_done <= 1'b0;
       clear_bucket <= '0;
       clear_last <= 1'b0;
     end else begin
@@ -222,11 +226,12 @@ module acl_lane_cfg (
       end
       if (clear_last & ~phase) begin
         cfg_ready_state <= 1'b1;
+        clear_done <= 1'b1;
       end
     end
   end
 
-  assign clearing = ~cfg_ready_state;
+  assign clearing = ~clear_done;
 
   // Even-cycle registers of the rule macros
   logic                    even_men0;
@@ -274,7 +279,6 @@ module acl_lane_cfg (
   logic [31:0] read_value;
   logic [63:0] rule_entry;
   logic        respond;
-  logic        respond_clock;
 
   assign rule_entry = rule_way ? rule1_read : rule0_read;
 
@@ -293,18 +297,12 @@ module acl_lane_cfg (
 
   assign respond = (request & ~rule_start) | (rule_active & request_write) | rule_read_captured | rule_abort;
 
-  acl_clock_gate u_respond_gate (
-    .clk       (clk),
-    .enable    (respond),
-    .test_mode (test_mode),
-    .gclk      (respond_clock)
-  );
-
-  always_ff @(posedge respond_clock or negedge rst_n) begin
+  // Port flops on the free clock, as a gate's delay would eat into the output budget
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata <= '0;
       cfg_err <= 1'b0;
-    end else begin
+    end else if (respond) begin
       cfg_rdata <= (request_write | (request & request_error) | rule_abort) ? '0 : read_value;
       cfg_err <= (request & request_error) | rule_abort;
     end

@@ -23,6 +23,9 @@ module acl_lane_ingress #(
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
+  // The port flop drives only the pin; accepting is its copy for the lane
+  logic accepting;
+
   // Pin registers
   logic                  taken;
   logic [DESC_WIDTH-1:0] taken_data;
@@ -31,7 +34,7 @@ module acl_lane_ingress #(
     if (!rst_n) begin
       taken <= 1'b0;
     end else begin
-      taken <= desc_valid & desc_ready;
+      taken <= desc_valid & accepting;
     end
   end
 
@@ -47,7 +50,7 @@ module acl_lane_ingress #(
   logic [COUNT_WIDTH:0]     committed;
 
   assign count_next = count + COUNT_WIDTH'(taken) - COUNT_WIDTH'(pop);
-  assign committed = {1'b0, count_next} + (COUNT_WIDTH + 1)'(desc_ready);
+  assign committed = {1'b0, count_next} + (COUNT_WIDTH + 1)'(accepting);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,6 +58,7 @@ module acl_lane_ingress #(
       read_pointer <= '0;
       count <= '0;
       desc_ready <= 1'b0;
+      accepting <= 1'b0;
     end else begin
       if (taken) begin
         if (write_pointer == POINTER_WIDTH'(DEPTH - 1)) begin
@@ -72,6 +76,7 @@ module acl_lane_ingress #(
       end
       count <= count_next;
       desc_ready <= accept_enable & (committed < (COUNT_WIDTH + 1)'(DEPTH));
+      accepting <= accept_enable & (committed < (COUNT_WIDTH + 1)'(DEPTH));
     end
   end
 

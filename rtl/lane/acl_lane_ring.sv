@@ -7,7 +7,6 @@
 module acl_lane_ring (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  input  logic                                  test_mode,
   input  logic                                  phase,
   input  logic                                  stopped,
   // Ingress queue head
@@ -17,6 +16,7 @@ module acl_lane_ring (
   // Allocation
   output logic                                  alloc_valid,
   output logic [acl_lane_pkg::TAG_WIDTH-1:0]    alloc_tag,
+  output logic [acl_lane_pkg::DESC_PROFILE_WIDTH-1:0] alloc_profile,
   // Issue, odd cycle
   input  logic                                  issue_valid,
   input  logic [acl_lane_pkg::TAG_WIDTH-1:0]    issue_tag,
@@ -83,8 +83,6 @@ module acl_lane_ring (
   assign ingress_grant = ~phase & ~final_valid & ingress_request & ~(retire_first & retire_request);
 
   assign queue_pop = ingress_grant;
-  assign alloc_valid = ingress_grant;
-  assign alloc_tag = tail_pointer[TAG_WIDTH-1:0];
   assign retire_valid = retire_grant;
   assign retire_tag = retire_pointer[TAG_WIDTH-1:0];
 
@@ -101,6 +99,7 @@ module acl_lane_ring (
       tags_in_ring <= '0;
       credits <= 2'd2;
       retire_first <= 1'b0;
+      alloc_valid <= 1'b0;
       retire_read <= 1'b0;
       retire_data <= 1'b0;
       retire_captured <= 1'b0;
@@ -116,6 +115,7 @@ module acl_lane_ring (
         retire_first <= ingress_grant;
       end
       credits <= credits - 2'(retire_grant) + 2'(credit_return);
+      alloc_valid <= ingress_grant;
       retire_read <= retire_grant;
       retire_data <= retire_read;
       retire_captured <= retire_data;
@@ -127,27 +127,22 @@ module acl_lane_ring (
     end
   end
 
-  // Action and length, loaded once per action
-  logic act_enable;
-  logic act_clock;
-
-  assign act_enable = retire_captured & ~stopped;
-
-  acl_clock_gate u_act_gate (
-    .clk       (clk),
-    .enable    (act_enable),
-    .test_mode (test_mode),
-    .gclk      (act_clock)
-  );
-
-  always_ff @(posedge act_clock or negedge rst_n) begin
+  // Action and length, loaded once per action; the port flops stay on the
+  // free clock because a gate's delay would eat into the output budget
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       act_action <= '0;
       act_length <= '0;
-    end else begin
+    end else if (retire_captured & ~stopped) begin
       act_action <= desc_read[ACTION_WIDTH-1:0];
       act_length <= desc_read[FINAL_LENGTH_LSB +: LENGTH_WIDTH];
     end
+  end
+
+  // The tag is allocated at the edge that writes its descriptor
+  always_ff @(posedge clk) begin
+    alloc_tag <= tail_pointer[TAG_WIDTH-1:0];
+    alloc_profile <= queue_data[DESC_PROFILE_LSB +: DESC_PROFILE_WIDTH];
   end
 
   // Descriptor macro port

@@ -1,10 +1,11 @@
 // Pass scheduler: per-tag tables and the pick of the oldest ready tag.
 // A tag is ready when it is allocated, has passes left and no pass in flight.
 // The pick takes the two cycles of one slot: the even cycle reduces the ready
-// bits to eight groups, the odd cycle chooses the group, and the tag issues at
-// the edge that starts the next even cycle. The ready bits are read after the
-// slot's first edge, where the tag issued there has already cleared its own
-// bit, so a tag is never picked again while its pass is in flight.
+// bits to eight groups of eight, once for the tags from the head up and once
+// for all, the odd cycle chooses the group, and the tag issues at the edge
+// that starts the next even cycle. The ready bits are read after the slot's
+// first edge, where the tag issued there has already cleared its own bit, so a
+// tag is never picked again while its pass is in flight.
 module acl_lane_sched (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -130,51 +131,71 @@ module acl_lane_sched (
 
   // Pick, even cycle: tags at or above the head are older than those below
   logic [TAG_COUNT-1:0] above_head;
-  logic [TAG_COUNT-1:0] candidates;
-  logic [GROUPS-1:0]    group_any;
-  logic [2:0]           group_first [GROUPS];
+  logic [TAG_COUNT-1:0] older;
+  logic [GROUPS-1:0]    older_any;
+  logic [2:0]           older_first [GROUPS];
+  logic [GROUPS-1:0]    ready_any;
+  logic [2:0]           ready_first [GROUPS];
 
   for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_above
     assign above_head[tag] = (TAG_WIDTH'(tag) >= head);
   end
 
-  assign candidates = ((ready & above_head) != '0) ? (ready & above_head) : ready;
+  assign older = ready & above_head;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
-    logic [7:0] bits;
+    logic [7:0] older_bits;
+    logic [7:0] ready_bits;
 
-    assign bits = candidates[8 * group +: 8];
-    assign group_any[group] = (bits != '0);
+    assign older_bits = older[8 * group +: 8];
+    assign ready_bits = ready[8 * group +: 8];
+    assign older_any[group] = (older_bits != '0);
+    assign ready_any[group] = (ready_bits != '0);
 
     always_comb begin
-      group_first[group] = 3'd0;
+      older_first[group] = 3'd0;
+      ready_first[group] = 3'd0;
       for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        if (bits[bit_index]) begin
-          group_first[group] = 3'(bit_index);
+        if (older_bits[bit_index]) begin
+          older_first[group] = 3'(bit_index);
+        end
+        if (ready_bits[bit_index]) begin
+          ready_first[group] = 3'(bit_index);
         end
       end
     end
   end
 
-  logic [GROUPS-1:0] pick_any;
-  logic [2:0]        pick_first [GROUPS];
+  logic [GROUPS-1:0] pick_older_any;
+  logic [2:0]        pick_older_first [GROUPS];
+  logic [GROUPS-1:0] pick_ready_any;
+  logic [2:0]        pick_ready_first [GROUPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_any <= '0;
+      pick_older_any <= '0;
+      pick_ready_any <= '0;
     end else if (!phase) begin
-      pick_any <= group_any;
+      pick_older_any <= older_any;
+      pick_ready_any <= ready_any;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!phase) begin
-      pick_first <= group_first;
+      pick_older_first <= older_first;
+      pick_ready_first <= ready_first;
     end
   end
 
-  // Pick, odd cycle: lowest group with a candidate
-  logic [2:0] pick_group;
+  // Pick, odd cycle: lowest group with a candidate, the older ones first
+  logic              use_older;
+  logic [GROUPS-1:0] pick_any;
+  logic [2:0]        pick_group;
+  logic [2:0]        pick_first;
+
+  assign use_older = (pick_older_any != '0);
+  assign pick_any = use_older ? pick_older_any : pick_ready_any;
 
   always_comb begin
     pick_group = 3'd0;
@@ -185,8 +206,9 @@ module acl_lane_sched (
     end
   end
 
-  assign issue_valid = phase & (pick_any != '0) & ~stopped;
-  assign issue_tag = {pick_group, pick_first[pick_group]};
+  assign pick_first = use_older ? pick_older_first[pick_group] : pick_ready_first[pick_group];
+  assign issue_valid = phase & (pick_ready_any != '0) & ~stopped;
+  assign issue_tag = {pick_group, pick_first};
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n) issue_valid |-> ready[issue_tag]);
