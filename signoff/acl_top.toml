@@ -44,6 +44,54 @@ lef = "build/acl_lane/acl_lane.lef"
 gds = "build/acl_lane/final.gds"
 lib = { slow = "build/acl_lane/acl_lane_slow.lib", typical = "build/acl_lane/acl_lane_typ.lib", fast = "build/acl_lane/acl_lane_fast.lib" }
 
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.bridge_req"]
+reason = "bridge request, a level of the four-phase handshake, into the core through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.bridge_write", "u_ahb.bridge_addr", "u_ahb.bridge_wdata"]
+reason = "held from the start of a request until its acknowledge; the core copies them once it sees the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.bridge_ack"]
+reason = "bridge acknowledge, a level of the four-phase handshake, into the fabric through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.bridge_err", "u_cfg.bridge_rdata"]
+reason = "held from the acknowledge until the request falls; the fabric takes them once it sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_in_reset", "u_cfg.status_initialized", "u_cfg.status_bist_running", "u_cfg.status_bist_done", "u_cfg.status_bist_fail"]
+reason = "core-in-reset flag and STATUS levels into the fabric, each through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.tap_bist_start"]
+reason = "BIST start from the TAP, a level that toggles once per start, into the core through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.running", "u_bist.done", "u_bist.fail", "u_bist.fail_macro", "u_bist.fail_addr"]
+reason = "BIST_STATUS bits into the TAP, each through two flops; the report is set eight cycles ahead of done, so a copy that shows done shows the report"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist", "tap"]
+reason = "core reset, asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset directly"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

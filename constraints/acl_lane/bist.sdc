@@ -10,4 +10,9 @@ source [file join $here clocks.sdc]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# BIST running: traffic stopped until reset, and the macros on their BIST ports. The engine's registers hold
+# these levels from BIST entry to the next reset, so the functional requests that they shut out are not timed.
+set_case_analysis 1 [get_pins {u_bist.stopped*/Q}]
+set_case_analysis 1 [get_pins {u_bist.bist_en*/Q}]
+
 source [file join $here ports.sdc]
