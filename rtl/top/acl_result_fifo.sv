@@ -60,9 +60,19 @@ module acl_result_fifo
     end
   end
 
+  logic [ACTION_RED:ACTION_LANE_LO] ring_head;
+
+  always_comb begin
+    case (read_index)
+      2'd0:    ring_head = ring_action[0];
+      2'd1:    ring_head = ring_action[1];
+      default: ring_head = ring_action[2];
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_action <= ring_empty ? push_action[ACTION_RED:ACTION_LANE_LO] : ring_action[read_index];
+      head_action <= ring_empty ? push_action[ACTION_RED:ACTION_LANE_LO] : ring_head;
     end
   end
 
