@@ -1,7 +1,7 @@
 // AHB-Lite configuration slave, fabric side of the configuration bridge.
-// ID and STATUS are answered here with no wait state; every other aligned word
-// access is passed to the core domain as a four-phase request and the data phase
-// waits with hreadyout low until the synchronized acknowledge returns. A new
+// ID and STATUS are answered here with no wait state. Every other aligned word
+// access is passed to the core domain as a four-phase request, and the data
+// phase waits with hreadyout low until the synchronized acknowledge returns. A new
 // request starts only while the acknowledge is seen low, and a core that is seen
 // in reset ends the transfer with the two-cycle ERROR response.
 module acl_ahb_slave
@@ -46,7 +46,8 @@ module acl_ahb_slave
 
   phase_t      phase;
   phase_t      phase_next;
-  logic        ack_low;
+  logic        ack_sync;
+  logic [1:0]  ack_settle;
   logic        ack_seen;
   logic        core_reset_seen;
   logic        initialized_seen;
@@ -64,18 +65,26 @@ module acl_ahb_slave
   logic [15:0] pending_addr;
   logic        pending_write;
 
-  // acknowledge, seen high while hresetn is low
-  // The synchronizer runs on the inverted level so that its reset value means
-  // "acknowledge high": after hresetn the first request waits until the core's
-  // acknowledge of a transfer cut by the reset is seen low.
+  // acknowledge
+  // It counts as high until the synchronizer holds a sample taken after
+  // hresetn, so the first request waits until the acknowledge of a transfer cut
+  // by the reset is seen low.
   acl_sync #(.WIDTH(1)) u_ack_sync (
     .clk   (hclk),
     .rst_n (hresetn),
-    .d     (~bridge_ack),
-    .q     (ack_low)
+    .d     (bridge_ack),
+    .q     (ack_sync)
   );
 
-  assign ack_seen = ~ack_low;
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ack_settle <= '0;
+    end else begin
+      ack_settle <= {ack_settle[0], 1'b1};
+    end
+  end
+
+  assign ack_seen = ack_sync || !ack_settle[1];
 
   // core state, tracked through hresetn
   // These synchronizers have no reset so that STATUS and the core-in-reset flag

@@ -46,7 +46,8 @@ module acl_bist_ctrl
   localparam int REPORT_LEAD = 8;
 
   control_step_t step;
-  logic       tap_low;
+  logic       tap_sync;
+  logic [1:0] tap_settle;
   logic       tap_seen;
   logic       tap_seen_last;
   logic       start;
@@ -60,20 +61,20 @@ module acl_bist_ctrl
   logic [4:0] first_macro;
   logic [7:0] first_addr;
 
-  // TAP start, seen high while the core is in reset
-  // The inverted synchronizer and a last value of 1 make a start pulse that
-  // spans the end of the reset count as already taken.
+  // TAP start
+  // It counts as high until the synchronizer holds a sample taken after the
+  // reset, so a start pulse that spans the end of the reset is not taken.
   acl_sync #(.WIDTH(1)) u_tap_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (~tap_bist_start),
-    .q     (tap_low)
+    .d     (tap_bist_start),
+    .q     (tap_sync)
   );
 
-  assign tap_seen = ~tap_low;
+  assign tap_seen = tap_sync || !tap_settle[1];
   assign start    = bist_start_ahb || (tap_seen && !tap_seen_last);
 
-  // lowest failing macro: lanes in order, then the top memories
+  // lowest failing macro, lanes first
   always_comb begin
     any_fail    = 1'b1;
     first_macro = BIST_MACRO_COUNTER + {3'd0, engine_fail_macro};
@@ -101,6 +102,7 @@ module acl_bist_ctrl
     if (!rst_n) begin
       step          <= CONTROL_IDLE;
       tap_seen_last <= 1'b1;
+      tap_settle    <= '0;
       bist_stop     <= 1'b0;
       bist_run      <= 1'b0;
       report_count  <= '0;
@@ -111,6 +113,7 @@ module acl_bist_ctrl
       fail_addr     <= '0;
     end else begin
       tap_seen_last <= tap_seen;
+      tap_settle    <= {tap_settle[0], 1'b1};
 
       case (step)
         CONTROL_IDLE: begin

@@ -106,8 +106,8 @@ module acl_bist_engine_2p (
   endfunction
 
   // next operation
-  // Element 0 only writes 0 and element 5 only reads 0; elements 1 to 4 read
-  // then write each address, 0 and 1 being the background and its inverse.
+  // Element 0 only writes and element 5 only reads. Elements 1 to 4 read and
+  // then write each address. A 0 is the background and a 1 its inverse.
   assign single_op       = (element == 3'd0) || (element == LAST_ELEMENT);
   assign address_done    = single_op || second;
   assign element_done    = address_done && (count == 8'hFF);

@@ -3,8 +3,8 @@
 // its address and data are copied at that point. Core registers answer at once,
 // the counter and policer memories go through the update pipeline as memory
 // operations and lane windows go to the lane's cfg port. The acknowledge is held
-// until the request falls; a request that falls before its operation ends is
-// dropped without an acknowledge, because its master was reset.
+// until the request falls. A request that falls before its operation ends gets
+// no acknowledge, because its master was reset.
 module acl_cfg_core
   import acl_cfg_pkg::*;
 (
@@ -59,7 +59,8 @@ module acl_cfg_core
   } step_t;
 
   step_t       step;
-  logic        req_low;
+  logic        req_sync;
+  logic [1:0]  req_settle;
   logic        req_seen;
   logic        armed;
   logic        take;
@@ -79,17 +80,25 @@ module acl_cfg_core
   logic [15:0] command_addr;
   logic [31:0] command_wdata;
 
-  // request, seen high while the core is in reset
-  // The synchronizer runs on the inverted level, so a request that was already
-  // high when the reset ended never looks like a rising one.
+  // request
+  // It counts as high until the synchronizer holds a sample taken after the
+  // reset, so a request that was already high then never looks like a new one.
   acl_sync #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (~bridge_req),
-    .q     (req_low)
+    .d     (bridge_req),
+    .q     (req_sync)
   );
 
-  assign req_seen = ~req_low;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_settle <= '0;
+    end else begin
+      req_settle <= {req_settle[0], 1'b1};
+    end
+  end
+
+  assign req_seen = req_sync || !req_settle[1];
   assign take     = (step == STEP_IDLE) && req_seen && armed;
 
   // command copy, taken when the request is seen

@@ -12,7 +12,7 @@ package acl_cfg_pkg;
 
   localparam logic [31:0] ID_VALUE         = 32'h0AC1_0100;
 
-  // memory windows: 0x1000, 0x1400 and 0x1800, 256 words each
+  // counter, token and policer configuration windows at 0x1000, 0x1400, 0x1800
   localparam logic [3:0]  MEMORY_PAGE      = 4'h1;
 
   // STATUS bits

@@ -1,8 +1,8 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the two BIST registers.
 // There is no boundary register, so EXTEST, SAMPLE/PRELOAD and every unused code
 // select the bypass register. Update-DR of BIST_CTRL with a 1 raises
-// tap_bist_start for one tck cycle; BIST_STATUS captures a synchronized copy of
-// the controller's status word. tdo changes on the falling edge of tck and is 0
+// tap_bist_start for one tck cycle, and BIST_STATUS captures a synchronized copy
+// of the controller's status word. tdo changes on the falling edge of tck and is 0
 // outside Shift-IR and Shift-DR.
 module acl_tap
   import acl_cfg_pkg::*;
@@ -108,7 +108,7 @@ module acl_tap
     .q     (status_seen)
   );
 
-  // data registers: IDCODE and BIST_STATUS are 32 bits, the others one bit
+  // data registers, 32 or 1 bits
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
