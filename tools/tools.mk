@@ -1,0 +1,36 @@
+# Tools of the flow and their command lines. Nothing outside tools/ names them.
+
+THREADS  ?= 8
+CPUS     ?= 0-7
+PINNED   := taskset -c $(CPUS)
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+EQUIV_TOOL    := eqcheck
+PICTURE_TOOL  := openroad
+
+# Recorded in every stage's input hash, so a new tool version redoes the stages
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# Synthesis: tools/synth.tcl reads its settings from SYNTH_* in the environment.
+# Every SDC line must run, and the record makes the exit code tell a dropped one.
+synth_run = $(PINNED) $(SYNTH_TOOL) --run-record $(1).run.json tools/synth.tcl > $(1).log 2>&1
+
+# Layout: one stage script a session. --no-guess stops the stage at a constraint that
+# matches nothing, a port left out or anything else the tool would drop or default.
+LAYOUT_ALLOW  ?=
+layout_run = $(PINNED) $(LAYOUT_TOOL) --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) \
+	--run-record $(1).run.json -threads $(THREADS) -no_splash -exit -log $(1).log $(2) > /dev/null
+
+# Pictures of a DEF, without a display
+picture_run = QT_QPA_PLATFORM=offscreen $(PINNED) $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Equivalence of a netlist with the RTL: reference by the synthesis tool, proof by the checker.
+# The checker refuses links and inputs in its own folder, so it runs in the real
+# folder with the inputs one level below.
+equiv_reference = $(PINNED) $(SYNTH_TOOL) ref --top $(1) $(foreach l,$(2),--lib $(l)) \
+	$(foreach p,$(3),--remove-port $(p)) $(4) -o $(5) $(6)
+equiv_run = cd $(1) && $(PINNED) $(EQUIV_TOOL) --config $(2)
+
+# Checks and reports of the layout tool's own, run at the end of each stage
+LAYOUT_HOOKS := tools/layout_checks.tcl
