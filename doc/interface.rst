@@ -37,8 +37,8 @@ Clock      Function, capture,  Scan shift     Domain
 =========  ==================  =============  =========================================
 
 The three clocks are asynchronous to each other. ``tck`` must run at less
-than half the frequency of ``clk``, because the TAP's BIST start is a one-``tck`` pulse that the
-core samples with ``clk``.
+than half the frequency of ``clk``, because the TAP's BIST start is a
+one-``tck`` pulse that the core samples with ``clk``.
 
 
 Resets
@@ -221,7 +221,9 @@ every 16 ``clk`` cycles, in the order 0, 1, ..., 255, 0, and so on, so each
 policer is refilled every 4,096 cycles (30.7 us). A refill sets the level to
 the smaller of level + refill amount and the burst limit. A level above the
 burst limit (written by software) therefore drops to the limit at its next
-refill. Refills start after the post-reset clear and stop at BIST start.
+refill. Refills start after the post-reset clear and stop at BIST start. The
+order restarts at policer 0 after every core reset, and a refill enable that
+is turned off and on again goes on where it stopped.
 
 
 Frame bus

@@ -59,8 +59,10 @@ document (sections Descriptor ports, Register map and Result ports).
 The bucket is the XOR of the five key bytes. A rule stores only ``key[39:8]``,
 because the bucket and those 32 bits together fix ``key[7:0]``, so 32 stored
 bits give an exact 40-bit match. The pass number in each entry lets one table
-serve all passes, and the two ways give every bucket room for two rules. A
-bucket that holds two rules for the same pass picks by priority, with way 0
+serve all passes, and the two ways give every bucket room for two rules,
+512 per lane in all. Software places a third rule whose key falls in a full
+bucket by using another pass or other key bytes. Both ways can hit only when
+they hold the same pass and key, and then the higher priority wins, with way 0
 winning a tie.
 
 Merging keeps, for each of the counter, policer and queue fields, the value of
