@@ -2,8 +2,8 @@
 gahnite-acl design review
 =========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it (area and
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the architecture. They worked concrete cases through it (area and
 pin counts against the floorplan, budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards) and reported only faults
 that they could show with a failing case. DR-1 to DR-11 come from that round.
@@ -211,7 +211,7 @@ Notes from the same rounds that are not faults: the tightest boundary path is
 macro inputs need about 0.4 ns of hold at the fast corner, so the bit-mask
 pins are tied high, which keeps hold buffers near 4% of the lane's cells and
 6% of the top's. The die is 2 x 1,310 + 40 + 2 x 20 um wide only with 20-um
-margins, which are in the plan.
+margins, which the floorplan has.
 
 Cases checked and found sound: the edge parity of every single-port macro and
 the same-tag spacing of 10 cycles; 16.7 Mpps at four passes and 22.2 Mpps at

@@ -597,7 +597,7 @@ top)
 
 The lane's macros total 287,339 um2. With a cell area A (um2), the lane area
 is (A + 287,339) / 0.52 and its width is the square root of 1.5 times that.
-The plan's estimate of 300,000 um2 of cells after scan (17,000 cells) gives
+Our estimate of 300,000 um2 of cells after scan (17,000 cells) gives
 1.13 mm2, or 1,302 x 868 um. We keep the outline at 1,310 x 875 um, which is
 that figure rounded up and reaches 52% at 308,700 um2 of cells. The first
 synthesis gives A, the outline is then recomputed with the same formula and
