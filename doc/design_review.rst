@@ -3,10 +3,10 @@ gahnite-acl design review
 =========================
 
 The architecture was reviewed before design work by reviewers who had only
-the requirements and the architecture. They worked concrete cases through it (area and
-pin counts against the floorplan, budgets across boundaries and corners, the
-clock and power plans, and the design's own hazards) and reported only faults
-that they could show with a failing case. DR-1 to DR-11 come from that round.
+the requirements and the architecture. They worked concrete cases through it
+(area and pin counts against the floorplan, budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards) and reported
+only faults that they could show with a failing case. DR-1 to DR-11 come from that round.
 DR-12 to DR-16 come from a second pass over the BIST, the frame bus and the
 configuration bridge, and DR-17 and DR-18 from deriving the specification's
 sizes and crossings. Every fix below is in the *gahnite-acl specification*
