@@ -1,0 +1,19 @@
+# Libraries, design and constraints of the lane
+
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+source [file join $flow_dir common design.tcl]
+source [file join $flow_dir common checks.tcl]
+
+read_libraries
+
+if {[info exists ::env(FLOW_INPUT)] && [string match *.odb $::env(FLOW_INPUT)]} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_verilog [flow_setting FLOW_NETLIST]
+    link_design acl_lane
+}
+
+read_constraints
+
+# Cells that repair and placement leave alone
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}

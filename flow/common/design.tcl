@@ -1,0 +1,86 @@
+# Reading and saving a stage
+
+proc flow_setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "the flow needs $name"
+    }
+    return $::env($name)
+}
+
+proc read_libraries {} {
+    foreach lef [flow_setting FLOW_LEFS] {
+        read_lef $lef
+    }
+    foreach lib [flow_setting FLOW_LIBS] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    foreach sdc [flow_setting FLOW_SDC] {
+        read_sdc $sdc
+    }
+    source [file join [flow_setting PLATFORM_DIR] setRC.tcl]
+}
+
+proc save_stage {name} {
+    set results [flow_setting FLOW_RESULTS]
+    write_db [file join $results $name.odb]
+    write_def [file join $results $name.def]
+}
+
+proc instances_of_master {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc instance_named {instances pattern} {
+    set matches {}
+    foreach inst $instances {
+        if {[string match $pattern [$inst getName]]} {
+            lappend matches $inst
+        }
+    }
+    if {[llength $matches] != 1} {
+        error "expected one instance like $pattern, found [llength $matches]"
+    }
+    return [lindex $matches 0]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Buffers of synthesis that touch no port. A plain remove_buffers also takes
+# out the buffers at ports, and joins every port of one constant to one net.
+proc remove_inner_buffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} {
+            continue
+        }
+        set at_port 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+                set at_port 1
+            }
+        }
+        if {!$at_port} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}

@@ -1,0 +1,143 @@
+# Stages of each level. A stage runs again when the content of its inputs or
+# settings changes, not their dates: each stage depends on a hash file that is
+# rewritten only when that content changes.
+
+# The kit's views as the flow and sign-off both read them: the IHP SG13G2
+# platform of the open flow, whose technology LEF names its own via rules
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SDC_HELPERS  ?= /opt/signoff
+
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+sram_lef      = $(PLATFORM_DIR)/lef/$(1).lef
+sram_slow     = $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+
+# Cells that synthesis leaves alone: the ungated clock gate, the hold cell,
+# the double flop without a scan twin in use, and scan flops, which come later
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+CLOCK_GATE     := sg13g2_slgcp_1
+
+comma := ,
+space := $(subst x, ,x)
+yaml_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
+
+# Content hash of files and settings: $(1) the hash file, $(2) files, $(3) settings
+define content_hash
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(strip $(3))' '$(TOOL_VERSIONS)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# acl_lane
+
+LANE          := build/acl_lane
+LANE_REPORTS  := $(LANE)/reports
+LANE_RTL      ?= $(wildcard rtl/acl_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+LANE_SDC      ?= $(firstword $(wildcard constraints/acl_lane/func.sdc) $(sort $(wildcard constraints/acl_lane/*.sdc)))
+LANE_PARAMETERS ?= INGRESS_DEPTH=8
+LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+LANE_LEFS     := $(CELL_LEFS) $(foreach m,$(LANE_SRAMS),$(call sram_lef,$(m)))
+LANE_LIBS     := $(CELL_SLOW) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
+LANE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/acl_lane/setup.tcl
+
+lane_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_LIBS)' FLOW_SDC='$(LANE_SDC)' \
+	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(LANE)' FLOW_REPORTS='$(LANE_REPORTS)' \
+	FLOW_HOOKS='$(LAYOUT_HOOKS)'
+
+.PHONY: lane-synth lane-floorplan lane-scan lane-place lane-eqcheck lane-early lane-check \
+	lane-picture lane-groute lane-counts lane-ci
+
+lane-synth: $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-scan: $(LANE)/3_scan.odb
+lane-place: $(LANE)/4_place.odb
+
+# Synthesis
+$(LANE)/hash/synth: FORCE
+	$(call content_hash,$@,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(LANE_PARAMETERS) $(SYNTH_DONT_USE) $(LANE_LIBS) $(LANE_LEFS))
+
+$(LANE)/1_synth.v: $(LANE)/hash/synth
+	@test -n "$(LANE_RTL)" -a -n "$(LANE_SDC)" || { echo "synthesis needs the lane's RTL and SDC"; exit 1; }
+	@mkdir -p $(LANE_REPORTS)
+	rm -rf $(LANE)/synth_stages
+	SYNTH_TOP=acl_lane SYNTH_FILES='$(LANE_RTL)' SYNTH_PARAMETERS='$(LANE_PARAMETERS)' \
+	SYNTH_SDC='$(LANE_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS)' SYNTH_LIBS='$(LANE_LIBS)' SYNTH_LEFS='$(LANE_LEFS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(LANE)/synth_stages SYNTH_COUNTS=$(LANE_REPORTS)/1_synth.cells \
+	$(call synth_run,$(LANE)/1_synth) || { tail -30 $(LANE)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+
+# Floorplan, power grid and ports
+$(LANE)/hash/floorplan: $(LANE)/1_synth.v FORCE
+	$(call content_hash,$@,$< $(LANE_SCRIPTS) flow/acl_lane/floorplan.tcl flow/acl_lane/pdn.tcl $(LANE_SDC),$(LANE_LEFS) $(LANE_LIBS))
+
+$(LANE)/2_floorplan.odb: $(LANE)/hash/floorplan
+	$(lane_env) FLOW_NETLIST=$(LANE)/1_synth.v \
+	$(call layout_run,$(LANE)/2_floorplan,flow/acl_lane/floorplan.tcl) || { tail -30 $(LANE)/2_floorplan.log; exit 1; }
+
+# Scan flops
+$(LANE)/hash/scan: $(LANE)/2_floorplan.odb FORCE
+	$(call content_hash,$@,$(LANE)/2_floorplan.def $(LANE_SCRIPTS) flow/acl_lane/scan.tcl flow/scan/swap.tcl $(LANE_SDC),)
+
+$(LANE)/3_scan.odb: $(LANE)/hash/scan
+	$(lane_env) FLOW_INPUT=$(LANE)/2_floorplan.odb \
+	$(call layout_run,$(LANE)/3_scan,flow/acl_lane/scan.tcl) || { tail -30 $(LANE)/3_scan.log; exit 1; }
+
+# Placement and scan chains
+$(LANE)/hash/place: $(LANE)/3_scan.odb FORCE
+	$(call content_hash,$@,$(LANE)/3_scan.def $(LANE_SCRIPTS) flow/acl_lane/place.tcl flow/scan/stitch.tcl $(LANE_SDC),)
+
+$(LANE)/4_place.odb: $(LANE)/hash/place
+	@mkdir -p $(LANE_REPORTS)
+	$(lane_env) FLOW_INPUT=$(LANE)/3_scan.odb \
+	$(call layout_run,$(LANE)/4_place,flow/acl_lane/place.tcl) || { tail -30 $(LANE)/4_place.log; exit 1; }
+
+# Congestion at global route, outside the CI path
+lane-groute: $(LANE)/4_place.odb
+	$(lane_env) FLOW_INPUT=$(LANE)/4_place.odb \
+	$(call layout_run,$(LANE)/5_groute,flow/acl_lane/groute.tcl) || { tail -30 $(LANE)/5_groute.log; exit 1; }
+
+# Equivalence of the placed netlist with the RTL, shift held off
+LANE_EQ := $(LANE)/equivalence
+lane-eqcheck: $(LANE)/4_place.odb
+	rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
+	cp -r $(LANE)/synth_stages $(LANE_EQ)/in/stages
+	$(call equiv_reference,acl_lane,$(LANE_LIBS),scan_out,$(foreach p,$(LANE_PARAMETERS),-G $(p)),$(LANE_EQ)/in/reference.v,$(LANE_RTL)) \
+		> $(LANE_EQ)/reference.log 2>&1 || { tail -20 $(LANE_EQ)/reference.log; exit 1; }
+	tclsh flow/common/netlist.tcl drop_outputs $(LANE)/4_place.v $(LANE_EQ)/unscanned.v acl_lane scan_out
+	tclsh flow/common/netlist.tcl bypass_latches $(LANE_EQ)/unscanned.v $(LANE_EQ)/in/placed.v 'scan_lockup_\S*'
+	sed -e 's|@TOP@|acl_lane|g' -e "s|@LIBS@|$(call yaml_list,$(LANE_LIBS))|" -e 's|@CLOCKS@|clk|' -e 's|@CONSTANTS@|scan_en: 0|' \
+		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(LANE_EQ)/job.yaml
+	($(call equiv_run,$(realpath $(LANE))/equivalence,job.yaml)) > $(LANE_EQ)/eqcheck.log 2>&1; \
+		status=$$?; tail -5 $(LANE_EQ)/eqcheck.log; exit $$status
+
+# Constraints and taps of the placed lane, by the sign-off command
+SIGNOFF_LANE ?= signoff/acl_lane.toml
+lane-early: $(LANE)/4_place.odb
+	signoff run $(SIGNOFF_LANE) --early $(LANE)/4_place.def --out $(LANE)/signoff-early -j $(THREADS)
+
+# Floorplan and scan targets of the placed lane
+lane-check: $(LANE)/4_place.odb
+	$(lane_env) FLOW_INPUT=$(LANE)/4_place.odb FLOW_CHAINS=$(LANE)/scan_chains.tsv FLOW_NETLIST=$(LANE)/1_synth.v \
+	$(call layout_run,$(LANE)/check_floorplan,flow/check_floorplan.tcl); status=$$?; \
+	grep -E '^(PASS|FAIL) |passed, ' $(LANE)/check_floorplan.log; exit $$status
+
+lane-picture: $(LANE)/4_place.odb
+	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/4_place.def PICTURE_PNG=$(LANE)/4_place.png \
+	$(call picture_run,flow/common/picture.tcl,$(LANE)/picture.log)
+
+# Cell counts over the accepted ingress depths
+lane-counts:
+	for depth in 4 8 12; do \
+		$(MAKE) --no-print-directory LANE=build/acl_lane/depth$$depth LANE_PARAMETERS=INGRESS_DEPTH=$$depth \
+			build/acl_lane/depth$$depth/1_synth.v || exit 1; \
+		grep -H "cells$$" build/acl_lane/depth$$depth/reports/1_synth.cells | head -1; \
+	done
+
+# The path that CI runs
+lane-ci: lane-place lane-eqcheck lane-early lane-check
