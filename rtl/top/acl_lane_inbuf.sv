@@ -1,6 +1,6 @@
 // Two-entry action buffer between one lane and the update arbiter
 module acl_lane_inbuf
-  import acl_top_pkg::*;
+  import acl_lane_pkg::*, acl_top_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -7,7 +7,7 @@
 // loads the head and moves the ring's pointers, to keep the port's input path
 // short. Under bist_stop the queue is emptied and stays empty.
 module acl_result_fifo
-  import acl_top_pkg::*;
+  import acl_lane_pkg::*, acl_top_pkg::*;
 (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,8 +27,8 @@ module acl_result_fifo
   localparam int RING = 3;
 
   logic                             head_valid;
-  logic [ACTION_RED:ACTION_LANE_LO] head_action;
-  logic [ACTION_RED:ACTION_LANE_LO] ring_action [RING];
+  logic [ACTION_POLICE_RED_BIT:ACTION_LANE_LO] head_action;
+  logic [ACTION_POLICE_RED_BIT:ACTION_LANE_LO] ring_action [RING];
   logic [1:0]                       ring_count;
   logic [1:0]                       read_index;
   logic [1:0]                       write_index;
@@ -60,7 +60,7 @@ module acl_result_fifo
     end
   end
 
-  logic [ACTION_RED:ACTION_LANE_LO] ring_head;
+  logic [ACTION_POLICE_RED_BIT:ACTION_LANE_LO] ring_head;
 
   always_comb begin
     case (read_index)
@@ -72,7 +72,7 @@ module acl_result_fifo
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_action <= ring_empty ? push_action[ACTION_RED:ACTION_LANE_LO] : ring_head;
+      head_action <= ring_empty ? push_action[ACTION_POLICE_RED_BIT:ACTION_LANE_LO] : ring_head;
     end
   end
 
@@ -80,7 +80,7 @@ module acl_result_fifo
   always_ff @(posedge clk) begin
     for (int i = 0; i < RING; i++) begin
       if (push && write_index == 2'(i)) begin
-        ring_action[i] <= push_action[ACTION_RED:ACTION_LANE_LO];
+        ring_action[i] <= push_action[ACTION_POLICE_RED_BIT:ACTION_LANE_LO];
       end
     end
   end

@@ -1,6 +1,6 @@
 // gahnite-acl top: four lanes, the update pipeline, frame bus, configuration and test
 module acl_top
-  import acl_top_pkg::*;
+  import acl_lane_pkg::*, acl_top_pkg::*;
 (
   input  logic          clk,
   input  logic          rst_n,

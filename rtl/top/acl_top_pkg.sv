@@ -6,24 +6,13 @@ package acl_top_pkg;
   localparam logic [1:0] MEM_TOKEN   = 2'd1;
   localparam logic [1:0] MEM_POLCFG  = 2'd2;
 
-  // action word fields used by the update pipeline
-  localparam int ACTION_RED        = 31;
-  localparam int ACTION_COUNTER_HI = 24;
-  localparam int ACTION_COUNTER_LO = 17;
-  localparam int ACTION_COUNTER_EN = 16;
-  localparam int ACTION_POLICER_HI = 15;
-  localparam int ACTION_POLICER_LO = 8;
-  localparam int ACTION_POLICER_EN = 7;
-
-  // bits [30:3] of an action are carried from the lane; [31] is the policer
-  // verdict added by the top and [2:0] are zero
+  // Bits [30:3] of an action are carried from the lane. Bit 31 is the policer
+  // verdict added by the top and bits [2:0] are zero.
   localparam int ACTION_LANE_HI = 30;
   localparam int ACTION_LANE_LO = 3;
 
   // policer configuration word
   localparam int POLCFG_REFILL_HI = 15;
   localparam int POLCFG_BURST_LO  = 16;
-
-  localparam int LENGTH_WIDTH = 14;
 
 endpackage

@@ -8,7 +8,7 @@
 // that touched the same word in place of the read data, because their writes land
 // after (or on) the read edge. After reset the three memories are cleared first.
 module acl_update
-  import acl_top_pkg::*;
+  import acl_lane_pkg::*, acl_top_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -146,9 +146,9 @@ module acl_update
     granted_op.cfg_write = memop_write;
     granted_op.action    = granted_action;
 
-    granted_op.touch[COUNTER] = (lane_granted && granted_action[ACTION_COUNTER_EN])
+    granted_op.touch[COUNTER] = (lane_granted && granted_action[ACTION_COUNTER_ENABLE_BIT])
                               || (grant[5] && memop_sel == MEM_COUNTER);
-    granted_op.touch[TOKEN]   = (lane_granted && granted_action[ACTION_POLICER_EN])
+    granted_op.touch[TOKEN]   = (lane_granted && granted_action[ACTION_POLICER_ENABLE_BIT])
                               || grant[4]
                               || (grant[5] && memop_sel == MEM_TOKEN);
     granted_op.touch[POLCFG]  = grant[4]
@@ -159,9 +159,9 @@ module acl_update
       granted_op.policer_index = memop_index;
       granted_op.operand       = memop_wdata;
     end else begin
-      granted_op.counter_index = granted_action[ACTION_COUNTER_HI:ACTION_COUNTER_LO];
+      granted_op.counter_index = granted_action[ACTION_COUNTER_INDEX_LSB +: INDEX_WIDTH];
       granted_op.policer_index = grant[4] ? refill_policer
-                                          : granted_action[ACTION_POLICER_HI:ACTION_POLICER_LO];
+                                          : granted_action[ACTION_POLICER_INDEX_LSB +: INDEX_WIDTH];
       granted_op.operand       = {{(32-LENGTH_WIDTH){1'b0}}, granted_length};
     end
   end
@@ -290,8 +290,9 @@ module acl_update
   logic [31:0]             token_less;
   logic [15:0]             refill;
   logic [15:0]             burst;
-  logic [32:0]             refill_sum;
-  logic [33:0]             refill_over;
+  logic [15:0]             refill_sum;
+  logic [17:0]             refill_below;
+  logic                    refill_over;
   logic [31:0]             token_refilled;
   logic [2:0][31:0]        u3_data;
   logic [2:0]              u3_write;
@@ -310,13 +311,15 @@ module acl_update
   assign conform     = current[TOKEN] >= length;
   assign token_less  = current[TOKEN] - length;
 
-  // The burst cap is taken from the sign of token + refill - burst - 1, a
-  // three-input sum computed beside token + refill rather than after it.
+  // A level of 64 KiB or more is always over the 16-bit burst, so the refill
+  // adds only the low half, and the cap is taken from the sign of
+  // level + refill - burst - 1, a three-input sum beside the add.
   assign refill         = current[POLCFG][POLCFG_REFILL_HI:0];
   assign burst          = current[POLCFG][31:POLCFG_BURST_LO];
-  assign refill_sum     = {1'b0, current[TOKEN]} + {17'd0, refill};
-  assign refill_over    = {2'b00, current[TOKEN]} + {18'd0, refill} + {18'h3ffff, ~burst};
-  assign token_refilled = refill_over[33] ? refill_sum[31:0] : {16'd0, burst};
+  assign refill_sum     = current[TOKEN][15:0] + refill;
+  assign refill_below   = {2'b00, current[TOKEN][15:0]} + {2'b00, refill} + {2'b11, ~burst};
+  assign refill_over    = current[TOKEN][31:16] != '0 || !refill_below[17];
+  assign token_refilled = {16'd0, refill_over ? burst : refill_sum};
 
   always_comb begin
     if (u3_cfg_write) begin
