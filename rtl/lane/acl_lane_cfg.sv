@@ -3,7 +3,8 @@
 // pulse. Registers answer in the next cycle; rule entries are read or written
 // in an even cycle, when passes leave the rule macros free. After reset the
 // same even cycles write zero to every bucket of both ways, and until that
-// ends every request gets an error.
+// ends every request gets an error, and the configuration registers are held
+// at zero.
 module acl_lane_cfg (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -105,6 +106,12 @@ module acl_lane_cfg (
   assign staging_write = request_ok & request_write & hit_rule & ~rule_high;
   assign rule_start = request_ok & hit_rule & (~request_write | rule_high);
 
+  // The post-reset clear also zeroes the configuration registers. Their gates
+  // stay open while it runs, so no reset edge is needed behind the gates.
+  logic [31:0] register_data;
+
+  assign register_data = clearing ? '0 : request_wdata;
+
   // PROFILE registers
   logic [PROFILE_WIDTH-1:0] profile [PROFILE_COUNT];
 
@@ -112,7 +119,7 @@ module acl_lane_cfg (
     logic enable;
     logic gated_clock;
 
-    assign enable = profile_write & (profile_number == 4'(index));
+    assign enable = clearing | (profile_write & (profile_number == 4'(index)));
 
     acl_clock_gate u_gate (
       .clk       (clk),
@@ -123,12 +130,8 @@ module acl_lane_cfg (
 
     logic [PROFILE_WIDTH-1:0] stored;
 
-    always_ff @(posedge gated_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= request_wdata[PROFILE_WIDTH-1:0];
-      end
+    always_ff @(posedge gated_clock) begin
+      stored <= register_data[PROFILE_WIDTH-1:0];
     end
 
     assign profile[index] = stored;
@@ -141,7 +144,7 @@ module acl_lane_cfg (
     logic enable;
     logic gated_clock;
 
-    assign enable = passprof_write & (passprof_number == 3'(index));
+    assign enable = clearing | (passprof_write & (passprof_number == 3'(index)));
 
     acl_clock_gate u_gate (
       .clk       (clk),
@@ -152,12 +155,8 @@ module acl_lane_cfg (
 
     logic [PASSPROF_WIDTH-1:0] stored;
 
-    always_ff @(posedge gated_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= request_wdata[PASSPROF_WIDTH-1:0];
-      end
+    always_ff @(posedge gated_clock) begin
+      stored <= register_data[PASSPROF_WIDTH-1:0];
     end
 
     assign passprof_table[index] = stored;
@@ -175,21 +174,20 @@ module acl_lane_cfg (
 
   // Staging register for the low word of a rule
   logic [31:0] staging;
+  logic        staging_enable;
   logic        staging_clock;
+
+  assign staging_enable = clearing | staging_write;
 
   acl_clock_gate u_staging_gate (
     .clk       (clk),
-    .enable    (staging_write),
+    .enable    (staging_enable),
     .test_mode (test_mode),
     .gclk      (staging_clock)
   );
 
-  always_ff @(posedge staging_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      staging <= '0;
-    end else begin
-      staging <= request_wdata;
-    end
+  always_ff @(posedge staging_clock) begin
+    staging <= register_data;
   end
 
   // Rule access: waits for the odd cycle, runs in the even cycle after it
