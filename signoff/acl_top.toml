@@ -2,7 +2,7 @@ include = "signoff/acl_top.limits.toml"
 design = "designs/acl_top.json"
 
 [files]
-synth = "build/acl_top/synth.v"
+synth = "build/acl_top/1_synth.v"
 def = "build/acl_top/final.def"
 gds = "build/acl_top/final.gds"
 
@@ -101,5 +101,17 @@ reason = "scan flops are swapped in and stitched by placement, so the RTL wires 
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
+names = ["scan_lockup_*"]
 reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at every change of clock tree in a chain"
+
+# Supply taps: three on each rail's northernmost TopMetal2 strap and three on its southernmost, at one
+# sixth, one half and five sixths of the die width
+[power]
+sources.VDD = [
+    ["TopMetal2", 457.60, 32.68], ["TopMetal2", 1372.80, 32.68], ["TopMetal2", 2288.00, 32.68],
+    ["TopMetal2", 457.60, 2123.28], ["TopMetal2", 1372.80, 2123.28], ["TopMetal2", 2288.00, 2123.28],
+]
+sources.VSS = [
+    ["TopMetal2", 457.60, 57.68], ["TopMetal2", 1372.80, 57.68], ["TopMetal2", 2288.00, 57.68],
+    ["TopMetal2", 457.60, 2148.28], ["TopMetal2", 1372.80, 2148.28], ["TopMetal2", 2288.00, 2148.28],
+]

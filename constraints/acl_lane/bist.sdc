@@ -1,4 +1,4 @@
-# acl_lane memory BIST: the engine drives the SRAMs' BIST ports on clk
+# acl_lane memory BIST, with the engine on the SRAMs' BIST ports
 
 set core_period 7.5
 set scan_shift 0

@@ -1,4 +1,4 @@
-# acl_lane clock; the mode file sets core_period
+# acl_lane clock, at the period that the mode file sets
 
 create_clock -name clk -period $core_period [get_ports clk]
 

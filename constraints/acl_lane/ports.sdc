@@ -1,4 +1,4 @@
-# acl_lane port drivers, loads and budgets; the mode file sets scan_shift
+# acl_lane port drivers, loads and budgets
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -7,10 +7,10 @@ set_load 0.020 [all_outputs]
 # At 7.5 ns less 0.225 ns of setup uncertainty, 7.275 ns are shared by the outside, the top's route and the lane.
 # Every lane input is registered next to its pin and every output comes from a flop, so the lane keeps 1.275 ns
 # on each side (input buffer and setup, or clock to output and output buffer) and leaves 6.0 ns outside its pins.
-# The tightest user is desc_ready of lanes 2 and 3: the top gives 3.0 ns at its north port, which leaves 3.0 ns
-# for the route from the lane's spine edge over the spine and lane 0 (about 1.3 mm), where the plan estimates
-# the whole path at 6.9 ns. desc_valid and desc_data take the same split in the other direction. The act, cfg
-# and bist ports meet top registers in the spine, where the top has the whole 6.0 ns.
+# The tightest user is desc_ready of lanes 2 and 3. The top gives it 3.0 ns at the north port, which leaves
+# 3.0 ns for the route from the lane's spine edge over the spine and a north lane (about 1.3 mm), and the plan
+# estimates the whole path at 6.9 ns. desc_valid and desc_data take the same split in the other direction. The
+# act, cfg and bist ports meet top registers in the spine, where the top has the whole 6.0 ns.
 # In capture the top bypasses its reset synchronizer and rst_n comes from the south port (3.75 ns outside). We
 # allow 1.25 ns for the route to the lanes, so rst_n has 5.0 ns outside and the lane 2.275 ns for its reset tree.
 # In shift the top gives its test ports 10 ns of the 40 ns cycle and its route another 10, so every lane port has

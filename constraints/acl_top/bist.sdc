@@ -1,4 +1,4 @@
-# acl_top memory BIST: the engines drive the SRAMs' BIST ports on clk
+# acl_top memory BIST, with the engines on the SRAMs' BIST ports
 
 set core_period 7.5
 set fabric_period 10.0

@@ -1,4 +1,4 @@
-# acl_top clocks; the mode file sets core_period and fabric_period
+# acl_top clocks, at the periods that the mode file sets
 
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]

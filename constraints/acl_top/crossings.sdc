@@ -1,4 +1,4 @@
-# acl_top crossings between asynchronous clocks; the mode file sets scan_shift
+# acl_top crossings between unrelated clocks
 
 # Bound on every crossing path, in ns
 set crossing_ns 7.5
@@ -12,7 +12,7 @@ if {!$scan_shift} {
     # bits of a held word settle within one destination cycle, before the synchronized request acts on them.
     set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
     set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-    # Hold between unrelated clocks has no meaning, so it is cut; the bound above stays.
+    # Hold between unrelated clocks has no meaning, so it is cut, and the bound above stays.
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 }
@@ -23,6 +23,6 @@ if {!$scan_shift} {
 # settle together well before the TAP captures them.
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay $crossing_ns -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-# Hold between unrelated clocks has no meaning, so it is cut; the bound above stays.
+# Hold between unrelated clocks has no meaning, so it is cut, and the bound above stays.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,4 +1,4 @@
-# acl_top port drivers, loads and budgets; the mode file sets scan_shift
+# acl_top port drivers, loads and budgets
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -39,7 +39,7 @@ set_input_delay {*}$core -min 0.0 [get_ports bus_in*]
 set_output_delay {*}$core -max $bus_out_ns [get_ports bus_out*]
 set_output_delay {*}$core -min 0.0 [get_ports bus_out*]
 
-# AHB-Lite on hclk; hresetn is released in step with hclk
+# AHB-Lite on hclk, with hresetn released in step with hclk
 set fabric_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready}]
 set fabric_outputs [get_ports {hreadyout hrdata* hresp}]
 set_input_delay {*}$fabric -max $fabric_ns $fabric_inputs
@@ -47,7 +47,7 @@ set_input_delay {*}$fabric -min 0.0 $fabric_inputs
 set_output_delay {*}$fabric -max $fabric_ns $fabric_outputs
 set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 
-# TAP on tck in every mode; trst_n is released with TMS high, so it is timed like TMS
+# TAP on tck in every mode, with trst_n timed like TMS because it is released with TMS high
 set tap_inputs [get_ports {trst_n tms tdi}]
 set_input_delay {*}$tap -max 20.0 $tap_inputs
 set_input_delay {*}$tap -min 0.0 $tap_inputs

@@ -1,4 +1,4 @@
-# acl_top TAP mode: the TAP and its data registers run on tck while the core keeps clk
+# acl_top TAP mode, with the TAP and its data registers on tck while the core keeps clk
 
 set core_period 7.5
 set fabric_period 10.0
