@@ -5,7 +5,9 @@
 // March C- over seven word backgrounds, one operation per cycle on all four
 // macros at once. The 64-word macros take part only while the address is
 // below 64. It reports the lowest failing macro and its first failing address.
-module acl_lane_bist (
+module acl_lane_bist
+  import acl_lane_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        bist_stop,
@@ -225,10 +227,10 @@ module acl_lane_bist (
   logic [3:0]  mismatch;
 
   assign expected = background(number2) ^ {64{invert2}};
-  assign mismatch[0] = read2 & ((rule0_read ^ expected) != '0);
-  assign mismatch[1] = read2 & ((rule1_read ^ expected) != '0);
-  assign mismatch[2] = read2 & small2 & ((desc_read ^ expected) != '0);
-  assign mismatch[3] = read2 & small2 & ((state_read ^ expected) != '0);
+  assign mismatch[MACRO_RULE0] = read2 & ((rule0_read ^ expected) != '0);
+  assign mismatch[MACRO_RULE1] = read2 & ((rule1_read ^ expected) != '0);
+  assign mismatch[MACRO_DESC] = read2 & small2 & ((desc_read ^ expected) != '0);
+  assign mismatch[MACRO_STATE] = read2 & small2 & ((state_read ^ expected) != '0);
 
   logic [3:0] failed;
   logic [7:0] failed_address [4];

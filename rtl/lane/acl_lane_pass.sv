@@ -301,7 +301,12 @@ module acl_lane_pass (
   assign final_hit = c6_hit & c6_final;
   assign last = c6_last | final_hit;
   assign early = final_hit & ~c6_last;
-  assign action = {1'b0, merged, c6_pass, early, 3'b000};
+  always_comb begin
+    action = '0;
+    action[STATE_LSB +: STATE_WIDTH] = merged;
+    action[ACTION_PASSES_LSB +: PASS_WIDTH] = c6_pass;
+    action[ACTION_EARLY_BIT] = early;
+  end
 
   assign update_valid = c6_valid;
   assign update_tag = c6_tag;

@@ -28,7 +28,6 @@ package acl_lane_pkg;
   localparam int BUCKET_WIDTH = 8;
 
   // Rule entry
-  localparam int RULE_WIDTH = 64;
   localparam int RULE_VALID_BIT = 63;
   localparam int RULE_PASS_LSB = 60;
   localparam int RULE_FINAL_BIT = 59;
