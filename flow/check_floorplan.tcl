@@ -224,27 +224,38 @@ proc clock_root {net} {
     }
 }
 
-# The scan data pin or latch that a net feeds, behind repair buffers
-proc next_scan_cell {net} {
+# The scan data pins and latches that a net feeds, behind the buffers and
+# pairs of inverters that repair puts in
+proc next_scan_cell {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         set pin [[$iterm getMTerm] getName]
         set cell [[[$iterm getInst] getMaster] getName]
         if {($pin eq "SCD" && [string match sg13g2_sdf* $cell]) || ($pin eq "D" && $cell eq "sg13g2_dllrq_1")} {
-            lappend loads $iterm
-        } elseif {$pin eq "A" && [string match sg13g2_buf_* $cell]} {
-            lappend loads {*}[next_scan_cell [[[$iterm getInst] findITerm X] getNet]]
+            if {!$inverted} {
+                lappend loads $iterm
+            }
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $cell]} {
+            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
+            set flip [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+            lappend loads {*}[next_scan_cell $output $flip]
         }
     }
     return $loads
 }
 
-# The net that a latch drives, and the ports behind repair buffers
-proc driven_ports {net} {
-    set ports [lmap b [$net getBTerms] {$b getName}]
+# The ports that a net drives, behind buffers and pairs of inverters
+proc driven_ports {net {inverted 0}} {
+    set ports {}
+    if {!$inverted} {
+        set ports [lmap b [$net getBTerms] {$b getName}]
+    }
     foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ports {*}[driven_ports [[[$iterm getInst] findITerm X] getNet]]
+        set cell [[[$iterm getInst] getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv)_} $cell]} {
+            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
+            set flip [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+            lappend ports {*}[driven_ports $output $flip]
         }
     }
     return $ports

@@ -119,7 +119,7 @@ lane-eqcheck: $(LANE)/4_place.odb
 # Constraints and taps of the placed lane, by the sign-off command
 SIGNOFF_LANE ?= signoff/acl_lane.toml
 lane-early: $(LANE)/4_place.odb
-	signoff run $(SIGNOFF_LANE) --early $(LANE)/4_place.def --out $(LANE)/signoff-early -j $(THREADS)
+	$(PINNED) signoff run $(SIGNOFF_LANE) --early $(LANE)/4_place.def --out $(LANE)/signoff-early -j $(THREADS)
 
 # Floorplan and scan targets of the placed lane
 lane-check: $(LANE)/4_place.odb

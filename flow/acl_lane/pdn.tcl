@@ -39,4 +39,5 @@ add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-pdngen
+# Untrimmed, the Metal5 straps run the full width beside the SRAM stack too
+pdngen -skip_trim

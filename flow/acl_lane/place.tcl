@@ -27,7 +27,11 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
+detailed_placement
 
+# Setup repair on ideal clocks, so long wires get their buffers before timing
+# is judged
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
