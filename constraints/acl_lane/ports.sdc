@@ -1,7 +1,7 @@
 # acl_lane port drivers, loads and budgets
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+set_load 0.020 [get_ports *]
 
 # Lane budgets, derived from the top's
 # At 7.5 ns less 0.225 ns of setup uncertainty, 7.275 ns are shared by the outside, the top's route and the lane.

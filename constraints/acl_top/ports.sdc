@@ -1,7 +1,7 @@
 # acl_top port drivers, loads and budgets
 
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.020 [all_outputs]
+set_load 0.020 [get_ports *]
 
 # Budgets outside the block, in ns
 if {$scan_shift} {
