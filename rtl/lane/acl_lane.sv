@@ -380,6 +380,12 @@ module acl_lane #(
     .bist_din        (bist_din)
   );
 
+  // Edge parity: pass traffic in its own cycles, other users in the rest
+  assert property (@(posedge clk) disable iff (!rst_n) (desc_men && !phase) |-> desc_ren && !desc_wen);
+  assert property (@(posedge clk) disable iff (!rst_n) (state_men && !phase) |-> state_ren && !state_wen);
+  assert property (@(posedge clk) disable iff (!rst_n) (state_men && phase) |-> state_wen && !state_ren);
+  assert property (@(posedge clk) disable iff (!rst_n) (rule0_men || rule1_men) && phase |-> !rule0_wen && !rule1_wen);
+
   // No macro access in the cycle before or after BIST_EN changes
   logic any_access;
 
