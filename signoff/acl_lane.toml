@@ -73,24 +73,24 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at every change of clock tree in a chain"
 
 # Supply feed points
-# The lane is fed only where the top's TopMetal2 straps cross its TopMetal1 straps (six a rail, 221.76 um
-# apart). The points are those of the north lanes (R0 and MY), whose crossings lie 104.53 um apart from
-# 20.74 um (VDD) and 45.74 um (VSS) above the lane's south edge. The south lanes (MX) see the same pitch
-# shifted by 25 um.
+# The lane is fed only where the top's TopMetal2 straps cross its TopMetal1 straps (six a rail, 212.64 um
+# apart). The points are those of the north lanes (R0 and MY), whose crossings lie 100.75 um apart from
+# 13.18 um (VDD) and 38.18 um (VSS) above the lane's south edge. The south lanes (MX) see the
+# same pitch shifted by 25 um.
 [power]
 sources.VDD = [
-    ["TopMetal1", 54.28, 20.74], ["TopMetal1", 54.28, 125.27], ["TopMetal1", 54.28, 229.80], ["TopMetal1", 54.28, 334.33], ["TopMetal1", 54.28, 438.86], ["TopMetal1", 54.28, 543.39], ["TopMetal1", 54.28, 647.92], ["TopMetal1", 54.28, 752.45], ["TopMetal1", 54.28, 856.98],
-    ["TopMetal1", 276.04, 20.74], ["TopMetal1", 276.04, 125.27], ["TopMetal1", 276.04, 229.80], ["TopMetal1", 276.04, 334.33], ["TopMetal1", 276.04, 438.86], ["TopMetal1", 276.04, 543.39], ["TopMetal1", 276.04, 647.92], ["TopMetal1", 276.04, 752.45], ["TopMetal1", 276.04, 856.98],
-    ["TopMetal1", 497.80, 20.74], ["TopMetal1", 497.80, 125.27], ["TopMetal1", 497.80, 229.80], ["TopMetal1", 497.80, 334.33], ["TopMetal1", 497.80, 438.86], ["TopMetal1", 497.80, 543.39], ["TopMetal1", 497.80, 647.92], ["TopMetal1", 497.80, 752.45], ["TopMetal1", 497.80, 856.98],
-    ["TopMetal1", 719.56, 20.74], ["TopMetal1", 719.56, 125.27], ["TopMetal1", 719.56, 229.80], ["TopMetal1", 719.56, 334.33], ["TopMetal1", 719.56, 438.86], ["TopMetal1", 719.56, 543.39], ["TopMetal1", 719.56, 647.92], ["TopMetal1", 719.56, 752.45], ["TopMetal1", 719.56, 856.98],
-    ["TopMetal1", 941.32, 20.74], ["TopMetal1", 941.32, 125.27], ["TopMetal1", 941.32, 229.80], ["TopMetal1", 941.32, 334.33], ["TopMetal1", 941.32, 438.86], ["TopMetal1", 941.32, 543.39], ["TopMetal1", 941.32, 647.92], ["TopMetal1", 941.32, 752.45], ["TopMetal1", 941.32, 856.98],
-    ["TopMetal1", 1163.08, 20.74], ["TopMetal1", 1163.08, 125.27], ["TopMetal1", 1163.08, 229.80], ["TopMetal1", 1163.08, 334.33], ["TopMetal1", 1163.08, 438.86], ["TopMetal1", 1163.08, 543.39], ["TopMetal1", 1163.08, 647.92], ["TopMetal1", 1163.08, 752.45], ["TopMetal1", 1163.08, 856.98],
+    ["TopMetal1", 52.00, 13.18], ["TopMetal1", 52.00, 113.93], ["TopMetal1", 52.00, 214.68], ["TopMetal1", 52.00, 315.43], ["TopMetal1", 52.00, 416.18], ["TopMetal1", 52.00, 516.93], ["TopMetal1", 52.00, 617.68], ["TopMetal1", 52.00, 718.43], ["TopMetal1", 52.00, 819.18],
+    ["TopMetal1", 264.64, 13.18], ["TopMetal1", 264.64, 113.93], ["TopMetal1", 264.64, 214.68], ["TopMetal1", 264.64, 315.43], ["TopMetal1", 264.64, 416.18], ["TopMetal1", 264.64, 516.93], ["TopMetal1", 264.64, 617.68], ["TopMetal1", 264.64, 718.43], ["TopMetal1", 264.64, 819.18],
+    ["TopMetal1", 477.28, 13.18], ["TopMetal1", 477.28, 113.93], ["TopMetal1", 477.28, 214.68], ["TopMetal1", 477.28, 315.43], ["TopMetal1", 477.28, 416.18], ["TopMetal1", 477.28, 516.93], ["TopMetal1", 477.28, 617.68], ["TopMetal1", 477.28, 718.43], ["TopMetal1", 477.28, 819.18],
+    ["TopMetal1", 689.92, 13.18], ["TopMetal1", 689.92, 113.93], ["TopMetal1", 689.92, 214.68], ["TopMetal1", 689.92, 315.43], ["TopMetal1", 689.92, 416.18], ["TopMetal1", 689.92, 516.93], ["TopMetal1", 689.92, 617.68], ["TopMetal1", 689.92, 718.43], ["TopMetal1", 689.92, 819.18],
+    ["TopMetal1", 902.56, 13.18], ["TopMetal1", 902.56, 113.93], ["TopMetal1", 902.56, 214.68], ["TopMetal1", 902.56, 315.43], ["TopMetal1", 902.56, 416.18], ["TopMetal1", 902.56, 516.93], ["TopMetal1", 902.56, 617.68], ["TopMetal1", 902.56, 718.43], ["TopMetal1", 902.56, 819.18],
+    ["TopMetal1", 1115.20, 13.18], ["TopMetal1", 1115.20, 113.93], ["TopMetal1", 1115.20, 214.68], ["TopMetal1", 1115.20, 315.43], ["TopMetal1", 1115.20, 416.18], ["TopMetal1", 1115.20, 516.93], ["TopMetal1", 1115.20, 617.68], ["TopMetal1", 1115.20, 718.43], ["TopMetal1", 1115.20, 819.18],
 ]
 sources.VSS = [
-    ["TopMetal1", 165.16, 45.74], ["TopMetal1", 165.16, 150.27], ["TopMetal1", 165.16, 254.80], ["TopMetal1", 165.16, 359.33], ["TopMetal1", 165.16, 463.86], ["TopMetal1", 165.16, 568.39], ["TopMetal1", 165.16, 672.92], ["TopMetal1", 165.16, 777.45], ["TopMetal1", 165.16, 881.98],
-    ["TopMetal1", 386.92, 45.74], ["TopMetal1", 386.92, 150.27], ["TopMetal1", 386.92, 254.80], ["TopMetal1", 386.92, 359.33], ["TopMetal1", 386.92, 463.86], ["TopMetal1", 386.92, 568.39], ["TopMetal1", 386.92, 672.92], ["TopMetal1", 386.92, 777.45], ["TopMetal1", 386.92, 881.98],
-    ["TopMetal1", 608.68, 45.74], ["TopMetal1", 608.68, 150.27], ["TopMetal1", 608.68, 254.80], ["TopMetal1", 608.68, 359.33], ["TopMetal1", 608.68, 463.86], ["TopMetal1", 608.68, 568.39], ["TopMetal1", 608.68, 672.92], ["TopMetal1", 608.68, 777.45], ["TopMetal1", 608.68, 881.98],
-    ["TopMetal1", 830.44, 45.74], ["TopMetal1", 830.44, 150.27], ["TopMetal1", 830.44, 254.80], ["TopMetal1", 830.44, 359.33], ["TopMetal1", 830.44, 463.86], ["TopMetal1", 830.44, 568.39], ["TopMetal1", 830.44, 672.92], ["TopMetal1", 830.44, 777.45], ["TopMetal1", 830.44, 881.98],
-    ["TopMetal1", 1052.20, 45.74], ["TopMetal1", 1052.20, 150.27], ["TopMetal1", 1052.20, 254.80], ["TopMetal1", 1052.20, 359.33], ["TopMetal1", 1052.20, 463.86], ["TopMetal1", 1052.20, 568.39], ["TopMetal1", 1052.20, 672.92], ["TopMetal1", 1052.20, 777.45], ["TopMetal1", 1052.20, 881.98],
-    ["TopMetal1", 1273.96, 45.74], ["TopMetal1", 1273.96, 150.27], ["TopMetal1", 1273.96, 254.80], ["TopMetal1", 1273.96, 359.33], ["TopMetal1", 1273.96, 463.86], ["TopMetal1", 1273.96, 568.39], ["TopMetal1", 1273.96, 672.92], ["TopMetal1", 1273.96, 777.45], ["TopMetal1", 1273.96, 881.98],
+    ["TopMetal1", 158.32, 38.18], ["TopMetal1", 158.32, 138.93], ["TopMetal1", 158.32, 239.68], ["TopMetal1", 158.32, 340.43], ["TopMetal1", 158.32, 441.18], ["TopMetal1", 158.32, 541.93], ["TopMetal1", 158.32, 642.68], ["TopMetal1", 158.32, 743.43], ["TopMetal1", 158.32, 844.18],
+    ["TopMetal1", 370.96, 38.18], ["TopMetal1", 370.96, 138.93], ["TopMetal1", 370.96, 239.68], ["TopMetal1", 370.96, 340.43], ["TopMetal1", 370.96, 441.18], ["TopMetal1", 370.96, 541.93], ["TopMetal1", 370.96, 642.68], ["TopMetal1", 370.96, 743.43], ["TopMetal1", 370.96, 844.18],
+    ["TopMetal1", 583.60, 38.18], ["TopMetal1", 583.60, 138.93], ["TopMetal1", 583.60, 239.68], ["TopMetal1", 583.60, 340.43], ["TopMetal1", 583.60, 441.18], ["TopMetal1", 583.60, 541.93], ["TopMetal1", 583.60, 642.68], ["TopMetal1", 583.60, 743.43], ["TopMetal1", 583.60, 844.18],
+    ["TopMetal1", 796.24, 38.18], ["TopMetal1", 796.24, 138.93], ["TopMetal1", 796.24, 239.68], ["TopMetal1", 796.24, 340.43], ["TopMetal1", 796.24, 441.18], ["TopMetal1", 796.24, 541.93], ["TopMetal1", 796.24, 642.68], ["TopMetal1", 796.24, 743.43], ["TopMetal1", 796.24, 844.18],
+    ["TopMetal1", 1008.88, 38.18], ["TopMetal1", 1008.88, 138.93], ["TopMetal1", 1008.88, 239.68], ["TopMetal1", 1008.88, 340.43], ["TopMetal1", 1008.88, 441.18], ["TopMetal1", 1008.88, 541.93], ["TopMetal1", 1008.88, 642.68], ["TopMetal1", 1008.88, 743.43], ["TopMetal1", 1008.88, 844.18],
+    ["TopMetal1", 1221.52, 38.18], ["TopMetal1", 1221.52, 138.93], ["TopMetal1", 1221.52, 239.68], ["TopMetal1", 1221.52, 340.43], ["TopMetal1", 1221.52, 441.18], ["TopMetal1", 1221.52, 541.93], ["TopMetal1", 1221.52, 642.68], ["TopMetal1", 1221.52, 743.43], ["TopMetal1", 1221.52, 844.18],
 ]

@@ -108,10 +108,10 @@ reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at ev
 # sixth, one half and five sixths of the die width
 [power]
 sources.VDD = [
-    ["TopMetal2", 457.60, 32.68], ["TopMetal2", 1372.80, 32.68], ["TopMetal2", 2288.00, 32.68],
-    ["TopMetal2", 457.60, 2123.28], ["TopMetal2", 1372.80, 2123.28], ["TopMetal2", 2288.00, 2123.28],
+    ["TopMetal2", 439.36, 32.68], ["TopMetal2", 1318.08, 32.68], ["TopMetal2", 2196.80, 32.68],
+    ["TopMetal2", 439.36, 2047.68], ["TopMetal2", 1318.08, 2047.68], ["TopMetal2", 2196.80, 2047.68],
 ]
 sources.VSS = [
-    ["TopMetal2", 457.60, 57.68], ["TopMetal2", 1372.80, 57.68], ["TopMetal2", 2288.00, 57.68],
-    ["TopMetal2", 457.60, 2148.28], ["TopMetal2", 1372.80, 2148.28], ["TopMetal2", 2288.00, 2148.28],
+    ["TopMetal2", 439.36, 57.68], ["TopMetal2", 1318.08, 57.68], ["TopMetal2", 2196.80, 57.68],
+    ["TopMetal2", 439.36, 2072.68], ["TopMetal2", 1318.08, 2072.68], ["TopMetal2", 2196.80, 2072.68],
 ]
