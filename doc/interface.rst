@@ -124,7 +124,7 @@ the same cycle. The parser may raise and drop ``desc{i}_valid`` as it likes,
 and data is taken only at a transfer. ``desc{i}_ready`` is 0 during a core
 reset and the post-reset clear, and from the start of BIST until the next core
 reset. Otherwise it is 1 whenever the lane can take a descriptor. A lane holds
-up to 8 descriptors in its ingress queue and up to 64 in classification.
+up to 12 descriptors in its ingress queue and up to 64 in classification.
 
 Each accepted descriptor gives exactly one result on ``res{i}_*``, and results
 leave in the order in which the descriptors were accepted. Ports do not wait
@@ -622,7 +622,7 @@ one register of delay in each direction. The lane keeps 1.275 ns of the cycle
 on each side of its pins and leaves 6.0 ns outside them (5.0 ns for
 ``rst_n``), counted from the mean clock arrival at its registers. In scan
 shift every lane port has 20 ns outside. The parameter ``INGRESS_DEPTH``
-(default 8, range 4 to 12) sets the ingress queue, and the top uses the
+(default 12, range 4 to 12) sets the ingress queue, and the top uses the
 default.
 
 =========================  =========  =====  ===================================================

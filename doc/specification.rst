@@ -23,7 +23,9 @@ Lane
 ====
 
 A descriptor enters a lane on ``desc_valid``/``desc_ready`` and waits in the
-ingress queue (``INGRESS_DEPTH`` entries, 8 planned, 4 to 12 accepted). From
+ingress queue (``INGRESS_DEPTH`` entries, 8 planned, 4 to 12 accepted). We
+build 12, because the first synthesis gave 9,072, 9,634 and 10,175 cells at
+4, 8 and 12 entries, and 12 comes nearest the planned 17,000 cells. From
 there it is written into the descriptor memory at the tail of a ring of 64
 tags, which allocates its tag. The pass scheduler then issues the tag's passes
 one at a time, interleaved with those of other tags, through one pass

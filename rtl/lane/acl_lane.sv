@@ -4,7 +4,7 @@
 // in the even cycle, so every macro sees pass traffic on one edge parity and
 // its other users on the other.
 module acl_lane #(
-  parameter int INGRESS_DEPTH = 8
+  parameter int INGRESS_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
