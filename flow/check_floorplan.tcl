@@ -101,6 +101,31 @@ if {[llength $stack] == 4} {
         "pin channels of [join $channels { and }] um (40 at least)"
 }
 
+# Read registers in the bands along the SRAMs' pin edges
+set regions 0
+set outside {}
+foreach region [$block getRegions] {
+    incr regions
+    set boxes [$region getBoundaries]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set c [$inst getBBox]
+            set inside 0
+            foreach box $boxes {
+                if {[$c xMin] >= [$box xMin] && [$c xMax] <= [$box xMax] &&
+                    [$c yMin] >= [$box yMin] && [$c yMax] <= [$box yMax]} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend outside [$inst getName]
+            }
+        }
+    }
+}
+verdict [expr {$regions == 4 && [llength $outside] == 0}] "read registers" \
+    "$regions bands at the SRAM pins, [llength $outside] registers outside their band [lrange $outside 0 2]"
+
 # Keep-outs: no row and no cell within 5 um of an SRAM
 set halo [dbu 5.0]
 set intrusions {}
@@ -262,6 +287,7 @@ proc driven_ports {net {inverted 0}} {
 }
 
 proc trace_segment {segment} {
+    global traced
     set block [ord::get_db_block]
     set net [[$block findBTerm "scan_in\[$segment\]"] getNet]
     set flops 0
@@ -293,6 +319,7 @@ proc trace_segment {segment} {
             incr trees_without_latch
         }
         set last_clock $clock
+        lappend traced($segment) [$inst getName]
         incr flops
         set net [[$inst findITerm Q] getNet]
         if {[incr steps] > 1000000} {
@@ -323,19 +350,24 @@ if {[llength $lengths] == 4} {
         "segments of [join $lengths { }] flops (equal to one)"
 }
 
-# Hand-off order against the database
+# Hand-off order against the database, flop by flop
 set order_file [flow_setting FLOW_CHAINS]
 set listed 0
+set mismatches 0
 if {[file exists $order_file]} {
     set file [open $order_file r]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\d+\t\d+\t} $line]} {
+        if {[regexp {^(\d+)\t(\d+)\t(\S+)\t} $line -> segment position name]} {
             incr listed
+            if {![info exists traced($segment)] || [lindex $traced($segment) $position] ne $name} {
+                incr mismatches
+            }
         }
     }
     close $file
 }
-verdict [expr {$listed == $chained}] "chain order file" "$listed flops listed in [file tail $order_file]"
+verdict [expr {$listed == $chained && $mismatches == 0}] "chain order file" \
+    "$listed flops listed in [file tail $order_file], $mismatches off the traced order"
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

@@ -43,7 +43,7 @@ LANE_PARAMETERS ?= INGRESS_DEPTH=8
 LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_LEFS     := $(CELL_LEFS) $(foreach m,$(LANE_SRAMS),$(call sram_lef,$(m)))
 LANE_LIBS     := $(CELL_SLOW) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
-LANE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/acl_lane/setup.tcl
+LANE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/acl_lane/setup.tcl $(LAYOUT_HOOKS)
 
 lane_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_LIBS)' FLOW_SDC='$(LANE_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(LANE)' FLOW_REPORTS='$(LANE_REPORTS)' \

@@ -49,7 +49,12 @@ set rule1 [instance_named $rule_ways *rule1*]
 set desc  [instance_named $tag_rams *desc*]
 set state [instance_named $tag_rams *state*]
 
-set channel_height [expr {20 * $row_height}]
+# The rule ways' channel holds their read registers and the compare. The
+# pass pipeline gathers in the descriptor and state channel: at 20 rows its
+# mouths crowded (1,831 gcell edges over capacity at global route), and at 48
+# rows two edges were left.
+set rule_channel   [expr {20 * $row_height}]
+set tag_channel    [expr {48 * $row_height}]
 set back_gap       [expr {2 * $row_height}]
 set core_top       [expr {$margin_y + $core_height}]
 set stack_width    [microns [[$rule0 getMaster] getWidth]]
@@ -67,12 +72,59 @@ proc sram_height {inst} {
 
 set y [expr {$core_top - [sram_height $rule0]}]
 place_sram $rule0 $stack_x $y R0
-set y [expr {$y - $channel_height - [sram_height $rule1]}]
+set y [expr {$y - $rule_channel - [sram_height $rule1]}]
 place_sram $rule1 $stack_x $y MX
 set y [expr {$y - $back_gap - [sram_height $desc]}]
 place_sram $desc $stack_x $y R0
-set y [expr {$y - $channel_height - [sram_height $state]}]
+set y [expr {$y - $tag_channel - [sram_height $state]}]
 place_sram $state $stack_x $y MX
+
+# Read registers
+# Every SRAM read is registered at the macro pins. The registers that an
+# SRAM's outputs load are kept in a band of 8 rows along its pin edge, inside
+# the channel that the edge faces.
+proc read_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set inst [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+proc keep_at_pins {sram rows} {
+    set box [$sram getBBox]
+    set depth [dbu [expr {$rows * $::row_height}]]
+    if {[$sram getOrient] eq "R0"} {
+        set y0 [expr {[$box yMin] - $depth}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {[$box yMax] + $depth}]
+    }
+    set name "[lindex [split [$sram getName] .] 0]_read"
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+    set group [odb::dbGroup_create $region $name]
+    set registers [read_registers $sram]
+    foreach inst $registers {
+        $group addInst $inst
+    }
+    puts "$name: [llength $registers] read registers"
+}
+
+foreach sram [list $rule0 $rule1 $desc $state] {
+    keep_at_pins $sram 8
+}
 
 # Keep-outs
 # Rows stop 5 um short of every SRAM edge. The gap between the backs of the two

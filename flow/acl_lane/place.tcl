@@ -9,7 +9,7 @@ set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
 
 # First placement, for the chain order
-global_placement -density 0.6 -skip_io
+global_placement -density 0.6
 
 # Scan chains
 # Four segments per lane, equal to one flop, each from scan_in[k] to scan_out[k].
@@ -17,7 +17,7 @@ scan_stitch 4 scan_in scan_out [file join $results scan_chains.tsv]
 global_connect
 
 # Placement with the chains in
-global_placement -density 0.6 -skip_io -incremental -timing_driven
+global_placement -density 0.6 -incremental -timing_driven
 estimate_parasitics -placement
 
 # The functional constraints hold test_mode and scan_en at 0, and repair

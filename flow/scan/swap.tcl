@@ -8,8 +8,8 @@ set scan_twins {
 }
 
 # The scan twin has two more pins than the plain flop, so the master can't be
-# swapped. Each flop is rebuilt with its name, place and connections, and its
-# scan enable goes to the enable port. SCD stays open until stitching.
+# swapped. Each flop is rebuilt with its name, place, group and connections,
+# and its scan enable goes to the enable port. SCD stays open until stitching.
 proc scan_swap_flops {enable_port {exclude {}}} {
     global scan_twins
     set block [ord::get_db_block]
@@ -44,6 +44,7 @@ proc scan_swap_flops {enable_port {exclude {}}} {
         }
         set location [$inst getLocation]
         set status [$inst getPlacementStatus]
+        set group [$inst getGroup]
 
         odb::dbInst_destroy $inst
         set scan [odb::dbInst_create $block $twin $name]
@@ -51,6 +52,9 @@ proc scan_swap_flops {enable_port {exclude {}}} {
             [$scan findITerm $pin] connect $net
         }
         [$scan findITerm SCE] connect $enable
+        if {$group ne "NULL"} {
+            $group addInst $scan
+        }
         if {$status ne "NONE"} {
             $scan setLocation {*}$location
             $scan setPlacementStatus $status
