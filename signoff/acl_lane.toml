@@ -50,6 +50,11 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]

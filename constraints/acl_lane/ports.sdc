@@ -14,11 +14,14 @@ set_load 0.020 [get_ports *]
 # In capture the top bypasses its reset synchronizer and rst_n comes from the south port (3.75 ns outside). We
 # allow 1.25 ns for the route to the lanes, so rst_n has 5.0 ns outside and the lane 2.275 ns for its reset tree.
 # In shift the top gives its test ports 10 ns of the 40 ns cycle and its route another 10, so every lane port has
-# 20 ns outside.
+# 20 ns outside. The scan ports differ because lockup latches launch them on the falling edge (20 ns). scan_in
+# comes from the latch that ends a top segment, which leaves the top 5 ns for the latch and its route, so it has
+# 25 ns outside. scan_out leaves the lane's own end latch and goes straight to a top port with 10 ns outside.
+# We give the top's route 5 ns of it, so scan_out has 15 ns outside and the lane 3.8 ns after its falling edge.
 if {$scan_shift} {
-    lassign {20.0 20.0} port_ns reset_ns
+    lassign {20.0 20.0 25.0 15.0} port_ns reset_ns scan_in_ns scan_out_ns
 } else {
-    lassign {6.0 5.0} port_ns reset_ns
+    lassign {6.0 5.0 6.0 6.0} port_ns reset_ns scan_in_ns scan_out_ns
 }
 
 # Budgets count from the mean clock arrival at the registers
@@ -58,8 +61,18 @@ set_output_delay {*}$core -max $port_ns $bist_outputs
 set_output_delay {*}$core -min 0.0 $bist_outputs
 
 # Test
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core -max $port_ns $test_inputs
-set_input_delay {*}$core -min 0.0 $test_inputs
-set_output_delay {*}$core -max $port_ns [get_ports scan_out*]
+set_input_delay {*}$core -max $port_ns [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$core -max $scan_in_ns [get_ports scan_in*]
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_out_ns [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+
+# Scan outputs outside shift
+if {!$scan_shift} {
+    # scan_out carries only shift data, which the tester strobes at its 40 ns cycle, and outside shift nothing samples
+    # it at speed. The lockup latch that ends every segment launches it on the falling edge of clk, so setup is
+    # checked one cycle later and hold stays at the launch edge.
+    set_multicycle_path 2 -setup -to [get_ports scan_out*]
+    set_multicycle_path 1 -hold -to [get_ports scan_out*]
+}
