@@ -1,0 +1,91 @@
+{
+  "top": "acl_lane",
+  "files": [
+    "rtl/lane/acl_lane_pkg.sv",
+    "rtl/common/acl_clock_gate.sv",
+    "rtl/common/acl_reset_sync.sv",
+    "rtl/common/acl_sram_1p_256x64.sv",
+    "rtl/common/acl_sram_1p_64x64.sv",
+    "rtl/common/acl_sram_2p_256x32.sv",
+    "rtl/common/acl_sync.sv",
+    "rtl/lane/acl_lane.sv",
+    "rtl/lane/acl_lane_bist.sv",
+    "rtl/lane/acl_lane_cfg.sv",
+    "rtl/lane/acl_lane_ingress.sv",
+    "rtl/lane/acl_lane_pass.sv",
+    "rtl/lane/acl_lane_ring.sv",
+    "rtl/lane/acl_lane_sched.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "acl_tb",
+    "files": [
+      "rtl/top/acl_cfg_pkg.sv",
+      "rtl/top/acl_top_pkg.sv",
+      "rtl/top/acl_ahb_slave.sv",
+      "rtl/top/acl_bist_ctrl.sv",
+      "rtl/top/acl_bist_engine_2p.sv",
+      "rtl/top/acl_bus_stage.sv",
+      "rtl/top/acl_cfg_core.sv",
+      "rtl/top/acl_lane_inbuf.sv",
+      "rtl/top/acl_refill.sv",
+      "rtl/top/acl_result_fifo.sv",
+      "rtl/top/acl_tap.sv",
+      "rtl/top/acl_top.sv",
+      "rtl/top/acl_update.sv",
+      "model/acl_model_pkg.sv",
+      "tb/acl_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed",
+      "+test=backpressure",
+      "+test=config",
+      "+test=resets",
+      "+test=bist",
+      "+test=tap",
+      "+test=bus"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acl_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/acl_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
