@@ -26,9 +26,13 @@ set lane_height [microns [$lane_master getHeight]]
 # Margins hold the pins and the top's own supply straps. The core spans the
 # lanes and the spine, and every edge of a lane and of the spine falls on a
 # site or row boundary.
+# The spine is 480 um high, not the 350 um that the frame bus alone needs: the
+# update pipeline, the lanes' ports and the bus share its horizontal tracks,
+# and a trial route of the placed top overflowed at 350 and 400 um and passed
+# from 450 um on.
 set margin 20.0
 set channel 40.0
-set spine_height 350.0
+set spine_height 480.0
 
 set west_x [snap_up $margin $site_width]
 set east_x [snap_up [expr {$west_x + $lane_width + $channel}] $site_width]
@@ -90,10 +94,11 @@ foreach stage $bus_stages left [lrange $memories 0 1] right [lrange $memories 1 
   set region [odb::dbRegion_create $block $stage]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [dbu $x0] [dbu $spine_bottom] [dbu $x1] [dbu $spine_top]
+  set group [odb::dbGroup_create $region $stage]
   set members 0
   foreach inst [$block getInsts] {
     if {[string match "${stage}\[./\]*" [$inst getName]]} {
-      $region addInst $inst
+      $group addInst $inst
       incr members
     }
   }
@@ -104,13 +109,21 @@ foreach stage $bus_stages left [lrange $memories 0 1] right [lrange $memories 1 
 }
 
 # Frame bus pins straight across the spine, bit i of bus_in facing bit i of
-# bus_out, alternating Metal3 and Metal5
+# bus_out, spread evenly over the spine's height. Over the memory row only
+# Metal5 is free, so the pins at its height are on Metal5; elsewhere they
+# alternate between Metal3 and Metal5.
 set bus_width [llength [get_ports bus_in*]]
-set bus_step 0.42
-set bus_y [snap_down [expr {($spine_bottom + $spine_top - $bus_width * $bus_step) / 2}] $bus_step]
+set track 0.42
+set bus_step [expr {($spine_top - $spine_bottom - 2 * $track) / $bus_width}]
+set memory_bottom [microns [[[lindex $memories 0] getBBox] yMin]]
+set memory_top [microns [[[lindex $memories 0] getBBox] yMax]]
 for {set bit 0} {$bit < $bus_width} {incr bit} {
-  set layer [expr {$bit % 2 ? "Metal5" : "Metal3"}]
-  set y [expr {$bus_y + $bit * $bus_step}]
+  set y [expr {round(($spine_bottom + $track + ($bit + 0.5) * $bus_step) / $track) * $track}]
+  if {$y > $memory_bottom - $track && $y < $memory_top + $track} {
+    set layer Metal5
+  } else {
+    set layer [expr {$bit % 2 ? "Metal5" : "Metal3"}]
+  }
   place_pin -pin_name "bus_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name "bus_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }

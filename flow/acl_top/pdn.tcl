@@ -100,7 +100,7 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 # Update memories: Metal5 straps across the supply pins, which run upright on
 # Metal4, joined to the TopMetal1 straps of the spine above
 define_pdn_grid -name memories -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist -grid_over_boundary
-add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -spacing 2.0 -pitch 27.0 -offset 6.0
+add_pdn_stripe -grid memories -layer Metal5 -width 2.2 -spacing 2.0 -pitch 50.0 -offset 20.0
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 

@@ -1,0 +1,50 @@
+# Placement of the top, with its scan segments stitched by location
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir scan stitch.tcl]
+source [file join $flow_dir common reports.tcl]
+
+set results [flow_setting FLOW_RESULTS]
+set reports [flow_setting FLOW_REPORTS]
+
+# The top routes up to TopMetal1, which carries its signals across the lanes.
+# TopMetal1 gets no reserve: at 3.28 um its tracks come two to a routing cell,
+# and any cut halves them.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0
+
+# First placement, for the chain order
+global_placement -timing_driven -routability_driven -virtual_cts -density 0.6
+
+source [file join [file dirname [info script]] stitch.tcl]
+global_connect
+
+# Placement with the segments in
+global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
+estimate_parasitics -placement
+
+# The functional constraints hold test_mode and scan_en at 0, and repair
+# passes over ports under case analysis. Free them for the repair, so the
+# enables get buffer trees.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
+detailed_placement
+
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Checks and reports
+check_macros
+check_supplies
+report_stage [file join $reports 4_place]
+source [file join [file dirname [info script]] report.tcl]
+run_hooks 4_place
+
+save_stage 4_place
+write_verilog [file join $results 4_place.v]

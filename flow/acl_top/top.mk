@@ -1,0 +1,84 @@
+# Stages of acl_top, read by flow.mk after the lane's. The lanes enter as
+# black boxes, by the abstract and timing view that the lane flow writes.
+
+TOP           := build/acl_top
+TOP_REPORTS   := $(TOP)/reports
+TOP_RTL       ?= $(wildcard rtl/acl_pkg.sv rtl/lane/acl_lane_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) \
+	$(sort $(wildcard rtl/top/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+TOP_SDC       ?= constraints/acl_top/func.sdc
+
+# The two-port memory is in the kit, not in the flow's platform
+KIT_SRAMS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM      := RM_IHPSG13_2P_256x32_c2_bm_bist
+LANE_ABSTRACT ?= $(LANE)/acl_lane.lef
+LANE_TIMING   ?= $(LANE)/acl_lane_slow.lib
+
+TOP_LEFS      := $(CELL_LEFS) $(KIT_SRAMS)/lef/$(TOP_SRAM).lef $(LANE_ABSTRACT)
+TOP_LIBS      := $(CELL_SLOW) $(KIT_SRAMS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_TIMING)
+# The wrappers of the lane's memories are read along with the rest of rtl/common
+TOP_SYNTH_LIBS := $(TOP_LIBS) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
+TOP_SCRIPTS   := $(wildcard flow/common/*.tcl) flow/acl_top/setup.tcl $(LAYOUT_HOOKS)
+
+top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' \
+	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
+	FLOW_HOOKS='$(LAYOUT_HOOKS)'
+
+.PHONY: top-synth top-floorplan top-scan top-place top-groute top-picture
+
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/3_scan.odb
+top-place: $(TOP)/4_place.odb
+
+# Synthesis, lanes as black boxes
+$(TOP)/hash/synth: FORCE
+	$(call content_hash,$@,$(TOP_RTL) $(TOP_SDC) $(LANE_TIMING) tools/synth.tcl,$(SYNTH_DONT_USE) $(TOP_SYNTH_LIBS) $(TOP_LEFS))
+
+$(TOP)/1_synth.v: $(TOP)/hash/synth
+	@test -f "$(LANE_TIMING)" || { echo "synthesis of the top needs the lane's timing view $(LANE_TIMING)"; exit 1; }
+	@mkdir -p $(TOP_REPORTS)
+	rm -rf $(TOP)/synth_stages
+	SYNTH_TOP=acl_top SYNTH_FILES='$(TOP_RTL)' \
+	SYNTH_SDC='$(TOP_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS)' SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(CELL_LEFS)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' THREADS=$(THREADS) \
+	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(TOP)/synth_stages SYNTH_COUNTS=$(TOP_REPORTS)/1_synth.cells \
+	$(call synth_run,$(TOP)/1_synth) || { tail -30 $(TOP)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+
+# Floorplan, pins and power grid
+$(TOP)/hash/floorplan: $(TOP)/1_synth.v FORCE
+	$(call content_hash,$@,$< $(TOP_SCRIPTS) flow/acl_top/floorplan.tcl flow/acl_top/pdn.tcl $(LANE_ABSTRACT) $(TOP_SDC),$(TOP_LEFS) $(TOP_LIBS))
+
+$(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan
+	@mkdir -p $(TOP_REPORTS)
+	$(top_env) FLOW_NETLIST=$(TOP)/1_synth.v \
+	$(call layout_run,$(TOP)/2_floorplan,flow/acl_top/floorplan.tcl) || { tail -30 $(TOP)/2_floorplan.log; exit 1; }
+
+# Scan flops
+$(TOP)/hash/scan: $(TOP)/2_floorplan.odb FORCE
+	$(call content_hash,$@,$(TOP)/2_floorplan.def $(TOP_SCRIPTS) flow/acl_top/scan.tcl flow/scan/swap.tcl $(TOP_SDC),)
+
+$(TOP)/3_scan.odb: $(TOP)/hash/scan
+	$(top_env) FLOW_INPUT=$(TOP)/2_floorplan.odb \
+	$(call layout_run,$(TOP)/3_scan,flow/acl_top/scan.tcl) || { tail -30 $(TOP)/3_scan.log; exit 1; }
+
+# Placement and scan segments
+$(TOP)/hash/place: $(TOP)/3_scan.odb FORCE
+	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/stitch.tcl \
+		flow/acl_top/report.tcl flow/scan/stitch.tcl $(TOP_SDC),)
+
+$(TOP)/4_place.odb: $(TOP)/hash/place
+	@mkdir -p $(TOP_REPORTS)
+	$(top_env) FLOW_INPUT=$(TOP)/3_scan.odb \
+	$(call layout_run,$(TOP)/4_place,flow/acl_top/place.tcl) || { tail -30 $(TOP)/4_place.log; exit 1; }
+
+# Congestion at global route, outside the CI path
+top-groute: $(TOP)/4_place.odb
+	$(top_env) FLOW_INPUT=$(TOP)/4_place.odb \
+	$(call layout_run,$(TOP)/5_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/5_groute.log; exit 1; }
+	cat $(TOP_REPORTS)/5_groute.parts
+
+top-picture: $(TOP)/4_place.odb
+	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(TOP)/4_place.png PICTURE_RESOLUTION=2.0 \
+	$(call picture_run,flow/common/picture.tcl,$(TOP)/picture.log)
