@@ -39,7 +39,8 @@ LANE          := build/acl_lane
 LANE_REPORTS  := $(LANE)/reports
 LANE_RTL      ?= $(wildcard rtl/acl_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SDC      ?= $(firstword $(wildcard constraints/acl_lane/func.sdc) $(sort $(wildcard constraints/acl_lane/*.sdc)))
-LANE_PARAMETERS ?= INGRESS_DEPTH=8
+# Empty: the RTL's own INGRESS_DEPTH, which the top uses too
+LANE_PARAMETERS ?=
 LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_LEFS     := $(CELL_LEFS) $(foreach m,$(LANE_SRAMS),$(call sram_lef,$(m)))
 LANE_LIBS     := $(CELL_SLOW) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
@@ -111,7 +112,7 @@ lane-eqcheck: $(LANE)/4_place.odb
 		> $(LANE_EQ)/reference.log 2>&1 || { tail -20 $(LANE_EQ)/reference.log; exit 1; }
 	tclsh flow/common/netlist.tcl drop_outputs $(LANE)/4_place.v $(LANE_EQ)/unscanned.v acl_lane scan_out
 	tclsh flow/common/netlist.tcl bypass_latches $(LANE_EQ)/unscanned.v $(LANE_EQ)/in/placed.v 'scan_lockup_\S*'
-	sed -e 's|@TOP@|acl_lane|g' -e "s|@LIBS@|$(call yaml_list,$(LANE_LIBS))|" -e 's|@CLOCKS@|clk|' -e 's|@CONSTANTS@|scan_en: 0|' \
+	sed -e 's|@TOP@|acl_lane|g' -e "s|@LIBS@|$(call yaml_list,$(LANE_LIBS))|" -e 's|@CLOCKS@|clk|' -e 's|@CONSTANTS@|scan_en: 0|' -e 's|@RESET@|rst_n: 0|' \
 		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(LANE_EQ)/job.yaml
 	($(call equiv_run,$(realpath $(LANE))/equivalence,job.yaml)) > $(LANE_EQ)/eqcheck.log 2>&1; \
 		status=$$?; tail -5 $(LANE_EQ)/eqcheck.log; exit $$status

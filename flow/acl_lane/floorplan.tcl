@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Outline
 # The core is 1.5:1 at 52% utilization, counting cells after scan and the four
-# SRAMs. The first synthesis at INGRESS_DEPTH 8 gave 223,200 um2 of cells, and
-# the scan twins of its 3,214 flops add 47,350 um2. With 287,340 um2 of SRAMs
-# that is 557,900 um2, so the core needs 1,072,900 um2: 224 rows by 2,646
-# sites (1270.08 x 846.72 um, 51.9%).
+# SRAMs. The first synthesis with 12 ingress entries gave 238,400 um2 of cells,
+# and the scan twins of its 3,472 flops add 51,090 um2. With 287,340 um2 of
+# SRAMs that is 576,840 um2, so the core needs 1,109,300 um2: 228 rows by
+# 2,693 sites (1292.64 x 861.84 um, 51.8%).
 set site_width  0.48
 set row_height  3.78
-set core_width  [expr {2646 * $site_width}]
-set core_height [expr {224 * $row_height}]
+set core_width  [expr {2693 * $site_width}]
+set core_height [expr {228 * $row_height}]
 set margin_x    [expr {8 * $site_width}]
 set margin_y    $row_height
 set die_width   [expr {$core_width + 2 * $margin_x}]
