@@ -1,7 +1,6 @@
 # Power grid of acl_top
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Supply nets, the memories' array supply included
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -13,13 +12,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 set core [$block getCoreArea]
-set core_width [expr {[$core dx] / double($dbu)}]
-set core_height [expr {[$core dy] / double($dbu)}]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
 set west_lane [[$block findInst u_lane0] getBBox]
 set east_lane [[$block findInst u_lane1] getBBox]
-set margin [expr {[$west_lane xMin] / double($dbu)}]
-set channel_x0 [expr {[$west_lane xMax] / double($dbu)}]
-set channel_x1 [expr {[$east_lane xMin] / double($dbu)}]
+set margin [microns [$west_lane xMin]]
+set channel_x0 [microns [$west_lane xMax]]
+set channel_x1 [microns [$east_lane xMin]]
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 
@@ -31,8 +30,9 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 # each lane, open at its own straps, hold them off while the grid is built and
 # are removed after it.
 set tm1_layer [[$block getTech] findLayer TopMetal1]
-set tm1_clear [expr {round(10.0 * $dbu)}]
+set tm1_clear [dbu 10.0]
 set lane_keepouts {}
+set lane_straps {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "acl_lane"} continue
   set box [$inst getBBox]
@@ -45,6 +45,9 @@ foreach inst [$block getInsts] {
         if {[$shape getTechLayer] ne $tm1_layer} continue
         set strap [$shape getBox]
         $transform apply $strap
+        if {[$inst getName] in {u_lane0 u_lane1}} {
+          lappend lane_straps [[[$inst findITerm [$mterm getName]] getNet] getName] [$strap xMin] [$strap xMax]
+        }
         lappend openings [list [expr {[$strap xMin] - $tm1_clear}] [expr {[$strap xMax] + $tm1_clear}]]
       }
     }
@@ -62,16 +65,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# TopMetal1 in the margins and the spine: a pair centred in each side margin
-# and at a pitch that puts the channel halfway between two pairs. Over the
-# lanes these straps are cut, since the lanes' own straps are there.
+# TopMetal1 in the spine in line with every lane strap, of its net and width.
+# pdngen keeps them off the lanes' pins; they are joined to them below, so
+# that the lanes' straps carry current from the taps into the spine.
+foreach {net x0 x1} $lane_straps {
+  add_pdn_stripe -grid top -layer TopMetal1 -nets $net -width [microns [expr {$x1 - $x0}]] \
+    -pitch $core_width -number_of_straps 1 -offset [microns [expr {($x0 + $x1) / 2}]]
+}
+
+# TopMetal1 pairs in the side margins and, in the spine, halfway between any
+# two neighbouring straps more than 60 um apart, so that the spine's rails
+# reach a strap of either net within about 50 um
 set tm1_width 8.0
 set tm1_spacing 2.0
-set tm1_pair [expr {2 * $tm1_width + $tm1_spacing}]
-set pair_span [expr {($channel_x0 + $channel_x1) / 2 - $margin / 2}]
-set tm1_pitch [expr {round($pair_span / 17.5 * 100) / 100.0}]
+set pair_offset [expr {round(($margin - $tm1_width - $tm1_spacing) * 50) / 100.0}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
-  -pitch $tm1_pitch -offset [expr {round(($margin - $tm1_pair + $tm1_width) * 50) / 100.0}]
+  -pitch [expr {$core_width - $margin}] -number_of_straps 2 -offset $pair_offset
+
+set anchors [list [expr {$margin / 2}] [expr {$core_width - $margin / 2}] \
+  [expr {($channel_x0 + $channel_x1) / 2}]]
+foreach {net x0 x1} $lane_straps {
+  lappend anchors [microns [expr {($x0 + $x1) / 2}]]
+}
+set anchors [lsort -real $anchors]
+foreach left [lrange $anchors 0 end-1] right [lrange $anchors 1 end] {
+  if {$right - $left <= 60.0} continue
+  add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing \
+    -pitch $core_width -number_of_straps 1 \
+    -offset [expr {round((($left + $right) / 2 - ($tm1_width + $tm1_spacing) / 2) * 100) / 100.0}]
+}
 
 # TopMetal1 in the channel, one wide pair
 set channel_width 16.0
@@ -110,6 +132,27 @@ foreach keepout $lane_keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+# Bridges from the spine's straps in line with the lanes' straps to the lanes'
+# pins, overlapping them by 1 um
+set spine_bottom [[[$block findInst u_lane2] getBBox] yMax]
+set spine_top [[[$block findInst u_lane0] getBBox] yMin]
+set overlap [dbu 1.0]
+set bridges 0
+foreach {net x0 x1} $lane_straps {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [$shape getTechLayer] ne $tm1_layer} continue
+    if {[$shape xMin] != $x0 || [$shape xMax] != $x1} continue
+    if {[$shape yMin] < $spine_bottom || [$shape yMax] > $spine_top} continue
+    odb::dbSBox_create $swire $tm1_layer $x0 [$shape yMax] $x1 [expr {$spine_top + $overlap}] STRIPE
+    odb::dbSBox_create $swire $tm1_layer $x0 [expr {$spine_bottom - $overlap}] $x1 [$shape yMin] STRIPE
+    incr bridges 2
+  }
+}
+if {$bridges != 2 * [llength $lane_straps] / 3} {
+  fail_stage "pdn: $bridges bridges to [expr {[llength $lane_straps] / 3}] lane straps"
+}
+
 # Supply taps: three on each rail's northernmost TopMetal2 strap and three on
 # its southernmost, at one sixth, one half and five sixths of the die width.
 # They are the design's supply pins and the sources of the IR analysis.
@@ -139,13 +182,12 @@ foreach net_name {VDD VSS} {
     set y [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}]
     foreach share {1 3 5} {
       set x [expr {round([$die dx] * $share / 6.0)}]
-      set half [expr {round($tap_size * $dbu / 2)}]
+      set half [dbu [expr {$tap_size / 2}]]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $tap_layer [expr {$x - $half}] [expr {$y - $half}] \
         [expr {$x + $half}] [expr {$y + $half}]
       $pin setPlacementStatus FIRM
-      lappend sources $net_name [format {["TopMetal2", %.3f, %.3f]} \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend sources $net_name [format {["TopMetal2", %.3f, %.3f]} [microns $x] [microns $y]]
     }
   }
 }

@@ -29,7 +29,7 @@ for {set segment 0} {$segment < $segments} {incr segment} {
   set pin [$lane findITerm "scan_in\[[expr {$segment % $lane_segments}]\]"]
   set box [$pin getBBox]
   set north [expr {[[$lane getBBox] yMin] > [[$block getCoreArea] yCenter]}]
-  lappend targets [list [$box xCenter] [expr {!$north}] $segment [$box yCenter] $north]
+  lappend targets [list [$box xCenter] [expr {!$north}] $segment $north]
 }
 set targets [lsort -integer -index 0 [lsort -integer -index 1 $targets]]
 
@@ -71,7 +71,7 @@ set start 0
 set strip_index 0
 
 foreach target $targets {
-  lassign $target pin_x south segment pin_y north
+  lassign $target pin_x south segment north
   incr strip_index
   set end [expr {$strip_index * $total / $segments}]
   set strip [lmap entry [lrange $by_x $start [expr {$end - 1}]] {lindex $entry 2}]
