@@ -34,3 +34,6 @@ equiv_run = cd $(1) && $(PINNED) $(EQUIV_TOOL) --config $(2)
 
 # Checks and reports of the layout tool's own, run at the end of each stage
 LAYOUT_HOOKS := tools/layout_checks.tcl
+
+# Job file of the equivalence checker, filled in by the flow
+EQUIV_JOB := tools/eqcheck.yaml.in
