@@ -8,6 +8,6 @@ include flow/flow.mk
 .PHONY: help
 help:
 	@echo "make lane-synth lane-floorplan lane-scan lane-place   stages of acl_lane"
-	@echo "make lane-eqcheck lane-early lane-check               checks of the placed lane"
+	@echo "make lane-equivalence lane-early lane-check           checks of the placed lane"
 	@echo "make lane-ci                                         the lane's path in CI"
 	@echo "make lane-groute lane-picture lane-counts             congestion, picture, cell counts"

@@ -50,7 +50,7 @@ lane_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_LIBS)' FLOW_SDC='$(LANE_SD
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(LANE)' FLOW_REPORTS='$(LANE_REPORTS)' \
 	FLOW_HOOKS='$(LAYOUT_HOOKS)'
 
-.PHONY: lane-synth lane-floorplan lane-scan lane-place lane-eqcheck lane-early lane-check \
+.PHONY: lane-synth lane-floorplan lane-scan lane-place lane-equivalence lane-early lane-check \
 	lane-picture lane-groute lane-counts lane-ci
 
 lane-synth: $(LANE)/1_synth.v
@@ -105,7 +105,7 @@ lane-groute: $(LANE)/4_place.odb
 
 # Equivalence of the placed netlist with the RTL, shift held off
 LANE_EQ := $(LANE)/equivalence
-lane-eqcheck: $(LANE)/4_place.odb
+lane-equivalence: $(LANE)/4_place.odb
 	rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
 	cp -r $(LANE)/synth_stages $(LANE_EQ)/in/stages
 	$(call equiv_reference,acl_lane,$(LANE_LIBS),scan_out,$(foreach p,$(LANE_PARAMETERS),-G $(p)),$(LANE_EQ)/in/reference.v,$(LANE_RTL)) \
@@ -113,9 +113,9 @@ lane-eqcheck: $(LANE)/4_place.odb
 	tclsh flow/common/netlist.tcl drop_outputs $(LANE)/4_place.v $(LANE_EQ)/unscanned.v acl_lane scan_out
 	tclsh flow/common/netlist.tcl bypass_latches $(LANE_EQ)/unscanned.v $(LANE_EQ)/in/placed.v 'scan_lockup_\S*'
 	sed -e 's|@TOP@|acl_lane|g' -e "s|@LIBS@|$(call yaml_list,$(LANE_LIBS))|" -e 's|@CLOCKS@|clk|' -e 's|@CONSTANTS@|scan_en: 0|' -e 's|@RESET@|rst_n: 0|' \
-		-e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(LANE_EQ)/job.yaml
-	($(call equiv_run,$(realpath $(LANE))/equivalence,job.yaml)) > $(LANE_EQ)/eqcheck.log 2>&1; \
-		status=$$?; tail -5 $(LANE_EQ)/eqcheck.log; exit $$status
+		-e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(LANE_EQ)/job.yaml
+	($(call equiv_run,$(realpath $(LANE))/equivalence,job.yaml)) > $(LANE_EQ)/equivalence.log 2>&1; \
+		status=$$?; tail -5 $(LANE_EQ)/equivalence.log; exit $$status
 
 # Constraints and taps of the placed lane, by the sign-off command
 SIGNOFF_LANE ?= signoff/acl_lane.toml
@@ -141,4 +141,4 @@ lane-counts:
 	done
 
 # The path that CI runs
-lane-ci: lane-place lane-eqcheck lane-early lane-check
+lane-ci: lane-place lane-equivalence lane-early lane-check
