@@ -24,7 +24,7 @@ top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' 
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
 	FLOW_HOOKS='$(LAYOUT_HOOKS)'
 
-.PHONY: top-synth top-floorplan top-scan top-place top-groute top-picture
+.PHONY: top-synth top-floorplan top-scan top-place top-groute top-ir top-picture
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -80,5 +80,12 @@ top-groute: $(TOP)/4_place.odb
 	cat $(TOP_REPORTS)/5_groute.parts
 
 top-picture: $(TOP)/4_place.odb
-	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(TOP)/4_place.png PICTURE_RESOLUTION=2.0 \
-	$(call picture_run,flow/common/picture.tcl,$(TOP)/picture.log)
+	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(TOP)/4_place.png \
+	$(call picture_run,flow/acl_top/picture.tcl,$(TOP)/picture.log)
+
+# IR drop at the taps, an estimate until the workload and the lanes' power exist
+LANE_POWER_MW ?= 30
+top-ir: $(TOP)/4_place.odb
+	$(top_env) FLOW_INPUT=$(TOP)/4_place.odb LANE_POWER_MW=$(LANE_POWER_MW) \
+	$(call layout_run,$(TOP)/5_ir,flow/acl_top/ir.tcl) || { tail -30 $(TOP)/5_ir.log; exit 1; }
+	grep -A9 "IR report" $(TOP)/5_ir.log | grep -E "Net|Worstcase IR|Percentage"
