@@ -42,6 +42,7 @@ check_placement -verbose
 # Checks and reports
 check_macros
 check_supplies
+source [file join [file dirname [info script]] check_chains.tcl]
 report_stage [file join $reports 4_place]
 source [file join [file dirname [info script]] report.tcl]
 run_hooks 4_place
