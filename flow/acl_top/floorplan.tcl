@@ -112,6 +112,7 @@ foreach stage $bus_stages left [lrange $memories 0 1] right [lrange $memories 1 
 # bus_out, spread evenly over the spine's height. Over the memory row only
 # Metal5 is free, so the pins at its height are on Metal5; elsewhere they
 # alternate between Metal3 and Metal5.
+suppress_message PPL 70
 set bus_width [llength [get_ports bus_in*]]
 set track 0.42
 set bus_step [expr {($spine_top - $spine_bottom - 2 * $track) / $bus_width}]
@@ -128,9 +129,17 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
   place_pin -pin_name "bus_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }
 
-# North and south pins on TopMetal1, over the lane that they serve and
-# between the lanes' own TopMetal1 straps
-set lane_straps {}
+# Rows stay clear of the lanes and memories. The slivers left beside the
+# lanes, in the channel and the side margins, hold no cells.
+cut_rows -halo_width_x $memory_gap -halo_width_y $row_height -row_min_width [expr {$channel}]
+
+source [file join [file dirname [info script]] pdn.tcl]
+
+# North and south pins on TopMetal1, over the lane that they serve and clear
+# of every TopMetal1 supply strap, the lanes' own and the top's, so that
+# their wires run straight down to the spine, and across it
+set tm1_layer [[$block getTech] findLayer TopMetal1]
+set straps {}
 foreach name {u_lane0 u_lane1} {
   set inst [$block findInst $name]
   set transform [$inst getTransform]
@@ -138,10 +147,19 @@ foreach name {u_lane0 u_lane1} {
     if {[$mterm getSigType] ni {POWER GROUND}} continue
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$shape getTechLayer] ne $tm1_layer} continue
         set box [$shape getBox]
         $transform apply $box
-        lappend lane_straps [microns [$box xMin]] [microns [$box xMax]]
+        lappend straps [$box xMin] [$box xMax]
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $tm1_layer} {
+        lappend straps [$shape xMin] [$shape xMax]
       }
     }
   }
@@ -149,11 +167,9 @@ foreach name {u_lane0 u_lane1} {
 
 set keep_clear 2.0
 set excluded [list -exclude left:* -exclude right:*]
-foreach {x0 x1} [concat $lane_straps [list 0 $west_x] \
-                   [list [expr {$west_x + $lane_width}] $east_x] \
-                   [list [expr {$east_x + $lane_width}] $die_width]] {
-  set range [format "%.2f-%.2f" [expr {max(0, $x0 - $keep_clear)}] \
-               [expr {min($die_width, $x1 + $keep_clear)}]]
+foreach {x0 x1} $straps {
+  set range [format "%.2f-%.2f" [expr {max(0, [microns $x0] - $keep_clear)}] \
+               [expr {min($die_width, [microns $x1] + $keep_clear)}]]
   lappend excluded -exclude top:$range -exclude bottom:$range
 }
 
@@ -172,15 +188,8 @@ set_io_pin_constraint -region bottom:$east_half \
 set_io_pin_constraint -region bottom:$middle \
   -pin_names [get_ports {clk rst_n h* tck trst_n tms tdi tdo test_mode scan_en scan_in*}]
 
-suppress_message PPL 70
 place_pins -hor_layers Metal3 -ver_layers TopMetal1 \
   -min_distance 1 -min_distance_in_tracks {*}$excluded
-
-# Rows stay clear of the lanes and memories. The slivers left beside the
-# lanes, in the channel and the side margins, hold no cells.
-cut_rows -halo_width_x $memory_gap -halo_width_y $row_height -row_min_width [expr {$channel}]
-
-source [file join [file dirname [info script]] pdn.tcl]
 
 check_macros
 check_supplies
