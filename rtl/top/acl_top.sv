@@ -65,6 +65,14 @@ module acl_top
   output logic [15:0]   scan_out
 );
 
+  // Scan outputs
+  // The chains end in lockup latches that open on the falling edge, so an ungated
+  // scan_out would be timed as a half-cycle path in every functional mode. Gating
+  // it with scan_en makes the port constant outside shift instead.
+  logic [15:0] lane_scan_out;
+
+  assign scan_out = lane_scan_out & {16{scan_en}};
+
   // ------------------------------------------------------------------
   // Core reset
 
@@ -158,7 +166,7 @@ module acl_top
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
-    .scan_out        (scan_out[3:0])
+    .scan_out        (lane_scan_out[3:0])
   );
 
   acl_lane u_lane1 (
@@ -189,7 +197,7 @@ module acl_top
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
-    .scan_out        (scan_out[7:4])
+    .scan_out        (lane_scan_out[7:4])
   );
 
   acl_lane u_lane2 (
@@ -220,7 +228,7 @@ module acl_top
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
-    .scan_out        (scan_out[11:8])
+    .scan_out        (lane_scan_out[11:8])
   );
 
   acl_lane u_lane3 (
@@ -251,7 +259,7 @@ module acl_top
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
-    .scan_out        (scan_out[15:12])
+    .scan_out        (lane_scan_out[15:12])
   );
 
   // ------------------------------------------------------------------
