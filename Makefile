@@ -11,3 +11,5 @@ help:
 	@echo "make lane-equivalence lane-early lane-check           checks of the placed lane"
 	@echo "make lane-ci                                         the lane's path in CI"
 	@echo "make lane-groute lane-picture lane-counts             congestion, picture, cell counts"
+
+include ci.mk

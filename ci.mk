@@ -1,0 +1,25 @@
+# The landing check: function of both levels, the lane's flow through global
+# placement with its equivalence and constraint checks, and the top's constraints
+
+CI := build/ci
+
+.PHONY: ci ci-function ci-lane ci-top ci-xcheck
+
+ci: ci-function ci-xcheck ci-lane ci-top
+	@echo "ci: every check passed"
+
+# Lock, design, testbench and mutants of the top; the lane's bench is the top's
+ci-function:
+	$(PINNED) signoff run signoff/acl_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/top-function
+	$(PINNED) signoff run signoff/acl_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane-function
+
+# Control outputs known after reset, in four states
+ci-xcheck:
+	tests/xcheck/run.sh --name ci
+
+# The lane through global placement, proved against the RTL, its constraints and floorplan held
+ci-lane: lane-ci
+
+# The top's constraints on its synthesized netlist
+ci-top: top-synth
+	$(PINNED) signoff run signoff/acl_top.toml --early $(TOP)/1_synth.v -j $(THREADS) --out $(CI)/top-early
