@@ -142,3 +142,4 @@ lane-counts:
 
 # The path that CI runs
 lane-ci: lane-place lane-equivalence lane-early lane-check
+include flow/acl_top/top.mk
