@@ -62,11 +62,3 @@ set_input_delay {*}$core -min 0.0 $test_inputs
 set_output_delay {*}$core -max $test_ns [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
-# Scan outputs outside shift
-if {!$scan_shift} {
-    # scan_out carries only shift data, which the tester strobes at its 40 ns cycle, and outside shift nothing samples
-    # it at speed. The lockup latch that ends every chain launches it on the falling edge of clk, so setup is checked
-    # one cycle later and hold stays at the launch edge.
-    set_multicycle_path 2 -setup -to [get_ports scan_out*]
-    set_multicycle_path 1 -hold -to [get_ports scan_out*]
-}
