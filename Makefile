@@ -11,5 +11,6 @@ help:
 	@echo "make lane-equivalence lane-early lane-check           checks of the placed lane"
 	@echo "make lane-ci                                         the lane's path in CI"
 	@echo "make lane-groute lane-picture lane-counts             congestion, picture, cell counts"
+	@echo "make lane-views                                     LEF and slow, typ and fast Liberty of the lane"
 
 include ci.mk

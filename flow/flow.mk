@@ -13,6 +13,15 @@ CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lef      = $(PLATFORM_DIR)/lef/$(1).lef
 sram_slow     = $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib
 
+# Cell and SRAM Liberty at each corner of sign-off
+CELL_LIB_slow  := $(CELL_SLOW)
+CELL_LIB_typ   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ  := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+sram_lib      = $(PLATFORM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
+
 # Cells that synthesis leaves alone: the ungated clock gate, the hold cell,
 # the double flop without a scan twin in use, and scan flops, which come later
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
@@ -45,6 +54,7 @@ LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 LANE_LEFS     := $(CELL_LEFS) $(foreach m,$(LANE_SRAMS),$(call sram_lef,$(m)))
 LANE_LIBS     := $(CELL_SLOW) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
 LANE_SCRIPTS  := $(wildcard flow/common/*.tcl) flow/acl_lane/setup.tcl $(LAYOUT_HOOKS)
+lane_libs_at  = $(CELL_LIB_$(1)) $(foreach m,$(LANE_SRAMS),$(call sram_lib,$(m),$(1)))
 
 lane_env = FLOW_LEFS='$(LANE_LEFS)' FLOW_LIBS='$(LANE_LIBS)' FLOW_SDC='$(LANE_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(LANE)' FLOW_REPORTS='$(LANE_REPORTS)' \
@@ -97,6 +107,28 @@ $(LANE)/4_place.odb: $(LANE)/hash/place
 	@mkdir -p $(LANE_REPORTS)
 	$(lane_env) FLOW_INPUT=$(LANE)/3_scan.odb \
 	$(call layout_run,$(LANE)/4_place,flow/acl_lane/place.tcl) || { tail -30 $(LANE)/4_place.log; exit 1; }
+
+# Abstract and timing views for the top, each corner's view in a session with
+# only that corner loaded, from constraints without port drivers
+LANE_VIEW_SOURCE ?= $(LANE)/4_place.odb
+LANE_VIEW_SDC    := constraints/acl_lane/views.sdc
+LANE_VIEWS       := $(LANE)/acl_lane.lef $(foreach c,slow typ fast,$(LANE)/acl_lane_$(c).lib)
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+$(LANE)/hash/views: $(LANE_VIEW_SOURCE) FORCE
+	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
+		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
+
+# The placed lane still times scan_out with a multicycle, which the view leaves out
+$(LANE)/acl_lane_%.lib: LAYOUT_ALLOW := LPN-0006
+$(LANE)/acl_lane_%.lib: $(LANE)/hash/views
+	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) \
+	VIEW_CORNER=$* $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
+
+$(LANE)/acl_lane.lef: $(LANE)/hash/views
+	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) VIEW_LEF=$@ \
+	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
 
 # Congestion at global route, outside the CI path
 lane-groute: $(LANE)/4_place.odb

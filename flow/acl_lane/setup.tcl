@@ -13,6 +13,11 @@ if {[info exists ::env(FLOW_INPUT)] && [string match *.odb $::env(FLOW_INPUT)]} 
     link_design acl_lane
 }
 
+# Behind the clock tree the port budgets count from the tree's mean arrival
+# and the clock is propagated, as the SDC does once this is set
+if {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 read_constraints
 
 # Cells that repair and placement leave alone
