@@ -9,7 +9,9 @@ corners, the clock and power plans, and the design's own hazards) and reported
 only faults that they could show with a failing case. DR-1 to DR-11 come from that round.
 DR-12 to DR-16 come from a second pass over the BIST, the frame bus and the
 configuration bridge, and DR-17 and DR-18 from deriving the specification's
-sizes and crossings. Every fix below is in the *gahnite-acl specification*
+sizes, crossings and clock crossings. DR-19 is a change of the architecture
+that the top trial placement forced, and its row is held to the same
+standard. Every fix below is in the *gahnite-acl specification*
 and the *gahnite-acl interface*, and the last column names the test or run
 that covers it.
 
@@ -27,10 +29,10 @@ that covers it.
      - TopMetal2 runs east to west, so current from the north and south taps
        reaches the spine and the lanes only on TopMetal1. The top owns about
        32 um of it per rail (channel and margins), 0.57 ohm over a lane's
-       height, which drops about 26 mV (2.4%) at peak against the top's 1.0%.
+       height, which drops about 27 mV (2.5%) at peak against the top's 1.0%.
      - The lanes' TopMetal1 straps run the full lane height, at least 60 um
        per rail per lane, and are the vertical supply path (0.12 ohm, top drop
-       about 0.71% in all). The lane's IR run is fed only at the TopMetal2
+       about 0.75% in all, for the current lane and the 480-um spine). The lane's IR run is fed only at the TopMetal2
        crossings. If the top's analysis does not carry current through the
        lanes' straps, the top adds its own.
      - Hand estimate in the specification (Static IR drop). IR run of each
@@ -67,16 +69,18 @@ that covers it.
        result leaves twice.
      - The act port runs on credits, two per lane, returned on
        ``act_credit``, with a two-entry input buffer per lane in the top.
-     - Testbench: one lane alone with back-to-back actions, counters,
-       policers and result counts against the model.
+     - Testbench: back-to-back actions from every lane at full rate and
+       under result back-pressure, with counters, policers and result counts
+       against the model.
    * - DR-5
      - medium
      - The two-cycle pick samples ready bits at the edge where the previous
        pick issues, so the tag just issued is picked again, and its second
        pass reads the state before the first pass writes it.
      - The pick masks the tag in issue.
-     - Testbench: a single descriptor of eight passes, and an assertion that
-       no tag issues while it has a pass in flight.
+     - Testbench: a single descriptor of eight passes. An assertion in the
+       scheduler RTL that every issued tag is ready (no pass in flight),
+       checked in every testbench run.
    * - DR-6
      - medium
      - A profile's pass count rewritten during traffic leaves a tag with no
@@ -99,8 +103,8 @@ that covers it.
      - The state memory is never cleared, so a new tag's first pass merges
        the previous occupant's state or a BIST pattern into its action.
      - Pass 0 ignores the state read and starts from an empty state.
-     - Testbench: traffic after BIST and reset. Gate-level runs from random
-       start states.
+     - Testbench: traffic after BIST and a core reset, against the model.
+       No gate-level run from random start states has been made.
    * - DR-9
      - medium
      - BIST entry and exit break the macros' rule of no access in the cycle
@@ -109,8 +113,10 @@ that covers it.
      - A fixed entry and exit sequence stops every requester, waits until no
        pass and no update is in flight, and holds every MEN and BIST_MEN low
        for a cycle around the switch.
-     - An assertion on every macro in the testbench. BIST started during
-       traffic and during the clear.
+     - Assertions in the lane and update pipeline RTL that no macro is
+       accessed in the cycle before or after its BIST_EN changes, checked in
+       every testbench run. Testbench: BIST started during traffic and during
+       the clear.
    * - DR-10
      - medium
      - BIST started while one result port is held not ready: that lane's
@@ -137,8 +143,10 @@ that covers it.
        both ports, at 7 x 10 x 256 = 17,920 cycles. The lanes' single-port
        macros need no extra background, because their one port reads both
        the background and its complement.
-     - Testbench: BIST with bit 31 of port A's read data forced to 0 on the
-       counter macro reports macro 16. BIST done within 18,000 cycles.
+     - Testbench: BIST done within 18,000 cycles. Not yet covered: the
+       testbench sees only the ports, so it cannot force a fault into port A
+       of the counter macro, and no run shows the seventh background or a
+       failing macro.
    * - DR-13
      - high
      - During and after BIST the lanes keep retiring descriptors and the top
@@ -158,8 +166,8 @@ that covers it.
      - Both stages are clocked every cycle, with no gate and no reset. Their
        clock power (about 3.5 mW) is in the IR estimate.
      - Testbench: ``bus_out`` equals ``bus_in`` of two cycles earlier, with
-       new random data every cycle, through core reset and BIST. IR run of
-       the top with the bus at 50% toggle.
+       new random data every cycle, through a core reset. IR run of the top
+       with the bus at 50% toggle.
    * - DR-15
      - high
      - A reset of one domain clears an AHB holding register (address, write
@@ -186,12 +194,16 @@ that covers it.
        314 port nets and the 132 descriptor nets of lanes 2 and 3 must cross
        the spine's macro row, which blocks Metal1 to Metal4. Only TopMetal1
        crosses it, with about 500 free tracks for 446 nets.
-     - Lane ports sit on the outer 250 um of the spine edge, beside the
-       macro row, and each lane's input buffer and result FIFO at that end of
-       the spine. If the spine's long nets prove too congested, the spine
-       grows from 350 to about 420 um.
-     - The floorplan check of pin sides in CI. Congestion of the top's first
-       global route.
+     - The fix first chosen, every lane's ports on the outer 250 um of its
+       spine edge, was not built. The lane's ports are spread along its whole
+       spine edge in groups (configuration at the west end of the lane's own
+       frame, then descriptors, ``clk`` and ``rst_n`` at the centre, actions,
+       BIST, and test at the east end). The macro row keeps a 63-um strip
+       between itself and the north lanes, which carries their nets to the
+       two 256-um gaps of the row, and the taller spine of DR-19 gives these
+       nets their horizontal tracks.
+     - The floorplan check of the lane's pin sides in CI. The top trial
+       placement and its global route (DR-19).
    * - DR-18
      - high
      - A TAP BIST start sent as a toggling level: a core reset after an odd
@@ -202,16 +214,31 @@ that covers it.
        synchronized copy as "seen" while in reset, so a pulse that overlaps
        the end of a core reset starts nothing, and a TAP reset makes no
        pulse. ``tck`` stays below half the core frequency.
-     - Testbench: ``rst_n`` alone and ``trst_n`` alone after one and after
-       two TAP starts start no BIST, and a TAP start that overlaps the end of
-       a core reset starts none.
+     - Testbench: a TAP start made while the core is in reset starts no
+       BIST, and BIST_STATUS reads 0 after the core reset that follows a BIST
+       started from the TAP. Not yet covered: ``trst_n`` swept over each
+       ``tck`` cycle of the start pulse, and a start exactly at the end of a
+       core reset.
+   * - DR-19
+     - high
+     - The 350-um spine does not route. It was sized for the frame bus
+       alone, but the update pipeline and the lanes' port nets share its
+       horizontal tracks. A trial route of the placed top left 44,350 tracks
+       over capacity at 350 um (115% at the worst), 13,773 at 400 um, 10,088
+       at 420 um and about 1,750 at 450 um.
+     - The spine is 480 um high (177 to 444 tracks over in the trial route,
+       and 500 um gains nothing), which gives 1,901 horizontal tracks over a
+       memory column against 1,283. The die grows to about 2,681 x 2,262 um
+       with the current lane.
+     - The top trial placement and its global route.
 
 Notes from the same rounds that are not faults: the tightest boundary path is
-``desc_ready`` of lanes 2 and 3 to the north edge (about 6.9 of 7.5 ns). The
+``desc_ready`` of lanes 2 and 3 to the north edge (about 6.9 of 7.5 ns with
+the 350-um spine, 130 um of wire shorter than now). The
 macro inputs need about 0.4 ns of hold at the fast corner, so the bit-mask
 pins are tied high, which keeps hold buffers near 4% of the lane's cells and
-6% of the top's. The die is 2 x 1,310 + 40 + 2 x 20 um wide only with 20-um
-margins, which the floorplan has.
+6% of the top's. The die is 2 x 1,300.32 + 40 + 2 x 20 um wide only with
+20-um margins, which the floorplan has.
 
 Cases checked and found sound: the edge parity of every single-port macro and
 the same-tag spacing of 10 cycles; 16.7 Mpps at four passes and 22.2 Mpps at
@@ -219,6 +246,7 @@ one to three; forwarding distances 1 to 3 in the update pipeline and its load
 of 0.56 operations per cycle; the refill period of 30.7 us; the BIST cycle
 counts (17,920 in the lanes and the top, against 25,000); scan chain balance
 and the lockup latch polarity; lane and spine areas against the outline; pin
-and track counts on every edge and on TopMetal1; the macro read paths against
+counts on every edge and track counts on TopMetal1 (the spine's horizontal
+tracks were not sound, see DR-19); the macro read paths against
 7.5 ns; the port budgets; and the IR limit conversion (2% at 1.25 times the
 peak is 1.6% at the peak).

@@ -7,8 +7,9 @@ placements of the hard lane ``acl_lane``. The chip team gets both levels'
 GDS, LEF abstracts, Liberty views for the slow and fast corners, netlists,
 SPEF and constraints for the five timing modes, with the scan chain order,
 the TAP instruction codes and the BIST procedure below. The block is IHP
-SG13G2, 2,700 x 2,140 um, with a single supply (VDD and VSS, 1.2 V nominal,
-timed at 1.08 V and 1.32 V).
+SG13G2, about 2,681 x 2,262 um with the current lane, with a single supply
+(VDD and VSS, 1.2 V nominal, timed at 1.08 V and 1.32 V). The final size
+follows the lane's outline at RTL freeze, and the LEF abstract gives it.
 Everything seen at its ports is specified in the *gahnite-acl interface*.
 
 
@@ -64,9 +65,10 @@ TAP                                  ``tck``   south  20 ns      20 ns       20 
 ``scan_en``, ``scan_*``
 ===================================  ========  =====  =========  ==========  =============
 
-Every output comes from a flop, except ``scan_out``, which comes from a
-lockup latch and changes after the falling edge of ``clk`` in shift. ``tdo``
-changes on the falling edge of ``tck``.
+Every output comes from a flop, except ``scan_out``, which is the lockup
+latch at the end of its chain gated with ``scan_en``. It is 0 outside shift
+and changes after the falling edge of ``clk`` in shift. ``tdo`` changes on
+the falling edge of ``tck``.
 
 
 Frame bus
@@ -93,11 +95,14 @@ west       ``bus_in[527:0]``, within the spine's height             Metal3 and M
 east       ``bus_out[527:0]``, within the spine's height            Metal3 and Metal5
 =========  ======================================================  ===================
 
-The north and south pins are spread over the lanes' width so that their
-wires cross the lanes between the lanes' TopMetal1 straps. The descriptor pins
-of lanes 0 and 2 sit over the outer 600 um of the north-west lane, and those
-of lanes 1 and 3 over the outer 600 um of the north-east lane. Exact pin
-positions are in the LEF abstract.
+The north and south pins are spread over the lanes' width, clear of the
+lanes' TopMetal1 straps, so that their wires cross the lanes between them.
+The descriptor pins of lanes 0 and 2 sit over the north-west lane and those
+of lanes 1 and 3 over the north-east lane. On the south edge the result and
+``scan_out`` pins of lanes 0 and 2 sit over the south-west lane, those of
+lanes 1 and 3 over the south-east lane, and the clock, reset, AHB-Lite, TAP
+and test input pins in the middle 1,000 um of the edge. Exact pin positions
+are in the LEF abstract.
 
 
 Power
@@ -105,11 +110,12 @@ Power
 
 The block has one supply, VDD and VSS. The top's grid is on TopMetal2 (east
 to west) and TopMetal1, and the chip connects it at six TopMetal2 taps per
-rail, three on the north edge and three on the south edge, at about 450,
-1,350 and 2,250 um from the west edge. The block's static IR limit is 2% per
+rail, three on the north edge and three on the south edge, at one sixth, one
+half and five sixths of the die width (about 447, 1,341 and 2,234 um from the
+west edge with the current lane). The block's static IR limit is 2% per
 rail at 1.25 times its peak workload, counted from these taps, with 0.6% kept
 for each lane's own grid and 1.0% for the top's. The drop in the chip's grid
-up to the taps is not part of it. The peak power is estimated at about 157 mW
+up to the taps is not part of it. The peak power is estimated at about 168 mW
 (to be measured from the workload run's activity).
 
 
@@ -122,8 +128,9 @@ top segment *k* and then segment *k* mod 4 of lane *k* / 4. A lockup latch
 ends every segment and sits at every change of clock tree inside the block,
 so ``scan_out`` can feed flops on another clock tree directly. A chip element
 that feeds ``scan_in`` from another tree needs its own lockup latch.
-The chains hold all flops except the TAP's. We expect about 820 flops per
-chain, 33 us per load at 25 MHz (to be measured).
+The chains hold all flops except the TAP's. Synthesis gives about 1,065
+flops per chain, 43 us per load at 25 MHz, and the stitched lengths are to be
+measured.
 
 In shift, hold ``test_mode`` = 1 and ``scan_en`` = 1, and clock ``clk`` and
 ``hclk`` together at 40 ns. For capture, hold ``test_mode`` = 1 and
@@ -209,15 +216,18 @@ Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
 Not yet delivered
 =================
 
-At the time of writing, the RTL and the testbench are being written, and no
-netlist, layout or sign-off run exists. The following are therefore not yet
-delivered, and every figure marked "to be measured" in the specification
-comes from a run that is still to be made:
+The RTL and the testbench are written. Both levels have been synthesized and
+placed in trial runs (the lane trial placement and the top trial placement,
+the top with the abstract of an earlier lane), but no routed layout or
+sign-off run exists yet. The following are therefore not yet delivered, and
+every figure marked "to be measured" in the specification comes from a run
+that is still to be made:
 
 * GDS, LEF, Liberty, netlists, SPEF and the per-mode constraints of both
   levels, and the scan chain order.
-* Cell counts and areas, the final lane outline (recomputed from the first
-  synthesis) and the die size.
+* The final lane outline, fixed at RTL freeze (the current one, 1,300.32 x
+  869.40 um, follows the lane's first synthesis), and the die size that
+  follows from it.
 * Timing in the five modes at both corners, per level and flat, including the
   slack of ``desc_ready`` of lanes 2 and 3 and the skew between the lane and
   top clock trees.

@@ -60,6 +60,9 @@ Reset        Domain    Release                                          Minimum 
 in test mode, where it bypasses the synchronizer and reaches the core
 registers directly.
 
+These lengths hold margin over what the logic itself needs (*gahnite-acl
+specification*, Resets), and a testbench applies them as given.
+
 The clocks named in the last column must be running while the reset is low.
 The TAP can also be reset without ``trst_n`` by five ``tck`` cycles with TMS at
 1. In test mode (``test_mode`` = 1) the core reset bypasses its synchronizer
@@ -163,7 +166,9 @@ one result per cycle. A port may hold ``res{i}_ready`` at 0 for as long as it
 likes. Its lane then stops and ``desc{i}_ready`` falls when that lane is full,
 while the other three lanes keep their full rate. ``res{i}_valid`` is 0 during
 a core reset and from the start of BIST until the next core reset, and the
-results that were waiting are lost.
+results that were waiting are lost. At a BIST start it falls at the second
+``clk`` edge after the start reaches the core, so a result may still transfer
+at the first.
 
 =======  ===============  ======================================================
 Bits     Field            Meaning
@@ -365,9 +370,9 @@ Bits     Field      Meaning
 Macros are numbered 4 *L* + 0 (lane *L* rule way 0), 4 *L* + 1 (rule way 1),
 4 *L* + 2 (descriptor memory) and 4 *L* + 3 (state memory) for *L* = 0 to 3,
 then 16 (counters), 17 (token levels) and 18 (policer configuration). The
-64-word macros report addresses 0 to 63. Fail, macro and address settle at
-least two ``clk`` cycles before done rises, so any synchronized copy that
-shows done also shows the final fields.
+64-word macros report addresses 0 to 63. Fail, macro and address settle 8
+``clk`` cycles (60 ns) before done rises, so any synchronized copy that shows
+done also shows the final fields.
 
 **COUNTER[n]** is the 32-bit byte count of counter *n*. **TOKEN[n]** is the
 32-bit token level of policer *n*, in bytes.
@@ -609,7 +614,8 @@ TAP keeps its 20 ns.
 (``test_mode`` = 1, ``scan_en`` = 1) ``clk`` and ``hclk`` run at 40 ns from one
 tester cycle, and chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``. In
 capture (``test_mode`` = 1, ``scan_en`` = 0) the clocks run at their functional
-periods. While ``scan_en`` is 1 no memory is accessed. The chain order is
+periods. While ``scan_en`` is 1 no memory is accessed. ``scan_out`` is gated
+with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The chain order is
 delivered with the netlists.
 
 
@@ -669,7 +675,9 @@ may still arrive after it lowers ``desc_ready``.
 never raises ``act_valid`` without a credit. Each ``act_credit`` pulse returns
 one credit. The receiver must have room for two actions per lane, return a
 credit when it frees an entry, and never return more credits than it has
-received actions. It must be reset with the lane, so both restart from two
+received actions. The top's input buffer frees an entry when it grants the
+action to the update pipeline, and raises ``act_credit`` from a flop in the
+cycle after that grant. It must be reset with the lane, so both restart from two
 credits. We use credits rather than valid/ready because ``act_credit`` arrives
 one cycle late through the pin register, and a ready signal would then take an
 action twice. From ``bist_stop`` on, ``act_valid`` stays 0.
@@ -678,8 +686,9 @@ action twice. From ``bist_stop`` on, ``act_valid`` stays 0.
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``. The lane
 answers each request with exactly one ``cfg_ack`` pulse, after at least two
 cycles (a rule table access waits for the table's free cycle). It sets
-``cfg_err`` for an unmapped offset, while ``cfg_ready_state`` is 0, and from
-``bist_stop`` on, and a request with ``cfg_err`` changes nothing. The lane
+``cfg_err`` for an unmapped offset, for a write to LANE_STATUS, while
+``cfg_ready_state`` is 0, and from ``bist_stop`` on, and a request with
+``cfg_err`` changes nothing. The lane
 ignores ``cfg_addr[1:0]``.
 
 **BIST ports.** ``bist_stop`` rises once and stays high until reset. From the
@@ -696,4 +705,6 @@ earlier. Local macros are 0 (rule way 0), 1 (rule way 1), 2 (descriptor) and
 3 (state).
 
 **Scan ports.** The RTL leaves ``scan_in`` unread and drives ``scan_out`` to
-0. The chains are stitched after placement, four per lane with equal length.
+0. The chains are stitched after placement, four per lane with equal length,
+and each ``scan_out`` is then the lockup latch that ends its segment, gated
+with ``scan_en`` (0 while ``scan_en`` is 0).

@@ -24,7 +24,7 @@ Lane
 
 A descriptor enters a lane on ``desc_valid``/``desc_ready`` and waits in the
 ingress queue (``INGRESS_DEPTH`` entries, 8 planned, 4 to 12 accepted). We
-build 12, because the first synthesis gave 9,072, 9,634 and 10,175 cells at
+build 12, because synthesis of the lane gives 9,126, 9,670 and 10,179 cells at
 4, 8 and 12 entries, and 12 comes nearest the planned 17,000 cells. From
 there it is written into the descriptor memory at the tail of a ring of 64
 tags, which allocates its tag. The pass scheduler then issues the tag's passes
@@ -177,7 +177,9 @@ one back on ``act_credit`` when the top's two-entry input buffer for that lane
 frees a place. A ready signal would have made the lane send one action twice.
 
 Configuration arrives from the top on the ``cfg_*`` request and acknowledge
-port, one request at a time. Profile and pass profile registers are written
+port, one request at a time. The top drives ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` of all four lanes from one set of registers and pulses only the
+addressed lane's ``cfg_req``, so the other lanes ignore them. Profile and pass profile registers are written
 in one cycle. Rule accesses wait for an even edge. After every core reset the
 lane writes zero into every rule entry of both ways, one bucket per even edge,
 so the clear takes 512 cycles. Until it ends the lane keeps ``desc_ready`` low,
@@ -192,7 +194,9 @@ Update pipeline
 
 A round-robin arbiter grants one operation per cycle among the four lanes'
 input buffers, the refill engine and configuration accesses to the counter
-and policer memories. Grant order is the order of effect. A lane is granted
+and policer memories. The round-robin order is lane 0, 1, 2, 3, refill,
+configuration, and after reset the arbiter starts at lane 0. Grant order is
+the order of effect. A lane is granted
 only while its result FIFO (4 entries) has a free entry for every operation of
 that lane in flight plus this one, so one stalled result port never blocks the
 others.
@@ -229,8 +233,9 @@ every 4,096 cycles (30.7 us). At full rate the pipeline carries
 4 x 16.7 M + 8.3 M = 75 M operations/s, 0.56 per cycle, so a requester waits
 at most five cycles for its grant. Configuration reads and writes of the three
 memories pass the same pipeline and are ordered against updates. After every
-core reset the pipeline writes zero into all 256 words of the three memories,
-which ends before the lanes' clear does.
+core reset the pipeline writes zero into the three memories in parallel, one
+word of each per cycle through the U4 write registers, so the top's clear
+takes 256 cycles and ends well before the lanes' 512.
 
 
 Frame bus
@@ -240,16 +245,16 @@ Frame bus
 east edge after exactly two register stages of 528 scan flops each. The bus
 has no valid bit that the block could use, so both stages are clocked every
 cycle, with no clock gate and no reset. Their clock power (about 3.5 mW) is
-part of the power estimate below. The stages are placed by script as two
-blocks at about one third and two thirds of the die width, in the spine, which
-gives each of the three wire segments about 900 um.
+part of the power estimate below. The floorplan holds each stage to one of
+the two gaps in the spine's memory row, centred about 860 and 1,820 um from
+the west edge, which gives the three wire segments about 860, 960 and 860 um.
 
 ================================  =======================================  ====================
 Segment                           Budget                                   Wire
 ================================  =======================================  ====================
-``bus_in`` pin to stage 1         7.5 - 3.75 - 0.225 = 3.53 ns             about 900 um
-stage 1 to stage 2                7.5 - 0.225 = 7.28 ns                    about 900 um
-stage 2 to ``bus_out`` pin        7.5 - 3.4 - 0.225 = 3.88 ns              about 900 um
+``bus_in`` pin to stage 1         7.5 - 3.75 - 0.225 = 3.53 ns             about 860 um
+stage 1 to stage 2                7.5 - 0.225 = 7.28 ns                    about 960 um
+stage 2 to ``bus_out`` pin        7.5 - 3.4 - 0.225 = 3.88 ns              about 860 um
 ================================  =======================================  ====================
 
 
@@ -321,8 +326,9 @@ in reset, so a pulse that overlaps the end of a core reset starts nothing, and
 a TAP reset, which clears the pulse, starts nothing either. The pulse lasts 50
 ns, six core cycles, which is why ``tck`` must stay below half the core
 frequency. BIST_STATUS captures a synchronized copy of the controller's status
-word. Its fields settle two core cycles before done rises, so the copy is
-never a mix of old and new fields. The TAP's own flops are not scanned,
+word. The controller writes the report into that word some cycles before it
+sets done (how many is given in the interface document, BIST_STATUS), so a
+copy that shows done never mixes old and new fields. The TAP's own flops are not scanned,
 because the TAP controls the test.
 
 
@@ -368,7 +374,9 @@ through the only port with the solid background alone.
 0x5555_5555, 0x3333_3333, 0x0F0F_0F0F, 0x00FF_00FF and 0x0000_FFFF. The engine
 reads by port A in M1, M3 and M5 and by port B in M2 and M4, and writes by the
 other port, so that each port reads and writes every address in both
-directions. But then port A reads and writes only D, and port B only ~D. Bit
+directions. It drives one BIST_EN and one set of port A and port B BIST pins
+for all three macros, which therefore see the same operation in every cycle,
+and it compares each macro's read data on its own. But then port A reads and writes only D, and port B only ~D. Bit
 31 is 0 in all six backgrounds, so port A would never read or write a 1 in bit
 31, and port B never a 0. A stuck-at-0 on port A's bit 31 would pass. We add
 0xFFFF_FFFF as a seventh background, which gives every bit both values on both
@@ -376,7 +384,7 @@ ports. Simultaneous operations on both ports are not tested.
 
 **Cycle counts.** The 256-word macros take 7 x 10 x 256 = 17,920 cycles, in
 the lanes and in the top alike, and the 64-word macros 7 x 10 x 64 = 4,480.
-With the entry and exit steps below, done is set about 17,945 cycles after the
+With the entry and exit steps below, done is set about 17,951 cycles after the
 start reaches the core, and the interface bounds it at 18,000, within the
 25,000 that the requirements allow.
 
@@ -384,7 +392,9 @@ start reaches the core, and the interface bounds it at 18,000, within the
 Step (cycles counted from the start seen in the core, s)       Edge
 =============================================================  ==============
 controller raises ``bist_stop``                                s + 1
-lanes register it, no new pass issues                          s + 2
+lanes register it, no new pass issues, result FIFOs emptied    s + 2
+(``res{i}_valid`` falls), controller begins to test quiet
+and idle
 last pass in flight writes its state                           s + 10 at most
 all ``bist_quiet`` high and update pipeline empty              s + 11
 controller raises ``bist_run``, lanes register it              s + 12, s + 13
@@ -393,15 +403,18 @@ idle cycle
 March, 17,920 operations                                       s + 16 to
                                                                s + 17,935
 last compare, MEN low, BIST_EN cleared, one idle cycle         about s + 17,938
-report settles, then done                                      about s + 17,945
+report written into the status word                            about s + 17,943
+done set                                                       about s + 17,951
 =============================================================  ==============
 
 **Entry.** A start from BIST_CTRL or the TAP raises ``bist_stop``. It stops
 descriptor acceptance, ingress writes, pass issue, retire reads, actions,
 lane grants, refills, configuration operations and the post-reset clear, and
-empties the result FIFOs. The controller waits until no pass and no update is
-in flight, at most 13 cycles, and does not wait for queued results, because a
-stalled result port would hold off BIST for ever. Each engine then holds every
+empties the result FIFOs. The units see ``bist_stop`` only in the cycle after
+it rises, so the controller begins to test the lanes' ``bist_quiet`` and the
+update pipeline's idle flag one cycle later. It waits until no pass and no
+update is in flight, at most 13 cycles, and does not wait for queued results,
+because a stalled result port would hold off BIST for ever. Each engine then holds every
 MEN and BIST_MEN low for one cycle, switches BIST_EN, waits one more cycle and
 runs, because the macros allow no access in the cycle before and after
 BIST_EN changes. Exit mirrors entry. Traffic stays stopped until the next core
@@ -445,10 +458,10 @@ BIST status word                              clk to tck     two-flop per bit, f
 
 ``clk`` enters on the south edge and is buffered to the spine centre, from
 where the top's tree feeds the spine's registers and the four lanes' clock
-pins. The lane clock pins sit with the other lane ports at the four ends of
-the spine, symmetric about its centre, so the tree reaches them with equal
-length. The requirements allow 0.8
-ns of core skew across partitions. We aim for 0.25 ns between the mean
+pins. Each lane's clock pin sits in the middle of its spine edge, so the four
+pins face each other in pairs across the spine at about one quarter and three
+quarters of the die width, symmetric about the spine's centre, and the tree
+reaches them with equal length. The requirements allow 0.8 ns of core skew across partitions. We aim for 0.25 ns between the mean
 arrival at lane registers and at top registers, because hold at the lane
 boundary grows with that skew (see Hold buffers).
 
@@ -485,9 +498,11 @@ the lane. Every lane input is registered next to its pin and every output
 comes from a flop, so the lane keeps 1.275 ns on each side and leaves 6.0 ns
 outside its pins. The tightest path across the boundary is ``desc_ready`` of
 lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
-lane 0 or 1 on TopMetal1 (about 1.25 mm, plus a short jog in the spine) and
-must reach the north port 3.0 ns before the edge. The whole path is estimated at 6.9 of 7.5 ns, and its
-measured slack comes from the flat timing run (to be measured).
+lane 0 or 1 on TopMetal1 (about 1.37 mm with the 480-um spine, plus a short
+jog in the spine) and must reach the north port 3.0 ns before the edge. The
+whole path was estimated at 6.9 of 7.5 ns with a 350-um spine, and the
+taller spine adds 130 um of wire to it, so its measured slack from the flat
+timing run decides (to be measured).
 
 The read paths from the macros are 5.22 ns (5.32 ns for the two-port macros)
 of clock-to-output into the pin registers, which leaves about 2 ns for the
@@ -507,36 +522,36 @@ inputs of their own clocks. A synchronizer there would keep the logic in reset
 two cycles longer and lose the master's first transfer.
 
 What each reset does alone is listed in the interface document (Resets). The
-minimum lengths follow from what each reset must clear:
+logic itself needs very little of each reset:
 
 ``rst_n``
-   Core flops clear at once on the asynchronous assertion, and the clock must
-   run for the two cycles of the reset synchronizer. Flops without reset need
-   no cycles, because the bus stages carry data only and every pipeline data
-   register is qualified by a valid bit that resets. The fabric side must see the
-   core-in-reset flag through its two-flop synchronizer (up to three ``hclk``
-   cycles from an asynchronous edge), end an open transfer with the two-cycle
-   ERROR, and drop its request (one more cycle), 6 ``hclk`` cycles in all. The
-   core-side synchronizers (request and TAP start) refill in two ``clk``
-   cycles after release. We set the minimum at 16 ``clk`` cycles and 6
-   ``hclk`` cycles, whichever is longer. The clock term has margin for the
-   tester, and it still rules in scan shift, where 6 ``hclk`` cycles are only
-   6 ``clk`` cycles.
+   Core flops clear at once on the asynchronous assertion, and the core-side
+   synchronizers (request and TAP start) count as "seen" until they hold a
+   sample taken after the release. So any pulse that the cells accept clears
+   the core. Flops without reset need no cycles, because the bus stages carry
+   data only and every pipeline data register is qualified by a valid bit
+   that resets. The core registers answer about 4 ``clk`` cycles after the
+   release (two for the reset synchronizer, two for the request
+   synchronizer), and the fabric side sees the core-in-reset flag fall up to
+   3 ``hclk`` cycles later. The flag is set at the assertion and stays up for
+   at least those 4 ``clk`` cycles (30 ns), so the fabric side sees even the
+   shortest pulse and ends an open transfer with ERROR.
 
 ``hresetn``
-   The fabric's request falls at once. The core must see it low (up to three
-   ``clk`` cycles) and drop its acknowledge (one more), 4 ``clk`` cycles, and
-   the fabric's acknowledge synchronizer must then show it low (up to three
-   ``hclk`` cycles). At the functional periods that is 30 + 30 = 60 ns, or 6
-   ``hclk`` cycles, so an old acknowledge is gone before the first new
-   request looks at it. The minimum is 6 ``hclk`` cycles and 4 ``clk``
-   cycles.
+   The fabric flops clear at once and the request falls with them. The
+   acknowledge synchronizer counts as high for two ``hclk`` cycles after the
+   release, and a new request then waits for the core to drop an old
+   acknowledge, however short the reset was. One ``hclk`` cycle is therefore
+   enough, and two at power-up, because the STATUS synchronizers have no
+   reset and need two edges to hold valid samples before the first transfer.
 
 ``trst_n``
-   The TAP flops clear at once, and the start pulse with them. Two ``tck``
-   cycles make a clean pulse for the tester and refill the status
-   synchronizer before the first capture can use it. The minimum is 2 ``tck``
-   cycles, or five ``tck`` cycles with TMS at 1.
+   The TAP flops clear at once, and the start pulse with them, so any pulse
+   that the cells accept will do, and 2 ``tck`` cycles are ample.
+
+The minimum lengths that the interface document gives (Resets) are longer
+than this on purpose. They hold margin over what the logic needs, for the
+tester and for clocks that start while the reset is low.
 
 The testbench applies each reset at exactly these lengths, alone and
 together, from a random start state, in mid-traffic and in each cycle of a
@@ -563,10 +578,10 @@ identical, every chain is T/16 + L/4 flops long, with T and L the scanned flop
 counts of the top and of one lane, and any two chains differ by at most two
 flops, well within the 2% that the requirements allow.
 
-We estimate about 2,500 scanned flops per lane and 3,100 in the top (of them
-1,056 in the frame bus), which gives chains of about 820 flops and a shift of
-about 33 us per load at 25 MHz. The counts come from synthesis (to be
-measured).
+Synthesis gives 3,472 flops per lane and 3,250 in the top, of them 1,056 in
+the frame bus and about 110 in the TAP, which is not scanned. Chains are
+then about 1,065 flops long, and a load takes about 43 us at 25 MHz. The
+lengths after stitching are to be measured.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) ends
 every segment and sits at every change of clock tree inside one, including
@@ -577,6 +592,13 @@ with ``test_mode`` on their test enable, so every flop is clocked in test
 mode. The SRAM wrappers force MEN and BIST_MEN low while ``scan_en`` is high.
 The chain order is written out after stitching and delivered with the
 netlists.
+
+Each ``scan_out`` is gated with ``scan_en`` at both levels. The lane's
+stitch step puts an AND cell between the latch that ends each segment and
+its port, and the top RTL drives ``scan_out[k]`` as ``scan_en`` AND the
+lane's ``scan_out``. Outside shift, where the constraints hold ``scan_en``
+at 0, the port is constant and needs no timing exception. In shift it
+changes after the falling edge of ``clk``, as the end latch does.
 
 
 Floorplan
@@ -597,25 +619,48 @@ Macro                                         Height x width (um)   Area (um2)
 top)
 ============================================  ====================  ============
 
-The lane's macros total 287,339 um2. With a cell area A (um2), the lane area
-is (A + 287,339) / 0.52 and its width is the square root of 1.5 times that.
-Our estimate of 300,000 um2 of cells after scan (17,000 cells) gives
-1.13 mm2, or 1,302 x 868 um. We keep the outline at 1,310 x 875 um, which is
-that figure rounded up and reaches 52% at 308,700 um2 of cells. The first
-synthesis gives A, the outline is then recomputed with the same formula and
-fixed at RTL freeze, with the height rounded to whole rows (3.78 um) and the
-width to whole sites (0.48 um). The lane's die and core coincide.
+The lane's macros total 287,339 um2. With a cell area A (um2), the lane's core
+area is (A + 287,339) / 0.52 and its width is the square root of 1.5 times
+that. The plan's 300,000 um2 of cells gave about 1,302 x 868 um. The lane's
+synthesis at 12 ingress entries (measured, lane trial placement) has 10,179
+cells and 3,472 flops in 238,400 um2, and the scan flops that replace the
+flops add 51,090 um2, so A is 289,490 um2 and the core needs 1,109,300 um2.
+We round it to whole rows (3.78 um) and sites (0.48 um): 228 rows by 2,693
+sites, a core of 1,292.64 x 861.84 um at 51.8%. A margin of one row and eight
+sites on each side makes the lane's outline, and its abstract, 1,300.32 x
+869.40 um.
 
 Inside the lane (drawn for ``u_lane0``, spine edge south), the four macros are
-stacked against the north edge, west-aligned, in two facing pairs with a
-30-um logic channel between the members of a pair. The rule ways form the
-upper pair and the descriptor and state memories the lower pair, and the read
-registers sit in the channels next to the macro pins. The stack is 118.78 + 30
-+ 118.78 + 10 + 64.36 + 30 + 64.36 = 436 um high, half the lane. All lane
-ports are on the outer 250 um of the spine edge (its west end), where the
-spine has no macro (see Spine). The ingress queue, ring, scheduler and result
-logic sit along the spine edge near the ports, and the pass pipeline's logic
-fills the area between.
+stacked against the north edge and centred east to west, which leaves about
+254 um of logic on either side. They form two facing pairs, each with a logic
+channel between its pin edges: the rule ways above a channel of 20 rows
+(75.6 um) and the descriptor and state memories below them with a channel of
+48 rows (181.44 um). The pass pipeline gathers in the second channel, whose
+mouths were crowded at 20 rows (measured, lane trial placement). The backs of
+the two pairs are two rows apart. The stack is 118.78 + 75.60 + 118.78 + 7.56
++ 64.36 + 181.44 + 64.36 = 630.88 um high, which leaves 231 um between the
+state memory and the spine edge. The read registers of each macro are kept
+in a band of eight rows along its pin edge.
+
+Every lane port sits on the spine edge, on Metal3 and Metal4, and the ports
+are spread along the whole edge in groups that follow the data flow through
+the top. In the lane's own frame they run west to east as follows.
+
+====================================  ==========================================
+Group                                 Span of the spine edge, from the west end
+====================================  ==========================================
+configuration (``cfg_*``)             0 to 22%
+descriptors (``desc_*``)              22 to 47%
+``clk`` and ``rst_n``                 47 to 53%
+actions (``act_*``)                   53 to 72%
+BIST (``bist_*``)                     72 to 85%
+``test_mode`` and ``scan_en``         85 to 100%
+``scan_in[j]`` and ``scan_out[j]``    40 um at the centre of quarter *j*
+====================================  ==========================================
+
+The scan ports sit with the four chain segments, which are strips of the lane
+from west to east. The ingress queue, ring, scheduler and result logic sit
+along the spine edge, and the pass pipeline's logic fills the area between.
 
 
 Die
@@ -624,83 +669,109 @@ Die
 The lanes sit two by two around a horizontal spine: ``u_lane0`` north-west
 (R0), ``u_lane1`` north-east (MY), ``u_lane2`` south-west (MX) and
 ``u_lane3`` south-east (R180). All lane ports are on the lane's spine edge,
-so the mirrored copies face the spine too, and every lane's ports sit at the
-outer end of the spine.
+so the mirrored copies face the spine too. Configuration ports then sit at
+the outer end of each lane and test ports at the end next to the channel.
 
-==========================  =======================================  ============
-Size                        Derivation                               Value
-==========================  =======================================  ============
-die width                   2 x 1,310 + 40 (channel) + 2 x 20        2,700 um
-die height                  2 x 875 + 350 (spine) + 2 x 20           2,140 um
-die area                                                             5.78 mm2
-channel between columns     plain, routing and top straps only       40 um
-edge margins (all four)     pins and the top's supply straps         20 um
-==========================  =======================================  ============
+Every edge of a lane and of the spine falls on a whole site or row, so the
+sizes below are those of the floorplan script with the current lane.
 
-**Spine.** The spine holds the three two-port macros in one row (3 x 702.83
-um wide, 136.97 um high), centred along its north side with their pins facing
-south, and below them a logic band of 213 um with the update pipeline along
-the macro pins, the two bus stage blocks, the arbiter, the lanes' input
-buffers and result FIFOs, AHB, TAP and BIST. The spine is 350 um high and
-2,660 um long, so the band is 567,000 um2. The top's own logic (12,000 cells
-planned, about 210,000 um2 with the 1,056 bus flops) fills it to about 37%,
-which we keep low because the band also carries the bus and the lanes' port
-nets. Each bus stage block (about 33,500 um2 of flops) sits in the band at one
-third and two thirds of the die width.
+==========================  =============================================  ============
+Size                        Derivation                                     Value
+==========================  =============================================  ============
+die width                   2 x 1,300.32 + 40 (channel) + 2 x 20, on       2,681.28 um
+                            whole sites
+die height                  2 x 869.40 + 480 (spine) + 2 x 20, on whole    2,261.54 um
+                            rows
+die area                                                                   6.06 mm2
+channel between columns     plain, routing and top straps only             40 um
+edge margins (all four)     pins and the top's supply straps               20 um
+==========================  =============================================  ============
 
-The macro row blocks Metal1 to Metal4 over 2,108 of the spine's 2,660 um, and
-leaves about 265 um free at each end. Lane ports at the inner ends of the
-spine edges, next to the channel, would face the macro row, and the north
-lanes' 2 x 157 port nets plus the 132 descriptor nets of lanes 2 and 3 would
-have to cross it on TopMetal1, about 446 nets against some 500 free tracks.
-We therefore put every lane's ports at the outer end of its spine edge, in
-the free 265 um. The north lanes' nets then enter the band beside the macro
-row, the south lanes' nets enter it directly, and each lane's input buffer and
-result FIFO sit at that end of the band. The four lane clock pins then sit at
-the four ends of the spine, symmetric about its centre.
+The top trial placement ran with the abstract of an earlier lane run (1,277.76
+x 854.28 um), and its die is 2,636.16 x 2,231.30 um (measured, top trial
+placement). The figures below are given for the current lane.
 
-**Tracks for the frame bus.** The bus needs 528 horizontal tracks along the
-whole spine. Over the macro row only Metal5 is free.
+**Spine.** The spine is 480 um (127 rows) high and spans the 2,641 um between
+the side margins. It holds the three two-port macros in one row (each 702.83
+um wide and 136.97 um high) with their pins facing south: the counters at the
+west end, the token levels in the middle and the policer configuration at the
+east end, 10 um in from the margins. The row leaves a strip of 63 um between
+itself and the north lanes and a logic band of 280 um below it, and two gaps
+of about 256 um between the macros, at about one third and two thirds of the
+die width. The update pipeline lies along the macro pins in the band, with
+the arbiter, the lanes' input buffers and result FIFOs, AHB, TAP and BIST.
+Each bus stage is held to one gap of the row, over the spine's full height,
+and other cells may share it.
+
+The macro row blocks Metal1 to Metal4 over 2,108 of the spine's 2,641 um. The
+ports of the north lanes face it across the 63-um strip, which carries their
+nets east and west to the gaps, where they reach the band. The ports of the
+south lanes face the band directly.
+
+**Spine height.** The plan made the spine 350 um high, enough for the frame
+bus alone, which needs 528 horizontal tracks along the whole spine. But the
+update pipeline's words run along the 2,108-um macro row, and the lanes' port
+nets run along the spine from each lane's groups to the logic that serves
+them, and all three share the same horizontal tracks. A trial route of the
+placed top at several spine heights gave the following overflow (measured,
+top trial placement).
+
+==============  =====================================================
+Spine height    Trial route
+==============  =====================================================
+350 um          44,350 tracks over capacity, 115% at the worst
+400 um          13,773 tracks over
+420 um          10,088 tracks over
+450 um          about 1,750 tracks over
+480 um          177 to 444 tracks over, from run to run
+500 um          291 tracks over
+==============  =====================================================
+
+The route does not close below 450 um, and 500 um gains nothing over 480, so
+the spine is 480 um high. At that height the horizontal tracks over a memory
+column of the spine are these.
 
 =============================  ======================================  ========
 Where                          Tracks (0.42 um pitch)                  Count
 =============================  ======================================  ========
 over the macro row, Metal5     136.97 / 0.42, less about 57 under the  269
                                top's Metal5 straps
-logic band, Metal3             213 / 0.42                              507
-logic band, Metal5             213 / 0.42                              507
-total horizontal                                                       1,283
+north strip, Metal3 and        2 x 63.37 / 0.42                        300
+Metal5
+logic band, Metal3 and         2 x 279.72 / 0.42                       1,332
+Metal5
+total horizontal                                                       1,901
 =============================  ======================================  ========
 
-The bus takes 41% of them, for example 269 bits on Metal5 over the macro row
-and 259 on Metal3 in the band. Between each end and the centre the band also
-carries about 180 long nets per lane (act data, results, configuration and
-BIST), 360 for the two lanes at that end, which brings the long nets to 69% of
-the horizontal tracks there. If the router finds that too congested, the
-spine grows to about 420 um (band 283 um, 55%) and the die to 2,210 um high.
-The router's congestion here is to be measured. The bus pins sit on the west
-and east edges within the spine's height, on Metal3 and Metal5, at twice the
-track pitch.
+The bus takes 28% of them, against 41% of the 1,283 tracks of a 350-um
+spine, and the rest carries the pipeline and the lanes' port nets. In the
+gaps of the row, Metal3 and Metal5 give 2,286 horizontal tracks over the
+spine's full height. The bus pins sit on the west and east edges, spread
+evenly over the spine's height, bit *i* of ``bus_in`` facing bit *i* of
+``bus_out``. Those at the height of the macro row are on Metal5, and the
+others alternate between Metal3 and Metal5.
 
 **TopMetal1 crossings.** Signals between the north and south die edges and
 the spine cross the lanes on TopMetal1 (vertical, 3.28 um pitch), between the
-lanes' own TopMetal1 straps. A lane is 399 tracks wide. Its twelve straps
-(10 um each, with their spacing) block about 60, which leaves 339 per lane and
-678 per row of two lanes.
+lanes' own TopMetal1 straps. A lane is 396 tracks wide. Its twelve straps (10
+um each) with the 2 um that pins keep clear on either side block about 60,
+which leaves about 336 per lane and 672 per row of two lanes.
 
 =============================================================  =======  ==========
 Crossing                                                       Signals  Share
 =============================================================  =======  ==========
-north row: descriptors of all four lanes (4 x 66)              264      39% of 678
-south row: results (136), AHB-Lite (92), TAP (5), ``clk`` and  269      40% of 678
+north row: descriptors of all four lanes (4 x 66)              264      39% of 672
+south row: results (136), AHB-Lite (92), TAP (5), ``clk`` and  269      40% of 672
 ``rst_n`` (2), test (34)
 =============================================================  =======  ==========
 
-The descriptor pins of lanes 0 and 2 sit on the north edge over the outer 600
-um of lane 0 (168 free tracks for 132 signals), and those of lanes 1 and 3
-over lane 1, so each descriptor wire runs almost straight down to its lane's
-pins, crossing the spine in its free end for lanes 2 and 3.
-Results, AHB-Lite, TAP and test pins use the south edge over both south lanes.
+The descriptor pins of lanes 0 and 2 sit on the north edge over lane 0, and
+those of lanes 1 and 3 over lane 1, so each descriptor wire runs almost
+straight down to the spine and then along it to its lane's descriptor group,
+crossing the spine for lanes 2 and 3. On the south edge the result and
+``scan_out`` pins of lanes 0 and 2 sit over lane 2 and those of lanes 1 and 3
+over lane 3, and the clock, reset, AHB-Lite, TAP and test input pins sit in
+the middle 1,000 um of the edge.
 
 **Layers.** Lanes route Metal1 to Metal5, with their grid on Metal5 and
 TopMetal1 and their supply pins on TopMetal1. The top routes up to TopMetal1
@@ -746,7 +817,9 @@ corner's supply. The peak workload is every lane at full rate on four-pass
 We estimate its power from the macros' energy per access at the slow corner
 (58.31 pJ for 256x64, 47.04 pJ for 64x64, 30.36 pJ per port access for the
 two-port macros), 25 fJ per flop and cycle for the clock, and 1.2 fJ per cell
-and cycle for other logic.
+and cycle for other logic. Flop and cell counts are those of synthesis
+(measured, lane trial placement and top trial placement), before placement
+adds its buffers, and the power itself is an estimate.
 
 =====================================================  ===================================  ========
 Load                                                   Activity                             Power
@@ -754,31 +827,34 @@ Load                                                   Activity                 
 lane rule ways                                         0.5 reads per cycle each             7.8 mW
 lane descriptor memory                                 0.875 accesses per cycle             5.5 mW
 lane state memory                                      1 access per cycle                   6.3 mW
-lane clock (about 2,500 flops)                         every cycle                          8.3 mW
-lane logic (17,000 cells)                              15% toggle                           2.7 mW
-**one lane**                                                                                **30.6 mW**
+lane clock (3,472 flops)                               every cycle                          11.6 mW
+lane logic (10,179 cells)                              15% toggle                           1.6 mW
+**one lane**                                                                                **32.8 mW**
 top two-port macros                                    2.75 port accesses per cycle         11.1 mW
 bus stage clock (1,056 flops, never gated)             every cycle                          3.5 mW
 bus wires and flops (3 x 900 um per bit, 200 fF)       50% toggle                           13.4 mW
-top clock and logic (about 1,500 flops, 9,400 cells)                                        6.5 mW
-**top**                                                                                     **34.5 mW**
-**block**                                              4 lanes and the top                  **157 mW**
+top clock and logic (2,194 other flops, 9,743 cells)                                        8.9 mW
+**top**                                                                                     **36.9 mW**
+**block**                                              4 lanes and the top                  **168 mW**
 =====================================================  ===================================  ========
 
-By symmetry the north taps feed the north lanes and half the spine: 78.4 mW,
-or 72.6 mA per rail, of which 56.6 mA is drawn along the lanes' height and 16.0
+By symmetry the north taps feed the north lanes and half the spine: 84.1 mW,
+or 77.8 mA per rail, of which 60.7 mA is drawn along the lanes' height and 17.1
 mA in the spine.
 
 **Top.** The vertical path from the north edge strap to the spine has 2 x 60
 um of lane straps plus the top's 32 um, 152 um of TopMetal1 at 0.021 ohm per
 square, or 0.121 ohm over a lane's height. With the lanes' current spread over
 their height and the spine's beyond it, the drop is
-1.38e-4 ohm/um x (16.0 mA x 875 um + 56.6 mA x 875 um / 2), plus 0.2 mV in the
-margin, 5.6 mV. Along the 20-um edge strap, each tap feeds 450 um each way,
-which adds 12.1 mA x 7.25e-4 ohm/um x 450 um / 2 = 2.0 mV. The spine's own
-straps add 0.1 mV. The top's drop is then about 7.7 mV, 0.71% against its
+1.38e-4 ohm/um x (17.1 mA x 869.4 um + 60.7 mA x 869.4 um / 2), plus 0.2 mV
+in the margin, 5.9 mV. Along the 20-um edge strap, each tap feeds 447 um each
+way, which adds 13.0 mA x 7.25e-4 ohm/um x 447 um / 2 = 2.1 mV. In the spine
+the current runs a further 240 um, to the spine's middle, on the spine's own
+TopMetal1 (in line with every lane strap, with pairs between them), which
+adds about 0.1 mV. The top's drop is then about 8.1 mV, 0.75% against its
 1.0%. With the top's 32 um alone, as first planned, the vertical path would
-drop 26 mV (2.4%).
+drop 27 mV (2.5%). This hand estimate is for the current lane and the
+480-um spine.
 
 **Lane.** The lane's own analysis is fed only at the TopMetal2 crossings,
 about every 100 um along each strap, so the drop along its straps is counted
