@@ -249,8 +249,8 @@ proc clock_root {net} {
     }
 }
 
-# The scan data pins and latches that a net feeds, behind the buffers and
-# pairs of inverters that repair puts in
+# The scan data pins and latches that a net feeds, behind the buffers, delay
+# cells and pairs of inverters that repair puts in
 proc next_scan_cell {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -260,8 +260,8 @@ proc next_scan_cell {net {inverted 0}} {
             if {!$inverted} {
                 lappend loads $iterm
             }
-        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} $cell]} {
-            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]] getNet]
             set flip [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
             lappend loads {*}[next_scan_cell $output $flip]
         }
@@ -269,7 +269,31 @@ proc next_scan_cell {net {inverted 0}} {
     return $loads
 }
 
-# The ports that a net drives, behind buffers and pairs of inverters
+# The input port that drives a net, behind buffers and pairs of inverters
+proc driving_port {net} {
+    set inverted 0
+    while {1} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms] > 0} {
+            return [expr {$inverted ? "" : [[lindex $bterms 0] getName]}]
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            set cell [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+                set inverted [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+}
+
+# The ports that a net drives, behind buffers, pairs of inverters and the
+# AND with scan_en that gates each scan output
 proc driven_ports {net {inverted 0}} {
     set ports {}
     if {!$inverted} {
@@ -277,8 +301,12 @@ proc driven_ports {net {inverted 0}} {
     }
     foreach iterm [$net getITerms] {
         set cell [[[$iterm getInst] getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv)_} $cell]} {
-            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_buf_* $cell] ? "X" : "Y"}]] getNet]
+        if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_and2_* $cell] &&
+            [driving_port [[[$iterm getInst] findITerm B] getNet]] eq "scan_en"} {
+            incr ::gated
+            lappend ports {*}[driven_ports [[[$iterm getInst] findITerm X] getNet] $inverted]
+        } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $cell]} {
+            set output [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* $cell] ? "Y" : "X"}]] getNet]
             set flip [expr {[string match sg13g2_inv_* $cell] ? !$inverted : $inverted}]
             lappend ports {*}[driven_ports $output $flip]
         }
@@ -330,6 +358,7 @@ proc trace_segment {segment} {
 
 set lengths {}
 set chained 0
+set gated 0
 foreach segment {0 1 2 3} {
     set result [trace_segment $segment]
     if {[lindex $result 0] eq "error"} {
@@ -342,6 +371,7 @@ foreach segment {0 1 2 3} {
     verdict [expr {$unlatched == 0 && $latches >= 1}] "chain $segment" \
         "$count flops, $latches lockup latches, $unlatched clock changes without one"
 }
+verdict [expr {$gated == 4}] "scan_out gates" "$gated of 4 scan outputs behind an AND with scan_en"
 verdict [expr {$chained == [llength $flops]}] "chain cover" "$chained of [llength $flops] scan flops in the chains"
 if {[llength $lengths] == 4} {
     set shortest [tcl::mathfunc::min {*}$lengths]

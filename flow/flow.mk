@@ -48,6 +48,9 @@ LANE          := build/acl_lane
 LANE_REPORTS  := $(LANE)/reports
 LANE_RTL      ?= $(wildcard rtl/acl_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 LANE_SDC      ?= $(firstword $(wildcard constraints/acl_lane/func.sdc) $(sort $(wildcard constraints/acl_lane/*.sdc)))
+# The mode files and the clock and port files that each of them sources
+LANE_MODES    := func shift capture bist tap
+LANE_CONSTRAINTS := $(LANE_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc
 # Empty: the RTL's own INGRESS_DEPTH, which the top uses too
 LANE_PARAMETERS ?=
 LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -85,7 +88,7 @@ $(LANE)/1_synth.v: $(LANE)/hash/synth
 
 # Floorplan, power grid and ports
 $(LANE)/hash/floorplan: $(LANE)/1_synth.v FORCE
-	$(call content_hash,$@,$< $(LANE_SCRIPTS) flow/acl_lane/floorplan.tcl flow/acl_lane/pdn.tcl $(LANE_SDC),$(LANE_LEFS) $(LANE_LIBS))
+	$(call content_hash,$@,$< $(LANE_SCRIPTS) flow/acl_lane/floorplan.tcl flow/acl_lane/pdn.tcl $(LANE_CONSTRAINTS),$(LANE_LEFS) $(LANE_LIBS))
 
 $(LANE)/2_floorplan.odb: $(LANE)/hash/floorplan
 	$(lane_env) FLOW_NETLIST=$(LANE)/1_synth.v \
@@ -93,7 +96,7 @@ $(LANE)/2_floorplan.odb: $(LANE)/hash/floorplan
 
 # Scan flops
 $(LANE)/hash/scan: $(LANE)/2_floorplan.odb FORCE
-	$(call content_hash,$@,$(LANE)/2_floorplan.def $(LANE_SCRIPTS) flow/acl_lane/scan.tcl flow/scan/swap.tcl $(LANE_SDC),)
+	$(call content_hash,$@,$(LANE)/2_floorplan.def $(LANE_SCRIPTS) flow/acl_lane/scan.tcl flow/scan/swap.tcl $(LANE_CONSTRAINTS),)
 
 $(LANE)/3_scan.odb: $(LANE)/hash/scan
 	$(lane_env) FLOW_INPUT=$(LANE)/2_floorplan.odb \
@@ -101,7 +104,7 @@ $(LANE)/3_scan.odb: $(LANE)/hash/scan
 
 # Placement and scan chains
 $(LANE)/hash/place: $(LANE)/3_scan.odb FORCE
-	$(call content_hash,$@,$(LANE)/3_scan.def $(LANE_SCRIPTS) flow/acl_lane/place.tcl flow/scan/stitch.tcl $(LANE_SDC),)
+	$(call content_hash,$@,$(LANE)/3_scan.def $(LANE_SCRIPTS) flow/acl_lane/place.tcl flow/scan/stitch.tcl $(LANE_CONSTRAINTS),)
 
 $(LANE)/4_place.odb: $(LANE)/hash/place
 	@mkdir -p $(LANE_REPORTS)
@@ -120,8 +123,6 @@ $(LANE)/hash/views: $(LANE_VIEW_SOURCE) FORCE
 	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
 		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
 
-# The placed lane still times scan_out with a multicycle, which the view leaves out
-$(LANE)/acl_lane_%.lib: LAYOUT_ALLOW := LPN-0006
 $(LANE)/acl_lane_%.lib: $(LANE)/hash/views
 	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) \
 	VIEW_CORNER=$* $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
@@ -129,6 +130,35 @@ $(LANE)/acl_lane_%.lib: $(LANE)/hash/views
 $(LANE)/acl_lane.lef: $(LANE)/hash/views
 	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) VIEW_LEF=$@ \
 	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
+
+# Clock tree, with timing and hold repaired at the slow and fast corners
+lane_corners_env = FLOW_CORNERS='slow fast' FLOW_LIBS_slow='$(call lane_libs_at,slow)' FLOW_LIBS_fast='$(call lane_libs_at,fast)'
+.PHONY: lane-cts
+lane-cts: $(LANE)/5_cts.odb
+
+$(LANE)/hash/cts: $(LANE)/4_place.odb FORCE
+	$(call content_hash,$@,$(LANE)/4_place.def $(LANE_SCRIPTS) flow/acl_lane/cts.tcl $(LANE_CONSTRAINTS) constraints/acl_lane/shift.sdc,)
+
+# The stage reads the shift constraints and then the functional ones again,
+# which defines the clock anew each time
+$(LANE)/5_cts.odb: LAYOUT_ALLOW := STA-9735
+$(LANE)/5_cts.odb: $(LANE)/hash/cts
+	$(lane_env) $(lane_corners_env) FLOW_INPUT=$(LANE)/4_place.odb \
+	$(call layout_run,$(LANE)/5_cts,flow/acl_lane/cts.tcl) || { tail -30 $(LANE)/5_cts.log; exit 1; }
+
+# Setup and hold of a saved stage in every mode, at the slow and fast corners
+LANE_TIMED ?= 4_place
+.PHONY: lane-modes
+lane-modes: $(LANE)/$(LANE_TIMED).odb
+	@mkdir -p $(LANE_REPORTS)/modes
+	@for mode in $(LANE_MODES); do for corner in slow fast; do \
+		libs='$(call lane_libs_at,slow)'; test $$corner = slow || libs='$(call lane_libs_at,fast)'; \
+		$(lane_env) FLOW_LIBS="$$libs" FLOW_INPUT=$< FLOW_SDC=constraints/acl_lane/$$mode.sdc \
+		$(if $(filter 4_place,$(LANE_TIMED)),,FLOW_CLOCK_TREE=1) \
+		TIMING_PREFIX=$(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner \
+		$(call layout_run,$(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner,flow/acl_lane/timing.tcl) || exit 1; \
+		printf '%-8s %-5s %s\n' $$mode $$corner "$$(tr '\n' ' ' < $(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner.summary)"; \
+	done; done
 
 # Congestion at global route, outside the CI path
 lane-groute: $(LANE)/4_place.odb

@@ -7,6 +7,11 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 0.020 [get_ports *]
 
+# The kit's SRAM views give the read data outputs a max_capacitance of 6.4e-14 pF, the farad figure in a
+# file counted in pF, which no load meets; their delay tables reach 0.064 pF. Sign-off holds those pins to the
+# design's limit instead, which is the library's default limit and the smallest limit of any cell.
+set_max_capacitance 0.3 [current_design]
+
 # Lane budgets, derived from the top's
 # At 7.5 ns less 0.225 ns of setup uncertainty, 7.275 ns are shared by the outside, the top's route and the lane.
 # Every lane input is registered next to its pin and every output comes from a flop, so the lane keeps 1.275 ns
@@ -20,8 +25,9 @@ set_load 0.020 [get_ports *]
 # In shift the top gives its test ports 10 ns of the 40 ns cycle and its route another 10, so every lane port has
 # 20 ns outside. The scan ports differ because lockup latches launch them on the falling edge (20 ns). scan_in
 # comes from the latch that ends a top segment, which leaves the top 5 ns for the latch and its route, so it has
-# 25 ns outside. scan_out leaves the lane's own end latch and goes straight to a top port with 10 ns outside.
-# We give the top's route 5 ns of it, so scan_out has 15 ns outside and the lane 3.8 ns after its falling edge.
+# 25 ns outside. scan_out leaves the lane's own end latch through an AND with scan_en and goes straight to a
+# top port with 10 ns outside. We give the top's route 5 ns of it, so scan_out has 15 ns outside and the lane
+# 3.8 ns after its falling edge. Outside shift scan_en holds scan_out low, so it needs no exception there.
 if {$scan_shift} {
     lassign {20.0 20.0 25.0 15.0} port_ns reset_ns scan_in_ns scan_out_ns
 } else {
@@ -72,11 +78,3 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_out_ns [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
-# Scan outputs outside shift
-if {!$scan_shift} {
-    # scan_out carries only shift data, which the tester strobes at its 40 ns cycle, and outside shift nothing samples
-    # it at speed. The lockup latch that ends every segment launches it on the falling edge of clk, so setup is
-    # checked one cycle later and hold stays at the launch edge.
-    set_multicycle_path 2 -setup -to [get_ports scan_out*]
-    set_multicycle_path 1 -hold -to [get_ports scan_out*]
-}

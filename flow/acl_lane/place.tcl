@@ -12,8 +12,9 @@ set reports [flow_setting FLOW_REPORTS]
 global_placement -density 0.6
 
 # Scan chains
-# Four segments per lane, equal to one flop, each from scan_in[k] to scan_out[k].
-scan_stitch 4 scan_in scan_out [file join $results scan_chains.tsv]
+# Four segments per lane, equal to one flop, each from scan_in[k] to scan_out[k],
+# which scan_en gates.
+scan_stitch 4 scan_in scan_out scan_en [file join $results scan_chains.tsv]
 global_connect
 
 # Placement with the chains in

@@ -7,9 +7,20 @@ proc flow_setting {name} {
     return $::env($name)
 }
 
+# One corner from FLOW_LIBS, or each corner of FLOW_CORNERS from its own
+# FLOW_LIBS_<corner>
 proc read_libraries {} {
     foreach lef [flow_setting FLOW_LEFS] {
         read_lef $lef
+    }
+    if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+        define_corners {*}$::env(FLOW_CORNERS)
+        foreach corner $::env(FLOW_CORNERS) {
+            foreach lib [flow_setting FLOW_LIBS_$corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        return
     }
     foreach lib [flow_setting FLOW_LIBS] {
         read_liberty $lib

@@ -147,8 +147,21 @@ proc scan_take_output {port_name} {
     return $net
 }
 
-proc scan_stitch {segments in_port out_port order_file {band_rows 4}} {
+# An AND with the scan enable between the chain's end and its output port
+# holds the port low outside shift, so no at-speed path reaches it
+proc scan_gate_output {name chain_end enable_net port_net neighbour} {
     set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] $name]
+    [$gate findITerm A] connect $chain_end
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $port_net
+    scan_place_beside $gate $neighbour
+    return $gate
+}
+
+proc scan_stitch {segments in_port out_port enable_port order_file {band_rows 4}} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
     set flops {}
     foreach inst [$block getInsts] {
         if {[$inst findITerm SCD] ne "NULL" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -200,9 +213,10 @@ proc scan_stitch {segments in_port out_port order_file {band_rows 4}} {
                 set last $flop
             }
         }
-        # The last latch drives the output port
+        # The last latch drives the output port through the enable gate
         set port [scan_take_output "$out_port\[$segment\]"]
-        scan_lockup "scan_lockup_${segment}_$latches" $previous $last $port
+        set chain_end [scan_lockup "scan_lockup_${segment}_$latches" $previous $last]
+        scan_gate_output "scan_out_gate_$segment" $chain_end $enable $port $last
         incr latches
         puts $report "$segment\t-\tscan_lockup_${segment}_[expr {$latches - 1}]\t-\t-\t-"
     }
