@@ -140,8 +140,8 @@ $(LANE)/hash/cts: $(LANE)/4_place.odb FORCE
 	$(call content_hash,$@,$(LANE)/4_place.def $(LANE_SCRIPTS) flow/acl_lane/cts.tcl $(LANE_CONSTRAINTS) constraints/acl_lane/shift.sdc,)
 
 # The stage reads the shift constraints and then the functional ones again,
-# which defines the clock anew each time
-$(LANE)/5_cts.odb: LAYOUT_ALLOW := STA-9735
+# which defines the clock anew each time, and reports span two corners
+$(LANE)/5_cts.odb: LAYOUT_ALLOW := STA-9735,STA-1556
 $(LANE)/5_cts.odb: $(LANE)/hash/cts
 	$(lane_env) $(lane_corners_env) FLOW_INPUT=$(LANE)/4_place.odb \
 	$(call layout_run,$(LANE)/5_cts,flow/acl_lane/cts.tcl) || { tail -30 $(LANE)/5_cts.log; exit 1; }
