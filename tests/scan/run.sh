@@ -1,9 +1,9 @@
 #!/bin/sh
 # Usage: tests/scan/run.sh --lane NETLIST [--lane-order TSV] [--top NETLIST [--top-order TSV]] [--name NAME] [--margin CYCLES] [--seed N]
 #   (order files default to scan_chains.tsv beside each netlist; output in build/tests/scan/NAME; exit 1 on any failure)
-# Seen to fail: a copy of build/acl_lane/4_place.v with the SCD pin of one flop on chain 1 tied to 1'b0 gave chain 1 FAIL
-# (broken in the trace, no delay in the simulation), and a copy with the SCE pin of one flop on chain 2 tied to 1'b0
-# gave chain 2 FAIL in the simulation alone.
+# Seen to fail: copies of build/acl_lane/4_place.v with the SCD pin of one flop on chain 1 tied to 1'b0 (chain 1 FAIL,
+# broken in the trace and no delay in the simulation), with the SCE pin of one flop on chain 2 tied to 1'b0 (chain 2
+# FAIL in the simulation alone), and with two neighbouring flops of chain 0 swapped (chain 0 FAIL, order differs).
 
 set -u
 
