@@ -1,43 +1,42 @@
-// Memory BIST of acl_top, started from AHB or the TAP, with an optional stuck-at
-// fault on one read data bit of one macro at one address
+// Memory BIST of acl_top, started from AHB or the TAP, with stuck-at faults on
+// read data bits of named macros at named addresses
 `timescale 1ns/1ps
 
-`ifdef FAULT_MACRO
-`ifdef FAULT_TWO_PORT
-`define FAULT_CORE `FAULT_MACRO .i_SRAM_2P_behavioral_bm_bist
-`ifdef FAULT_PORT_B
-`define FAULT_CLOCK `FAULT_CORE.B_CLK_MUX
-`define FAULT_MEN `FAULT_CORE.B_MEN_MUX
-`define FAULT_WEN `FAULT_CORE.B_WEN_MUX
-`define FAULT_REN `FAULT_CORE.B_REN_MUX
-`define FAULT_ADDR `FAULT_CORE.B_ADDR_MUX
-`define FAULT_DATA `FAULT_CORE.dr_b_r
-`define FAULT_OUTPUT `FAULT_MACRO .B_DOUT
-`else
-`define FAULT_CLOCK `FAULT_CORE.A_CLK_MUX
-`define FAULT_MEN `FAULT_CORE.A_MEN_MUX
-`define FAULT_WEN `FAULT_CORE.A_WEN_MUX
-`define FAULT_REN `FAULT_CORE.A_REN_MUX
-`define FAULT_ADDR `FAULT_CORE.A_ADDR_MUX
-`define FAULT_DATA `FAULT_CORE.dr_a_r
-`define FAULT_OUTPUT `FAULT_MACRO .A_DOUT
-`endif
-`else
-`define FAULT_CORE `FAULT_MACRO .i_SRAM_1P_behavioral_bm_bist
-`define FAULT_CLOCK `FAULT_CORE.CLK_MUX
-`define FAULT_MEN `FAULT_CORE.MEN_MUX
-`define FAULT_WEN `FAULT_CORE.WEN_MUX
-`define FAULT_REN `FAULT_CORE.REN_MUX
-`define FAULT_ADDR `FAULT_CORE.ADDR_MUX
-`define FAULT_DATA `FAULT_CORE.dr_r
-`define FAULT_OUTPUT `FAULT_MACRO .A_DOUT
-`endif
-`endif
+// A stuck-at fault: while the macro's last read on that port was of the fault
+// address, the read data bit is forced to the fault value. Reads of the address,
+// and those whose true bit differs from the fault value, are counted.
+`define STUCK_AT(NAME, CLOCK, MEN, REN, ADDR, DATA, OUTPUT, ADDRESS, VALUE) \
+  logic NAME``_armed = 1'b0; \
+  logic NAME``_fresh = 1'b0; \
+  int   NAME``_reads = 0; \
+  int   NAME``_flips = 0; \
+  always @(posedge CLOCK) begin \
+    if (MEN === 1'b1 && REN === 1'b1) begin \
+      NAME``_armed <= ADDR == ADDRESS; \
+      NAME``_fresh <= ADDR == ADDRESS; \
+    end else begin \
+      NAME``_fresh <= 1'b0; \
+    end \
+  end \
+  always @(NAME``_armed) begin \
+    if (NAME``_armed) begin \
+      force OUTPUT = VALUE; \
+    end else begin \
+      release OUTPUT; \
+    end \
+  end \
+  always @(negedge CLOCK) begin \
+    if (NAME``_fresh) begin \
+      NAME``_reads++; \
+      if (DATA !== 1'(VALUE)) begin \
+        NAME``_flips++; \
+      end \
+    end \
+  end
 
 module acl_bist_tb;
 
   localparam int      LANES = 4;
-  localparam int      CYCLE_LIMIT = 25000;
   localparam int      WATCHDOG_CYCLES = 60000;
   localparam int      INIT_TIMEOUT_CYCLES = 5000;
   localparam realtime INPUT_DELAY = 1ns;
@@ -48,7 +47,6 @@ module acl_bist_tb;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0010;
   localparam logic [31:0] ID_VALUE         = 32'h0AC1_0100;
   localparam logic [31:0] IDCODE_VALUE     = 32'h1AC1_0001;
-  localparam logic [3:0]  IR_IDCODE        = 4'b0001;
   localparam logic [3:0]  IR_BIST_CTRL     = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS   = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE       = 4'b0101;
@@ -156,41 +154,20 @@ module acl_bist_tb;
     end
   end
 
-  // Stuck-at fault: while the macro's last read on that port was of the fault
-  // address, the read data bit is forced to the fault value
-  int fault_reads = 0;
-  int fault_flips = 0;
-
-`ifdef FAULT_MACRO
-  logic fault_armed = 1'b0;
-  logic fault_fresh = 1'b0;
-
-  always @(posedge `FAULT_CLOCK) begin
-    if (`FAULT_MEN === 1'b1 && `FAULT_REN === 1'b1) begin
-      fault_armed <= `FAULT_ADDR == `FAULT_ADDRESS;
-      fault_fresh <= `FAULT_ADDR == `FAULT_ADDRESS;
-    end else begin
-      fault_fresh <= 1'b0;
-    end
-  end
-
-  always @(fault_armed) begin
-    if (fault_armed) begin
-      force `FAULT_OUTPUT[`FAULT_BIT] = `FAULT_VALUE;
-    end else begin
-      release `FAULT_OUTPUT[`FAULT_BIT];
-    end
-  end
-
-  // Reads of the fault address, and those whose true bit differs from the fault
-  always @(negedge `FAULT_CLOCK) begin
-    if (fault_fresh) begin
-      fault_reads++;
-      if (`FAULT_DATA[`FAULT_BIT] !== 1'(`FAULT_VALUE)) begin
-        fault_flips++;
-      end
-    end
-  end
+  // Faults of this run
+`ifdef FAULT_CLOCK
+  `STUCK_AT(first_fault, `FAULT_CLOCK, `FAULT_MEN, `FAULT_REN, `FAULT_ADDR, `FAULT_DATA, `FAULT_OUTPUT,
+            `FAULT_ADDRESS, `FAULT_VALUE)
+`else
+  int first_fault_reads = 0;
+  int first_fault_flips = 0;
+`endif
+`ifdef SECOND_FAULT_CLOCK
+  `STUCK_AT(second_fault, `SECOND_FAULT_CLOCK, `SECOND_FAULT_MEN, `SECOND_FAULT_REN, `SECOND_FAULT_ADDR,
+            `SECOND_FAULT_DATA, `SECOND_FAULT_OUTPUT, `SECOND_FAULT_ADDRESS, `SECOND_FAULT_VALUE)
+`else
+  int second_fault_reads = 0;
+  int second_fault_flips = 0;
 `endif
 
   // AHB-Lite master, one transfer at a time
@@ -359,8 +336,9 @@ module acl_bist_tb;
     tap_instruction(IR_BIST_STATUS);
     tap_data(32, '0, tap_status, unused);
 
-    $display("BIST RESULT start %s before 0x%08h ahb 0x%08h tap 0x%08h status 0x%08h cycles %0d fault_reads %0d fault_flips %0d",
-             start, status_before, ahb_status, tap_status, status, done_cycle - start_cycle, fault_reads, fault_flips);
+    $display("BIST RESULT start %s before 0x%08h ahb 0x%08h tap 0x%08h status 0x%08h cycles %0d fault_reads %0d %0d fault_flips %0d %0d",
+             start, status_before, ahb_status, tap_status, status, done_cycle - start_cycle,
+             first_fault_reads, second_fault_reads, first_fault_flips, second_fault_flips);
     $display("FIGURE bist_cycles %0d", done_cycle - start_cycle);
     $finish;
   end

@@ -67,14 +67,14 @@ if [ "$netlist" -eq 1 ]; then
   cp "$lane" "$out/lane_netlist.v" && cp "$top" "$out/top_netlist.v" || fail "cannot copy the netlists"
 fi
 
-# Cases: name, start, macro (0 to 18, or - for none), port, bit, address, stuck value.
-# Lane macro 4L + 0 is rule way 0, 4L + 1 rule way 1, 4L + 2 descriptor, 4L + 3 state;
-# 16 counters, 17 token levels, 18 policer configuration. Port A bit 31 stuck at 0 and
-# port B bit 31 stuck at 1 are found only with the 0xFFFF_FFFF background.
+# Cases: name, start, then for each fault the macro (0 to 18), port, bit, address and
+# stuck value. Lane macro 4L + 0 is rule way 0, 4L + 1 rule way 1, 4L + 2 descriptor,
+# 4L + 3 state; 16 counters, 17 token levels, 18 policer configuration. Port A bit 31
+# stuck at 0 and port B bit 31 stuck at 1 are found only with the 0xFFFF_FFFF background.
 cases=$out/cases.txt
 cat > "$cases" <<'EOF'
-pass_ahb         ahb -  - -  -   -
-pass_tap         tap -  - -  -   -
+pass_ahb         ahb
+pass_tap         tap
 lane0_rule0_sa0  ahb 0  A 40 255 0
 lane1_rule1_sa1  tap 5  A 63 200 1
 lane2_desc_sa0   ahb 10 A 17 45  0
@@ -83,29 +83,65 @@ counter_a31_sa0  ahb 16 A 31 77  0
 counter_a31_sa1  tap 16 A 31 130 1
 token_b31_sa1    ahb 17 B 31 3   1
 polcfg_b12_sa0   tap 18 B 12 254 0
+two_faults       ahb 18 A 7  9   1 13 A 50 60 0
 EOF
 if [ -n "$only" ]; then
   grep -q "^$only " "$cases" || fail "no case $only"
 fi
 
-# Instance path of a macro, in the RTL's hierarchy or in the netlists' flat names
+# Instance path of a macro, in the RTL's hierarchy or in the netlists' flat names.
+# An escaped name ends in a space, which the paths below keep before each dot.
 macro_path() {
   number=$1
   if [ "$number" -ge 16 ]; then
-    memory=$(echo "counter token polcfg" | cut -d' ' -f$((number - 15)))
+    memory=$(printf '%s\n' "counter token polcfg" | cut -d' ' -f$((number - 15)))
     if [ "$netlist" -eq 1 ]; then
-      echo "dut.\\u_update.u_$memory.u_macro "
+      printf '%s\n' "dut.\\u_update.u_$memory.u_macro "
     else
-      echo "dut.u_update.u_$memory.u_macro"
+      printf '%s\n' "dut.u_update.u_$memory.u_macro"
     fi
   else
-    memory=$(echo "rule0 rule1 desc state" | cut -d' ' -f$((number % 4 + 1)))
+    memory=$(printf '%s\n' "rule0 rule1 desc state" | cut -d' ' -f$((number % 4 + 1)))
     if [ "$netlist" -eq 1 ]; then
-      echo "dut.u_lane$((number / 4)).\\u_$memory.u_macro "
+      printf '%s\n' "dut.u_lane$((number / 4)).\\u_$memory.u_macro "
     else
-      echo "dut.u_lane$((number / 4)).u_$memory.u_macro"
+      printf '%s\n' "dut.u_lane$((number / 4)).u_$memory.u_macro"
     fi
   fi
+}
+
+# Defines of one fault: the macro model's clock, enables, address and read
+# register of that port, and the data output bit that is forced
+fault_defines() {
+  prefix=$1
+  number=$2
+  port=$3
+  bit=$4
+  address=$5
+  value=$6
+  case $number in
+    ''|*[!0-9]*) fail "macro $number is not a number" ;;
+  esac
+  [ "$number" -le 18 ] || fail "macro $number is over 18"
+  path=$(macro_path "$number")
+  if [ "$number" -ge 16 ]; then
+    core="${path}.i_SRAM_2P_behavioral_bm_bist"
+    signal=${port}_
+    data=dr_$(printf '%s\n' "$port" | tr AB ab)_r
+  else
+    [ "$port" = A ] || fail "single-port macro $number has no port $port"
+    core="${path}.i_SRAM_1P_behavioral_bm_bist"
+    signal=""
+    data=dr_r
+  fi
+  printf '%s\n' "\`define ${prefix}_CLOCK $core.${signal}CLK_MUX"
+  printf '%s\n' "\`define ${prefix}_MEN $core.${signal}MEN_MUX"
+  printf '%s\n' "\`define ${prefix}_REN $core.${signal}REN_MUX"
+  printf '%s\n' "\`define ${prefix}_ADDR $core.${signal}ADDR_MUX"
+  printf '%s\n' "\`define ${prefix}_DATA $core.$data[$bit]"
+  printf '%s\n' "\`define ${prefix}_OUTPUT ${path}.${port}_DOUT[$bit]"
+  printf '%s\n' "\`define ${prefix}_ADDRESS $address"
+  printf '%s\n' "\`define ${prefix}_VALUE $value"
 }
 
 # Sources shared by every case
@@ -162,23 +198,18 @@ printf '%-16s %-5s %-6s %-6s %-6s %-8s %7s %11s  %s\n' case start expect got mac
 failures=0
 cases_run=0
 largest=0
-while read -r case start macro port bit address value; do
+while read -r case start macro port bit address value macro2 port2 bit2 address2 value2; do
   [ -z "$only" ] || [ "$case" = "$only" ] || continue
   run=$out/$case
   mkdir -p "$run" || fail "cannot make $run"
 
-  # Fault as defines ahead of the bench
+  # Faults as defines ahead of the bench
   : > "$run/fault.svh"
-  if [ "$macro" != - ]; then
-    path=$(macro_path "$macro")
-    {
-      echo "\`define FAULT_MACRO $path"
-      [ "$macro" -ge 16 ] && echo "\`define FAULT_TWO_PORT"
-      [ "$port" = B ] && echo "\`define FAULT_PORT_B"
-      echo "\`define FAULT_BIT $bit"
-      echo "\`define FAULT_ADDRESS $address"
-      echo "\`define FAULT_VALUE $value"
-    } > "$run/fault.svh"
+  if [ -n "$macro" ]; then
+    fault_defines FAULT "$macro" "$port" "$bit" "$address" "$value" >> "$run/fault.svh" || exit 1
+  fi
+  if [ -n "$macro2" ]; then
+    fault_defines SECOND_FAULT "$macro2" "$port2" "$bit2" "$address2" "$value2" >> "$run/fault.svh" || exit 1
   fi
   { cat "$sources"; echo "$run/fault.svh"; echo tests/bist/acl_bist_tb.sv; } > "$run/files.f"
 
@@ -194,22 +225,31 @@ while read -r case start macro port bit address value; do
   grep -q '^BIST ERROR' "$run/sim.log" && fail "$case: $(grep '^BIST ERROR' "$run/sim.log")"
 
   set -- $line
-  [ $# -eq 18 ] && [ "$3" = start ] && [ "${11}" = status ] && [ "${13}" = cycles ] || fail "$case: unparsed result line: $line"
+  [ $# -eq 20 ] && [ "$3" = start ] && [ "${11}" = status ] && [ "${13}" = cycles ] && [ "${15}" = fault_reads ] \
+    || fail "$case: unparsed result line: $line"
   before=$(($6))
   ahb=$(($8))
   tap=$((${10}))
   top_status=$((${12}))
   cycles=${14}
   reads=${16}
-  flips=${18}
+  reads2=${17}
+  flips=${19}
+  flips2=${20}
 
-  # Expected report: done, and fail with the macro and address, or a pass with zero fields
-  if [ "$macro" = - ]; then
-    expect=pass
-    expected_word=$((1 << 1))
-  else
+  # Expected report: done, and fail with the lowest failing macro and its address,
+  # or a pass with zero fields
+  expect=pass
+  expected_word=$((1 << 1))
+  if [ -n "$macro" ]; then
     expect=fail
-    expected_word=$(((1 << 1) | (1 << 2) | (macro << 8) | (address << 16)))
+    first_macro=$macro
+    first_address=$address
+    if [ -n "$macro2" ] && [ "$macro2" -lt "$macro" ]; then
+      first_macro=$macro2
+      first_address=$address2
+    fi
+    expected_word=$(((1 << 1) | (1 << 2) | (first_macro << 8) | (first_address << 16)))
   fi
   got_fail=$(((ahb >> 2) & 1))
   got_macro=$(((ahb >> 8) & 31))
@@ -223,8 +263,11 @@ while read -r case start macro port bit address value; do
   [ $(((top_status >> 3) & 1)) -eq 1 ] && [ $(((top_status >> 4) & 1)) -eq "$got_fail" ] \
     || problems="$problems STATUS $(printf 0x%02x "$top_status");"
   [ "$cycles" -le 25000 ] || problems="$problems $cycles cycles over 25,000;"
-  if [ "$macro" != - ] && [ "$flips" -eq 0 ]; then
+  if [ -n "$macro" ] && [ "$flips" -eq 0 ]; then
     problems="$problems fault never changed a read ($reads reads of the address);"
+  fi
+  if [ -n "$macro2" ] && [ "$flips2" -eq 0 ]; then
+    problems="$problems second fault never changed a read ($reads2 reads of the address);"
   fi
   [ "$cycles" -gt "$largest" ] && largest=$cycles
 
@@ -236,7 +279,7 @@ while read -r case start macro port bit address value; do
     failures=$((failures + 1))
   fi
   printf '%-16s %-5s %-6s %-6s %-6s %-8s %7s %11s  %s%s\n' "$case" "$start" "$expect" "$got" "$got_macro" \
-    "$got_address" "$cycles" "$reads/$flips" "$result" "$problems"
+    "$got_address" "$cycles" "$((reads + reads2))/$((flips + flips2))" "$result" "$problems"
 done < "$cases"
 
 [ "$cases_run" -gt 0 ] || fail "no case ran"
