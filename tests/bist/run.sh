@@ -151,9 +151,9 @@ cells=$pdk/sg13g2_stdcell/verilog
 [ -f "$cells/sg13g2_stdcell.v" ] || fail "cell models missing in $cells"
 cell_models=$cells/sg13g2_stdcell.v
 
-# A netlist gets cell models with 0.1 ns on every flop and latch output. In zero
-# delay a flop or macro behind more clock buffers than the flop that feeds it
-# would take that flop's new value in the same edge.
+# A netlist gets cell models with 0.1 ns on every flop and latch output, so that
+# a flop or macro behind more clock buffers than the flop that feeds it still
+# takes that flop's old value, in whatever order the simulator takes zero-delay events.
 if [ "$netlist" -eq 1 ]; then
   mkdir -p "$out/models" || fail "cannot make $out/models"
   cell_models=$out/models/sg13g2_stdcell.v

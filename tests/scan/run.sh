@@ -72,9 +72,9 @@ if [ -n "$top" ]; then
   cp "$top" "$out/top.v" && cp "$top_order" "$out/top_order.tsv" || fail "cannot copy the top's files"
 fi
 
-# Cell models with 0.1 ns on every flop and latch output. In zero delay a flop
-# behind more clock buffers than its neighbour would take the neighbour's new
-# value in the same edge and lose a bit.
+# Cell models with 0.1 ns on every flop and latch output, so that a flop behind
+# more clock buffers than its neighbour still takes the neighbour's old value,
+# in whatever order the simulator takes zero-delay events.
 pdk=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 cells=$pdk/sg13g2_stdcell/verilog
 sram=$pdk/sg13g2_sram/verilog
