@@ -3,9 +3,9 @@
 
 CI := build/ci
 
-.PHONY: ci ci-function ci-lane ci-top ci-xcheck
+.PHONY: ci ci-function ci-lane ci-top ci-xcheck ci-bist ci-scan
 
-ci: ci-function ci-xcheck ci-lane ci-top
+ci: ci-function ci-xcheck ci-bist ci-lane ci-scan ci-top
 	@echo "ci: every check passed"
 
 # Lock, design, testbench and mutants of the top; the lane's bench is the top's
@@ -16,6 +16,14 @@ ci-function:
 # Control outputs known after reset, in four states
 ci-xcheck:
 	tests/xcheck/run.sh --name ci
+
+# BIST from AHB and the TAP, with stuck-at faults on every kind of macro
+ci-bist:
+	tests/bist/run.sh --name ci
+
+# The placed lane's four chains shifted through
+ci-scan: lane-place
+	tests/scan/run.sh --lane $(LANE)/4_place.v --name ci
 
 # The lane through global placement, proved against the RTL, its constraints and floorplan held
 ci-lane: lane-ci
