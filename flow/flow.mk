@@ -113,22 +113,23 @@ $(LANE)/4_place.odb: $(LANE)/hash/place
 
 # Abstract and timing views for the top, each corner's view in a session with
 # only that corner loaded, from constraints without port drivers
-LANE_VIEW_SOURCE ?= $(LANE)/4_place.odb
+LANE_VIEW_SOURCE ?= $(LANE)/final.odb
 LANE_VIEW_SDC    := constraints/acl_lane/views.sdc
+lane_view_tree    = $(if $(filter %4_place.odb,$(LANE_VIEW_SOURCE)),,FLOW_CLOCK_TREE=1)
 LANE_VIEWS       := $(LANE)/acl_lane.lef $(foreach c,slow typ fast,$(LANE)/acl_lane_$(c).lib)
 .PHONY: lane-views
 lane-views: $(LANE_VIEWS)
 
-$(LANE)/hash/views: $(LANE_VIEW_SOURCE) FORCE
+$(LANE)/hash/views: $(LANE_VIEW_SOURCE:.odb=.def) FORCE
 	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
 		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
 
 $(LANE)/acl_lane_%.lib: $(LANE)/hash/views
-	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) \
+	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) \
 	VIEW_CORNER=$* $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
 
 $(LANE)/acl_lane.lef: $(LANE)/hash/views
-	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) VIEW_LEF=$@ \
+	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) VIEW_LEF=$@ \
 	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
 
 # Clock tree, with timing and hold repaired at the slow and fast corners
@@ -160,10 +161,65 @@ lane-modes: $(LANE)/$(LANE_TIMED).odb
 		printf '%-8s %-5s %s\n' $$mode $$corner "$$(tr '\n' ' ' < $(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner.summary)"; \
 	done; done
 
-# Congestion at global route, outside the CI path
-lane-groute: $(LANE)/4_place.odb
-	$(lane_env) FLOW_INPUT=$(LANE)/4_place.odb \
-	$(call layout_run,$(LANE)/5_groute,flow/acl_lane/groute.tcl) || { tail -30 $(LANE)/5_groute.log; exit 1; }
+# Global route with its repairs, antenna diodes and filler cells
+.PHONY: lane-route lane-final
+lane-groute: $(LANE)/6_groute.odb
+lane-route: $(LANE)/7_route.odb
+
+$(LANE)/hash/groute: $(LANE)/5_cts.odb FORCE
+	$(call content_hash,$@,$(LANE)/5_cts.def $(LANE_SCRIPTS) flow/acl_lane/groute.tcl $(LANE_CONSTRAINTS),)
+
+$(LANE)/6_groute.odb: LAYOUT_ALLOW := STA-1556
+$(LANE)/6_groute.odb: $(LANE)/hash/groute
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/5_cts.odb \
+	$(call layout_run,$(LANE)/6_groute,flow/acl_lane/groute.tcl) || { tail -30 $(LANE)/6_groute.log; exit 1; }
+
+# Detailed route
+$(LANE)/hash/route: $(LANE)/6_groute.odb FORCE
+	$(call content_hash,$@,$(LANE)/6_groute.def $(LANE_SCRIPTS) flow/acl_lane/route.tcl $(LANE_CONSTRAINTS),)
+
+# The router holds no step for the LEF's density, preferred enclosure and
+# current density rules: the sign-off decks check the first two, and the
+# current of each segment is left to the IR run's own files
+$(LANE)/7_route.odb: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/7_route.odb: $(LANE)/hash/route
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/6_groute.odb \
+	$(call layout_run,$(LANE)/7_route,flow/acl_lane/route.tcl) || { tail -30 $(LANE)/7_route.log; exit 1; }
+
+# ECO on the routed lane
+.PHONY: lane-eco
+lane-eco: $(LANE)/8_eco.odb
+
+$(LANE)/hash/eco: $(LANE)/7_route.odb FORCE
+	$(call content_hash,$@,$(LANE)/7_route.def $(LANE_SCRIPTS) flow/acl_lane/eco.tcl $(LANE_CONSTRAINTS),)
+
+$(LANE)/8_eco.odb: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/8_eco.odb: $(LANE)/hash/eco
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/7_route.odb ECO_SPEF=$(LANE)/7_route.spef \
+	$(call layout_run,$(LANE)/8_eco,flow/acl_lane/eco.tcl) || { tail -30 $(LANE)/8_eco.log; exit 1; }
+
+# Hand-off of the routed lane: database, DEF, netlist, parasitics and GDS.
+# The ECO's result is the routed design.
+LANE_ROUTED  ?= $(LANE)/8_eco.odb
+LANE_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(LANE_SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+# The SRAMs' bit cell kit holds cells without a layout of their own
+LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(LANE)/hash/final: $(LANE_ROUTED) FORCE
+	$(call content_hash,$@,$(LANE_ROUTED:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/final.tcl $(LANE_CONSTRAINTS),$(LANE_ROUTED))
+
+$(LANE)/final.def: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/final.def: $(LANE)/hash/final
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE_ROUTED) \
+	$(call layout_run,$(LANE)/final,flow/acl_lane/final.tcl) || { tail -30 $(LANE)/final.log; exit 1; }
+
+$(LANE)/final.gds: $(LANE)/final.def flow/common/merge_gds.py
+	$(PINNED) klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs='$(LANE_LEFS)' -rd in_def=$< -rd top=acl_lane \
+		-rd cells='$(LANE_CELL_GDS)' -rd allow_empty='$(LANE_GDS_EMPTY)' -rd out=$(LANE)/final.tmp.gds \
+		-r flow/common/merge_gds.py > $(LANE)/final_gds.log 2>&1 || { tail -20 $(LANE)/final_gds.log; exit 1; }
+	mv $(LANE)/final.tmp.gds $@
+
+lane-final: $(LANE)/final.gds
 
 # Equivalence of the placed netlist with the RTL, shift held off
 LANE_EQ := $(LANE)/equivalence

@@ -127,9 +127,11 @@ foreach sram [list $rule0 $rule1 $desc $state] {
 }
 
 # Keep-outs
-# Rows stop 5 um short of every SRAM edge. The gap between the backs of the two
-# pairs then holds no row at all.
-set halo_x 5.0
+# Rows stop 5 um short of the SRAMs' pin and back edges, and 10 um short of
+# their sides, where the wires from the spine edge turn round the stack into
+# the channels (at 5 um those corners overflowed at global route). The gap
+# between the backs of the two pairs holds no row at all.
+set halo_x 10.0
 set halo_y 5.0
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 

@@ -95,3 +95,10 @@ proc remove_inner_buffers {} {
     }
     return [llength $names]
 }
+
+# Parasitics of the routed wires, written as SPEF and read back for timing
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
+}
