@@ -1,5 +1,5 @@
 # Every chain from scan_in[k] through its top segment into lane k/4, traced
-# through the buffers and inverters that repair may have put on it
+# through the buffers, inverters and delay cells that repair may have put on it
 
 proc chain_next {net} {
   set found {}
@@ -14,7 +14,7 @@ proc chain_next {net} {
       if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq_* $master])
           || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
         lappend found $iterm
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} $master]} {
         set out [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]
         if {$out ne "NULL"} {
           lappend pending $out
@@ -34,7 +34,10 @@ for {set segment 0} {$segment < 16} {incr segment} {
   while {1} {
     set next [chain_next $net]
     if {[llength $next] != 1} {
-      fail_stage "scan chain $segment: [llength $next] scan inputs after [$net getName]"
+      set loads [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]
+      }]
+      fail_stage "scan chain $segment: [llength $next] scan inputs after [$net getName], which has $loads"
     }
     set inst [[lindex $next 0] getInst]
     if {[[$inst getMaster] isBlock]} {

@@ -108,6 +108,28 @@ foreach stage $bus_stages left [lrange $memories 0 1] right [lrange $memories 1 
   puts "floorplan: $stage region x [format %.1f $x0] to [format %.1f $x1], $members cells"
 }
 
+# Reset synchronizer and its test bypass in the middle of the spine, under the
+# token memory. In capture the core reset runs from the rst_n pin through the
+# bypass to every register and all four lanes' rst_n pins within one cycle, so
+# it starts where these are nearest on the whole.
+set reset_cells [get_cells u_reset_sync.*]
+set core_reset [get_nets -of_objects [get_pins u_lane0/rst_n]]
+foreach pin [get_pins -of_objects $core_reset -filter "direction == output"] {
+  lappend reset_cells [get_cells -of_objects $pin]
+}
+set reset_x [expr {$die_width / 2}]
+set reset_y [expr {$spine_bottom + 100.0}]
+set reset_half 15.0
+set region [odb::dbRegion_create $block u_reset_sync]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$reset_x - $reset_half}]] [dbu [expr {$reset_y - $reset_half}]] \
+  [dbu [expr {$reset_x + $reset_half}]] [dbu [expr {$reset_y + $reset_half}]]
+set group [odb::dbGroup_create $region u_reset_sync]
+foreach cell $reset_cells {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+puts "floorplan: reset synchronizer of [llength $reset_cells] cells at [format %.1f $reset_x], [format %.1f $reset_y]"
+
 # Frame bus pins straight across the spine, bit i of bus_in facing bit i of
 # bus_out, spread evenly over the spine's height. Over the memory row only
 # Metal5 is free, so the pins at its height are on Metal5; elsewhere they
@@ -185,8 +207,10 @@ set_io_pin_constraint -region bottom:$west_half \
 set_io_pin_constraint -region bottom:$east_half \
   -pin_names [get_ports {res1_* res3_* scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                          scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set centre [format "%.2f-%.2f" [expr {$die_width / 2 - 80}] [expr {$die_width / 2 + 80}]]
+set_io_pin_constraint -region bottom:$centre -pin_names [get_ports {clk rst_n test_mode}]
 set_io_pin_constraint -region bottom:$middle \
-  -pin_names [get_ports {clk rst_n h* tck trst_n tms tdi tdo test_mode scan_en scan_in*}]
+  -pin_names [get_ports {h* tck trst_n tms tdi tdo scan_en scan_in*}]
 
 place_pins -hor_layers Metal3 -ver_layers TopMetal1 \
   -min_distance 1 -min_distance_in_tracks {*}$excluded

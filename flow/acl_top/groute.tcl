@@ -14,6 +14,7 @@ set congestion_file [file join $reports 5_groute.congestion.rpt]
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
 report_stage [file join $reports 5_groute]
+report_scenes [file join $reports 5_groute]
 report_wire_length -net * -global_route -summary > [file join $reports 5_groute.wires.rpt]
 
 # Overflow by part of the die: the spine lies between the lanes' rows

@@ -26,13 +26,9 @@ global_connect
 global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
 estimate_parasitics -placement
 
-# The functional constraints hold test_mode and scan_en at 0, and repair
-# passes over ports under case analysis. Free them for the repair, so the
-# enables get buffer trees.
-set test_ports [get_ports {test_mode scan_en}]
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
+# Every mode holds test_mode and scan_en by case analysis, and repair passes
+# over such ports unless told, so the enables would get no buffer trees
+repair_design -case_ports
 detailed_placement
 
 repair_timing -setup

@@ -10,6 +10,7 @@ global_connect
 # The bus stages keep their regions through the swap
 foreach group [[ord::get_db_block] getGroups] {
   set stage [$group getName]
+  if {![string match u_bus_stage* $stage]} continue
   set members [llength [$group getInsts]]
   set flops [llength [get_cells -quiet "$stage.*"]]
   if {$members != $flops} {

@@ -7,6 +7,9 @@ TOP_RTL       ?= $(wildcard rtl/acl_pkg.sv rtl/lane/acl_lane_pkg.sv) $(sort $(wi
 	$(sort $(wildcard rtl/top/*_pkg.sv)) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
 TOP_SDC       ?= constraints/acl_top/func.sdc
+# Placement and later stages time all five modes, each SDC a mode
+TOP_MODE_SDCS := $(foreach mode,func shift capture bist tap,constraints/acl_top/$(mode).sdc)
+TOP_SDC_FILES := $(sort $(wildcard constraints/acl_top/*.sdc))
 
 # The two-port memory is in the kit, not in the flow's platform
 KIT_SRAMS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -17,8 +20,20 @@ LANE_TIMING   ?= $(LANE)/acl_lane_slow.lib
 TOP_LEFS      := $(CELL_LEFS) $(KIT_SRAMS)/lef/$(TOP_SRAM).lef $(LANE_ABSTRACT)
 TOP_LIBS      := $(CELL_SLOW) $(KIT_SRAMS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_TIMING)
 # The wrappers of the lane's memories are read along with the rest of rtl/common
+LANE_FAST     ?= $(LANE)/acl_lane_fast.lib
+CELL_FAST     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TOP_FAST_LIBS := $(CELL_FAST) $(KIT_SRAMS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_FAST)
 TOP_SYNTH_LIBS := $(TOP_LIBS) $(foreach m,$(LANE_SRAMS),$(call sram_slow,$(m)))
 TOP_SCRIPTS   := $(wildcard flow/common/*.tcl) flow/acl_top/setup.tcl $(LAYOUT_HOOKS)
+
+# The lanes' timing views keep their functional and shift arcs alike, so the
+# top's case analysis on test_mode and scan_en stops at the lane pins. That
+# leaves more arcs timed inside a lane, never fewer, so the warning may pass.
+$(TOP)/%: LAYOUT_ALLOW := STA-3793
+top-groute top-ir: LAYOUT_ALLOW := STA-3793
+# With both corners loaded, the second corner's views repeat the first's cells.
+# Every scene names its own corner's views, so no delay comes from the wrong one.
+TOP_CORNERS_ALLOW := STA-3793 --allow STA-9719
 
 top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
@@ -33,7 +48,7 @@ top-place: $(TOP)/4_place.odb
 
 # Synthesis, lanes as black boxes
 $(TOP)/hash/synth: FORCE
-	$(call content_hash,$@,$(TOP_RTL) $(TOP_SDC) $(LANE_TIMING) tools/synth.tcl,$(SYNTH_DONT_USE) $(TOP_SYNTH_LIBS) $(TOP_LEFS))
+	$(call content_hash,$@,$(TOP_RTL) $(TOP_SDC_FILES) $(LANE_TIMING) tools/synth.tcl,$(SYNTH_DONT_USE) $(TOP_SYNTH_LIBS) $(TOP_LEFS))
 
 $(TOP)/1_synth.v: $(TOP)/hash/synth
 	@test -f "$(LANE_TIMING)" || { echo "synthesis of the top needs the lane's timing view $(LANE_TIMING)"; exit 1; }
@@ -48,7 +63,7 @@ $(TOP)/1_synth.v: $(TOP)/hash/synth
 
 # Floorplan, pins and power grid
 $(TOP)/hash/floorplan: $(TOP)/1_synth.v FORCE
-	$(call content_hash,$@,$< $(TOP_SCRIPTS) flow/acl_top/floorplan.tcl flow/acl_top/pdn.tcl $(LANE_ABSTRACT) $(TOP_SDC),$(TOP_LEFS) $(TOP_LIBS))
+	$(call content_hash,$@,$< $(TOP_SCRIPTS) flow/acl_top/floorplan.tcl flow/acl_top/pdn.tcl $(LANE_ABSTRACT) $(TOP_SDC_FILES),$(TOP_LEFS) $(TOP_LIBS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan
 	@mkdir -p $(TOP_REPORTS)
@@ -57,7 +72,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan
 
 # Scan flops
 $(TOP)/hash/scan: $(TOP)/2_floorplan.odb FORCE
-	$(call content_hash,$@,$(TOP)/2_floorplan.def $(TOP_SCRIPTS) flow/acl_top/scan.tcl flow/scan/swap.tcl $(TOP_SDC),)
+	$(call content_hash,$@,$(TOP)/2_floorplan.def $(TOP_SCRIPTS) flow/acl_top/scan.tcl flow/scan/swap.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/3_scan.odb: $(TOP)/hash/scan
 	$(top_env) FLOW_INPUT=$(TOP)/2_floorplan.odb \
@@ -66,16 +81,16 @@ $(TOP)/3_scan.odb: $(TOP)/hash/scan
 # Placement and scan segments
 $(TOP)/hash/place: $(TOP)/3_scan.odb FORCE
 	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/stitch.tcl flow/acl_top/check_chains.tcl \
-		flow/acl_top/report.tcl flow/scan/stitch.tcl $(TOP_SDC),)
+		flow/acl_top/report.tcl flow/scan/stitch.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/4_place.odb: $(TOP)/hash/place
 	@mkdir -p $(TOP_REPORTS)
-	$(top_env) FLOW_INPUT=$(TOP)/3_scan.odb \
+	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/3_scan.odb \
 	$(call layout_run,$(TOP)/4_place,flow/acl_top/place.tcl) || { tail -30 $(TOP)/4_place.log; exit 1; }
 
 # Congestion at global route, outside the CI path
 top-groute: $(TOP)/4_place.odb
-	$(top_env) FLOW_INPUT=$(TOP)/4_place.odb \
+	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/4_place.odb \
 	$(call layout_run,$(TOP)/5_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/5_groute.log; exit 1; }
 	cat $(TOP_REPORTS)/5_groute.parts
 
@@ -89,3 +104,12 @@ top-ir: $(TOP)/4_place.odb
 	$(top_env) FLOW_INPUT=$(TOP)/4_place.odb LANE_POWER_MW=$(LANE_POWER_MW) \
 	$(call layout_run,$(TOP)/5_ir,flow/acl_top/ir.tcl) || { tail -30 $(TOP)/5_ir.log; exit 1; }
 	grep -A9 "IR report" $(TOP)/5_ir.log | grep -E "Net|Worstcase IR|Percentage"
+
+# Slack of a stage in all five modes at both corners
+MODES_STAGE   ?= 4_place
+top-modes: LAYOUT_ALLOW := $(TOP_CORNERS_ALLOW)
+top-modes: $(TOP)/$(MODES_STAGE).odb
+	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_INPUT=$< FLOW_STAGE=$(MODES_STAGE) \
+	FLOW_CLOCK_TREE=$(if $(filter 4_place,$(MODES_STAGE)),0,1) \
+	$(call layout_run,$(TOP)/$(MODES_STAGE)_modes,flow/acl_top/modes.tcl) || { tail -30 $(TOP)/$(MODES_STAGE)_modes.log; exit 1; }
+	cat $(TOP_REPORTS)/$(MODES_STAGE).modes
