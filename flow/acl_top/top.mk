@@ -32,8 +32,10 @@ TOP_SCRIPTS   := $(wildcard flow/common/*.tcl) flow/acl_top/setup.tcl $(LAYOUT_H
 $(TOP)/%: LAYOUT_ALLOW := STA-3793
 top-groute top-ir: LAYOUT_ALLOW := STA-3793
 # With both corners loaded, the second corner's views repeat the first's cells.
-# Every scene names its own corner's views, so no delay comes from the wrong one.
-TOP_CORNERS_ALLOW := STA-3793 --allow STA-9719
+# Every scene names its own corner's views, so no delay comes from the wrong
+# one. Each mode then has two scenes, and the constraints read again behind
+# the tree name neither; they hold for the mode as a whole.
+TOP_ROUTE_ALLOW := STA-3793 --allow STA-9719 --allow STA-1556
 
 top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
@@ -107,9 +109,26 @@ top-ir: $(TOP)/4_place.odb
 
 # Slack of a stage in all five modes at both corners
 MODES_STAGE   ?= 4_place
-top-modes: LAYOUT_ALLOW := $(TOP_CORNERS_ALLOW)
+top-modes: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
 top-modes: $(TOP)/$(MODES_STAGE).odb
 	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_INPUT=$< FLOW_STAGE=$(MODES_STAGE) \
 	FLOW_CLOCK_TREE=$(if $(filter 4_place,$(MODES_STAGE)),0,1) \
 	$(call layout_run,$(TOP)/$(MODES_STAGE)_modes,flow/acl_top/modes.tcl) || { tail -30 $(TOP)/$(MODES_STAGE)_modes.log; exit 1; }
 	cat $(TOP_REPORTS)/$(MODES_STAGE).modes
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and hand-off, all five modes at both corners
+
+top_corners_env = FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_CLOCK_TREE=1
+.PHONY: top-cts top-route top-final top-gds
+
+top-cts: $(TOP)/5_cts.odb
+
+$(TOP)/hash/cts: $(TOP)/4_place.odb FORCE
+	$(call content_hash,$@,$(TOP)/4_place.def $(TOP_SCRIPTS) flow/acl_top/cts.tcl flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES) $(LANE_FAST),)
+
+$(TOP)/5_cts.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/5_cts.odb: $(TOP)/hash/cts
+	$(top_env) $(top_corners_env) FLOW_CLOCK_TREE=0 FLOW_INPUT=$(TOP)/4_place.odb \
+	$(call layout_run,$(TOP)/5_cts,flow/acl_top/cts.tcl) || { tail -30 $(TOP)/5_cts.log; exit 1; }
+	cat $(TOP_REPORTS)/5_cts.modes $(TOP_REPORTS)/5_cts.clocks
