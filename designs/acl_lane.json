@@ -45,6 +45,7 @@
       "rtl/top/acl_tap.sv",
       "rtl/top/acl_top.sv",
       "rtl/top/acl_update.sv",
+      "tb/acl_fault_pkg.sv",
       "model/acl_model_pkg.sv",
       "tb/acl_tb.sv"
     ],

@@ -65,6 +65,7 @@
   "bench": {
     "top": "acl_tb",
     "files": [
+      "tb/acl_fault_pkg.sv",
       "model/acl_model_pkg.sv",
       "tb/acl_tb.sv"
     ],
