@@ -126,10 +126,10 @@ $(LANE)/hash/views: $(LANE_VIEW_SOURCE:.odb=.def) FORCE
 
 $(LANE)/acl_lane_%.lib: $(LANE)/hash/views
 	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) \
-	VIEW_CORNER=$* $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
+	FLOW_CORNER=$* VIEW_LIB=1 $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
 
 $(LANE)/acl_lane.lef: $(LANE)/hash/views
-	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) VIEW_LEF=$@ \
+	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) FLOW_CORNER=slow VIEW_LEF=$@ \
 	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
 
 # Clock tree, with timing and hold repaired at the slow and fast corners
@@ -154,7 +154,7 @@ lane-modes: $(LANE)/$(LANE_TIMED).odb
 	@mkdir -p $(LANE_REPORTS)/modes
 	@for mode in $(LANE_MODES); do for corner in slow fast; do \
 		libs='$(call lane_libs_at,slow)'; test $$corner = slow || libs='$(call lane_libs_at,fast)'; \
-		$(lane_env) FLOW_LIBS="$$libs" FLOW_INPUT=$< FLOW_SDC=constraints/acl_lane/$$mode.sdc \
+		$(lane_env) FLOW_LIBS="$$libs" FLOW_CORNER=$$corner FLOW_INPUT=$< FLOW_SDC=constraints/acl_lane/$$mode.sdc \
 		$(if $(filter 4_place,$(LANE_TIMED)),,FLOW_CLOCK_TREE=1) \
 		TIMING_PREFIX=$(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner \
 		$(call layout_run,$(LANE_REPORTS)/modes/$(LANE_TIMED).$$mode.$$corner,flow/acl_lane/timing.tcl) || exit 1; \
@@ -246,8 +246,10 @@ lane-check: $(LANE)/4_place.odb
 	$(call layout_run,$(LANE)/check_floorplan,flow/check_floorplan.tcl); status=$$?; \
 	grep -E '^(PASS|FAIL) |passed, ' $(LANE)/check_floorplan.log; exit $$status
 
-lane-picture: $(LANE)/4_place.odb
-	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/4_place.def PICTURE_PNG=$(LANE)/4_place.png \
+# Picture of the routed lane, or of another stage by LANE_PICTURED=4_place
+LANE_PICTURED ?= final
+lane-picture: $(if $(filter final,$(LANE_PICTURED)),$(LANE)/final.def,$(LANE)/$(LANE_PICTURED).odb)
+	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/$(LANE_PICTURED).def PICTURE_PNG=$(LANE)/$(LANE_PICTURED).png \
 	$(call picture_run,flow/common/picture.tcl,$(LANE)/picture.log)
 
 # Cell counts over the accepted ingress depths

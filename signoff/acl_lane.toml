@@ -30,12 +30,15 @@ sdc = ["constraints/acl_lane/tap.sdc"]
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 # Lane port budgets, derived in constraints/acl_lane/ports.sdc
 [[timing.port]]
@@ -83,24 +86,25 @@ names = ["scan_lockup_*"]
 reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at every change of clock tree in a chain"
 
 # Supply feed points
-# The lane is fed only where the top's TopMetal2 straps cross its TopMetal1 straps (six a rail, 212.64 um
-# apart). The points are those of the north lanes (R0 and MY), whose crossings lie 100.75 um apart from
-# 13.18 um (VDD) and 38.18 um (VSS) above the lane's south edge. The south lanes (MX) see the
-# same pitch shifted by 25 um.
+# The lane is fed only where the top's TopMetal2 straps cross its TopMetal1 straps: six straps a rail, at
+# 52.96 um (VDD) and 161.20 um (VSS) plus multiples of 216.48 um. The top's TopMetal2 pairs repeat every
+# 108.69 um, so each lane strap meets eight straps of its own net. The points are those of the north lanes
+# (R0 and MY), at 73.51 um (VDD) and 98.51 um (VSS) above the lane's south edge and every 108.69 um after.
+# The south lanes (MX and R180) see the same pitch with the two rails' rows swapped.
 [power]
 sources.VDD = [
-    ["TopMetal1", 52.00, 13.18], ["TopMetal1", 52.00, 113.93], ["TopMetal1", 52.00, 214.68], ["TopMetal1", 52.00, 315.43], ["TopMetal1", 52.00, 416.18], ["TopMetal1", 52.00, 516.93], ["TopMetal1", 52.00, 617.68], ["TopMetal1", 52.00, 718.43], ["TopMetal1", 52.00, 819.18],
-    ["TopMetal1", 264.64, 13.18], ["TopMetal1", 264.64, 113.93], ["TopMetal1", 264.64, 214.68], ["TopMetal1", 264.64, 315.43], ["TopMetal1", 264.64, 416.18], ["TopMetal1", 264.64, 516.93], ["TopMetal1", 264.64, 617.68], ["TopMetal1", 264.64, 718.43], ["TopMetal1", 264.64, 819.18],
-    ["TopMetal1", 477.28, 13.18], ["TopMetal1", 477.28, 113.93], ["TopMetal1", 477.28, 214.68], ["TopMetal1", 477.28, 315.43], ["TopMetal1", 477.28, 416.18], ["TopMetal1", 477.28, 516.93], ["TopMetal1", 477.28, 617.68], ["TopMetal1", 477.28, 718.43], ["TopMetal1", 477.28, 819.18],
-    ["TopMetal1", 689.92, 13.18], ["TopMetal1", 689.92, 113.93], ["TopMetal1", 689.92, 214.68], ["TopMetal1", 689.92, 315.43], ["TopMetal1", 689.92, 416.18], ["TopMetal1", 689.92, 516.93], ["TopMetal1", 689.92, 617.68], ["TopMetal1", 689.92, 718.43], ["TopMetal1", 689.92, 819.18],
-    ["TopMetal1", 902.56, 13.18], ["TopMetal1", 902.56, 113.93], ["TopMetal1", 902.56, 214.68], ["TopMetal1", 902.56, 315.43], ["TopMetal1", 902.56, 416.18], ["TopMetal1", 902.56, 516.93], ["TopMetal1", 902.56, 617.68], ["TopMetal1", 902.56, 718.43], ["TopMetal1", 902.56, 819.18],
-    ["TopMetal1", 1115.20, 13.18], ["TopMetal1", 1115.20, 113.93], ["TopMetal1", 1115.20, 214.68], ["TopMetal1", 1115.20, 315.43], ["TopMetal1", 1115.20, 416.18], ["TopMetal1", 1115.20, 516.93], ["TopMetal1", 1115.20, 617.68], ["TopMetal1", 1115.20, 718.43], ["TopMetal1", 1115.20, 819.18],
+    ["TopMetal1", 52.96, 73.51], ["TopMetal1", 52.96, 182.20], ["TopMetal1", 52.96, 290.89], ["TopMetal1", 52.96, 399.58], ["TopMetal1", 52.96, 508.27], ["TopMetal1", 52.96, 616.96], ["TopMetal1", 52.96, 725.65], ["TopMetal1", 52.96, 834.34],
+    ["TopMetal1", 269.44, 73.51], ["TopMetal1", 269.44, 182.20], ["TopMetal1", 269.44, 290.89], ["TopMetal1", 269.44, 399.58], ["TopMetal1", 269.44, 508.27], ["TopMetal1", 269.44, 616.96], ["TopMetal1", 269.44, 725.65], ["TopMetal1", 269.44, 834.34],
+    ["TopMetal1", 485.92, 73.51], ["TopMetal1", 485.92, 182.20], ["TopMetal1", 485.92, 290.89], ["TopMetal1", 485.92, 399.58], ["TopMetal1", 485.92, 508.27], ["TopMetal1", 485.92, 616.96], ["TopMetal1", 485.92, 725.65], ["TopMetal1", 485.92, 834.34],
+    ["TopMetal1", 702.40, 73.51], ["TopMetal1", 702.40, 182.20], ["TopMetal1", 702.40, 290.89], ["TopMetal1", 702.40, 399.58], ["TopMetal1", 702.40, 508.27], ["TopMetal1", 702.40, 616.96], ["TopMetal1", 702.40, 725.65], ["TopMetal1", 702.40, 834.34],
+    ["TopMetal1", 918.88, 73.51], ["TopMetal1", 918.88, 182.20], ["TopMetal1", 918.88, 290.89], ["TopMetal1", 918.88, 399.58], ["TopMetal1", 918.88, 508.27], ["TopMetal1", 918.88, 616.96], ["TopMetal1", 918.88, 725.65], ["TopMetal1", 918.88, 834.34],
+    ["TopMetal1", 1135.36, 73.51], ["TopMetal1", 1135.36, 182.20], ["TopMetal1", 1135.36, 290.89], ["TopMetal1", 1135.36, 399.58], ["TopMetal1", 1135.36, 508.27], ["TopMetal1", 1135.36, 616.96], ["TopMetal1", 1135.36, 725.65], ["TopMetal1", 1135.36, 834.34],
 ]
 sources.VSS = [
-    ["TopMetal1", 158.32, 38.18], ["TopMetal1", 158.32, 138.93], ["TopMetal1", 158.32, 239.68], ["TopMetal1", 158.32, 340.43], ["TopMetal1", 158.32, 441.18], ["TopMetal1", 158.32, 541.93], ["TopMetal1", 158.32, 642.68], ["TopMetal1", 158.32, 743.43], ["TopMetal1", 158.32, 844.18],
-    ["TopMetal1", 370.96, 38.18], ["TopMetal1", 370.96, 138.93], ["TopMetal1", 370.96, 239.68], ["TopMetal1", 370.96, 340.43], ["TopMetal1", 370.96, 441.18], ["TopMetal1", 370.96, 541.93], ["TopMetal1", 370.96, 642.68], ["TopMetal1", 370.96, 743.43], ["TopMetal1", 370.96, 844.18],
-    ["TopMetal1", 583.60, 38.18], ["TopMetal1", 583.60, 138.93], ["TopMetal1", 583.60, 239.68], ["TopMetal1", 583.60, 340.43], ["TopMetal1", 583.60, 441.18], ["TopMetal1", 583.60, 541.93], ["TopMetal1", 583.60, 642.68], ["TopMetal1", 583.60, 743.43], ["TopMetal1", 583.60, 844.18],
-    ["TopMetal1", 796.24, 38.18], ["TopMetal1", 796.24, 138.93], ["TopMetal1", 796.24, 239.68], ["TopMetal1", 796.24, 340.43], ["TopMetal1", 796.24, 441.18], ["TopMetal1", 796.24, 541.93], ["TopMetal1", 796.24, 642.68], ["TopMetal1", 796.24, 743.43], ["TopMetal1", 796.24, 844.18],
-    ["TopMetal1", 1008.88, 38.18], ["TopMetal1", 1008.88, 138.93], ["TopMetal1", 1008.88, 239.68], ["TopMetal1", 1008.88, 340.43], ["TopMetal1", 1008.88, 441.18], ["TopMetal1", 1008.88, 541.93], ["TopMetal1", 1008.88, 642.68], ["TopMetal1", 1008.88, 743.43], ["TopMetal1", 1008.88, 844.18],
-    ["TopMetal1", 1221.52, 38.18], ["TopMetal1", 1221.52, 138.93], ["TopMetal1", 1221.52, 239.68], ["TopMetal1", 1221.52, 340.43], ["TopMetal1", 1221.52, 441.18], ["TopMetal1", 1221.52, 541.93], ["TopMetal1", 1221.52, 642.68], ["TopMetal1", 1221.52, 743.43], ["TopMetal1", 1221.52, 844.18],
+    ["TopMetal1", 161.20, 98.51], ["TopMetal1", 161.20, 207.20], ["TopMetal1", 161.20, 315.89], ["TopMetal1", 161.20, 424.58], ["TopMetal1", 161.20, 533.27], ["TopMetal1", 161.20, 641.96], ["TopMetal1", 161.20, 750.65], ["TopMetal1", 161.20, 859.34],
+    ["TopMetal1", 377.68, 98.51], ["TopMetal1", 377.68, 207.20], ["TopMetal1", 377.68, 315.89], ["TopMetal1", 377.68, 424.58], ["TopMetal1", 377.68, 533.27], ["TopMetal1", 377.68, 641.96], ["TopMetal1", 377.68, 750.65], ["TopMetal1", 377.68, 859.34],
+    ["TopMetal1", 594.16, 98.51], ["TopMetal1", 594.16, 207.20], ["TopMetal1", 594.16, 315.89], ["TopMetal1", 594.16, 424.58], ["TopMetal1", 594.16, 533.27], ["TopMetal1", 594.16, 641.96], ["TopMetal1", 594.16, 750.65], ["TopMetal1", 594.16, 859.34],
+    ["TopMetal1", 810.64, 98.51], ["TopMetal1", 810.64, 207.20], ["TopMetal1", 810.64, 315.89], ["TopMetal1", 810.64, 424.58], ["TopMetal1", 810.64, 533.27], ["TopMetal1", 810.64, 641.96], ["TopMetal1", 810.64, 750.65], ["TopMetal1", 810.64, 859.34],
+    ["TopMetal1", 1027.12, 98.51], ["TopMetal1", 1027.12, 207.20], ["TopMetal1", 1027.12, 315.89], ["TopMetal1", 1027.12, 424.58], ["TopMetal1", 1027.12, 533.27], ["TopMetal1", 1027.12, 641.96], ["TopMetal1", 1027.12, 750.65], ["TopMetal1", 1027.12, 859.34],
+    ["TopMetal1", 1243.60, 98.51], ["TopMetal1", 1243.60, 207.20], ["TopMetal1", 1243.60, 315.89], ["TopMetal1", 1243.60, 424.58], ["TopMetal1", 1243.60, 533.27], ["TopMetal1", 1243.60, 641.96], ["TopMetal1", 1243.60, 750.65], ["TopMetal1", 1243.60, 859.34],
 ]

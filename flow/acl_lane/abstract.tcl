@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set results [flow_setting FLOW_RESULTS]
 
-# Parasitics of the saved stage: extracted once routed, estimated before
+# Parasitics of the saved stage: its extraction once routed, estimates before
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -13,13 +13,13 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
+    read_wires [file rootname [flow_setting FLOW_INPUT]].spef
 } else {
     estimate_parasitics -placement
 }
 
-if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
-    set corner $::env(VIEW_CORNER)
+if {[info exists ::env(VIEW_LIB)] && $::env(VIEW_LIB)} {
+    set corner [flow_setting FLOW_CORNER]
     write_timing_model -library_name acl_lane_$corner -cell_name acl_lane [file join $results acl_lane_$corner.lib]
 }
 

@@ -30,6 +30,10 @@ detailed_placement
 repair_timing -setup -setup_margin 0.05
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 0.1
+
+# A hold buffer can drive a long wire into an SRAM pin past its slew limit
+repair_design
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 
 # Shift: hold repair of the scan paths at the tester's cycle, then back to

@@ -10,7 +10,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The routed stage's own extraction: extracting here would drop the router's
 # patches from the saved result
-read_spef [flow_setting ECO_SPEF]
+read_wires [flow_setting ECO_SPEF]
 report_stage [file join $reports 8_eco_before]
 
 # Every cell as it stands, to find what the repairs change
@@ -40,6 +40,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.05
+
+# A hold buffer can drive a long wire into an SRAM pin past its slew limit
+repair_design
 repair_timing -hold -hold_margin 0.05
 foreach inst $locked {
     $inst setPlacementStatus PLACED

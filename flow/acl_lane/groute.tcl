@@ -9,7 +9,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Metal2 crowds first on this kit, so it and Metal3 keep more room than the
 # layers above. With 0.65, 0.5 and 0.15, about 40 edges overflowed beside the
 # SRAM stack, where the Metal5 straps and the stack's corners narrow the way.
-set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.05
 
@@ -24,12 +24,17 @@ repair_design
 repair_timing -setup -setup_margin 0.05
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 0.1
+
+# A hold buffer can drive a long wire into an SRAM pin past its slew limit
+repair_design
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 
 # The incremental pass leaves a few edges over where the new cells crowd, so
 # every net is routed again
-global_route -congestion_iterations 50 -allow_congestion
+global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file [file join $reports 6_groute.congestion.rpt]
 estimate_parasitics -global_routing
 
 # Antennas: diodes where a long wire meets a gate, with a 30% margin on the ratio

@@ -26,6 +26,9 @@ estimate_parasitics -placement
 # clock gates' test enables and the scan enables get buffer trees.
 set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
+
+# A buffer of its own at every port, the clock aside
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 $test_ports
 detailed_placement

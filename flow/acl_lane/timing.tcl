@@ -12,7 +12,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
+    read_wires [file rootname [flow_setting FLOW_INPUT]].spef
 } else {
     estimate_parasitics -placement
 }

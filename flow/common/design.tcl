@@ -96,9 +96,42 @@ proc remove_inner_buffers {} {
     return [llength $names]
 }
 
+# Wire capacitance at each corner against the nominal extraction. Sign-off
+# reads the kit's rules 12% over nominal at the slow corner and 12% under at
+# the fast one, so the flow times its extracted wires the same way.
+set ::wire_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# A copy of a SPEF file with its capacitance scaled for one corner
+proc corner_spef {spef corner} {
+    set copy [file rootname $spef].$corner.spef
+    set file [open $spef r]
+    set text [read $file]
+    close $file
+    set scale [dict get $::wire_capacitance_scale $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+        error "no capacitance unit of 1 PF in $spef"
+    }
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
+}
+
+# Parasitics of a SPEF file for every corner of the session, or for the one
+# corner that FLOW_CORNER names
+proc read_wires {spef} {
+    if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+        foreach corner $::env(FLOW_CORNERS) {
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
+    } else {
+        read_spef [corner_spef $spef [flow_setting FLOW_CORNER]]
+    }
+}
+
 # Parasitics of the routed wires, written as SPEF and read back for timing
 proc extract_wires {spef} {
     extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
     write_spef $spef
-    read_spef $spef
+    read_wires $spef
 }
