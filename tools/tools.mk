@@ -19,6 +19,19 @@ synth_run = $(PINNED) $(SYNTH_TOOL) --run-record $(1).run.json tools/synth.tcl >
 # Layout: one stage script a session. --no-guess stops the stage at a constraint that
 # matches nothing, a port left out or anything else the tool would drop or default.
 LAYOUT_ALLOW  ?=
+
+# Messages that a stage lets pass. A stage that reads the constraints again
+# defines the clock anew (STA-9735); reports of a session with two corners
+# take the first when none is named (STA-1556); the router holds no step for
+# the technology LEF's density, preferred enclosure and current density rules
+# (DRT-9890), which the sign-off decks and the IR run's own files cover.
+ALLOW_CONSTRAINTS_AGAIN := STA-9735
+ALLOW_TWO_CORNERS       := STA-1556
+ALLOW_ROUTER_RULES      := DRT-9890
+
+# The layout tool's tree builder spends skew on timing unless it is bounded.
+# Unbounded, one lane tree came out with 0.92 ns of skew and missed setup.
+cts_options = -max_skew $(1)
 layout_run = $(PINNED) $(LAYOUT_TOOL) --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) \
 	--run-record $(1).run.json -threads $(THREADS) -no_splash -exit -log $(1).log $(2) > /dev/null
 
