@@ -138,13 +138,15 @@ lane_corners_env = FLOW_CORNERS='slow fast' FLOW_LIBS_slow='$(call lane_libs_at,
 lane-cts: $(LANE)/5_cts.odb
 
 $(LANE)/hash/cts: $(LANE)/4_place.odb FORCE
-	$(call content_hash,$@,$(LANE)/4_place.def $(LANE_SCRIPTS) flow/acl_lane/cts.tcl $(LANE_CONSTRAINTS) constraints/acl_lane/shift.sdc,)
+	$(call content_hash,$@,$(LANE)/4_place.def $(LANE_SCRIPTS) flow/acl_lane/cts.tcl $(LANE_CONSTRAINTS) constraints/acl_lane/shift.sdc,$(call cts_options,$(LANE_CTS_MAX_SKEW)))
 
-# The stage reads the shift constraints and then the functional ones again,
-# which defines the clock anew each time, and reports span two corners
-$(LANE)/5_cts.odb: LAYOUT_ALLOW := STA-9735,STA-1556
+# The stage reads the shift constraints and then the functional ones again.
+# The tree's skew is bounded, so the registers on port paths stay near the
+# mean arrival that the port budgets count from.
+LANE_CTS_MAX_SKEW := 0.15
+$(LANE)/5_cts.odb: LAYOUT_ALLOW := $(ALLOW_CONSTRAINTS_AGAIN),$(ALLOW_TWO_CORNERS)
 $(LANE)/5_cts.odb: $(LANE)/hash/cts
-	$(lane_env) $(lane_corners_env) FLOW_INPUT=$(LANE)/4_place.odb \
+	$(lane_env) $(lane_corners_env) FLOW_INPUT=$(LANE)/4_place.odb FLOW_CTS_OPTIONS='$(call cts_options,$(LANE_CTS_MAX_SKEW))' \
 	$(call layout_run,$(LANE)/5_cts,flow/acl_lane/cts.tcl) || { tail -30 $(LANE)/5_cts.log; exit 1; }
 
 # Setup and hold of a saved stage in every mode, at the slow and fast corners
@@ -169,7 +171,7 @@ lane-route: $(LANE)/7_route.odb
 $(LANE)/hash/groute: $(LANE)/5_cts.odb FORCE
 	$(call content_hash,$@,$(LANE)/5_cts.def $(LANE_SCRIPTS) flow/acl_lane/groute.tcl $(LANE_CONSTRAINTS),)
 
-$(LANE)/6_groute.odb: LAYOUT_ALLOW := STA-1556
+$(LANE)/6_groute.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS)
 $(LANE)/6_groute.odb: $(LANE)/hash/groute
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/5_cts.odb \
 	$(call layout_run,$(LANE)/6_groute,flow/acl_lane/groute.tcl) || { tail -30 $(LANE)/6_groute.log; exit 1; }
@@ -178,10 +180,7 @@ $(LANE)/6_groute.odb: $(LANE)/hash/groute
 $(LANE)/hash/route: $(LANE)/6_groute.odb FORCE
 	$(call content_hash,$@,$(LANE)/6_groute.def $(LANE_SCRIPTS) flow/acl_lane/route.tcl $(LANE_CONSTRAINTS),)
 
-# The router holds no step for the LEF's density, preferred enclosure and
-# current density rules: the sign-off decks check the first two, and the
-# current of each segment is left to the IR run's own files
-$(LANE)/7_route.odb: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/7_route.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 $(LANE)/7_route.odb: $(LANE)/hash/route
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/6_groute.odb \
 	$(call layout_run,$(LANE)/7_route,flow/acl_lane/route.tcl) || { tail -30 $(LANE)/7_route.log; exit 1; }
@@ -193,7 +192,7 @@ lane-eco: $(LANE)/8_eco.odb
 $(LANE)/hash/eco: $(LANE)/7_route.odb FORCE
 	$(call content_hash,$@,$(LANE)/7_route.def $(LANE_SCRIPTS) flow/acl_lane/eco.tcl $(LANE_CONSTRAINTS),)
 
-$(LANE)/8_eco.odb: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/8_eco.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 $(LANE)/8_eco.odb: $(LANE)/hash/eco
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE)/7_route.odb ECO_SPEF=$(LANE)/7_route.spef \
 	$(call layout_run,$(LANE)/8_eco,flow/acl_lane/eco.tcl) || { tail -30 $(LANE)/8_eco.log; exit 1; }
@@ -208,7 +207,7 @@ LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 $(LANE)/hash/final: $(LANE_ROUTED) FORCE
 	$(call content_hash,$@,$(LANE_ROUTED:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/final.tcl $(LANE_CONSTRAINTS),$(LANE_ROUTED))
 
-$(LANE)/final.def: LAYOUT_ALLOW := STA-1556,DRT-9890
+$(LANE)/final.def: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 $(LANE)/final.def: $(LANE)/hash/final
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE_ROUTED) \
 	$(call layout_run,$(LANE)/final,flow/acl_lane/final.tcl) || { tail -30 $(LANE)/final.log; exit 1; }
@@ -249,7 +248,7 @@ lane-check: $(LANE)/4_place.odb
 # Picture of the routed lane, or of another stage by LANE_PICTURED=4_place
 LANE_PICTURED ?= final
 lane-picture: $(if $(filter final,$(LANE_PICTURED)),$(LANE)/final.def,$(LANE)/$(LANE_PICTURED).odb)
-	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/$(LANE_PICTURED).def PICTURE_PNG=$(LANE)/$(LANE_PICTURED).png \
+	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/$(LANE_PICTURED).def PICTURE_PNG=$(LANE)/$(LANE_PICTURED).png PICTURE_RESOLUTION=3.0 \
 	$(call picture_run,flow/common/picture.tcl,$(LANE)/picture.log)
 
 # Cell counts over the accepted ingress depths

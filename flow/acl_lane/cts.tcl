@@ -9,9 +9,8 @@ estimate_parasitics -placement
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf buffer takes
-# at most 8 registers. The skew bound keeps the registers on port paths near
-# the mean arrival that the port budgets count from.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+# at most 8 registers. The make include adds the bound on skew.
+clock_tree_synthesis -sink_clustering_size 8 {*}[flow_setting FLOW_CTS_OPTIONS]
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival
@@ -19,9 +18,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# The functional constraints hold test_mode and scan_en at 0; their nets
-# still get buffer trees
-repair_design -case_ports
+# The functional constraints hold test_mode and scan_en at 0, and repair
+# passes over ports under case analysis, so they are freed for it
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 
 # Setup, then hold with the slow and fast corners loaded. The SRAM inputs

@@ -9,7 +9,7 @@ set reports [flow_setting FLOW_REPORTS]
 # Checks of the layout as it stands
 check_placement -verbose
 check_antennas -report_file [file join $reports final.antennas.rpt]
-detailed_route -check_only -output_drc [file join $reports final.drc.rpt]
+drt::check_drc -output_file [file join $reports final.drc.rpt]
 check_macros
 check_supplies
 
