@@ -31,29 +31,38 @@ proc clock_arrival {scene pin} {
   return [list $early $late]
 }
 
+# Early, mean and late arrival of the core clock at the top's registers and
+# inside each lane, in one scene
+proc core_clock_arrivals {scene corner} {
+  set lane_lib [lsearch -inline $::top_libs($corner) *acl_lane*]
+  set registers {}
+  foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lappend registers {*}[clock_arrival $scene $pin]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set found [dict create top [list [tcl::mathfunc::min {*}$registers] $mean [tcl::mathfunc::max {*}$registers]]]
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set pin [get_pins $lane/clk]
+    lassign [clock_arrival $scene $pin] early late
+    with_output_to_variable text {report_slews -scene $scene $pin}
+    regexp {\^ ([\d.]+):([\d.]+)} $text -> slew_early slew_late
+    set early [expr {$early + [lane_insertion $lane_lib min $slew_early]}]
+    set late [expr {$late + [lane_insertion $lane_lib max $slew_late]}]
+    dict set found $lane [list $early [expr {($early + $late) / 2}] $late]
+  }
+  return $found
+}
+
 proc report_core_clock {file} {
   set report [open $file w]
   puts $report [format "%-12s %-8s %8s %8s %8s" scene part early mean late]
   foreach corner $::top_corners {
     set scene func_$corner
-    set lane_lib [lsearch -inline $::top_libs($corner) *acl_lane*]
-    set registers {}
-    foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
-      if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-      lappend registers {*}[clock_arrival $scene $pin]
-    }
-    set means [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]]
-    puts $report [format "%-12s %-8s %8.3f %8.3f %8.3f" $scene top [tcl::mathfunc::min {*}$registers] \
-      [lindex $means 0] [tcl::mathfunc::max {*}$registers]]
-    foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-      set pin [get_pins $lane/clk]
-      lassign [clock_arrival $scene $pin] early late
-      with_output_to_variable text {report_slews -scene $scene $pin}
-      regexp {\^ ([\d.]+):([\d.]+)} $text -> slew_early slew_late
-      set early [expr {$early + [lane_insertion $lane_lib min $slew_early]}]
-      set late [expr {$late + [lane_insertion $lane_lib max $slew_late]}]
-      lappend means [expr {($early + $late) / 2}]
-      puts $report [format "%-12s %-8s %8.3f %8.3f %8.3f" $scene $lane $early [lindex $means end] $late]
+    set means {}
+    dict for {part times} [core_clock_arrivals $scene $corner] {
+      puts $report [format "%-12s %-8s %8.3f %8.3f %8.3f" $scene $part {*}$times]
+      lappend means [lindex $times 1]
     }
     puts $report [format "%-12s skew across partitions, mean to mean: %.3f ns" $scene \
       [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]

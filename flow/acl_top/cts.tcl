@@ -21,6 +21,33 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
+
+# Lane clocks
+# The tree leaves every lane's registers about 0.3 ns ahead of the top's mean
+# at the slow corner, and the port budgets, rst_n's in capture among them,
+# count from that mean. Buffers on each lane's clk pin bring its registers in
+# line with it.
+source [file join [file dirname [info script]] clocks.tcl]
+set block [ord::get_db_block]
+set trim_step 0.06
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set inst [$block findInst $lane]
+  set box [[$inst findITerm clk] getBBox]
+  set north [expr {[[$inst getBBox] yMin] > [[$block getCoreArea] yCenter]}]
+  set x [microns [$box xCenter]]
+  set y [expr {$north ? [microns [$box yMin]] - 5.0 : [microns [$box yMax]] + 5.0}]
+  for {set added 0} {$added < 4} {incr added} {
+    set arrivals [core_clock_arrivals func_slow slow]
+    set gap [expr {[lindex [dict get $arrivals top] 1] - [lindex [dict get $arrivals $lane] 1]}]
+    if {$gap < $trim_step} break
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $lane/clk] -location [list $x $y] \
+      -buffer_name ${lane}_clock_trim
+    estimate_parasitics -placement
+  }
+  puts "cts: $lane clock trimmed by $added buffers, [format %.3f $gap] ns behind the top's mean"
+}
+detailed_placement
+estimate_parasitics -placement
 report_scenes [file join $reports 5_cts_before_repair]
 
 # Every mode holds test_mode and scan_en by case analysis; their nets still
@@ -42,7 +69,6 @@ check_placement -verbose
 check_macros
 check_supplies
 source [file join [file dirname [info script]] check_chains.tcl]
-source [file join [file dirname [info script]] clocks.tcl]
 report_core_clock [file join $reports 5_cts.clocks]
 report_stage [file join $reports 5_cts]
 report_scenes [file join $reports 5_cts]

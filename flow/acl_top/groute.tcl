@@ -1,56 +1,108 @@
-# Global route of the placed top, and its congestion in the spine
+# Global route of the top behind its clock tree, with repairs on its wires,
+# antenna diodes at the lanes' pins and filler cells
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common reports.tcl]
+source [file join [file dirname [info script]] congestion.tcl]
 
+set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
+set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Lane pins
+# The lanes' abstracts carry no antenna values, so a long top wire into a
+# lane input, or from a lane output into a gate, could break the rule with no
+# check seeing it. A diode goes beside every lane input pin and beside every
+# gate that a lane drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {block master net x y} {
+  set name "lane_antenna_$::diodes"
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diodes
+  return $name
+}
+set diode_names {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set inst [$block findInst $lane]
+  set lane_box [$inst getBBox]
+  set north [expr {[$lane_box yMin] > [[$block getCoreArea] yCenter]}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set y [expr {$north ? [$lane_box yMin] - [dbu 4.0] : [$lane_box yMax] + [dbu 0.5]}]
+      lappend diode_names [add_diode $block $diode_master $net [$box xCenter] $y]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        lappend diode_names [add_diode $block $diode_master $net $x $y]
+      }
+    }
+  }
+}
+global_connect
+detailed_placement
+set_dont_touch [get_cells $diode_names]
+puts "groute: $diodes diodes at the lanes' pins"
+
+# Layer adjustments: Metal2 and Metal3 keep more room than the layers above,
+# where the frame bus and the lanes' ports cross the spine. TopMetal1 gets no
+# reserve: at 3.28 um its tracks come two to a routing cell.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0
 
-set congestion_file [file join $reports 5_groute.congestion.rpt]
+set congestion_file [file join $reports 6_groute_before_repair.congestion.rpt]
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
-report_stage [file join $reports 5_groute]
-report_scenes [file join $reports 5_groute]
-report_wire_length -net * -global_route -summary > [file join $reports 5_groute.wires.rpt]
+report_congestion_parts $congestion_file [file join $reports 6_groute_before_repair.parts]
+report_scenes [file join $reports 6_groute_before_repair]
 
-# Overflow by part of the die: the spine lies between the lanes' rows
-set block [ord::get_db_block]
-set spine_bottom [microns [[[$block findInst u_lane2] getBBox] yMax]]
-set spine_top [microns [[[$block findInst u_lane0] getBBox] yMin]]
-set channel_x0 [microns [[[$block findInst u_lane0] getBBox] xMax]]
-set channel_x1 [microns [[[$block findInst u_lane1] getBBox] xMin]]
-array set cells {}
-array set overflow {}
-set report [open $congestion_file]
-while {[gets $report line] >= 0} {
-  if {[regexp {violation type: (\w+)} $line -> direction]} continue
-  if {[regexp {congestion:(\d+)} $line -> excess]} continue
-  if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-    set x [expr {($x0 + $x1) / 2}]
-    set y [expr {($y0 + $y1) / 2}]
-    if {$y > $spine_bottom && $y < $spine_top} {
-      set part spine
-    } elseif {$x > $channel_x0 && $x < $channel_x1} {
-      set part channel
-    } else {
-      set part lanes
-    }
-    incr cells($part,$direction)
-    incr overflow($part,$direction) $excess
-  }
-}
-close $report
-set summary [open [file join $reports 5_groute.parts] w]
-foreach part {spine channel lanes} {
-  foreach direction {Horizontal Vertical} {
-    set count [expr {[info exists cells($part,$direction)] ? $cells($part,$direction) : 0}]
-    set excess [expr {[info exists overflow($part,$direction)] ? $overflow($part,$direction) : 0}]
-    puts $summary [format "%-8s %-10s %6d routing cells over, %7d tracks" $part $direction $count $excess]
-  }
-}
-close $summary
-run_hooks 5_groute
+# Repairs on the global routes, rerouted where cells changed
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin 0.05
+set before_hold [instance_names]
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+
+# The incremental pass leaves a few edges over where the new cells crowd, so
+# every net is routed again
+set congestion_file [file join $reports 6_groute.congestion.rpt]
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_file
+estimate_parasitics -global_routing
+report_congestion_parts $congestion_file [file join $reports 6_groute.parts]
+
+# Antennas of the top's own wires: diodes where a long wire meets a gate, with
+# a 30% margin on the ratio
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_antennas -report_file [file join $reports 6_groute.antennas.rpt]
+
+# Filler cells before detailed routing. No decap cells, because they break the
+# Metal1 spacing rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Checks and reports
+check_macros
+check_supplies
+source [file join [file dirname [info script]] check_chains.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+report_core_clock [file join $reports 6_groute.clocks]
+report_stage [file join $reports 6_groute]
+report_scenes [file join $reports 6_groute]
+report_added_cells $before_hold [file join $reports 6_groute.hold_cells]
+report_wire_length -net * -global_route -summary > [file join $reports 6_groute.wires.rpt]
+run_hooks 6_groute
+
+save_stage 6_groute

@@ -45,18 +45,19 @@ proc read_top_constraints {} {
         read_constraints
         return
     }
-    foreach sdc $sdcs {
-        read_sdc -mode [file rootname [file tail $sdc]] $sdc
-    }
     if {![info exists ::top_scenes]} {
         set ::top_scenes {}
         foreach sdc $sdcs {
             set mode [file rootname [file tail $sdc]]
+            set_mode $mode
             foreach corner $::top_corners {
                 define_scene ${mode}_$corner -mode $mode -liberty $::top_libs($corner)
                 lappend ::top_scenes ${mode}_$corner
             }
         }
+    }
+    foreach sdc $sdcs {
+        read_sdc -mode [file rootname [file tail $sdc]] $sdc
     }
     source [file join [flow_setting PLATFORM_DIR] setRC.tcl]
 }

@@ -30,7 +30,7 @@ TOP_SCRIPTS   := $(wildcard flow/common/*.tcl) flow/acl_top/setup.tcl $(LAYOUT_H
 # top's case analysis on test_mode and scan_en stops at the lane pins. That
 # leaves more arcs timed inside a lane, never fewer, so the warning may pass.
 $(TOP)/%: LAYOUT_ALLOW := STA-3793
-top-groute top-ir: LAYOUT_ALLOW := STA-3793
+top-trial top-ir: LAYOUT_ALLOW := STA-3793
 # With both corners loaded, the second corner's views repeat the first's cells.
 # Every scene names its own corner's views, so no delay comes from the wrong
 # one. Each mode then has two scenes, and the constraints read again behind
@@ -41,7 +41,7 @@ top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' 
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
 	FLOW_HOOKS='$(LAYOUT_HOOKS)'
 
-.PHONY: top-synth top-floorplan top-scan top-place top-groute top-ir top-picture
+.PHONY: top-synth top-floorplan top-scan top-place top-trial top-ir top-picture
 
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -90,11 +90,11 @@ $(TOP)/4_place.odb: $(TOP)/hash/place
 	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/3_scan.odb \
 	$(call layout_run,$(TOP)/4_place,flow/acl_top/place.tcl) || { tail -30 $(TOP)/4_place.log; exit 1; }
 
-# Congestion at global route, outside the CI path
-top-groute: $(TOP)/4_place.odb
+# Trial global route of the placement, outside the CI path
+top-trial: $(TOP)/4_place.odb
 	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/4_place.odb \
-	$(call layout_run,$(TOP)/5_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/5_groute.log; exit 1; }
-	cat $(TOP_REPORTS)/5_groute.parts
+	$(call layout_run,$(TOP)/4_trial,flow/acl_top/trial_route.tcl) || { tail -30 $(TOP)/4_trial.log; exit 1; }
+	cat $(TOP_REPORTS)/4_trial.parts
 
 top-picture: $(TOP)/4_place.odb
 	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(TOP)/4_place.png \
@@ -120,7 +120,7 @@ top-modes: $(TOP)/$(MODES_STAGE).odb
 # Clock tree, routing and hand-off, all five modes at both corners
 
 top_corners_env = FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_CLOCK_TREE=1
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-groute top-route top-final
 
 top-cts: $(TOP)/5_cts.odb
 
@@ -132,3 +132,47 @@ $(TOP)/5_cts.odb: $(TOP)/hash/cts
 	$(top_env) $(top_corners_env) FLOW_CLOCK_TREE=0 FLOW_INPUT=$(TOP)/4_place.odb \
 	$(call layout_run,$(TOP)/5_cts,flow/acl_top/cts.tcl) || { tail -30 $(TOP)/5_cts.log; exit 1; }
 	cat $(TOP_REPORTS)/5_cts.modes $(TOP_REPORTS)/5_cts.clocks
+
+# Global route with its repairs, antenna diodes and filler cells
+top-groute: $(TOP)/6_groute.odb
+
+$(TOP)/hash/groute: $(TOP)/5_cts.odb FORCE
+	$(call content_hash,$@,$(TOP)/5_cts.def $(TOP_SCRIPTS) flow/acl_top/groute.tcl flow/acl_top/congestion.tcl \
+		flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES),)
+
+$(TOP)/6_groute.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/6_groute.odb: $(TOP)/hash/groute
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/5_cts.odb \
+	$(call layout_run,$(TOP)/6_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/6_groute.log; exit 1; }
+	cat $(TOP_REPORTS)/6_groute_before_repair.parts $(TOP_REPORTS)/6_groute.parts $(TOP_REPORTS)/6_groute.modes
+
+# Detailed route
+top-route: $(TOP)/7_route.odb
+
+$(TOP)/hash/route: $(TOP)/6_groute.odb FORCE
+	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),)
+
+$(TOP)/7_route.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/7_route.odb: $(TOP)/hash/route
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/6_groute.odb \
+	$(call layout_run,$(TOP)/7_route,flow/acl_top/route.tcl) || { tail -30 $(TOP)/7_route.log; exit 1; }
+
+# Hand-off: database, DEF, netlist, parasitics and the GDS with the lanes' own
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAMS)/gds/$(TOP_SRAM).gds $(LANE)/final.gds
+TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(TOP)/hash/final: $(TOP)/7_route.odb FORCE
+	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/final.tcl $(TOP_SDC_FILES),)
+
+$(TOP)/final.def: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/final.def: $(TOP)/hash/final
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/7_route.odb \
+	$(call layout_run,$(TOP)/final,flow/acl_top/final.tcl) || { tail -30 $(TOP)/final.log; exit 1; }
+
+$(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/common/merge_gds.py
+	$(PINNED) klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs='$(TOP_LEFS)' -rd in_def=$< -rd top=acl_top \
+		-rd cells='$(TOP_CELL_GDS)' -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(TOP)/final.tmp.gds \
+		-r flow/common/merge_gds.py > $(TOP)/final_gds.log 2>&1 || { tail -20 $(TOP)/final_gds.log; exit 1; }
+	mv $(TOP)/final.tmp.gds $@
+
+top-final: $(TOP)/final.gds

@@ -1,0 +1,23 @@
+# Hand-off of the top: database, DEF, netlist and parasitics of the routed top
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir common reports.tcl]
+
+set results [flow_setting FLOW_RESULTS]
+set reports [flow_setting FLOW_REPORTS]
+
+# Checks of the layout as it stands
+check_placement -verbose
+check_antennas -report_file [file join $reports final.antennas.rpt]
+detailed_route -check_only -output_drc [file join $reports final.drc.rpt]
+check_macros
+check_supplies
+
+write_db [file join $results final.odb]
+write_def [file join $results final.def]
+write_verilog [file join $results final.v]
+
+extract_wires [file join $results final.spef]
+report_stage [file join $reports final]
+report_scenes [file join $reports final]
+run_hooks final

@@ -1,0 +1,23 @@
+# Detailed route of the top
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir common reports.tcl]
+
+set results [flow_setting FLOW_RESULTS]
+set reports [flow_setting FLOW_REPORTS]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+    -output_drc [file join $reports 7_route.drc.rpt] -verbose 1
+check_antennas -report_file [file join $reports 7_route.antennas.rpt]
+
+check_supplies
+save_stage 7_route
+
+# Extraction drops the router's patches, so it comes after the stage is saved
+extract_wires [file join $results 7_route.spef]
+report_stage [file join $reports 7_route]
+report_scenes [file join $reports 7_route]
+source [file join [file dirname [info script]] clocks.tcl]
+report_core_clock [file join $reports 7_route.clocks]
+run_hooks 7_route
