@@ -64,7 +64,9 @@
       "+test=resets",
       "+test=bist",
       "+test=tap",
-      "+test=bus"
+      "+test=bus",
+      "+test=bistfault",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

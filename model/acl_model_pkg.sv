@@ -26,6 +26,7 @@ package acl_model_pkg;
   localparam int CLEAR_CYCLES  = 512;
   localparam int BIST_LIMIT    = 25000;
   localparam int BIST_DONE_CYCLES = 18000;
+  localparam int BIST_MARCH_CYCLES = 17920;
   localparam int REFILL_PERIOD = 4096;
   localparam int MACROS        = 19;
 
