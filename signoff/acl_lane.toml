@@ -85,6 +85,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at every change of clock tree in a chain"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address and every configuration access is a whole word; the top answers an unaligned access with ERROR and never passes it on, so the lane reads no byte offset"
+
 # Supply feed points
 # The lane is fed only where the top's TopMetal2 straps cross its TopMetal1 straps: six straps a rail, at
 # 52.96 um (VDD) and 161.20 um (VSS) plus multiples of 216.48 um. The top's TopMetal2 pairs repeat every
