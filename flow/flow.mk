@@ -111,27 +111,6 @@ $(LANE)/4_place.odb: $(LANE)/hash/place
 	$(lane_env) FLOW_INPUT=$(LANE)/3_scan.odb \
 	$(call layout_run,$(LANE)/4_place,flow/acl_lane/place.tcl) || { tail -30 $(LANE)/4_place.log; exit 1; }
 
-# Abstract and timing views for the top, each corner's view in a session with
-# only that corner loaded, from constraints without port drivers
-LANE_VIEW_SOURCE ?= $(LANE)/final.odb
-LANE_VIEW_SDC    := constraints/acl_lane/views.sdc
-lane_view_tree    = $(if $(filter %4_place.odb,$(LANE_VIEW_SOURCE)),,FLOW_CLOCK_TREE=1)
-LANE_VIEWS       := $(LANE)/acl_lane.lef $(foreach c,slow typ fast,$(LANE)/acl_lane_$(c).lib)
-.PHONY: lane-views
-lane-views: $(LANE_VIEWS)
-
-$(LANE)/hash/views: $(LANE_VIEW_SOURCE:.odb=.def) FORCE
-	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
-		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
-
-$(LANE)/acl_lane_%.lib: $(LANE)/hash/views
-	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) \
-	FLOW_CORNER=$* VIEW_LIB=1 $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
-
-$(LANE)/acl_lane.lef: $(LANE)/hash/views
-	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) FLOW_CORNER=slow VIEW_LEF=$@ \
-	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
-
 # Clock tree, with timing and hold repaired at the slow and fast corners
 lane_corners_env = FLOW_CORNERS='slow fast' FLOW_LIBS_slow='$(call lane_libs_at,slow)' FLOW_LIBS_fast='$(call lane_libs_at,fast)'
 .PHONY: lane-cts
@@ -219,6 +198,27 @@ $(LANE)/final.gds: $(LANE)/final.def flow/common/merge_gds.py
 	mv $(LANE)/final.tmp.gds $@
 
 lane-final: $(LANE)/final.gds
+
+# Abstract and timing views for the top, each corner's view in a session with
+# only that corner loaded, from constraints without port drivers
+LANE_VIEW_SOURCE ?= $(LANE)/final.odb
+LANE_VIEW_SDC    := constraints/acl_lane/views.sdc
+lane_view_tree    = $(if $(filter %4_place.odb,$(LANE_VIEW_SOURCE)),,FLOW_CLOCK_TREE=1)
+LANE_VIEWS       := $(LANE)/acl_lane.lef $(foreach c,slow typ fast,$(LANE)/acl_lane_$(c).lib)
+.PHONY: lane-views
+lane-views: $(LANE_VIEWS)
+
+$(LANE)/hash/views: $(LANE_VIEW_SOURCE:.odb=.def) FORCE
+	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
+		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
+
+$(LANE)/acl_lane_%.lib: $(LANE)/hash/views
+	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) \
+	FLOW_CORNER=$* VIEW_LIB=1 $(call layout_run,$(LANE)/views_$*,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_$*.log; exit 1; }
+
+$(LANE)/acl_lane.lef: $(LANE)/hash/views
+	$(lane_env) FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) FLOW_CORNER=slow VIEW_LEF=$@ \
+	$(call layout_run,$(LANE)/views_lef,flow/acl_lane/abstract.tcl) || { tail -30 $(LANE)/views_lef.log; exit 1; }
 
 # Equivalence of the placed netlist with the RTL, shift held off
 LANE_EQ := $(LANE)/equivalence
