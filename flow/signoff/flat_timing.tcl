@@ -152,6 +152,26 @@ puts $table [join [list $mode $corner [format %.3f $setup_wns] [format %.3f $set
     [format %.3f $hold_wns] [format %.3f $hold_tns] [worst_path max] [worst_path min]] \t]
 close $table
 
+# Worst ends inside each lane and in the top's own logic, to set beside each
+# level's own timing
+proc worst_slack_to {cells side} {
+    set ends [find_timing_paths -to $cells -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return "none"
+    }
+    return [format %.3f [get_property [lindex $ends 0] slack]]
+}
+set partitions [open [file join $out $scene.partitions.tsv] w]
+set top_cells [get_cells *]
+foreach lane $lanes {
+    set top_cells [lsearch -all -inline -not -exact $top_cells [get_cells $lane]]
+}
+foreach partition [concat top $lanes] {
+    set cells [expr {$partition eq "top" ? $top_cells : [get_cells $partition/*]}]
+    puts $partitions [join [list $mode $corner $partition [worst_slack_to $cells max] [worst_slack_to $cells min]] \t]
+}
+close $partitions
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $out $scene.setup.rpt]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \

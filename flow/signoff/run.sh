@@ -227,6 +227,16 @@ if [ "$check" != hold ]; then
     } > "$out/timing.tsv"
     column -t -s $'\t' "$out/timing.tsv"
     echo
+    {
+        printf 'mode\tcorner\tendpoints_in\tsetup_wns\thold_wns\n'
+        for corner in slow fast; do
+            for mode in $modes; do
+                cat "$out/timing/${mode}_$corner.partitions.tsv" 2>/dev/null
+            done
+        done
+    } > "$out/partitions.tsv"
+    column -t -s $'\t' "$out/partitions.tsv"
+    echo
 
     for corner in slow fast; do
         if ! grep -q "^verdict	pass" "$out/timing/skew.$corner.tsv" 2>/dev/null; then
