@@ -40,12 +40,12 @@ detailed_placement
 
 # Shift: hold repair of the scan paths at the tester's cycle, then back to
 # the functional constraints
-set ::env(FLOW_SDC_SAVED) $::env(FLOW_SDC)
-set ::env(FLOW_SDC) [file join [file dirname [lindex $::env(FLOW_SDC) 0]] shift.sdc]
+set functional $::env(FLOW_SDC)
+set ::env(FLOW_SDC) [file join [file dirname [lindex $functional 0]] shift.sdc]
 read_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
-set ::env(FLOW_SDC) $::env(FLOW_SDC_SAVED)
+set ::env(FLOW_SDC) $functional
 read_constraints
 detailed_placement
 estimate_parasitics -placement
