@@ -76,7 +76,7 @@ reason = "core-in-reset flag and STATUS levels into the fabric, each through two
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.tap_bist_start"]
-reason = "BIST start from the TAP, a level that toggles once per start, into the core through two flops"
+reason = "BIST start from the TAP, a pulse one tck cycle long, which the core clock samples several times, into the core through two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -111,10 +111,10 @@ reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at ev
 # sixth, one half and five sixths of the die width
 [power]
 sources.VDD = [
-    ["TopMetal2", 439.36, 32.68], ["TopMetal2", 1318.08, 32.68], ["TopMetal2", 2196.80, 32.68],
-    ["TopMetal2", 439.36, 2047.68], ["TopMetal2", 1318.08, 2047.68], ["TopMetal2", 2196.80, 2047.68],
+    ["TopMetal2", 446.88, 32.68], ["TopMetal2", 1340.64, 32.68], ["TopMetal2", 2234.40, 32.68],
+    ["TopMetal2", 446.88, 2206.48], ["TopMetal2", 1340.64, 2206.48], ["TopMetal2", 2234.40, 2206.48],
 ]
 sources.VSS = [
-    ["TopMetal2", 439.36, 57.68], ["TopMetal2", 1318.08, 57.68], ["TopMetal2", 2196.80, 57.68],
-    ["TopMetal2", 439.36, 2072.68], ["TopMetal2", 1318.08, 2072.68], ["TopMetal2", 2196.80, 2072.68],
+    ["TopMetal2", 446.88, 57.68], ["TopMetal2", 1340.64, 57.68], ["TopMetal2", 2234.40, 57.68],
+    ["TopMetal2", 446.88, 2231.48], ["TopMetal2", 1340.64, 2231.48], ["TopMetal2", 2234.40, 2231.48],
 ]

@@ -11,10 +11,10 @@ estimate_parasitics -placement
 # Clock trees
 # The lanes' views give the insertion delay of their own trees, and the tree
 # builder balances each lane's clk pin against it. The kit's fanout limit of 8
-# holds on clock nets too, so a leaf buffer takes at most 8 registers. The skew
-# bound keeps the registers on port paths near the mean arrival that the port
-# budgets count from, and the lanes well within 0.8 ns of the top.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25
+# holds on clock nets too, so a leaf buffer takes at most 8 registers. A bound
+# on skew, which the make include adds, keeps the registers on port paths near
+# the mean arrival that the port budgets count from.
+clock_tree_synthesis -sink_clustering_size 8 {*}[flow_setting FLOW_CTS_OPTIONS]
 set_propagated_clock [all_clocks]
 
 # Port budgets now count from the tree's mean arrival
@@ -50,9 +50,7 @@ detailed_placement
 estimate_parasitics -placement
 report_scenes [file join $reports 5_cts_before_repair]
 
-# Every mode holds test_mode and scan_en by case analysis; their nets still
-# get buffer trees
-repair_design -case_ports
+repair_design_with_test_ports
 detailed_placement
 
 # Setup, then hold, in every mode at both corners. The SRAM inputs ask about

@@ -68,7 +68,7 @@ report_scenes [file join $reports 6_groute_before_repair]
 
 # Repairs on the global routes, rerouted where cells changed
 global_route -start_incremental
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin 0.05
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 0.1

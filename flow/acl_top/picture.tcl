@@ -1,4 +1,4 @@
-# Pictures of the placed top: the whole die and the spine, from its DEF
+# Pictures of the top: the whole die and the spine, from a stage's DEF
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
@@ -16,7 +16,9 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -resolution 2.0 $::env(PICTURE_PNG)
+# Microns a pixel, so that the whole die stays a small picture
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
 
 set spine_bottom [expr {[[[$block findInst u_lane2] getBBox] yMax] / 1000.0 - 20}]
 set spine_top [expr {[[[$block findInst u_lane0] getBBox] yMin] / 1000.0 + 20}]

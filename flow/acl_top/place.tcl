@@ -26,9 +26,7 @@ global_connect
 global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
 estimate_parasitics -placement
 
-# Every mode holds test_mode and scan_en by case analysis, and repair passes
-# over such ports unless told, so the enables would get no buffer trees
-repair_design -case_ports
+repair_design_with_test_ports
 detailed_placement
 
 repair_timing -setup

@@ -7,7 +7,10 @@ set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+# The number of iterations is bounded, so that a route that stops converging
+# still ends with its database and its violations listed
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+    -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] \
     -output_drc [file join $reports 7_route.drc.rpt] -verbose 1
 check_antennas -report_file [file join $reports 7_route.antennas.rpt]
 

@@ -64,6 +64,19 @@ proc read_top_constraints {} {
 
 read_top_constraints
 
+# Every mode holds test_mode and scan_en by case analysis, and repair passes
+# over ports under case analysis, so their nets would get no buffer trees. They
+# are freed in every mode for repair_design, and the constraints read again.
+proc repair_design_with_test_ports {} {
+    set test_ports [get_ports {test_mode scan_en}]
+    foreach sdc [flow_setting FLOW_SDC] {
+        set_mode [file rootname [file tail $sdc]]
+        unset_case_analysis $test_ports
+    }
+    repair_design
+    read_top_constraints
+}
+
 # Cells that repair and placement leave alone
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 

@@ -35,7 +35,10 @@ top-trial top-ir: LAYOUT_ALLOW := STA-3793
 # Every scene names its own corner's views, so no delay comes from the wrong
 # one. Each mode then has two scenes, and the constraints read again behind
 # the tree name neither; they hold for the mode as a whole.
-TOP_ROUTE_ALLOW := STA-3793 --allow STA-9719 --allow STA-1556
+TOP_ROUTE_ALLOW := STA-3793,STA-9719,$(ALLOW_TWO_CORNERS)
+# The lanes' abstracts give their input pins no gate area, so the antenna
+# check does not count them as gates. Diodes beside every lane pin stand in.
+TOP_WIRES_ALLOW := $(TOP_ROUTE_ALLOW),ANT-9312,$(ALLOW_ROUTER_RULES)
 
 top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
@@ -96,8 +99,11 @@ top-trial: $(TOP)/4_place.odb
 	$(call layout_run,$(TOP)/4_trial,flow/acl_top/trial_route.tcl) || { tail -30 $(TOP)/4_trial.log; exit 1; }
 	cat $(TOP_REPORTS)/4_trial.parts
 
-top-picture: $(TOP)/4_place.odb
-	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(TOP)/4_place.png \
+# Pictures of the placement, or of another stage by TOP_PICTURED=final
+TOP_PICTURED ?= 4_place
+top-picture: $(if $(filter final,$(TOP_PICTURED)),$(TOP)/final.def,$(TOP)/$(TOP_PICTURED).odb)
+	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/$(TOP_PICTURED).def PICTURE_PNG=$(TOP)/$(TOP_PICTURED).png \
+	PICTURE_RESOLUTION=$(if $(filter final,$(TOP_PICTURED)),5.0,2.0) \
 	$(call picture_run,flow/acl_top/picture.tcl,$(TOP)/picture.log)
 
 # IR drop at the taps, an estimate until the workload and the lanes' power exist
@@ -124,12 +130,17 @@ top_corners_env = FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' 
 
 top-cts: $(TOP)/5_cts.odb
 
+# Bound on the tree's skew, in ns, that keeps the registers on port paths near
+# their mean arrival
+TOP_CTS_MAX_SKEW := 0.25
+
 $(TOP)/hash/cts: $(TOP)/4_place.odb FORCE
-	$(call content_hash,$@,$(TOP)/4_place.def $(TOP_SCRIPTS) flow/acl_top/cts.tcl flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES) $(LANE_FAST),)
+	$(call content_hash,$@,$(TOP)/4_place.def $(TOP_SCRIPTS) flow/acl_top/cts.tcl flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES) $(LANE_FAST),$(call cts_options,$(TOP_CTS_MAX_SKEW)))
 
 $(TOP)/5_cts.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
 $(TOP)/5_cts.odb: $(TOP)/hash/cts
 	$(top_env) $(top_corners_env) FLOW_CLOCK_TREE=0 FLOW_INPUT=$(TOP)/4_place.odb \
+	FLOW_CTS_OPTIONS='$(call cts_options,$(TOP_CTS_MAX_SKEW))' \
 	$(call layout_run,$(TOP)/5_cts,flow/acl_top/cts.tcl) || { tail -30 $(TOP)/5_cts.log; exit 1; }
 	cat $(TOP_REPORTS)/5_cts.modes $(TOP_REPORTS)/5_cts.clocks
 
@@ -140,21 +151,22 @@ $(TOP)/hash/groute: $(TOP)/5_cts.odb FORCE
 	$(call content_hash,$@,$(TOP)/5_cts.def $(TOP_SCRIPTS) flow/acl_top/groute.tcl flow/acl_top/congestion.tcl \
 		flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES),)
 
-$(TOP)/6_groute.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/6_groute.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/6_groute.odb: $(TOP)/hash/groute
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/5_cts.odb \
 	$(call layout_run,$(TOP)/6_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/6_groute.log; exit 1; }
 	cat $(TOP_REPORTS)/6_groute_before_repair.parts $(TOP_REPORTS)/6_groute.parts $(TOP_REPORTS)/6_groute.modes
 
-# Detailed route
+# Detailed route, within a bounded number of the router's iterations
 top-route: $(TOP)/7_route.odb
+TOP_ROUTE_ITERATIONS := 16
 
 $(TOP)/hash/route: $(TOP)/6_groute.odb FORCE
-	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),)
+	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
 
-$(TOP)/7_route.odb: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/7_route.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/7_route.odb: $(TOP)/hash/route
-	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/6_groute.odb \
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/6_groute.odb FLOW_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	$(call layout_run,$(TOP)/7_route,flow/acl_top/route.tcl) || { tail -30 $(TOP)/7_route.log; exit 1; }
 
 # Hand-off: database, DEF, netlist, parasitics and the GDS with the lanes' own
@@ -164,7 +176,7 @@ TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con
 $(TOP)/hash/final: $(TOP)/7_route.odb FORCE
 	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/final.tcl $(TOP_SDC_FILES),)
 
-$(TOP)/final.def: LAYOUT_ALLOW := $(TOP_ROUTE_ALLOW)
+$(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/7_route.odb \
 	$(call layout_run,$(TOP)/final,flow/acl_top/final.tcl) || { tail -30 $(TOP)/final.log; exit 1; }
