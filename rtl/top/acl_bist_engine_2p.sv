@@ -3,7 +3,9 @@
 // ports, one operation per cycle, over seven 32-bit backgrounds. Reads use port
 // A in March elements 1, 3 and 5 and port B in elements 2 and 4, and writes use
 // the other port, so both ports write and read every address.
-// Read data is registered at the macro pins and compared one cycle later.
+// Read data is registered at the macro pins, port A in the update pipeline's
+// U2 registers and port B here, and the port is chosen and compared one cycle
+// later.
 module acl_bist_engine_2p (
   input  logic            clk,
   input  logic            rst_n,
@@ -21,7 +23,7 @@ module acl_bist_engine_2p (
   output logic            b_bist_ren,
   output logic [7:0]      b_bist_addr,
   output logic [31:0]     b_bist_din,
-  input  logic [2:0][31:0] a_dout,
+  input  logic [2:0][31:0] a_read_data,
   input  logic [2:0][31:0] b_dout,
 
   output logic            engine_done,
@@ -84,9 +86,11 @@ module acl_bist_engine_2p (
 
   // read data at the pins, compared in this cycle
   logic       check_valid;
+  logic       check_on_a;
   logic [2:0] check_background;
   logic       check_invert;
   logic [7:0] check_addr;
+  logic [MACROS-1:0][31:0] b_read_data;
   logic [MACROS-1:0][31:0] check_data;
   logic [31:0] check_word;
 
@@ -230,14 +234,21 @@ module acl_bist_engine_2p (
       access_addr       <= pin_addr;
     end
     if (access_read) begin
+      check_on_a       <= access_on_a;
       check_background <= access_background;
       check_invert     <= access_invert;
       check_addr       <= access_addr;
-      for (int m = 0; m < MACROS; m++) begin
-        check_data[m] <= access_on_a ? a_dout[m] : b_dout[m];
-      end
     end
   end
+
+  // The macro output arrives late in the cycle at the slow corner, so port B
+  // is registered with no select or enable in front and the port is chosen
+  // after the register.
+  always_ff @(posedge clk) begin
+    b_read_data <= b_dout;
+  end
+
+  assign check_data = check_on_a ? a_read_data : b_read_data;
 
   assign check_word = check_invert ? ~background_word(check_background) : background_word(check_background);
 

@@ -327,7 +327,7 @@ module acl_top
   logic             b_bist_ren;
   logic [7:0]       b_bist_addr;
   logic [31:0]      b_bist_din;
-  logic [2:0][31:0] memory_a_dout;
+  logic [2:0][31:0] memory_a_read_data;
   logic [2:0][31:0] memory_b_dout;
 
   acl_update u_update (
@@ -364,7 +364,7 @@ module acl_top
     .b_bist_ren    (b_bist_ren),
     .b_bist_addr   (b_bist_addr),
     .b_bist_din    (b_bist_din),
-    .a_dout        (memory_a_dout),
+    .a_read_data   (memory_a_read_data),
     .b_dout        (memory_b_dout)
   );
 
@@ -524,7 +524,7 @@ module acl_top
     .b_bist_ren        (b_bist_ren),
     .b_bist_addr       (b_bist_addr),
     .b_bist_din        (b_bist_din),
-    .a_dout            (memory_a_dout),
+    .a_read_data       (memory_a_read_data),
     .b_dout            (memory_b_dout),
     .engine_done       (engine_done),
     .engine_fail       (engine_fail),

@@ -50,7 +50,7 @@ module acl_update
   input  logic                    b_bist_ren,
   input  logic [7:0]              b_bist_addr,
   input  logic [31:0]             b_bist_din,
-  output logic [2:0][31:0]        a_dout,
+  output logic [2:0][31:0]        a_read_data,
   output logic [2:0][31:0]        b_dout
 );
 
@@ -194,6 +194,7 @@ module acl_update
 
   logic             u2_valid;
   update_op_t       u2_op;
+  logic [2:0][31:0] a_dout;
   logic [2:0][31:0] read_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,6 +209,8 @@ module acl_update
     u2_op     <= u1_op;
     read_data <= a_dout;
   end
+
+  assign a_read_data = read_data;
 
   // Operations one, two and three ahead of the U2 operation are in U3, U4 and
   // the history stage now. The older two are known here, so their data is
