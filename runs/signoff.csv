@@ -1,0 +1,15 @@
+name,figure,value
+acl_lane,bench_bist_cycles,17961
+acl_lane,bench_lane_mpps,16.667
+acl_lane,cell_area_um2,335141
+acl_lane,core_area_um2,1.11405e+06
+acl_lane,die_area_um2,1.1305e+06
+acl_lane,excepted_endpoints,0
+acl_lane,exceptions,10
+acl_lane,hold_slack_ns,0.072363
+acl_lane,period_ns,7.5
+acl_lane,power_mw,22.7902
+acl_lane,setup_slack_ns,0.273238
+acl_lane,synth_cells,10175
+acl_lane,timed_endpoints,40181
+acl_lane,wire_length_um,1.34296e+06
