@@ -17,7 +17,9 @@ write_db [file join $results final.odb]
 write_def [file join $results final.def]
 write_verilog [file join $results final.v]
 
-extract_wires [file join $results final.spef]
+extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
+write_spef [file join $results final.spef]
+read_spef [file join $results final.spef]
 report_stage [file join $reports final]
 report_scenes [file join $reports final]
 run_hooks final

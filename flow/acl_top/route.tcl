@@ -8,19 +8,11 @@ set reports [flow_setting FLOW_REPORTS]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # The number of iterations is bounded, so that a route that stops converging
-# still ends with its database and its violations listed
+# still ends with its database and its violations listed. Extraction waits
+# for the second pass, since it refuses a layout with shorts.
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
     -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] \
     -output_drc [file join $reports 7_route.drc.rpt] -verbose 1
-check_antennas -report_file [file join $reports 7_route.antennas.rpt]
 
 check_supplies
 save_stage 7_route
-
-# Extraction drops the router's patches, so it comes after the stage is saved
-extract_wires [file join $results 7_route.spef]
-report_stage [file join $reports 7_route]
-report_scenes [file join $reports 7_route]
-source [file join [file dirname [info script]] clocks.tcl]
-report_core_clock [file join $reports 7_route.clocks]
-run_hooks 7_route

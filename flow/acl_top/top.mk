@@ -126,7 +126,7 @@ top-modes: $(TOP)/$(MODES_STAGE).odb
 # Clock tree, routing and hand-off, all five modes at both corners
 
 top_corners_env = FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_CLOCK_TREE=1
-.PHONY: top-cts top-groute top-route top-final
+.PHONY: top-cts top-groute top-route top-reroute top-final
 
 top-cts: $(TOP)/5_cts.odb
 
@@ -169,16 +169,28 @@ $(TOP)/7_route.odb: $(TOP)/hash/route
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/6_groute.odb FLOW_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	$(call layout_run,$(TOP)/7_route,flow/acl_top/route.tcl) || { tail -30 $(TOP)/7_route.log; exit 1; }
 
+# Second pass of the router, and extraction
+top-reroute: $(TOP)/8_reroute.odb
+
+$(TOP)/hash/reroute: $(TOP)/7_route.odb FORCE
+	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/reroute.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
+
+$(TOP)/8_reroute.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
+$(TOP)/8_reroute.odb: $(TOP)/hash/reroute
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/7_route.odb FLOW_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	$(call layout_run,$(TOP)/8_reroute,flow/acl_top/reroute.tcl) || { tail -30 $(TOP)/8_reroute.log; exit 1; }
+	cat $(TOP_REPORTS)/8_reroute.modes $(TOP_REPORTS)/8_reroute.clocks
+
 # Hand-off: database, DEF, netlist, parasitics and the GDS with the lanes' own
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAMS)/gds/$(TOP_SRAM).gds $(LANE)/final.gds
 TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(TOP)/hash/final: $(TOP)/7_route.odb FORCE
-	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/final.tcl $(TOP_SDC_FILES),)
+$(TOP)/hash/final: $(TOP)/8_reroute.odb FORCE
+	$(call content_hash,$@,$(TOP)/8_reroute.def $(TOP_SCRIPTS) flow/acl_top/final.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final
-	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/7_route.odb \
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/8_reroute.odb \
 	$(call layout_run,$(TOP)/final,flow/acl_top/final.tcl) || { tail -30 $(TOP)/final.log; exit 1; }
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/common/merge_gds.py

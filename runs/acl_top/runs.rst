@@ -1,0 +1,30 @@
+acl_top runs
+============
+
+Each row is one run of the top's flow that decided something, with the
+record that explains it. Setup is the worst over the five modes at the slow
+corner, hold the worst at the corners that the stage has loaded (slow alone at
+placement, with ideal clocks). Cell area counts standard cells only.
+
+==========================  ===========  =========  =======  ======  =================  =====  ===========  ==================
+Run                         Stage        Setup WNS  TNS      Hold    Overflow           DRC    Cell area    Record
+==========================  ===========  =========  =======  ======  =================  =====  ===========  ==================
+spine 350 um, stand-in      placement    n/a        n/a      n/a     44,350 tracks      --     --           `spine-height.rst`_
+spine 480 um, stand-in      placement    +0.837     0        -0.628  1,160 predicted    --     --           `spine-height.rst`_
+lane views, func only       placement    -3.942     -261.3   -0.520  --                 --     --           `lane-views.rst`_
+reset bypass in the middle  placement    +0.299     0        -0.585  --                 --     --           `lane-views.rst`_
+first tree                  clock tree   -0.510     -3.1     +0.100  --                 --     --           `clock-tree.rst`_
+lane clocks trimmed         clock tree   +0.096     0        +0.101  --                 --     321,270 um2  `clock-tree.rst`_
+100-um north strip          global rte   -0.092     -0.1     +0.078  5,454 tracks       --     --           `routing.rst`_
+committed flow              global rte   -0.366     -0.4     -0.013  2,313 tracks       --     --           `routing.rst`_
+committed flow              route        --         --       --      --                 108    --           `routing.rst`_
+committed flow              second pass  see text   --       --      --                 0      --           `routing.rst`_
+==========================  ===========  =========  =======  ======  =================  =====  ===========  ==================
+
+Overflow is the global router's count of tracks over 115% of the adjusted
+capacity, or for the stand-in rows the router's prediction at placement.
+
+.. _spine-height.rst: spine-height.rst
+.. _lane-views.rst: lane-views.rst
+.. _clock-tree.rst: clock-tree.rst
+.. _routing.rst: routing.rst
