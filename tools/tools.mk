@@ -28,6 +28,14 @@ LAYOUT_ALLOW  ?=
 ALLOW_CONSTRAINTS_AGAIN := STA-9735
 ALLOW_TWO_CORNERS       := STA-1556
 ALLOW_ROUTER_RULES      := DRT-9890
+# At the top: the case analysis on test_mode and scan_en stops at the lanes'
+# pins, whose views keep their shift arcs (STA-3793); both corners' lane views
+# are read into one session, each scene naming its own (STA-9719); the lanes'
+# abstracts give their input pins no gate area, so diodes stand beside them
+# (ANT-9312).
+ALLOW_CASE_AT_BLOCKS    := STA-3793
+ALLOW_BLOCK_VIEWS_TWICE := STA-9719
+ALLOW_BLOCK_NO_GATES    := ANT-9312
 
 # The layout tool's tree builder spends skew on timing unless it is bounded.
 # Unbounded, one lane tree came out with 0.92 ns of skew and missed setup.
