@@ -29,16 +29,16 @@ TOP_SCRIPTS   := $(wildcard flow/common/*.tcl) flow/acl_top/setup.tcl $(LAYOUT_H
 # The lanes' timing views keep their functional and shift arcs alike, so the
 # top's case analysis on test_mode and scan_en stops at the lane pins. That
 # leaves more arcs timed inside a lane, never fewer, so the warning may pass.
-$(TOP)/%: LAYOUT_ALLOW := STA-3793
-top-trial top-ir: LAYOUT_ALLOW := STA-3793
+$(TOP)/%: LAYOUT_ALLOW := $(ALLOW_CASE_AT_BLOCKS)
+top-trial top-ir: LAYOUT_ALLOW := $(ALLOW_CASE_AT_BLOCKS)
 # With both corners loaded, the second corner's views repeat the first's cells.
 # Every scene names its own corner's views, so no delay comes from the wrong
 # one. Each mode then has two scenes, and the constraints read again behind
 # the tree name neither; they hold for the mode as a whole.
-TOP_ROUTE_ALLOW := STA-3793,STA-9719,$(ALLOW_TWO_CORNERS)
+TOP_ROUTE_ALLOW := $(ALLOW_CASE_AT_BLOCKS),$(ALLOW_BLOCK_VIEWS_TWICE),$(ALLOW_TWO_CORNERS)
 # The lanes' abstracts give their input pins no gate area, so the antenna
 # check does not count them as gates. Diodes beside every lane pin stand in.
-TOP_WIRES_ALLOW := $(TOP_ROUTE_ALLOW),ANT-9312,$(ALLOW_ROUTER_RULES)
+TOP_WIRES_ALLOW := $(TOP_ROUTE_ALLOW),$(ALLOW_BLOCK_NO_GATES),$(ALLOW_ROUTER_RULES)
 
 top_env = FLOW_LEFS='$(TOP_LEFS)' FLOW_LIBS='$(TOP_LIBS)' FLOW_SDC='$(TOP_SDC)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_RESULTS='$(TOP)' FLOW_REPORTS='$(TOP_REPORTS)' \
