@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something, at both levels. Setup is the
+worst over the five modes at the slow corner, hold the worst at the corners
+that the stage had loaded (slow alone at placement, with ideal clocks).
+Cell area counts standard cells only. The records beside each level's own
+table (``acl_lane/runs.rst``, ``acl_top/runs.rst``) give the cause, the fix
+and the report lines; sign-off's figures are marked as such, the others are
+the flow's.
+
+========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
+Level     Run                          Stage        Setup WNS  TNS      Hold    Overflow          DRC    Cell area
+========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
+lane      scan_out gate                placement    +0.617     0        -0.283  6 edges           --     310,386 um2
+lane      first clock tree             clock tree   +0.136     0        +0.085  --                --     331,021 um2
+lane      first global route           global rte   +0.135     0        +0.100  44 edges          --     332,024 um2
+lane      side keep-outs               global rte   +0.050     0        +0.078  0                 --     --
+lane      first detailed route         route, ECO   +0.064     0        +0.091  0                 0      --
+lane      sign-off timing 1            final        -0.323     -0.32    +0.074  0                 0      --
+lane      sign-off timing 3            final        +0.330     0        +0.073  0                 0      335,591 um2
+lane      whole sign-off (sign-off)    final        +0.273     0        +0.072  0                 0      335,141 um2
+top       spine 350 um, stand-in lane  placement    n/a        n/a      n/a     44,350 tracks     --     --
+top       spine 480 um, stand-in lane  placement    +0.837     0        -0.628  1,160 predicted   --     --
+top       lane views, func only        placement    -3.942     -261.3   -0.520  --                --     --
+top       reset bypass in the middle   placement    +0.299     0        -0.585  --                --     --
+top       first tree                   clock tree   -0.510     -3.1     +0.100  --                --     --
+top       lane clocks trimmed          clock tree   +0.096     0        +0.101  --                --     321,270 um2
+top       100-um north strip           global rte   -0.092     -0.1     +0.078  5,454 tracks      --     --
+top       committed flow               global rte   -0.366     -0.4     -0.013  2,313 tracks      --     --
+top       committed flow               route        --         --       --      --                108    --
+top       second router pass           final        -0.550     -1.19    +0.010  --                0      --
+========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
+
+The lane's whole sign-off run passed every check but ``record``, which its
+own ``--record`` then wrote to ``signoff.csv``. The top's last row is the
+flow's timing of the extracted routed top, before the BIST engine's read
+registers went into the RTL; it has had no sign-off run. Overflow is the
+global router's count of gcell edges (lane) or tracks over 115% of the
+adjusted capacity (top).
