@@ -143,10 +143,12 @@ that covers it.
        both ports, at 7 x 10 x 256 = 17,920 cycles. The lanes' single-port
        macros need no extra background, because their one port reads both
        the background and its complement.
-     - Testbench: BIST done within 18,000 cycles. Not yet covered: the
-       testbench sees only the ports, so it cannot force a fault into port A
-       of the counter macro, and no run shows the seventh background or a
-       failing macro.
+     - Testbench ``bistfault`` run, with the SRAM models' fault hook:
+       port A bit 31 of the counter memory stuck at 0 and of the token
+       memory stuck at 1 are reported with their macro and address. The
+       BIST check (``tests/bist``) forces the same faults on the netlists,
+       and a copy of the RTL without the seventh background lets the port A
+       bit 31 fault pass, which the check reports as a miss.
    * - DR-13
      - high
      - During and after BIST the lanes keep retiring descriptors and the top
