@@ -66,3 +66,20 @@ minutes) passes 19 of its 20 items: every test on both netlists from every
 start, but ``final/test=bist`` at that reset. It stays in
 ``signoff/pending`` until the bench samples its port checks clear of its own
 reset edge.
+
+Third whole run: SIGNOFF PASS
+-----------------------------
+
+The bench now lowers ``rst_n`` 1 ns after the falling edge in its scan
+window, so its port check first samples at the next edge, where the lanes
+are settled in reset. Gatesim then passed 20 of 20, and a whole run with
+``--record`` passed every check but ``record``, which had no row yet and
+whose pending row it asked to remove. With ``runs/signoff.csv`` committed
+and the row gone, a third whole run on the same routed lane ended::
+
+    PASS  gatesim      20 of 20 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS acl_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The whole list is in ``signoff-pass.txt``. Its figures are those of the
+second run: setup +0.273 ns, hold +0.072 ns, 22.79 mW, 10,175 cells.

@@ -15,7 +15,7 @@ and placed four times.
 ## Targets and results
 
 Figures come from commit `e6eef69` and the runs named. "Lane sign-off" is the
-whole sign-off run of the routed lane (`runs/acl_lane/signoff-full.rst`); the
+whole sign-off run of the routed lane (`runs/acl_lane/signoff-full.rst`), which passed; the
 top's runs are in `runs/acl_top/runs.rst`, and `runs/runs.rst` lists both.
 
 | target | required | measured | run |
@@ -35,9 +35,8 @@ top's runs are in `runs/acl_top/runs.rst`, and `runs/runs.rst` lists both.
 
 ## Status
 
-**Not signed off.** The lane (`acl_lane`) is routed to GDS, and its whole
-sign-off run passed every check but `record`, which the committed
-`runs/signoff.csv` now holds. The top (`acl_top`) is placed on the lane's own
+**Not signed off as a whole.** The lane (`acl_lane`) is routed to GDS, and its
+whole sign-off run ends SIGNOFF PASS (30 checks, `runs/acl_lane/signoff-pass.txt`). The top (`acl_top`) is placed on the lane's own
 views, its clock tree is balanced to the lanes, and it is routed and merged to
 GDS, but it misses setup by 0.550 ns and has had no sign-off run.
 
