@@ -1,9 +1,10 @@
-# Second pass of the detailed router over the routed top
+# Antenna repair on the routed top, and extraction
 #
-# The first pass leaves about a hundred shorts on TopMetal1 over lanes 0 and 1,
-# where the descriptor wires of two lanes run side by side and no lower layer
-# is free. Started again from that route, the router clears them in two
-# iterations.
+# Global routing's repair leaves hundreds of nets over the antenna ratio once
+# the wires are detailed, most of them the frame bus's inputs, whose long
+# Metal5 runs end on a single buffer. Each round puts diodes where the routed
+# wires need them and routes the touched nets again; the fillers make room
+# for the diodes first and fill the gaps again after.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common reports.tcl]
@@ -11,11 +12,23 @@ source [file join $flow_dir common reports.tcl]
 set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
-    -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] \
-    -output_drc [file join $reports 8_reroute.drc.rpt] -verbose 1
-check_antennas -report_file [file join $reports 8_reroute.antennas.rpt]
+set drc_report [file join $reports 8_reroute.drc.rpt]
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [check_antennas]
+    puts "reroute: round $round starts with $nets nets over the antenna ratio"
+    if {$nets == 0} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    filler_placement $fillers
+    global_connect
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+        -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] \
+        -output_drc $drc_report -verbose 1
+}
+set left [check_antennas -report_file [file join $reports 8_reroute.antennas.rpt]]
+check_placement -verbose
 
 check_supplies
 save_stage 8_reroute
@@ -29,3 +42,8 @@ report_scenes [file join $reports 8_reroute]
 source [file join [file dirname [info script]] clocks.tcl]
 report_core_clock [file join $reports 8_reroute.clocks]
 run_hooks 8_reroute
+
+# The database is saved for a look at what was left, and the stage fails
+if {$left > 0} {
+    error "reroute: $left nets are still over the antenna ratio after three rounds"
+}

@@ -157,7 +157,8 @@ $(TOP)/6_groute.odb: $(TOP)/hash/groute
 	$(call layout_run,$(TOP)/6_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/6_groute.log; exit 1; }
 	cat $(TOP_REPORTS)/6_groute_before_repair.parts $(TOP_REPORTS)/6_groute.parts $(TOP_REPORTS)/6_groute.modes
 
-# Detailed route, within a bounded number of the router's iterations
+# Detailed route, in up to two calls of the router, each within a bounded
+# number of iterations
 top-route: $(TOP)/7_route.odb
 TOP_ROUTE_ITERATIONS := 16
 
@@ -169,7 +170,7 @@ $(TOP)/7_route.odb: $(TOP)/hash/route
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/6_groute.odb FLOW_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
 	$(call layout_run,$(TOP)/7_route,flow/acl_top/route.tcl) || { tail -30 $(TOP)/7_route.log; exit 1; }
 
-# Second pass of the router, and extraction
+# Antenna repair on the routed wires, and extraction
 top-reroute: $(TOP)/8_reroute.odb
 
 $(TOP)/hash/reroute: $(TOP)/7_route.odb FORCE
