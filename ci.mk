@@ -1,4 +1,4 @@
-# The landing check: function of both levels, the lane's flow through global
+# The landing check: function of both levels with coverage, the lane's flow through global
 # placement with its equivalence and constraint checks, and the top's constraints
 
 CI := build/ci
@@ -8,9 +8,10 @@ CI := build/ci
 ci: ci-function ci-xcheck ci-bist ci-lane ci-scan ci-top
 	@echo "ci: every check passed"
 
-# Lock, design, testbench and mutants of the top; the lane's bench is the top's
+# Lock, design, testbench, coverage of the RTL by the testbench and mutants of
+# the top; the lane's bench is the top's
 ci-function:
-	$(PINNED) signoff run signoff/acl_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/top-function
+	$(PINNED) signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/top-function
 	$(PINNED) signoff run signoff/acl_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane-function
 
 # Control outputs known after reset, in four states
