@@ -1,6 +1,7 @@
 #!/bin/sh
 # Usage: tests/scan/run.sh --lane NETLIST [--lane-order TSV] [--top NETLIST [--top-order TSV]] [--name NAME] [--margin CYCLES] [--seed N]
-#   (order files default to scan_chains.tsv beside each netlist; output in build/tests/scan/NAME; exit 1 on any failure)
+#   (order files default to scan_chains.tsv beside each netlist; output in build/tests/scan/NAME, with the traced chains
+#   as the hand-off file scan_chains.tsv there when every chain traces; exit 1 on any failure)
 # Seen to fail: copies of build/acl_lane/4_place.v with the SCD pin of one flop on chain 1 tied to 1'b0 (chain 1 FAIL,
 # broken in the trace and no delay in the simulation), with the SCE pin of one flop on chain 2 tied to 1'b0 (chain 2
 # FAIL in the simulation alone), and with two neighbouring flops of chain 0 swapped (chain 0 FAIL, order differs).
@@ -88,9 +89,10 @@ delayed=$(grep -c -E '^[[:space:]]*buf #0\.1 \((Q|Q_N),' "$out/models/sg13g2_std
 models="$out/models/sg13g2_stdcell.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 if [ "$level" = top ]; then
   python3 tests/scan/chains.py --lane "$out/lane.v" --lane-order "$out/lane_order.tsv" \
-    --top "$out/top.v" --top-order "$out/top_order.tsv" --models $models > "$out/trace.log" 2>&1
+    --top "$out/top.v" --top-order "$out/top_order.tsv" --models $models --handoff "$out/scan_chains.tsv" > "$out/trace.log" 2>&1
 else
-  python3 tests/scan/chains.py --lane "$out/lane.v" --lane-order "$out/lane_order.tsv" --models $models > "$out/trace.log" 2>&1
+  python3 tests/scan/chains.py --lane "$out/lane.v" --lane-order "$out/lane_order.tsv" --models $models \
+    --handoff "$out/scan_chains.tsv" > "$out/trace.log" 2>&1
 fi
 trace_status=$?
 grep -q '^SCAN TRACE ERROR' "$out/trace.log" && { cat "$out/trace.log"; fail "netlist not traced"; }
