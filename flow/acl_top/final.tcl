@@ -19,6 +19,11 @@ write_verilog [file join $results final.v]
 
 extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
 write_spef [file join $results final.spef]
+# Copies scaled to the slow and fast corners, as sign-off reads the wires, for
+# the flat timing of the top with its lanes
+foreach corner {slow fast} {
+    corner_spef [file join $results final.spef] $corner
+}
 read_spef [file join $results final.spef]
 report_stage [file join $reports final]
 report_scenes [file join $reports final]
