@@ -1,0 +1,38 @@
+# The whole sign-off, outside CI: every level rebuilt to GDS from the committed
+# files, the sign-off command on each level in turn, and the project's own
+# checks on the final netlists. 'make -k signoff' goes on past a failing check
+# and leaves each result in its own folder under build/signoff.
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist
+
+signoff: signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist
+	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
+
+# One whole sign-off run at a time: the top's waits for the lane's
+signoff-lane: lane-final lane-views
+	$(PINNED) signoff run signoff/acl_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_lane
+
+signoff-top: top-final | signoff-lane
+	$(PINNED) signoff run signoff/acl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_top
+
+# Flat timing of the top with its lanes in all five modes at the slow and fast
+# corners, skew across partitions and the hold buffers' share of cell area
+signoff-flat: top-final
+	flow/signoff/run.sh all --out $(SIGNOFF_OUT)/flat
+
+# Control outputs known after reset, on the final netlists
+signoff-xcheck: top-final
+	tests/xcheck/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff
+
+# Every chain shifted through at each level and flat; the flat run writes the
+# hand-off file of the chain order, which is copied beside the results
+signoff-scan: top-final
+	tests/scan/run.sh --lane $(LANE)/final.v --name signoff_lane
+	tests/scan/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff_flat
+	cp build/tests/scan/signoff_flat/scan_chains.tsv $(SIGNOFF_OUT)/scan_chains.tsv
+
+# BIST of all 19 memories on the final netlists, with the injected faults
+signoff-bist: top-final
+	tests/bist/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff
