@@ -46,6 +46,8 @@ name = "acl_lane"
 lef = "build/acl_lane/acl_lane.lef"
 gds = "build/acl_lane/final.gds"
 lib = { slow = "build/acl_lane/acl_lane_slow.lib", typical = "build/acl_lane/acl_lane_typ.lib", fast = "build/acl_lane/acl_lane_fast.lib" }
+# The lane's own whole run, as make signoff leaves it
+report = "build/signoff/acl_lane/report.json"
 
 # Crossings
 [[crossing]]

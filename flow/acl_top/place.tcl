@@ -26,6 +26,12 @@ global_connect
 global_placement -incremental -timing_driven -routability_driven -virtual_cts -density 0.6
 estimate_parasitics -placement
 
+# The core reset's buffer tree by location, ahead of repair
+source [file join [file dirname [info script]] reset_tree.tcl]
+build_reset_tree
+detailed_placement
+estimate_parasitics -placement
+
 repair_design_with_test_ports
 detailed_placement
 

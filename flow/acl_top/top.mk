@@ -85,7 +85,7 @@ $(TOP)/3_scan.odb: $(TOP)/hash/scan
 
 # Placement and scan segments
 $(TOP)/hash/place: $(TOP)/3_scan.odb FORCE
-	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/stitch.tcl flow/acl_top/check_chains.tcl \
+	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/reset_tree.tcl flow/acl_top/stitch.tcl flow/acl_top/check_chains.tcl \
 		flow/acl_top/report.tcl flow/scan/stitch.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/4_place.odb: $(TOP)/hash/place

@@ -1,0 +1,144 @@
+# Buffer tree of the core reset, built by location
+#
+# In capture the core reset runs from the rst_n pin through the test bypass in
+# the middle of the spine to about 210 register reset pins spread over the
+# spine's width and to the four lanes' rst_n pins, within half a cycle (the
+# port budget takes the other half). Left to timing repair, the net grew
+# chains of up to 15 small buffers, and the recovery checks at the spine's ends
+# missed by 0.4 ns at global route. Here the sinks are split in halves across
+# the longer side of their box until each group has at most eight (the
+# library's fanout limit), and a buffer goes to the middle of each group. The
+# levels above are binary, so that each of their nets joins one driver to two
+# loads and repair puts evenly spaced repeaters on its long wires, where a net
+# with many far loads came out as a chain of repeaters through every branch.
+
+# Buffers behind the bypass mux, found from the synchronizer's output
+proc reset_tree_root {} {
+    set block [ord::get_db_block]
+    set second [$block findInst {u_reset_sync.second$_DFF_PN0_}]
+    if {$second eq "NULL"} {
+        error "reset tree: no register u_reset_sync.second"
+    }
+    set mux ""
+    foreach iterm [[[$second findITerm Q] getNet] getITerms] {
+        if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+            set mux [$iterm getInst]
+        }
+    }
+    if {$mux eq ""} {
+        error "reset tree: no bypass mux behind u_reset_sync.second"
+    }
+    foreach iterm [$mux getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "reset tree: the bypass mux drives no net"
+}
+
+proc reset_tree_buffers {root} {
+    set buffers {}
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend buffers [$inst getName]
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $buffers
+}
+
+# Groups of at most $size items {iterm x y}, by halves across the longer side
+proc reset_tree_split {items size} {
+    if {[llength $items] <= $size} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    # Halves that are whole multiples of the group size where they can be,
+    # so that the groups come out full
+    set count [llength $sorted]
+    set groups [expr {($count + $size - 1) / $size}]
+    set half [expr {($groups / 2) * $size}]
+    if {$half == 0 || $half >= $count} {
+        set half [expr {$count / 2}]
+    }
+    return [concat [reset_tree_split [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [reset_tree_split [lrange $sorted $half end] $size]]
+}
+
+proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set root [reset_tree_root]
+
+    # Start from the bare net: the buffers that synthesis and repair put there go
+    set old [reset_tree_buffers $root]
+    if {[llength $old] > 0} {
+        remove_buffers {*}$old
+    }
+    set left [reset_tree_buffers $root]
+    if {[llength $left] > 0} {
+        puts "reset tree: [llength $left] buffers stay as sinks: $left"
+    }
+
+    set items {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [$iterm getBBox]
+        lappend items [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    set sinks [llength $items]
+    set level 0
+    set added 0
+    set size $fanout
+    while {[llength $items] > $size} {
+        incr level
+        set next {}
+        set number 0
+        foreach group [reset_tree_split $items $size] {
+            set name "reset_tree_${level}_$number"
+            set net [odb::dbNet_create $block "${name}_net"]
+            set buffer [odb::dbInst_create $block $master $name]
+            set x 0
+            set y 0
+            foreach item $group {
+                lassign $item iterm ix iy
+                $iterm disconnect
+                $iterm connect $net
+                set x [expr {$x + $ix}]
+                set y [expr {$y + $iy}]
+            }
+            set x [expr {round($x / [llength $group])}]
+            set y [expr {round($y / [llength $group])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm X] connect $net
+            set input [$buffer findITerm A]
+            $input connect $root
+            lappend next [list $input $x $y]
+            incr number
+            incr added
+        }
+        set items $next
+        set size $upper_fanout
+    }
+    global_connect
+    puts "reset tree: [llength $old] buffers taken out; $sinks sinks under $added buffers in $level levels"
+}
