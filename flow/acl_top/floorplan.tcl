@@ -26,13 +26,15 @@ set lane_height [microns [$lane_master getHeight]]
 # Margins hold the pins and the top's own supply straps. The core spans the
 # lanes and the spine, and every edge of a lane and of the spine falls on a
 # site or row boundary.
-# The spine is 480 um high, not the 350 um that the frame bus alone needs: the
-# update pipeline, the lanes' ports and the bus share its horizontal tracks,
-# and a trial route of the placed top overflowed at 350 and 400 um and passed
-# from 450 um on.
+# The spine is 560 um high, not the 350 um that the frame bus alone needs: the
+# update pipeline, the lanes' ports and the bus share its horizontal tracks.
+# A trial route of the placed top overflowed at 350 and 400 um and passed from
+# 450 um on, but at 480 um the router left 40 to 500 violations on the routed
+# top. The added height goes to the logic band under the memory row, which
+# carries the whole bus.
 set margin 20.0
 set channel 40.0
-set spine_height 480.0
+set spine_height 560.0
 
 set west_x [snap_up $margin $site_width]
 set east_x [snap_up [expr {$west_x + $lane_width + $channel}] $site_width]
@@ -131,22 +133,20 @@ foreach cell $reset_cells {
 puts "floorplan: reset synchronizer of [llength $reset_cells] cells at [format %.1f $reset_x], [format %.1f $reset_y]"
 
 # Frame bus pins straight across the spine, bit i of bus_in facing bit i of
-# bus_out, spread evenly over the spine's height. Over the memory row only
-# Metal5 is free, so the pins at its height are on Metal5; elsewhere they
-# alternate between Metal3 and Metal5.
+# bus_out, alternating between Metal3 and Metal5, and spread evenly over the
+# spine below the memory row. Over the memories only Metal5 is free, and with
+# over a quarter of the bus pinned at their height the router left most of
+# its violations on Metal5 there, from the west edge over the counter memory.
+# The 20 um under the row stay clear for the memories' own pins.
 suppress_message PPL 70
 set bus_width [llength [get_ports bus_in*]]
 set track 0.42
-set bus_step [expr {($spine_top - $spine_bottom - 2 * $track) / $bus_width}]
 set memory_bottom [microns [[[lindex $memories 0] getBBox] yMin]]
-set memory_top [microns [[[lindex $memories 0] getBBox] yMax]]
+set bus_top [expr {$memory_bottom - 20.0}]
+set bus_step [expr {($bus_top - $spine_bottom - 2 * $track) / $bus_width}]
 for {set bit 0} {$bit < $bus_width} {incr bit} {
   set y [expr {round(($spine_bottom + $track + ($bit + 0.5) * $bus_step) / $track) * $track}]
-  if {$y > $memory_bottom - $track && $y < $memory_top + $track} {
-    set layer Metal5
-  } else {
-    set layer [expr {$bit % 2 ? "Metal5" : "Metal3"}]
-  }
+  set layer [expr {$bit % 2 ? "Metal5" : "Metal3"}]
   place_pin -pin_name "bus_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name "bus_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
 }

@@ -14,13 +14,46 @@ set reports [flow_setting FLOW_REPORTS]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# A diode beside each gate that the antenna report names. Repair finds no
+# room for some of them: the south test ports' wires cross a lane on
+# TopMetal1 for 870 um into a single hold buffer, a ratio of 13,000, which a
+# diode lifts to about 14,000.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+proc add_report_diodes {report} {
+    set block [ord::get_db_block]
+    set added 0
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> name pin]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "reroute: the antenna report names $name, which is not in the design"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        lassign [$inst getLocation] x y
+        set diode [odb::dbInst_create $block $::diode_master "antenna_fix_[$net getId]_$added"]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+    }
+    close $file
+    return $added
+}
+
 set drc_report [file join $reports 8_reroute.drc.rpt]
+set antenna_report [file join $reports 8_reroute.round.antennas.rpt]
 for {set round 1} {$round <= 3} {incr round} {
     set nets [check_antennas]
     puts "reroute: round $round starts with $nets nets over the antenna ratio"
     if {$nets == 0} break
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 30
+    if {[check_antennas -report_file $antenna_report] > 0} {
+        puts "reroute: [add_report_diodes $antenna_report] diodes beside the gates that repair left"
+        detailed_placement
+        global_connect
+    }
     filler_placement $fillers
     global_connect
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \

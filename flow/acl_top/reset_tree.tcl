@@ -12,28 +12,37 @@
 # loads and repair puts evenly spaced repeaters on its long wires, where a net
 # with many far loads came out as a chain of repeaters through every branch.
 
-# Buffers behind the bypass mux, found from the synchronizer's output
+# Net of the bypass mux, found from the synchronizer's output through any
+# buffers that placement put between them
 proc reset_tree_root {} {
     set block [ord::get_db_block]
     set second [$block findInst {u_reset_sync.second$_DFF_PN0_}]
     if {$second eq "NULL"} {
         error "reset tree: no register u_reset_sync.second"
     }
-    set mux ""
-    foreach iterm [[[$second findITerm Q] getNet] getITerms] {
-        if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-            set mux [$iterm getInst]
+    set nets [list [[$second findITerm Q] getNet]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_mux2_* $master] || [string match sg13g2_buf_* $master]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} {
+                            if {[string match sg13g2_mux2_* $master]} {
+                                return [$output getNet]
+                            }
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
         }
+        set nets $next
     }
-    if {$mux eq ""} {
-        error "reset tree: no bypass mux behind u_reset_sync.second"
-    }
-    foreach iterm [$mux getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    error "reset tree: the bypass mux drives no net"
+    error "reset tree: no bypass mux behind u_reset_sync.second"
 }
 
 proc reset_tree_buffers {root} {

@@ -1,10 +1,8 @@
 # Detailed route of the top
 #
-# The number of iterations of each call is bounded, so that a route that stops
-# converging still ends with its database and its violations listed. The first
-# call has left about a hundred shorts on TopMetal1 over lanes 0 and 1, where
-# the descriptor wires of two lanes run side by side and no lower layer is
-# free; a second call, which goes on from those wires, has cleared them.
+# Each call of the router ends after the iterations that the make include
+# gives, so that a route that does not close still ends with its database and
+# its violations listed. A second call goes on from the first one's wires.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common reports.tcl]
@@ -37,6 +35,10 @@ check_antennas -report_file [file join $reports 7_route.antennas.rpt]
 
 check_supplies
 save_stage 7_route
+
+# The stage's checks time the routed top on estimated wires; its extraction
+# follows the antenna repair
+estimate_parasitics -placement
 run_hooks 7_route
 
 # The database is saved for a look at what was left, and the stage fails

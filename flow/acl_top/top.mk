@@ -157,10 +157,12 @@ $(TOP)/6_groute.odb: $(TOP)/hash/groute
 	$(call layout_run,$(TOP)/6_groute,flow/acl_top/groute.tcl) || { tail -30 $(TOP)/6_groute.log; exit 1; }
 	cat $(TOP_REPORTS)/6_groute_before_repair.parts $(TOP_REPORTS)/6_groute.parts $(TOP_REPORTS)/6_groute.modes
 
-# Detailed route, in up to two calls of the router, each within a bounded
-# number of iterations
+# Detailed route, in up to two calls of the router. Each call takes the
+# router's full 64 iterations: only then does it make its last try at the
+# die's edge, where the frame bus's pins crowd and a route bounded at 16
+# iterations twice kept 40 to 225 violations.
 top-route: $(TOP)/7_route.odb
-TOP_ROUTE_ITERATIONS := 16
+TOP_ROUTE_ITERATIONS := 64
 
 $(TOP)/hash/route: $(TOP)/6_groute.odb FORCE
 	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
