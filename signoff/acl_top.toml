@@ -1,5 +1,8 @@
 include = "signoff/acl_top.limits.toml"
 design = "designs/acl_top.json"
+# The top's layout holds four lanes and its GDS is merged with theirs, so the
+# decks and the extraction take several times the lane's time
+patience = 3
 
 [files]
 synth = "build/acl_top/1_synth.v"
@@ -114,9 +117,9 @@ reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at ev
 [power]
 sources.VDD = [
     ["TopMetal2", 446.88, 32.68], ["TopMetal2", 1340.64, 32.68], ["TopMetal2", 2234.40, 32.68],
-    ["TopMetal2", 446.88, 2206.48], ["TopMetal2", 1340.64, 2206.48], ["TopMetal2", 2234.40, 2206.48],
+    ["TopMetal2", 446.88, 2289.68], ["TopMetal2", 1340.64, 2289.68], ["TopMetal2", 2234.40, 2289.68],
 ]
 sources.VSS = [
     ["TopMetal2", 446.88, 57.68], ["TopMetal2", 1340.64, 57.68], ["TopMetal2", 2234.40, 57.68],
-    ["TopMetal2", 446.88, 2231.48], ["TopMetal2", 1340.64, 2231.48], ["TopMetal2", 2234.40, 2231.48],
+    ["TopMetal2", 446.88, 2314.68], ["TopMetal2", 1340.64, 2314.68], ["TopMetal2", 2234.40, 2314.68],
 ]
