@@ -32,7 +32,7 @@ that covers it.
        height, which drops about 27 mV (2.5%) at peak against the top's 1.0%.
      - The lanes' TopMetal1 straps run the full lane height, at least 60 um
        per rail per lane, and are the vertical supply path (0.12 ohm, top drop
-       about 0.75% in all, for the current lane and the 480-um spine). The lane's IR run is fed only at the TopMetal2
+       about 0.75% in all, for the current lane and a 480-um spine). The lane's IR run is fed only at the TopMetal2
        crossings. If the top's analysis does not carry current through the
        lanes' straps, the top adds its own.
      - Hand estimate in the specification (Static IR drop). IR run of each
@@ -228,11 +228,15 @@ that covers it.
        horizontal tracks. A trial route of the placed top left 44,350 tracks
        over capacity at 350 um (115% at the worst), 13,773 at 400 um, 10,088
        at 420 um and about 1,750 at 450 um.
-     - The spine is 480 um high (177 to 444 tracks over in the trial route,
-       and 500 um gains nothing), which gives 1,901 horizontal tracks over a
-       memory column against 1,283. The die grows to about 2,681 x 2,262 um
-       with the current lane.
-     - The top trial placement and its global route.
+     - The spine is 560 um high (563.22 um on whole rows), which gives 2,297
+       horizontal tracks over a memory column against 1,283, and the whole
+       frame bus is pinned below the macro row. The trial route passed from
+       450 um on (177 to 444 tracks over at 480 um, 291 at 500 um), but at
+       480 um the router left 40 to 500 violations on the routed top, most of
+       them on Metal5 over the macro row, where over a quarter of the bus was
+       pinned. The die grows to 2,681.28 x 2,344.70 um with the current lane.
+     - The top trial placement and its global route; the routed top's
+       global route (740 horizontal tracks over at 560 um).
 
 Notes from the same rounds that are not faults: the tightest boundary path is
 ``desc_ready`` of lanes 2 and 3 to the north edge (about 6.9 of 7.5 ns with

@@ -91,8 +91,8 @@ north      ``desc0_*`` to ``desc3_*`` (264)                        TopMetal1
 south      ``res0_*`` to ``res3_*``, AHB-Lite, TAP, ``clk``,        TopMetal1
            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
            ``scan_out`` (269)
-west       ``bus_in[527:0]``, within the spine's height             Metal3 and Metal5
-east       ``bus_out[527:0]``, within the spine's height            Metal3 and Metal5
+west       ``bus_in[527:0]``, below the spine's memory row         Metal3 and Metal5
+east       ``bus_out[527:0]``, below the spine's memory row        Metal3 and Metal5
 =========  ======================================================  ===================
 
 The north and south pins are spread over the lanes' width, clear of the

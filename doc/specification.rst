@@ -498,7 +498,7 @@ the lane. Every lane input is registered next to its pin and every output
 comes from a flop, so the lane keeps 1.275 ns on each side and leaves 6.0 ns
 outside its pins. The tightest path across the boundary is ``desc_ready`` of
 lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
-lane 0 or 1 on TopMetal1 (about 1.37 mm with the 480-um spine, plus a short
+lane 0 or 1 on TopMetal1 (about 1.45 mm with the 560-um spine, plus a short
 jog in the spine) and must reach the north port 3.0 ns before the edge. The
 whole path was estimated at 6.9 of 7.5 ns with a 350-um spine, and the
 taller spine adds 130 um of wire to it, so its measured slack from the flat
@@ -680,9 +680,9 @@ Size                        Derivation                                     Value
 ==========================  =============================================  ============
 die width                   2 x 1,300.32 + 40 (channel) + 2 x 20, on       2,681.28 um
                             whole sites
-die height                  2 x 869.40 + 480 (spine) + 2 x 20, on whole    2,261.54 um
+die height                  2 x 869.40 + 560 (spine) + 2 x 20, on whole    2,344.70 um
                             rows
-die area                                                                   6.06 mm2
+die area                                                                   6.29 mm2
 channel between columns     plain, routing and top straps only             40 um
 edge margins (all four)     pins and the top's supply straps               20 um
 ==========================  =============================================  ============
@@ -691,12 +691,12 @@ The top trial placement ran with the abstract of an earlier lane run (1,277.76
 x 854.28 um), and its die is 2,636.16 x 2,231.30 um (measured, top trial
 placement). The figures below are given for the current lane.
 
-**Spine.** The spine is 480 um (127 rows) high and spans the 2,641 um between
+**Spine.** The spine is 563.22 um (149 rows) high and spans the 2,641 um between
 the side margins. It holds the three two-port macros in one row (each 702.83
 um wide and 136.97 um high) with their pins facing south: the counters at the
 west end, the token levels in the middle and the policer configuration at the
 east end, 10 um in from the margins. The row leaves a strip of 63 um between
-itself and the north lanes and a logic band of 280 um below it, and two gaps
+itself and the north lanes and a logic band of 363 um below it, and two gaps
 of about 256 um between the macros, at about one third and two thirds of the
 die width. The update pipeline lies along the macro pins in the band, with
 the arbiter, the lanes' input buffers and result FIFOs, AHB, TAP and BIST.
@@ -727,9 +727,15 @@ Spine height    Trial route
 500 um          291 tracks over
 ==============  =====================================================
 
-The route does not close below 450 um, and 500 um gains nothing over 480, so
-the spine is 480 um high. At that height the horizontal tracks over a memory
-column of the spine are these.
+The trial route does not close below 450 um, and 500 um gained nothing over
+480 there, so the spine was first made 480 um high. But the routed top at 480
+um did not close: the router left 40 to 500 violations, most of them on
+Metal5 over the macro row, where over a quarter of the bus was pinned. With
+the whole bus pinned below the row and the spine at 480 um, the global route
+of the routed top's flow had 10,307 horizontal tracks over its adjusted
+capacity in the spine; at 560 um it had 740, and the spine is now 560 um
+(563.22 um on whole rows) high. At that height the horizontal tracks over a
+memory column of the spine are these.
 
 =============================  ======================================  ========
 Where                          Tracks (0.42 um pitch)                  Count
@@ -738,18 +744,23 @@ over the macro row, Metal5     136.97 / 0.42, less about 57 under the  269
                                top's Metal5 straps
 north strip, Metal3 and        2 x 63.37 / 0.42                        300
 Metal5
-logic band, Metal3 and         2 x 279.72 / 0.42                       1,332
+logic band, Metal3 and         2 x 362.88 / 0.42                       1,728
 Metal5
-total horizontal                                                       1,901
+total horizontal                                                       2,297
 =============================  ======================================  ========
 
-The bus takes 28% of them, against 41% of the 1,283 tracks of a 350-um
-spine, and the rest carries the pipeline and the lanes' port nets. In the
+The bus takes 31% of the logic band's tracks, against 41% of all 1,283
+tracks of a 350-um spine, and the rest carries the pipeline and the lanes'
+port nets. In the
 gaps of the row, Metal3 and Metal5 give 2,286 horizontal tracks over the
-spine's full height. The bus pins sit on the west and east edges, spread
-evenly over the spine's height, bit *i* of ``bus_in`` facing bit *i* of
-``bus_out``. Those at the height of the macro row are on Metal5, and the
-others alternate between Metal3 and Metal5.
+spine's full height. The bus pins sit on the west and east edges, bit *i* of
+``bus_in`` facing bit *i* of ``bus_out``, alternating between Metal3 and
+Metal5 and spread evenly over the logic band up to 20 um below the macro row,
+so that the whole bus runs in the logic band and the Metal5 tracks over the
+macros are left to the other nets. With the pins spread over the spine's
+full height, those at the macro row's height on Metal5 alone, the router
+could not close the routed top: most of the violations it left were on
+Metal5 at that height.
 
 **TopMetal1 crossings.** Signals between the north and south die edges and
 the spine cross the lanes on TopMetal1 (vertical, 3.28 um pitch), between the
@@ -853,8 +864,8 @@ the current runs a further 240 um, to the spine's middle, on the spine's own
 TopMetal1 (in line with every lane strap, with pairs between them), which
 adds about 0.1 mV. The top's drop is then about 8.1 mV, 0.75% against its
 1.0%. With the top's 32 um alone, as first planned, the vertical path would
-drop 27 mV (2.5%). This hand estimate is for the current lane and the
-480-um spine.
+drop 27 mV (2.5%). This hand estimate is for the current lane and a
+480-um spine; at 560 um the spine's part grows by about 0.02 mV.
 
 **Lane.** The lane's own analysis is fed only at the TopMetal2 crossings,
 about every 100 um along each strap, so the drop along its straps is counted
