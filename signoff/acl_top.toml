@@ -108,6 +108,17 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by placement, so the RTL wires the lanes' chains but no top segment"
 
 [[allow]]
+what = "constant_output"
+names = ["res0_action[0]", "res0_action[1]", "res0_action[2]", "res1_action[0]", "res1_action[1]", "res1_action[2]",
+         "res2_action[0]", "res2_action[1]", "res2_action[2]", "res3_action[0]", "res3_action[1]", "res3_action[2]"]
+reason = "bits 2 to 0 of a result action are always 0 in the interface's result format"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer by htrans[1] alone: NONSEQ and SEQ are served alike, IDLE and BUSY get no transfer"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch (sg13g2_dllrq_1) ends every scan segment and sits at every change of clock tree in a chain"
