@@ -1,6 +1,7 @@
 # Hand-off of the top: database, DEF, netlist and parasitics of the routed top
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] wires.tcl]
 source [file join $flow_dir common reports.tcl]
 
 set results [flow_setting FLOW_RESULTS]
@@ -19,12 +20,9 @@ write_verilog [file join $results final.v]
 
 extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
 write_spef [file join $results final.spef]
-# Copies scaled to the slow and fast corners, as sign-off reads the wires, for
-# the flat timing of the top with its lanes
-foreach corner {slow fast} {
-    corner_spef [file join $results final.spef] $corner
-}
-read_spef [file join $results final.spef]
+# Copies scaled to the slow and fast corners, as sign-off reads the wires,
+# which the flat timing of the top with its lanes reads too
+read_scene_wires [file join $results final.spef]
 report_stage [file join $reports final]
 report_scenes [file join $reports final]
 run_hooks final

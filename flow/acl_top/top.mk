@@ -126,7 +126,7 @@ top-modes: $(TOP)/$(MODES_STAGE).odb
 # Clock tree, routing and hand-off, all five modes at both corners
 
 top_corners_env = FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_FAST_LIBS='$(TOP_FAST_LIBS)' FLOW_CLOCK_TREE=1
-.PHONY: top-cts top-groute top-route top-reroute top-final
+.PHONY: top-cts top-groute top-route top-reroute top-eco top-final
 
 top-cts: $(TOP)/5_cts.odb
 
@@ -184,21 +184,35 @@ $(TOP)/8_reroute.odb: $(TOP)/hash/reroute
 	$(call layout_run,$(TOP)/8_reroute,flow/acl_top/reroute.tcl) || { tail -30 $(TOP)/8_reroute.log; exit 1; }
 	cat $(TOP_REPORTS)/8_reroute.modes $(TOP_REPORTS)/8_reroute.clocks
 
+# ECO on the extracted wires at each scene's corner
+top-eco: $(TOP)/9_eco.odb
+
+$(TOP)/hash/eco: $(TOP)/8_reroute.odb FORCE
+	$(call content_hash,$@,$(TOP)/8_reroute.def $(TOP)/8_reroute.spef $(TOP_SCRIPTS) flow/acl_top/eco.tcl flow/acl_top/wires.tcl \
+		flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
+
+$(TOP)/9_eco.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
+$(TOP)/9_eco.odb: $(TOP)/hash/eco
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/8_reroute.odb ECO_SPEF=$(TOP)/8_reroute.spef \
+	FLOW_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+	$(call layout_run,$(TOP)/9_eco,flow/acl_top/eco.tcl) || { tail -30 $(TOP)/9_eco.log; exit 1; }
+	cat $(TOP_REPORTS)/9_eco_before.modes $(TOP_REPORTS)/9_eco.modes
+
 # Hand-off: database, DEF, netlist, parasitics and the GDS with the lanes' own
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAMS)/gds/$(TOP_SRAM).gds $(LANE)/final.gds
 TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(TOP)/hash/final: $(TOP)/8_reroute.odb FORCE
-	$(call content_hash,$@,$(TOP)/8_reroute.def $(TOP_SCRIPTS) flow/acl_top/final.tcl $(TOP_SDC_FILES),)
+$(TOP)/hash/final: $(TOP)/9_eco.odb FORCE
+	$(call content_hash,$@,$(TOP)/9_eco.def $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final
-	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/8_reroute.odb \
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/9_eco.odb \
 	$(call layout_run,$(TOP)/final,flow/acl_top/final.tcl) || { tail -30 $(TOP)/final.log; exit 1; }
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/common/merge_gds.py
 	$(PINNED) klayout -zz -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs='$(TOP_LEFS)' -rd in_def=$< -rd top=acl_top \
-		-rd cells='$(TOP_CELL_GDS)' -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(TOP)/final.tmp.gds \
+		-rd cells='$(TOP_CELL_GDS)' -rd allow_empty='$(TOP_GDS_EMPTY)' -rd blocks=acl_lane -rd out=$(TOP)/final.tmp.gds \
 		-r flow/common/merge_gds.py > $(TOP)/final_gds.log 2>&1 || { tail -20 $(TOP)/final_gds.log; exit 1; }
 	mv $(TOP)/final.tmp.gds $@
 
