@@ -1,6 +1,6 @@
 # GDS of a routed block: its DEF with the cells' own layouts merged in.
 # Run as: klayout -zz -rd tech=LYT -rd lefs='A.lef B.lef' -rd in_def=D.def -rd top=TOP
-#   -rd cells='A.gds B.gds' -rd out=OUT.gds [-rd allow_empty=REGEX] -r merge_gds.py
+#   -rd cells='A.gds B.gds' -rd out=OUT.gds [-rd allow_empty=REGEX] [-rd blocks='NAME ...'] -r merge_gds.py
 import os
 import re
 import sys
@@ -26,6 +26,28 @@ for cell in layout.each_cell():
         cell.clear()
 for name in cells.split():
     layout.read(name)
+
+# The DEF reader places a hardened block's cell at its DEF location with the
+# orientation applied about the cell's origin, so a mirrored or rotated block
+# lands outside its place. DEF gives the lower-left corner of the placed
+# outline: each block instance is moved there.
+moved = 0
+for name in globals().get("blocks", "").split():
+    block = layout.cell(name)
+    if block is None:
+        print(f"merge: block {name} is not in the DEF")
+        sys.exit(1)
+    outline = block.bbox()
+    for instance in layout.cell(top).each_inst():
+        if instance.cell_index != block.cell_index():
+            continue
+        trans = instance.trans
+        corner = outline.transformed(trans).p1
+        shift = pya.Vector(trans.disp.x - corner.x, trans.disp.y - corner.y)
+        if shift != pya.Vector(0, 0):
+            instance.trans = pya.Trans(shift) * trans
+            moved += 1
+print(f"merge: {moved} block instances moved to their DEF outline")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
