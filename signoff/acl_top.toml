@@ -100,12 +100,19 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset directly"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_lane*.scan_in"]
+modes = ["func", "capture", "bist", "tap"]
+reason = "scan path: the lockup latch that ends a top segment on the hclk tree feeds a lane's scan input, which the lane's flops take only while scan_en is high, in shift, where the latch holds the bit across the change of clock tree"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by placement, so the RTL wires the lanes' chains but no top segment"
+reason = "scan flops are swapped in and stitched by placement, so the RTL wires the lanes' chains from the scan ports and the layout puts a top segment and a lockup latch ahead of each lane's scan_in"
 
 [[allow]]
 what = "constant_output"
