@@ -11,6 +11,8 @@ CHECK_LOG     ?=
 # --no-guess stops a session at a constraint that matches nothing or anything
 # else that the tool would drop or default, and the run record makes the exit
 # code tell it.
+# Each session sources the hooks that name the checks by which it ends
+export CHECK_HOOKS := tools/flat_checks.tcl
 check_session = taskset -c $(CHECK_CPUS) $(CHECK_TOOL) --no-guess \
 	--run-record $(basename $(1)).run.json -threads $(CHECK_THREADS) -no_splash -exit -log $(1) $(2) > /dev/null 2>&1
 
