@@ -194,6 +194,11 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
     lappend problems "hold slack [format %.3f $hold_wns] ns"
 }
+if {[info exists ::env(CHECK_HOOKS)]} {
+    foreach hook $::env(CHECK_HOOKS) {
+        source $hook
+    }
+}
 if {[llength $problems]} {
     fail "$scene: [join $problems {, }]"
 }
