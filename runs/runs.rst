@@ -30,11 +30,20 @@ top       100-um north strip           global rte   -0.092     -0.1     +0.078  
 top       committed flow               global rte   -0.366     -0.4     -0.013  2,313 tracks      --     --
 top       committed flow               route        --         --       --      --                108    --
 top       second router pass           final        -0.550     -1.19    +0.010  --                0      --
+top       rebuild, reset tree          global rte   +0.259     0        +0.071  7,995 tracks      --     --
+top       rebuild, 64 iterations       route        --         --       --      --                515    --
+top       560-um spine, bus low        global rte   -0.355     -0.7     +0.065  740 tracks        --     --
+top       560-um spine, bus low        final        +0.188     0        +0.085  --                0      --
+top       ECO on sign-off's wires      final        +0.064     0        +0.097  --                0      328,167 um2
+top       flat timing, both levels     final        +0.137     0        +0.069  --                --     --
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
-own ``--record`` then wrote to ``signoff.csv``. The top's last row is the
-flow's timing of the extracted routed top, before the BIST engine's read
-registers went into the RTL; it has had no sign-off run. Overflow is the
+own ``--record`` then wrote to ``signoff.csv``. The top's rows from the
+rebuild on are the committed flow, from a clean build; the last two time the
+wires with sign-off's corner capacitance (12% over nominal at the slow
+corner), the rest as extracted. The top's whole sign-off run is in
+``acl_top/signoff-full.rst``. Overflow is the
 global router's count of gcell edges (lane) or tracks over 115% of the
-adjusted capacity (top).
+adjusted capacity (top; from the rebuild on, horizontal tracks over the
+adjusted capacity in the spine).

@@ -19,12 +19,23 @@ lane clocks trimmed         clock tree   +0.096     0        +0.101  --         
 committed flow              global rte   -0.366     -0.4     -0.013  2,313 tracks       --     --           `routing.rst`_
 committed flow              route        --         --       --      --                 108    --           `routing.rst`_
 committed flow              second pass  see text   --       --      --                 0      --           `routing.rst`_
+rebuild, reset left alone   global rte   -0.399     -7.4     +0.077  7,393 tracks       --     --           `rebuild.rst`_
+reset tree by location      global rte   +0.259     0        +0.071  7,995 tracks       --     --           `rebuild.rst`_
+same, 64 iterations         route        --         --       --      --                 515    --           `rebuild.rst`_
+560-um spine, bus low       global rte   -0.355     -0.7     +0.065  740 tracks         --     --           `rebuild.rst`_
+560-um spine, bus low       final        +0.188     0        +0.085  --                 0      --           `rebuild.rst`_
+ECO on sign-off's wires     final        +0.064     0        +0.097  --                 0      328,167 um2  `rebuild.rst`_
+flat timing, both levels    final        +0.137     0        +0.069  --                 --     --           `rebuild.rst`_
 ==========================  ===========  =========  =======  ======  =================  =====  ===========  ==================
 
 Overflow is the global router's count of tracks over 115% of the adjusted
-capacity, or for the stand-in rows the router's prediction at placement.
+capacity, or for the stand-in rows the router's prediction at placement. From
+the rebuild on it is the count of horizontal tracks over the adjusted
+capacity in the spine. The last three rows time the wires with sign-off's
+corner capacitance; the rows before, as extracted.
 
 .. _spine-height.rst: spine-height.rst
 .. _lane-views.rst: lane-views.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _routing.rst: routing.rst
+.. _rebuild.rst: rebuild.rst
