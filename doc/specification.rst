@@ -938,3 +938,12 @@ as follows.
 
 The review table of these cases, with the tests that cover them, is in the
 *gahnite-acl design review*.
+
+RTL freeze
+==========
+
+The RTL of both levels (``rtl/`` and the reference model in ``model/``) is
+frozen at commit ``89349aa``, the change of the lanes' input buffers that
+the routed top's setup report called for. Both levels were built to GDS from
+that RTL. A later change to it needs a reason from a sign-off report, a
+design review case or a failing test, which its commit message names.
