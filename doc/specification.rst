@@ -580,8 +580,7 @@ flops, well within the 2% that the requirements allow.
 
 Synthesis gives 3,472 flops per lane and 3,250 in the top, of them 1,056 in
 the frame bus and about 110 in the TAP, which is not scanned. Chains are
-then about 1,065 flops long, and a load takes about 43 us at 25 MHz. The
-lengths after stitching are to be measured.
+then about 1,065 flops long, and a load takes about 43 us at 25 MHz.
 
 A lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low) ends
 every segment and sits at every change of clock tree inside one, including
@@ -599,6 +598,13 @@ its port, and the top RTL drives ``scan_out[k]`` as ``scan_en`` AND the
 lane's ``scan_out``. Outside shift, where the constraints hold ``scan_en``
 at 0, the port is constant and needs no timing exception. In shift it
 changes after the falling edge of ``clk``, as the end latch does.
+
+Every ``clk`` or ``hclk`` edge with ``scan_en`` high shifts the chains, so
+the state of every scanned register is undefined after it. The design is in
+a known state again only after both ``rst_n`` and ``hresetn`` have been
+asserted and released. The chain order measured on the final netlists is
+1,064 or 1,065 flops a chain (0.09%), and ``runs/acl_top/scan_chains.tsv``
+holds it.
 
 
 Floorplan
