@@ -109,10 +109,10 @@ reason = "scan path: the lockup latch that ends a top segment on the hclk tree f
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by placement, so the RTL wires the lanes' chains from the scan ports and the layout puts a top segment and a lockup latch ahead of each lane's scan_in"
+reason = "scan flops are swapped in and stitched by placement, so the RTL wires the lanes' chains from the scan ports and the layout puts a top segment and a lockup latch ahead of each lane's scan_in; a lane reads its scan_in only while scan_en is high, so the functional compare holds those pins"
 
 [[allow]]
 what = "constant_output"
