@@ -32,11 +32,16 @@ that covers it.
        height, which drops about 27 mV (2.5%) at peak against the top's 1.0%.
      - The lanes' TopMetal1 straps run the full lane height, at least 60 um
        per rail per lane, and are the vertical supply path (0.12 ohm, top drop
-       about 0.75% in all, for the current lane and a 480-um spine). The lane's IR run is fed only at the TopMetal2
-       crossings. If the top's analysis does not carry current through the
-       lanes' straps, the top adds its own.
+       about 0.75% in all, for the current lane and a 480-um spine). The
+       lane's IR run is fed only at the TopMetal2 crossings. The top's IR run
+       takes the lanes' supply pins, which are their TopMetal1 straps, as
+       wires, and counts each lane at its own run's 22.79 mW: its current
+       file has current on TopMetal1 inside every lane's outline, so the
+       top's analysis carries the lanes' current through their straps, and
+       the top needs no straps of its own over the lanes.
      - Hand estimate in the specification (Static IR drop). IR run of each
-       level, with six taps per rail at the top.
+       level, with six taps per rail at the top: lane 0.19% (VDD) and 0.23%
+       (VSS), top 0.18% (2.13 mV) with the lanes' current.
    * - DR-2
      - high
      - ``hresetn`` released through a two-flop synchronizer: the master's
