@@ -58,3 +58,5 @@ LAYOUT_HOOKS := tools/layout_checks.tcl
 
 # Job file of the equivalence checker, filled in by the flow
 EQUIV_JOB := tools/eqcheck.yaml.in
+# Added to the job of a design with several clocks
+EQUIV_JOB_CLOCKS := tools/eqcheck_clocks.yaml.in
