@@ -17,6 +17,7 @@ help:
 	@echo "make top-synth top-floorplan top-scan top-place      stages of acl_top, on the lane's views"
 	@echo "make top-cts top-groute top-route top-reroute        clock tree, routing and antenna repair of acl_top"
 	@echo "make top-final top-modes MODES_STAGE=STAGE           final DEF, netlist, SPEF and GDS; slack of a stage in every mode"
+	@echo "make top-equivalence                                 the top's synthesized netlist proved against its RTL"
 	@echo "make top-picture top-ir                              picture, IR estimate at the taps"
 	@echo "make ci                                              the landing check (.ci/run)"
 	@echo "make signoff                                         both levels rebuilt to GDS, signed off, and the own checks"

@@ -29,8 +29,10 @@ ci-scan: lane-place
 # The lane through global placement, proved against the RTL, its constraints and floorplan held
 ci-lane: lane-ci
 
-# The top's constraints on its synthesized netlist. Synthesis of the top reads
-# the lane's timing view, which comes from the routed lane.
+# The top's synthesized netlist proved against its RTL, and its constraints.
+# Synthesis of the top reads the lane's timing view, which comes from the
+# routed lane.
 ci-top: lane-views
 	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-equivalence
 	$(PINNED) signoff run signoff/acl_top.toml --early $(TOP)/1_synth.v -j $(THREADS) --out $(CI)/top-early

@@ -93,6 +93,22 @@ $(TOP)/4_place.odb: $(TOP)/hash/place
 	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/3_scan.odb \
 	$(call layout_run,$(TOP)/4_place,flow/acl_top/place.tcl) || { tail -30 $(TOP)/4_place.log; exit 1; }
 
+# Equivalence of the synthesized netlist with the RTL: lanes and memories are
+# compared at their pins, every reset is applied at the start
+TOP_EQ := $(TOP)/equivalence
+.PHONY: top-equivalence
+top-equivalence: $(TOP)/1_synth.v
+	rm -rf $(TOP_EQ) && mkdir -p $(TOP_EQ)/in
+	cp -r $(TOP)/synth_stages $(TOP_EQ)/in/stages
+	cp $(TOP)/1_synth.v $(TOP_EQ)/in/placed.v
+	$(call equiv_reference,acl_top,$(TOP_SYNTH_LIBS),,,$(TOP_EQ)/in/reference.v,$(TOP_RTL)) \
+		> $(TOP_EQ)/reference.log 2>&1 || { tail -20 $(TOP_EQ)/reference.log; exit 1; }
+	sed -e 's|@TOP@|acl_top|g' -e "s|@LIBS@|$(call yaml_list,$(abspath $(TOP_SYNTH_LIBS)))|" -e 's|@CLOCKS@|clk, hclk, tck|' \
+		-e 's|@CONSTANTS@||' -e 's|@RESET@|rst_n: 0, hresetn: 0, trst_n: 0|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(TOP_EQ)/job.yaml
+	cat $(EQUIV_JOB_CLOCKS) >> $(TOP_EQ)/job.yaml
+	($(call equiv_run,$(realpath $(TOP))/equivalence,job.yaml)) > $(TOP_EQ)/equivalence.log 2>&1; \
+		status=$$?; tail -3 $(TOP_EQ)/equivalence.log; exit $$status
+
 # Trial global route of the placement, outside the CI path
 top-trial: $(TOP)/4_place.odb
 	$(top_env) FLOW_SDC='$(TOP_MODE_SDCS)' FLOW_INPUT=$(TOP)/4_place.odb \
