@@ -14,45 +14,59 @@ and placed four times.
 
 ## Targets and results
 
-Figures come from commit `e6eef69` and the runs named. "Lane sign-off" is the
-whole sign-off run of the routed lane (`runs/acl_lane/signoff-full.rst`), which passed; the
-top's runs are in `runs/acl_top/runs.rst`, and `runs/runs.rst` lists both.
+Figures come from commit `c2e381b` (the layout) and the runs named, and the
+testbench figures from commit `1bef537`. "Lane sign-off" is the lane's whole
+sign-off run on its current GDS, which passed (`runs/acl_lane/signoff-pass.txt`);
+"top sign-off" is the top's whole run (`runs/acl_top/signoff-full.rst`);
+"flat" is the project's own flat timing of the top with its four lanes
+(`flow/signoff/run.sh`). `runs/runs.rst` lists the runs of both levels.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.124 ns at placement, −0.550 ns routed and extracted | lane sign-off; top runs |
-| hold | ≥ 0 at every corner | lane +0.072 ns (fast); top +0.010 ns routed and extracted | lane sign-off; top runs |
+| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.094 ns (capture), +0.231 ns (func); flat +0.137 ns | lane sign-off; top sign-off; flat |
+| hold | ≥ 0 at every corner | lane +0.072 ns; top +0.087 ns; flat +0.069 ns (fast) | lane sign-off; top sign-off; flat |
 | lane throughput, four-pass 64-byte frames | ≥ 14.9 Mpps | 16.667 Mpps (every lane) | testbench `workload` |
-| BIST of 19 SRAMs | within 25,000 core cycles | 17,961 | testbench `bist`; BIST check on the placed netlists: 17,967 |
+| BIST of 19 SRAMs | within 25,000 core cycles | 17,958 (testbench); 17,967 on the final netlists | testbench `bist`; BIST check, final netlists |
 | cells per lane (planned 17,000, `INGRESS_DEPTH` 4 to 12) | at most 1.5 × the locked 34,000 | 10,175 at depth 12 | lane sign-off `size` |
-| hold buffers | under 10% of cell area | lane 2.8%, top 1.3% | lane flow; top clock tree |
-| core skew across partitions | ≤ 0.8 ns | 0.087 ns (slow), 0.069 ns (fast) | top flow, routed and extracted |
-| scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%) | scan check on the placed top |
-| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.91% and 0.99%, estimate | lane sign-off; top trial placement |
-| DRC and LVS | clean | lane: 0 DRC markers, LVS clean; top: router 0 violations, 199 antenna nets left, decks not run | lane sign-off; top runs |
-| testbench coverage | 90% of lines and branches | 96.6% lines, 95.2% branches | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | CI |
+| hold buffers | under 10% of cell area | lane 2.79%, top 1.53% | flat (hold share) |
+| core skew across partitions | ≤ 0.8 ns | 0.085 ns (slow), 0.018 ns (fast) | flat (partition skew) |
+| scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists | scan check, final netlists |
+| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.18% with the lanes' 22.79 mW each | lane sign-off; top power and IR again (build/lead/top_fix) |
+| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top: router 0 violations, 0 antenna nets, LVS clean, DRC see `runs/acl_top/signoff-full.rst` | lane sign-off; top LVS again (build/lead/top_fix) |
+| testbench coverage | 90% of lines and branches | 98.7% lines, 97.1% branches | top sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants` |
 
 ## Status
 
-**Not signed off as a whole.** The lane (`acl_lane`) is routed to GDS, and its
-whole sign-off run ends SIGNOFF PASS (30 checks, `runs/acl_lane/signoff-pass.txt`). The top (`acl_top`) is placed on the lane's own
-views, its clock tree is balanced to the lanes, and it is routed and merged to
-GDS, but it misses setup by 0.550 ns and has had no sign-off run.
+**Not signed off as a whole.** Both levels are routed to GDS from a clean
+build of the committed scripts, and each has had a whole sign-off run.
+
+- The lane (`acl_lane`) ends SIGNOFF PASS, 30 checks, on its current GDS
+  (`runs/acl_lane/signoff-pass.txt`).
+- The top (`acl_top`) had a whole run on commit `c2e381b`
+  (`runs/acl_top/signoff-full.rst`). Slack, electrical, routing, antenna,
+  placement, grid, clocks, constraints, crossings, bench, coverage and
+  mutants pass there. LVS, levels, power, IR and equiv, which that run
+  stopped on or counted without the lanes' power, pass when run again on the
+  same layout. The sign-off rtl check stays open as the tool's (see
+  `signoff/pending`), and the project's own equivalence proof stands in.
+
+The RTL is frozen at commit `89349aa` (see the specification, section RTL
+freeze).
 
 Closed:
-- specification, interface and design review (`doc/`), reference model, RTL of both levels, and the testbench, whose 11 runs pass on the RTL and on the lane's netlists;
-- constraints for all five modes at both levels; the early constraint check passes at both levels;
-- the lane from floorplan to GDS and abstract views, with its scan chains, clock gates and the power grid of the plan;
-- the top's floorplan (a 480 um spine, see design review DR-19), placement within the trial target in every mode, clock tree, routing and GDS merge;
-- the project's own checks: four-state reset check, scan shift through all 16 chains, BIST with injected faults, flat timing, skew across partitions and hold-buffer share.
+- specification, interface, design review (DR-1 to DR-19) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels;
+- constraints for all five modes at both levels;
+- both levels from floorplan to GDS: the lane's grid and scan, the top's 560-um spine with the frame bus pinned below the memory row (DR-19), the core reset's buffer tree, the clock tree balanced to the lanes, routing with 0 violations and 0 antenna nets, and an ECO on sign-off's corner wires;
+- the project's own checks on the final netlists: flat timing of the top with its lanes in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains (with the chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check and BIST with injected faults;
+- DR-1: the top's IR run carries the lanes' current through their TopMetal1 straps;
+- `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own checks; coverage and the top's equivalence proof in CI.
 
 Open:
-- the top's setup miss of −0.550 ns (func, capture, tap), on the counter memory's read path into the BIST compare and on the paths from `u_cfg.memop_req` and `u_bist.bist_stop` into the lane input buffers; the first has an RTL fix (read data registered at the memory pins) that the routed top does not yet contain;
-- 199 antenna nets at the top, its sign-off run, DRC and LVS, and a rebuild of the routed top from a clean build with the committed scripts;
-- flat timing on the routed top (the last flat run used estimated top wires, and is no pass);
-- the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates);
-- RTL freeze, and `make signoff` from a clean checkout.
+- the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
+- a whole top run that passes in one piece: the runs that mended LVS, levels, power, IR, equiv and gatesim were partial runs on the same layout, and the top has no row in `runs/signoff.csv` yet;
+- the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
+- the strict antenna deck of the kit on the top's GDS, which was not run.
 
 ## Layout of the repository
 
@@ -81,10 +95,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, testbench and mutation checks, the four-state reset
-check, BIST with injected faults, the lane's flow through global placement with
-its equivalence proof, constraint check, floorplan check and scan shift, and the
-top's constraint check on its synthesized netlist.
+It runs the lock, design, testbench, coverage and mutation checks, the
+four-state reset check, BIST with injected faults, the lane's flow through
+global placement with its equivalence proof, constraint check, floorplan check
+and scan shift, and the top's synthesis with its equivalence proof and
+constraint check.
+
+`make signoff` (outside CI, several hours) rebuilds both levels to GDS, runs
+the sign-off command on each, then flat timing, skew and hold share, the
+four-state reset check, the scan shift at lane level and flat, and BIST with
+injected faults on the final netlists; `make -k signoff` goes on past a
+failing step.
 
 `make help` lists the stages of each level (`lane-place`, `lane-route`,
 `top-place` and so on).
