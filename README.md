@@ -64,7 +64,7 @@ Closed:
 
 Open:
 - the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
-- a whole top run that passes in one piece: the runs that mended LVS, levels, power, IR, equiv and gatesim were partial runs on the same layout, and the top has no row in `runs/signoff.csv` yet;
+- a whole top run that passes in one piece: the runs that mended LVS, levels, power, IR, equiv and gatesim were partial runs on the same layout (the top's figures in `runs/signoff.csv` come from such a run, build/lead/top_record);
 - the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
 - the strict antenna deck of the kit on the top's GDS, which was not run.
 
