@@ -99,7 +99,8 @@ It runs the lock, design, testbench, coverage and mutation checks, the
 four-state reset check, BIST with injected faults, the lane's flow through
 global placement with its equivalence proof, constraint check, floorplan check
 and scan shift, and the top's synthesis with its equivalence proof and
-constraint check.
+constraint check. From a clean clone of commit `cb62fae` it passed in 19.5
+minutes on 7 threads.
 
 `make signoff` (outside CI, several hours) rebuilds both levels to GDS, runs
 the sign-off command on each, then flat timing, skew and hold share, the
