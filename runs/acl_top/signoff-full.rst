@@ -4,7 +4,9 @@ Whole sign-off run of the routed top
 ``signoff run signoff/acl_top.toml -j 8`` on the routed, ECO'd top of commit
 ``c2e381b`` (build/signoff/acl_top), with the lanes' timing views and GDS.
 Four checks failed or stopped for reasons that later commits mend, and each
-was then run again on its own on the same layout.
+was then run again on its own on the same layout. The run had not ended when
+this record was written: its DRC was still running, so the top has no DRC
+verdict from sign-off. The router's own check finds 0 violations.
 
 ===============  ======================================  ================================================
 Check            Whole run (c2e381b)                     Run again on the same layout
@@ -29,8 +31,12 @@ bench, coverage  pass; coverage 98.7% lines,             --
                  97.1% branches
 mutants          pass: survivors 13 (clock gate test     --
                  pin) and 108 (BIST background load)
-drc              see below                               --
-record           see below                               --
+drc              not finished: the kit's extra-rule      --
+                 decks were still running on the merged
+                 6.3-mm2 GDS 2 h 15 min after they
+                 started, when this record was written
+record           not reached (after drc)                 written from build/lead/top_record, whose
+                                                         checks all passed
 ===============  ======================================  ================================================
 
 The gate-level BIST failure was the testbench's: its scan window raises

@@ -32,7 +32,7 @@ sign-off run on its current GDS, which passed (`runs/acl_lane/signoff-pass.txt`)
 | core skew across partitions | ≤ 0.8 ns | 0.085 ns (slow), 0.018 ns (fast) | flat (partition skew) |
 | scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists | scan check, final netlists |
 | static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.18% with the lanes' 22.79 mW each | lane sign-off; top power and IR again (build/lead/top_fix) |
-| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top: router 0 violations, 0 antenna nets, LVS clean, DRC see `runs/acl_top/signoff-full.rst` | lane sign-off; top LVS again (build/lead/top_fix) |
+| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top: router 0 violations, 0 antenna nets, LVS clean, sign-off DRC not finished | lane sign-off; top LVS again (build/lead/top_fix) |
 | testbench coverage | 90% of lines and branches | 98.7% lines, 97.1% branches | top sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants` |
 
@@ -46,7 +46,7 @@ build of the committed scripts, and each has had a whole sign-off run.
 - The top (`acl_top`) had a whole run on commit `c2e381b`
   (`runs/acl_top/signoff-full.rst`). Slack, electrical, routing, antenna,
   placement, grid, clocks, constraints, crossings, bench, coverage and
-  mutants pass there. LVS, levels, power, IR and equiv, which that run
+  mutants pass there; its DRC had not finished when these figures landed. LVS, levels, power, IR and equiv, which that run
   stopped on or counted without the lanes' power, pass when run again on the
   same layout. The sign-off rtl check stays open as the tool's (see
   `signoff/pending`), and the project's own equivalence proof stands in.
@@ -63,6 +63,7 @@ Closed:
 - `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own checks; coverage and the top's equivalence proof in CI.
 
 Open:
+- the top's sign-off DRC, whose decks (the kit's extra rules on the merged 6.3-mm2 GDS) had not finished after 2 h 15 min in the whole run, so the top has no DRC verdict yet;
 - the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
 - a whole top run that passes in one piece: the runs that mended LVS, levels, power, IR, equiv and gatesim were partial runs on the same layout (the top's figures in `runs/signoff.csv` come from such a run, build/lead/top_record);
 - the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
