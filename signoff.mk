@@ -5,9 +5,9 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist
+.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna
 
-signoff: signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist
+signoff: signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
 # One whole sign-off run at a time: the top's waits for the lane's
@@ -36,3 +36,8 @@ signoff-scan: top-final
 # BIST of all 19 memories on the final netlists, with the injected faults
 signoff-bist: top-final
 	tests/bist/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff
+
+# The strict antenna deck on the top's merged GDS, which holds the lanes: a
+# diode counts only from the metal that joins it (over half an hour)
+signoff-antenna: top-final
+	$(PINNED) tests/antenna/run.sh $(TOP)/final.gds acl_top $(SIGNOFF_OUT)/antenna
