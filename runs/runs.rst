@@ -36,14 +36,16 @@ top       560-um spine, bus low        global rte   -0.355     -0.7     +0.065  
 top       560-um spine, bus low        final        +0.188     0        +0.085  --                0      --
 top       ECO on sign-off's wires      final        +0.064     0        +0.097  --                0      328,167 um2
 top       flat timing, both levels     final        +0.137     0        +0.069  --                --     --
+top       whole sign-off (sign-off)    final        +0.094     0        +0.087  --                0      335,700 um2
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
 own ``--record`` then wrote to ``signoff.csv``. The top's rows from the
 rebuild on are the committed flow, from a clean build; the last two time the
 wires with sign-off's corner capacitance (12% over nominal at the slow
-corner), the rest as extracted. The top's whole sign-off run is in
-``acl_top/signoff-full.rst``. Overflow is the
+corner), the rest as extracted. The top's complete whole sign-off run, on commit ``4931e12``, is in
+``acl_top/signoff-full.rst``, with its status lines in
+``acl_top/signoff-whole.txt``. Overflow is the
 global router's count of gcell edges (lane) or tracks over 115% of the
 adjusted capacity (top; from the rebuild on, horizontal tracks over the
 adjusted capacity in the spine).

@@ -14,12 +14,14 @@ and placed four times.
 
 ## Targets and results
 
-Figures come from commit `c2e381b` (the layout) and the runs named, and the
-testbench figures from commit `1bef537`. "Lane sign-off" is the lane's whole
-sign-off run on its current GDS, which passed (`runs/acl_lane/signoff-pass.txt`);
-"top sign-off" is the top's whole run (`runs/acl_top/signoff-full.rst`);
-"flat" is the project's own flat timing of the top with its four lanes
-(`flow/signoff/run.sh`). `runs/runs.rst` lists the runs of both levels.
+Figures come from the layout that the scripts of commit `c2e381b` build and
+from the runs named. "Lane sign-off" is the lane's whole sign-off run on its
+current GDS, which passed (`runs/acl_lane/signoff-pass.txt`); "top sign-off"
+is the top's complete whole run on commit `4931e12`
+(`runs/acl_top/signoff-full.rst`, status lines in
+`runs/acl_top/signoff-whole.txt`); "flat" is the project's own flat timing of
+the top with its four lanes (`flow/signoff/run.sh`). `runs/runs.rst` lists the
+runs of both levels.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -31,8 +33,8 @@ sign-off run on its current GDS, which passed (`runs/acl_lane/signoff-pass.txt`)
 | hold buffers | under 10% of cell area | lane 2.79%, top 1.53% | flat (hold share) |
 | core skew across partitions | ≤ 0.8 ns | 0.085 ns (slow), 0.018 ns (fast) | flat (partition skew) |
 | scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists | scan check, final netlists |
-| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.18% with the lanes' 22.79 mW each | lane sign-off; top power and IR again (build/lead/top_fix) |
-| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top: router 0 violations, 0 antenna nets, LVS clean, sign-off DRC not finished | lane sign-off; top LVS again (build/lead/top_fix) |
+| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.165% (VDD), 0.178% (VSS, 2.13 mV) at 137.9 mW, the lanes at 22.79 mW each | lane sign-off; top sign-off |
+| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top 0 DRC markers (main and extra decks, 862 rules), LVS clean, 0 markers of the strict antenna deck; density not checked (no fill in the block) | lane sign-off; top sign-off; strict antenna check (build/antenna/top) |
 | testbench coverage | 90% of lines and branches | 98.7% lines, 97.1% branches | top sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants` |
 
@@ -43,13 +45,13 @@ build of the committed scripts, and each has had a whole sign-off run.
 
 - The lane (`acl_lane`) ends SIGNOFF PASS, 30 checks, on its current GDS
   (`runs/acl_lane/signoff-pass.txt`).
-- The top (`acl_top`) had a whole run on commit `c2e381b`
-  (`runs/acl_top/signoff-full.rst`). Slack, electrical, routing, antenna,
-  placement, grid, clocks, constraints, crossings, bench, coverage and
-  mutants pass there; its DRC had not finished when these figures landed. LVS, levels, power, IR and equiv, which that run
-  stopped on or counted without the lanes' power, pass when run again on the
-  same layout. The sign-off rtl check stays open as the tool's (see
-  `signoff/pending`), and the project's own equivalence proof stands in.
+- The top (`acl_top`) ends SIGNOFF OPEN in a complete whole run on commit
+  `4931e12` (`runs/acl_top/signoff-whole.txt`): 30 checks pass, DRC and LVS
+  among them, and the only open one is the rtl check, which numbers the result
+  queues' bits differently from the netlist. That item is pending with a
+  reason that starts with "tool:" (`signoff/pending`); it failed the same way
+  when run again on its own, and the project's own equivalence proof of the
+  top's netlist against its RTL (`make top-equivalence`) stands in.
 
 The RTL is frozen at commit `89349aa` (see the specification, section RTL
 freeze).
@@ -60,14 +62,14 @@ Closed:
 - both levels from floorplan to GDS: the lane's grid and scan, the top's 560-um spine with the frame bus pinned below the memory row (DR-19), the core reset's buffer tree, the clock tree balanced to the lanes, routing with 0 violations and 0 antenna nets, and an ECO on sign-off's corner wires;
 - the project's own checks on the final netlists: flat timing of the top with its lanes in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains (with the chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check and BIST with injected faults;
 - DR-1: the top's IR run carries the lanes' current through their TopMetal1 straps;
-- `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own checks; coverage and the top's equivalence proof in CI.
+- `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own checks; coverage, the top's equivalence proof and the strict antenna check's own test in CI.
+
+- the strict antenna check (`tests/antenna/run.sh`): the kit's antenna deck, derived at run time so that a diode counts only from the metal that joins it; 0 markers on the top's merged GDS, and in CI it passes a short wire and fails a long one and a diode that only Metal2 joins.
 
 Open:
-- the top's sign-off DRC, whose decks (the kit's extra rules on the merged 6.3-mm2 GDS) had not finished after 2 h 15 min in the whole run, so the top has no DRC verdict yet;
 - the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
-- a whole top run that passes in one piece: the runs that mended LVS, levels, power, IR, equiv and gatesim were partial runs on the same layout (the top's figures in `runs/signoff.csv` come from such a run, build/lead/top_record);
 - the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
-- the strict antenna deck of the kit on the top's GDS, which was not run.
+- metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 ## Layout of the repository
 
@@ -76,7 +78,7 @@ Open:
 | `rtl/` | SystemVerilog: `lane/`, `top/`, and `common/` for the SRAM, clock gate and synchronizer wrappers |
 | `model/` | transaction-level reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM models with their fault hook |
-| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`) |
+| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), strict antenna deck (`antenna`) |
 | `constraints/` | SDC of both levels, one file for each mode (`func`, `shift`, `capture`, `bist`, `tap`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level |
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, and which tool runs each step |
@@ -99,14 +101,15 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock, design, testbench, coverage and mutation checks, the
 four-state reset check, BIST with injected faults, the lane's flow through
 global placement with its equivalence proof, constraint check, floorplan check
-and scan shift, and the top's synthesis with its equivalence proof and
-constraint check. From a clean clone of commit `cb62fae` it passed in 19.5
+and scan shift, the top's synthesis with its equivalence proof and
+constraint check, and the strict antenna check on three small layouts. From a clean clone of commit `cb62fae` it passed in 19.5
 minutes on 7 threads.
 
 `make signoff` (outside CI, several hours) rebuilds both levels to GDS, runs
 the sign-off command on each, then flat timing, skew and hold share, the
-four-state reset check, the scan shift at lane level and flat, and BIST with
-injected faults on the final netlists; `make -k signoff` goes on past a
+four-state reset check, the scan shift at lane level and flat and BIST with
+injected faults on the final netlists, and the strict antenna deck on the
+top's GDS; `make -k signoff` goes on past a
 failing step.
 
 `make help` lists the stages of each level (`lane-place`, `lane-route`,
