@@ -323,7 +323,9 @@ ports are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
 register. Update-DR of BIST_CTRL with a 1 makes a one-``tck`` start pulse. The
 core samples it through a synchronizer whose "seen" state it also holds while
 in reset, so a pulse that overlaps the end of a core reset starts nothing, and
-a TAP reset, which clears the pulse, starts nothing either. The pulse lasts 50
+a TAP reset, which clears the pulse, starts nothing either. The pulse rises at
+the rising ``tck`` edge that leaves Update-DR. Once a core edge has sampled it,
+the start is in the core, and a later TAP reset does not stop BIST. The pulse lasts 50
 ns, six core cycles, which is why ``tck`` must stay below half the core
 frequency. BIST_STATUS captures a synchronized copy of the controller's status
 word. The controller writes the report into that word some cycles before it
