@@ -60,6 +60,17 @@ background, so no run can show it. Mutant 13 holds the test enable of one of
 the scheduler's clock gates low, which only capture with stitched chains
 could show. Both are listed in ``signoff/pending``.
 
+After the complete run
+----------------------
+
+The testbench then gained a sweep of ``trst_n`` over every ``tck`` cycle of
+the BIST start through the TAP (``e559971``), which a TAP whose start flop
+ignores ``trst_n`` fails, where the earlier bench passed it. The checks that
+read the bench ran again on the same layout (build/lead/top_sweep): bench 15
+of 15, gatesim 20 of 20, coverage 98.8% of lines (1,118 of 1,132) and 97.7%
+of branches (507 of 519), mutants 29 of 30 and 19 of 20 with the same two
+survivors.
+
 The earlier run
 ---------------
 

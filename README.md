@@ -35,8 +35,8 @@ runs of both levels.
 | scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists | scan check, final netlists |
 | static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.165% (VDD), 0.178% (VSS, 2.13 mV) at 137.9 mW, the lanes at 22.79 mW each | lane sign-off; top sign-off |
 | DRC and LVS | clean | lane 0 DRC markers, LVS clean; top 0 DRC markers (main and extra decks, 862 rules), LVS clean, 0 markers of the strict antenna deck; density not checked (no fill in the block) | lane sign-off; top sign-off; strict antenna check (build/antenna/top) |
-| testbench coverage | 90% of lines and branches | 98.7% lines, 97.1% branches | top sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants` |
+| testbench coverage | 90% of lines and branches | 98.8% lines, 97.7% branches with the `trst_n` sweep (98.7%, 97.1% in the whole run) | partial run of bench, coverage, mutants and gatesim on `e559971` (build/lead/top_sweep) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants`; the same in build/lead/top_sweep |
 
 ## Status
 
@@ -57,7 +57,7 @@ The RTL is frozen at commit `89349aa` (see the specification, section RTL
 freeze).
 
 Closed:
-- specification, interface, design review (DR-1 to DR-19) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels;
+- specification, interface, design review (DR-1 to DR-19) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels; its `tap` run sweeps `trst_n` over every `tck` cycle of the BIST start through the TAP;
 - constraints for all five modes at both levels;
 - both levels from floorplan to GDS: the lane's grid and scan, the top's 560-um spine with the frame bus pinned below the memory row (DR-19), the core reset's buffer tree, the clock tree balanced to the lanes, routing with 0 violations and 0 antenna nets, and an ECO on sign-off's corner wires;
 - the project's own checks on the final netlists: flat timing of the top with its lanes in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains (with the chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check and BIST with injected faults;
@@ -68,7 +68,7 @@ Closed:
 
 Open:
 - the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
-- the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, no `trst_n` sweep over the BIST start, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
+- the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, the half `tck` cycle inside Update-DR that the `trst_n` sweep does not probe, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 ## Layout of the repository
