@@ -102,8 +102,9 @@ It runs the lock, design, testbench, coverage and mutation checks, the
 four-state reset check, BIST with injected faults, the lane's flow through
 global placement with its equivalence proof, constraint check, floorplan check
 and scan shift, the top's synthesis with its equivalence proof and
-constraint check, and the strict antenna check on three small layouts. From a clean clone of commit `788b0dc` it passed in 20.4
-minutes on 8 threads, with an empty home folder.
+constraint check, and the strict antenna check on three small layouts. From a clean clone of commit `444aae1` it passed in 26.5
+minutes on 7 threads, with an empty home folder (`788b0dc`, before the
+`trst_n` sweep, took 20.4 minutes on 8).
 
 `make signoff` (outside CI, several hours) rebuilds both levels to GDS, runs
 the sign-off command on each, then flat timing, skew and hold share, the
