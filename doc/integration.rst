@@ -67,8 +67,8 @@ TAP                                  ``tck``   south  20 ns      20 ns       20 
 
 Every output comes from a flop, except ``scan_out``, which is the lockup
 latch at the end of its chain gated with ``scan_en``. It is 0 outside shift
-and changes after the falling edge of ``clk`` in shift. ``tdo`` changes on
-the falling edge of ``tck``.
+and changes after the falling edge of ``clk`` in shift. ``tdo`` and
+``tdo_en`` change on the falling edge of ``tck``.
 
 
 Frame bus
@@ -147,8 +147,10 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (Capture-IR
 loads 4'b0101). The block has no boundary register, because all its ports
 are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. ``tdo`` is 0, not high impedance, when the TAP is not shifting, so a
-chip that chains TAPs must add its own enable.
+register. ``tdo`` is 0 when the TAP is not shifting, and ``tdo_en`` is 1
+exactly while it shifts, so the chip drives its TDO pad, or the next TAP's
+input, with ``tdo_en`` as the enable. The instruction and the BIST start load
+on the falling edge of ``tck`` in Update-IR and Update-DR.
 
 =======  ===============  ==============================================
 Code     Instruction      Data register

@@ -82,7 +82,7 @@ Port or register     ``rst_n`` alone                            ``hresetn`` alon
 AHB-Lite             ID and STATUS answer, every other access   ``hreadyout`` = 1, ``hresp`` = OKAY,   unchanged
                      gets ERROR (see Access classes)            an open transfer is abandoned
 TAP                  unchanged, BIST_STATUS reads 0             unchanged                              Test-Logic-Reset, IR = IDCODE,
-                                                                                                       ``tdo`` = 0
+                                                                                                       ``tdo`` = 0, ``tdo_en`` = 0
 Core registers       CTRL = 0, BIST_STATUS = 0, BIST may be     unchanged                              unchanged, a running BIST goes on
                      started again
 Memories             rule tables, counters, token levels and    unchanged                              unchanged
@@ -555,12 +555,27 @@ Port          Direction  Width  Clock                                Budget
 ``tms``       in         1      ``tck`` (rising edge)                20 ns
 ``tdi``       in         1      ``tck`` (rising edge)                20 ns
 ``tdo``       out        1      ``tck`` (falling edge)               20 ns
+``tdo_en``    out        1      ``tck`` (falling edge)               20 ns
 ============  =========  =====  ===================================  ======
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR
 loads 4'b0101. There is no boundary register, so EXTEST and SAMPLE/PRELOAD
-select the bypass register. ``tdo`` changes on the falling edge of ``tck`` and
-is 0, not high impedance, outside Shift-IR and Shift-DR.
+select the bypass register. The instruction register and the BIST start
+register load on the falling edge of ``tck`` in Update-IR and Update-DR.
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``:
+
+=====================================  =============================  ==========
+Falling edge of ``tck`` in             ``tdo``                        ``tdo_en``
+=====================================  =============================  ==========
+Shift-IR                               bit 0 of the instruction       1
+                                       shift register
+Shift-DR                               bit 0 of the selected data     1
+                                       register
+any other state                        0                              0
+=====================================  =============================  ==========
+
+So ``tdo_en`` is 1 exactly while ``tdo`` carries shifted data, and the chip
+drives its TDO pad from it. ``trst_n`` clears both at once.
 
 =======  ===============  ==============================================
 Code     Instruction      Data register
@@ -576,11 +591,23 @@ others                    bypass
 
 IDCODE is 0x1AC1_0001 (version 1, part number 0xAC10, manufacturer field 0,
 bit 0 = 1). The BIST start register captures 0. Update-DR with a 1 in it
-starts BIST, under the same rules as a write to BIST_CTRL. A start that
-arrives while the core is in reset, or a TAP reset, starts nothing. BIST_STATUS
-captures a synchronized copy of the AHB register of the same name, with the
-same layout, and its Update-DR does nothing. Registers shift least significant
-bit first.
+starts BIST, under the same rules as a write to BIST_CTRL, with a start pulse
+that rises at the falling edge of ``tck`` in Update-DR and lasts one ``tck``
+cycle. A start that arrives while the core is in reset starts nothing. For a
+``trst_n`` around the update:
+
+============================================================  ==================
+``trst_n`` asserted                                            BIST
+============================================================  ==================
+before the falling edge of ``tck`` in Update-DR               does not start
+from that edge to 10 ns after it                               may start or not
+more than 10 ns after that edge                                starts and runs to
+                                                               the end
+============================================================  ==================
+
+BIST_STATUS captures a synchronized copy of the AHB register of the same name,
+with the same layout, and its Update-DR does nothing. Registers shift least
+significant bit first.
 
 
 BIST

@@ -320,18 +320,35 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions BYPASS, IDCODE, BIST_CTRL and BIST_STATUS (codes in the interface
 document, Test access port). The block has no boundary register, because its
 ports are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. Update-DR of BIST_CTRL with a 1 makes a one-``tck`` start pulse. The
-core samples it through a synchronizer whose "seen" state it also holds while
-in reset, so a pulse that overlaps the end of a core reset starts nothing, and
-a TAP reset, which clears the pulse, starts nothing either. The pulse rises at
-the rising ``tck`` edge that leaves Update-DR. Once a core edge has sampled it,
-the start is in the core, and a later TAP reset does not stop BIST. The pulse lasts 50
-ns, six core cycles, which is why ``tck`` must stay below half the core
-frequency. BIST_STATUS captures a synchronized copy of the controller's status
-word. The controller writes the report into that word some cycles before it
-sets done (how many is given in the interface document, BIST_STATUS), so a
-copy that shows done never mixes old and new fields. The TAP's own flops are not scanned,
-because the TAP controls the test.
+register. The instruction and the BIST start load on the falling edge of
+``tck`` inside Update-IR and Update-DR, as IEEE 1149.1 asks, and nothing
+decodes the new instruction before the next state. ``tdo`` and ``tdo_en``
+change on the falling edge too. ``tdo_en`` is 1 from the falling edge in
+Shift-IR or Shift-DR to the falling edge in the Exit1 state that follows, which
+is exactly while ``tdo`` carries shifted data, so the chip can drive its TDO
+pad from it.
+
+Update-DR of BIST_CTRL with a 1 raises the start pulse at the falling edge in
+Update-DR, and the pulse lasts one ``tck`` cycle, to the next falling edge.
+The core samples it through a two-flop synchronizer and starts BIST on the
+first sample that shows it high, so the pulse is taken once. At 50 ns it spans
+six core cycles, which is why ``tck`` must stay below half the core
+frequency. A ``trst_n`` clears the pulse at once. One that is asserted before
+the falling edge in Update-DR starts nothing, because the TAP leaves Update-DR
+before the pulse can rise. Once the first synchronizer flop has taken the pulse,
+the start is in the core, and a TAP reset no longer stops BIST. That is certain
+for a ``trst_n`` asserted more than 10 ns after the falling edge (one core
+period and the cells' delays). Between the edge and those 10 ns either outcome
+is correct. The core synchronizer counts as "seen" while the core is in reset
+and until it holds a sample taken after the release, so a pulse that overlaps
+the end of a core reset starts nothing. A core reset after the start was taken
+ends BIST, as at any other time.
+
+BIST_STATUS captures a synchronized copy of the controller's status word. The
+controller writes the report into that word some cycles before it sets done
+(how many is given in the interface document, BIST_STATUS), so a copy that
+shows done never mixes old and new fields. The TAP's own flops are not
+scanned, because the TAP controls the test.
 
 
 Memory BIST
@@ -955,3 +972,15 @@ frozen at commit ``89349aa``, the change of the lanes' input buffers that
 the routed top's setup report called for. Both levels were built to GDS from
 that RTL. A later change to it needs a reason from a sign-off report, a
 design review case or a failing test, which its commit message names.
+
+Changes after the freeze:
+
+=====================================================  ==========================================
+Change                                                 Reason
+=====================================================  ==========================================
+TAP: output ``tdo_en``; the instruction and the BIST   design review, later review of the TAP
+start load on the falling edge of ``tck`` in           (IEEE 1149.1 loads parallel outputs on
+Update-IR and Update-DR                                that edge, and the chip needs an enable
+                                                       for its TDO pad); DR-T1 for the start's
+                                                       ``trst_n`` window
+=====================================================  ==========================================

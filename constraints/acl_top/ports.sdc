@@ -51,8 +51,8 @@ set_output_delay {*}$fabric -min 0.0 $fabric_outputs
 set tap_inputs [get_ports {trst_n tms tdi}]
 set_input_delay {*}$tap -max 20.0 $tap_inputs
 set_input_delay {*}$tap -min 0.0 $tap_inputs
-set_output_delay {*}$tap -max 20.0 [get_ports tdo]
-set_output_delay {*}$tap -min 0.0 [get_ports tdo]
+set_output_delay {*}$tap -max 20.0 [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap -min 0.0 [get_ports {tdo tdo_en}]
 
 # Core reset and test ports
 # rst_n reaches the reset synchronizer, and every core register while test_mode bypasses it

@@ -210,7 +210,8 @@ set_io_pin_constraint -region bottom:$east_half \
 set centre [format "%.2f-%.2f" [expr {$die_width / 2 - 80}] [expr {$die_width / 2 + 80}]]
 set_io_pin_constraint -region bottom:$centre -pin_names [get_ports {clk rst_n test_mode}]
 set_io_pin_constraint -region bottom:$middle \
-  -pin_names [get_ports {h* tck trst_n tms tdi tdo scan_en scan_in*}]
+  -pin_names [get_ports {h* tck trst_n tms tdi tdo tdo_en scan_en scan_in*}]
+set_io_pin_constraint -group -order -pin_names [get_ports {tdo tdo_en}]
 
 place_pins -hor_layers Metal3 -ver_layers TopMetal1 \
   -min_distance 1 -min_distance_in_tracks {*}$excluded

@@ -1,9 +1,9 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the two BIST registers.
 // There is no boundary register, so EXTEST, SAMPLE/PRELOAD and every unused code
-// select the bypass register. Update-DR of BIST_CTRL with a 1 raises
-// tap_bist_start for one tck cycle, and BIST_STATUS captures a synchronized copy
-// of the controller's status word. tdo changes on the falling edge of tck and is 0
-// outside Shift-IR and Shift-DR.
+// select the bypass register. The instruction and the BIST start load on the
+// falling edge of tck in Update-IR and Update-DR, and a 1 in BIST_CTRL raises
+// tap_bist_start for one tck cycle from that edge. tdo and tdo_en change on the
+// falling edge, and tdo_en is 1 exactly while tdo carries shifted data.
 module acl_tap
   import acl_cfg_pkg::*;
 (
@@ -12,6 +12,7 @@ module acl_tap
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
 
   input  logic [31:0] bist_status,
   output logic        tap_bist_start
@@ -81,13 +82,24 @@ module acl_tap
   // instruction register
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift    <= IR_CAPTURE;
+      ir_shift <= IR_CAPTURE;
+    end else begin
+      case (state)
+        CAPTURE_IR: ir_shift <= IR_CAPTURE;
+        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // instruction update on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else begin
       case (state)
         TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift    <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift    <= {tdi, ir_shift[3:1]};
         UPDATE_IR:        instruction <= ir_shift;
         default: begin
         end
@@ -138,8 +150,8 @@ module acl_tap
     end
   end
 
-  // one-cycle BIST start
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST start, one tck cycle from the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tap_bist_start <= 1'b0;
     end else begin
@@ -147,16 +159,20 @@ module acl_tap
     end
   end
 
-  // test data out on the falling edge
+  // test data out and its pad enable on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      tdo <= 1'b0;
+      tdo    <= 1'b0;
+      tdo_en <= 1'b0;
     end else if (state == SHIFT_IR) begin
-      tdo <= ir_shift[0];
+      tdo    <= ir_shift[0];
+      tdo_en <= 1'b1;
     end else if (state == SHIFT_DR) begin
-      tdo <= dr_shift[0];
+      tdo    <= dr_shift[0];
+      tdo_en <= 1'b1;
     end else begin
-      tdo <= 1'b0;
+      tdo    <= 1'b0;
+      tdo_en <= 1'b0;
     end
   end
 

@@ -57,6 +57,7 @@ module acl_top
   input  logic          tms,
   input  logic          tdi,
   output logic          tdo,
+  output logic          tdo_en,
 
   // test
   input  logic          test_mode,
@@ -484,6 +485,7 @@ module acl_top
     .tms            (tms),
     .tdi            (tdi),
     .tdo            (tdo),
+    .tdo_en         (tdo_en),
     .bist_status    (bist_status),
     .tap_bist_start (tap_bist_start)
   );

@@ -75,6 +75,7 @@ module acl_scan_tb;
     .tms         (1'b1),
     .tdi         (1'b0),
     .tdo         (),
+    .tdo_en      (),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in),

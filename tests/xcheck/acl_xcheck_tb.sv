@@ -65,6 +65,7 @@ module acl_xcheck_tb;
   logic [31:0]            hrdata;
   logic                   hresp;
   logic                   tdo;
+  logic                   tdo_en;
   logic [15:0]            scan_out;
 
   acl_top dut (
@@ -113,6 +114,7 @@ module acl_xcheck_tb;
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
+    .tdo_en      (tdo_en),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in),
@@ -194,7 +196,7 @@ module acl_xcheck_tb;
   localparam int CORE_PROBES = 7 * LANES;
   localparam int FABRIC_FIRST = CORE_PROBES;
   localparam int TAP_FIRST = CORE_PROBES + 2;
-  localparam int PROBES = CORE_PROBES + 3;
+  localparam int PROBES = CORE_PROBES + 4;
 
   probe_t probes [PROBES];
 
@@ -219,6 +221,7 @@ module acl_xcheck_tb;
     probes[FABRIC_FIRST] = new_probe("hreadyout", 1'b1, 1'b1);
     probes[FABRIC_FIRST + 1] = new_probe("hresp", 1'b1, 1'b0);
     probes[TAP_FIRST] = new_probe("tdo", 1'b1, 1'b0);
+    probes[TAP_FIRST + 1] = new_probe("tdo_en", 1'b1, 1'b0);
   end
 
   // A probe counts from the first assertion of its domain's reset. Inside the reset
@@ -262,6 +265,7 @@ module acl_xcheck_tb;
 
   always @(negedge trst_n) begin
     probes[TAP_FIRST].armed = 1'b1;
+    probes[TAP_FIRST + 1].armed = 1'b1;
   end
 
   // Sampling on the edge opposite to the launching one
@@ -281,9 +285,10 @@ module acl_xcheck_tb;
     sample(FABRIC_FIRST + 1, hresp, hresetn);
   end
 
-  // tdo is launched on the falling edge of tck
+  // tdo and tdo_en are launched on the falling edge of tck
   always @(posedge tck) begin
     sample(TAP_FIRST, tdo, trst_n);
+    sample(TAP_FIRST + 1, tdo_en, trst_n);
   end
 
   // Run and report
