@@ -245,11 +245,18 @@ lane-check: $(LANE)/4_place.odb
 	$(call layout_run,$(LANE)/check_floorplan,flow/check_floorplan.tcl); status=$$?; \
 	grep -E '^(PASS|FAIL) |passed, ' $(LANE)/check_floorplan.log; exit $$status
 
-# Picture of the routed lane, or of another stage by LANE_PICTURED=4_place
-LANE_PICTURED ?= final
-lane-picture: $(if $(filter final,$(LANE_PICTURED)),$(LANE)/final.def,$(LANE)/$(LANE_PICTURED).odb)
-	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/$(LANE_PICTURED).def PICTURE_PNG=$(LANE)/$(LANE_PICTURED).png PICTURE_RESOLUTION=3.0 \
-	$(call picture_run,flow/common/picture.tcl,$(LANE)/picture.log)
+# Pictures of the placed and the routed lane. Another saved stage is drawn by
+# naming its picture, such as build/pictures/acl_lane/5_cts.png.
+PICTURES      ?= build/pictures
+PICTURE_WIDTH ?= 1200
+lane-picture: $(PICTURES)/acl_lane/4_place.png $(PICTURES)/acl_lane/final.png
+
+$(PICTURES)/acl_lane/4_place.png: $(LANE)/4_place.odb
+$(PICTURES)/acl_lane/final.png: $(LANE)/final.def
+$(PICTURES)/acl_lane/%.png: flow/picture.tcl flow/acl_lane/picture.tcl
+	@mkdir -p $(dir $@)
+	FLOW_LEFS='$(LANE_LEFS)' PICTURE_DEF=$(LANE)/$*.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	$(call picture_run,flow/acl_lane/picture.tcl,$(@:.png=.log)) || { tail -20 $(@:.png=.log); exit 1; }
 
 # Cell counts over the accepted ingress depths
 lane-counts:

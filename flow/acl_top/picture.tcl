@@ -1,27 +1,10 @@
-# Pictures of the top: the whole die and the spine, from a stage's DEF
+# Pictures of the top: lanes, spine memories and the frame bus's two flop stages
 
-foreach lef $::env(FLOW_LEFS) {
-  read_lef $lef
+set picture_groups {
+  lanes           7 u_lane?
+  memories        2 *.u_macro
+  "bus stage 0"   1 u_bus_stage0.*
+  "bus stage 1"   4 u_bus_stage1.*
+  "update flops"  0 u_update.*
 }
-read_def $::env(PICTURE_DEF)
-
-# Drawing has no layer controls without a display, so the supply wiring,
-# which would cover the cells, is dropped from this session's copy
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-  }
-}
-
-# Microns a pixel, so that the whole die stays a small picture
-set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
-save_image -resolution $resolution $::env(PICTURE_PNG)
-
-set spine_bottom [expr {[[[$block findInst u_lane2] getBBox] yMax] / 1000.0 - 20}]
-set spine_top [expr {[[[$block findInst u_lane0] getBBox] yMin] / 1000.0 + 20}]
-set die_width [expr {[[$block getDieArea] dx] / 1000.0}]
-save_image -resolution 1.0 -area [list 0 $spine_bottom $die_width $spine_top] \
-  [file rootname $::env(PICTURE_PNG)]_spine.png
+source [file join [file dirname [info script]] .. picture.tcl]

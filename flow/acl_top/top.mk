@@ -115,12 +115,15 @@ top-trial: $(TOP)/4_place.odb
 	$(call layout_run,$(TOP)/4_trial,flow/acl_top/trial_route.tcl) || { tail -30 $(TOP)/4_trial.log; exit 1; }
 	cat $(TOP_REPORTS)/4_trial.parts
 
-# Pictures of the placement, or of another stage by TOP_PICTURED=final
-TOP_PICTURED ?= 4_place
-top-picture: $(if $(filter final,$(TOP_PICTURED)),$(TOP)/final.def,$(TOP)/$(TOP_PICTURED).odb)
-	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/$(TOP_PICTURED).def PICTURE_PNG=$(TOP)/$(TOP_PICTURED).png \
-	PICTURE_RESOLUTION=$(if $(filter final,$(TOP_PICTURED)),5.0,2.0) \
-	$(call picture_run,flow/acl_top/picture.tcl,$(TOP)/picture.log)
+# Pictures of the placed and the routed top, the routed one for the README
+top-picture: $(PICTURES)/acl_top/4_place.png $(PICTURES)/acl_top/final.png
+
+$(PICTURES)/acl_top/4_place.png: $(TOP)/4_place.odb
+$(PICTURES)/acl_top/final.png: $(TOP)/final.def
+$(PICTURES)/acl_top/%.png: flow/picture.tcl flow/acl_top/picture.tcl
+	@mkdir -p $(dir $@)
+	FLOW_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(TOP)/$*.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	$(call picture_run,flow/acl_top/picture.tcl,$(@:.png=.log)) || { tail -20 $(@:.png=.log); exit 1; }
 
 # IR drop at the taps, an estimate until the workload and the lanes' power exist
 LANE_POWER_MW ?= 30
