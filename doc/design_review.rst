@@ -261,3 +261,48 @@ counts on every edge and track counts on TopMetal1 (the spine's horizontal
 tracks were not sound, see DR-19); the macro read paths against
 7.5 ns; the port budgets; and the IR limit conversion (2% at 1.25 times the
 peak is 1.6% at the peak).
+
+
+Later review of the TAP
+=======================
+
+After RTL freeze the as-built TAP was found to give the chip no enable for its
+TDO pad, and to load the instruction and the BIST start on the rising edge
+that leaves Update-IR or Update-DR, where IEEE 1149.1 loads parallel outputs
+on the falling edge inside those states. The change adds ``tdo_en`` and moves
+both loads to the falling edge. It was reviewed against the requirements and
+the plan in the same way, and one fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-T1
+     - medium
+     - With the start pulse raised at the falling edge in Update-DR, the core
+       samples it within one core period, so a ``trst_n`` in the second half
+       of Update-DR (for example 1 ns after the edge that leaves it) no longer
+       cancels the start. The specification said that a TAP reset starts
+       nothing, and the testbench's sweep expected no BIST for a reset 1 ns
+       after the old update edge, so the bench would fail a correct design.
+     - The specification and the interface state that the pulse rises at the
+       falling edge in Update-DR, and give the ``trst_n`` positions around it:
+       before the edge nothing starts, more than 10 ns after it BIST starts,
+       and in between either outcome is allowed. The sweep's update reference
+       moves to the falling edge.
+     - Testbench ``tap``: the ``trst_n`` sweep with points through the second
+       half of Update-DR, and ``tdo_en`` checked in every TAP state that the
+       runs pass through.
+
+Checked and found sound in the same review: ``tdo_en`` and ``tdo`` agree at
+every state change; no instruction decode acts during Update-IR; the 50 ns
+pulse is sampled at least six times and taken once; a core reset of minimum
+length outlasts the pulse; the TAP reset by TMS clears the pulse and
+``tdo_en``; the output and half-cycle budgets on ``tck`` (3.5 ns to the pins
+after the 20 ns budget and the uncertainty, 23.5 ns inside); and the new flops
+stay out of the scan chains.
