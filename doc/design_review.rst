@@ -83,9 +83,15 @@ that covers it.
        pick issues, so the tag just issued is picked again, and its second
        pass reads the state before the first pass writes it.
      - The pick masks the tag in issue.
-     - Testbench: a single descriptor of eight passes. An assertion in the
-       scheduler RTL that every issued tag is ready (no pass in flight),
-       checked in every testbench run.
+     - Testbench: a single descriptor of eight passes. In the scheduler RTL,
+       ``no_issue_in_flight`` (an issued tag is none of those issued in the
+       three slots before, whose passes are in flight) and
+       ``update_after_issue`` (the update comes seven cycles after the
+       issue), checked in every testbench run. They pass in the top's bench
+       (15 of 15) and the lane's (13 of 13) on ``e78ddc5``, and on a copy
+       whose ready bit is not cleared at issue 8 of the 10 runs fail at
+       ``no_issue_in_flight`` (lane run record *In-flight assertion of the
+       lane scheduler*).
    * - DR-6
      - medium
      - A profile's pass count rewritten during traffic leaves a tag with no
