@@ -216,4 +216,18 @@ module acl_lane_sched (
   assert property (@(posedge clk) disable iff (!rst_n) update_valid |-> !ready[update_tag]);
   assert property (@(posedge clk) disable iff (!rst_n) retire_valid |-> done[retire_tag]);
 
+  // A pass is in flight from its issue until its update, which the pass
+  // pipeline returns in C6, seven cycles after the issue. The scheduler keeps
+  // that state as the tag's ready bit, low in between. These checks take the
+  // passes in flight from the issue history instead, so that a ready bit that
+  // fails to fall is caught too: the tags of the three slots before an issue
+  // still have a pass in flight.
+  update_after_issue: assert property (@(posedge clk) disable iff (!rst_n)
+    update_valid |-> $past(issue_valid, 7) && $past(issue_tag, 7) == update_tag);
+
+  no_issue_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_valid |-> !($past(issue_valid, 2) && $past(issue_tag, 2) == issue_tag)
+                 && !($past(issue_valid, 4) && $past(issue_tag, 4) == issue_tag)
+                 && !($past(issue_valid, 6) && $past(issue_tag, 6) == issue_tag));
+
 endmodule
