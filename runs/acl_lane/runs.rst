@@ -20,7 +20,9 @@ sign-off timing 3      final        +0.330     0      +0.073  0          0      
 
 The last two rows are sign-off's own figures; the others are the flow's.
 How the abstract and timing views for the top are made is in `views.rst`_,
-and the whole sign-off run in `signoff-full.rst`_.
+and the whole sign-off run in `signoff-full.rst`_. The scheduler's in-flight
+assertion, with the bench runs that pass it and a faulty copy that fails it,
+is in `dr5-assertion.rst`_.
 
 .. _scan-out-gate.rst: scan-out-gate.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -29,6 +31,7 @@ and the whole sign-off run in `signoff-full.rst`_.
 .. _signoff-timing.rst: signoff-timing.rst
 .. _views.rst: views.rst
 .. _signoff-full.rst: signoff-full.rst
+.. _dr5-assertion.rst: dr5-assertion.rst
 
 Stages as committed
 -------------------
