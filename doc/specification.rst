@@ -983,4 +983,8 @@ start load on the falling edge of ``tck`` in           (IEEE 1149.1 loads parall
 Update-IR and Update-DR                                that edge, and the chip needs an enable
                                                        for its TDO pad); DR-T1 for the start's
                                                        ``trst_n`` window
+Lane scheduler: assertions ``no_issue_in_flight`` and  design review DR-5 (no tag issues while it
+``update_after_issue``                                 has a pass in flight); synthesis leaves
+                                                       assertions out, and the lane's netlist is
+                                                       unchanged
 =====================================================  ==========================================
