@@ -26,9 +26,14 @@ module acl_result_fifo
 
   localparam int RING = 3;
 
+  // The ring's words hold action bits 31 to 3 numbered from 0. Sign-off's RTL
+  // comparison numbers the bits of an unpacked array from 0, so words declared
+  // [31:3] would be paired three places off with the netlist's flops.
+  localparam int STORED_WIDTH = ACTION_POLICE_RED_BIT - ACTION_LANE_LO + 1;
+
   logic                             head_valid;
   logic [ACTION_POLICE_RED_BIT:ACTION_LANE_LO] head_action;
-  logic [ACTION_POLICE_RED_BIT:ACTION_LANE_LO] ring_action [RING];
+  logic [STORED_WIDTH-1:0]          ring_action [RING];
   logic [1:0]                       ring_count;
   logic [1:0]                       read_index;
   logic [1:0]                       write_index;
