@@ -987,4 +987,8 @@ Lane scheduler: assertions ``no_issue_in_flight`` and  design review DR-5 (no ta
 ``update_after_issue``                                 has a pass in flight); synthesis leaves
                                                        assertions out, and the lane's netlist is
                                                        unchanged
+Result queues: the ring's three words are declared     sign-off report, rtl check: it read the
+``[28:0]`` and hold action bits 31 to 3; the logic     ring words of ``[31:3]`` as a memory
+is unchanged                                           numbered from 0 and paired every bit three
+                                                       places off with the netlist's flops
 =====================================================  ==========================================
