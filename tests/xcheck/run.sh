@@ -106,8 +106,8 @@ timeout 300 make -s -f tools/xcheck.mk xcheck-sim XCHECK_FILES="$list" XCHECK_LO
 [ -f "$log" ] || fail "the simulator wrote no log (exit $status), see $out/make.log"
 grep '^XCHECK ' "$log"
 
-# Verdict: every probe reported, all passed, and the simulator ended cleanly
-expected=31
+# Verdict: every probe reported (seven a lane, hreadyout, hresp, tdo, tdo_en), all passed, and the simulator ended cleanly
+expected=32
 passed=$(grep -c '^XCHECK PASS ' "$log")
 failed=$(grep -c '^XCHECK FAIL ' "$log")
 lines=$(grep -c '^XCHECK ' "$log")
