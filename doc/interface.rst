@@ -645,6 +645,45 @@ periods. While ``scan_en`` is 1 no memory is accessed. ``scan_out`` is gated
 with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The chain order is
 delivered with the netlists.
 
+**Capture in the RTL.** The RTL has no chains, so a capture cycle there is a
+functional cycle with every clock gate held open. The top has no clock gates,
+and its registers and the frame bus behave as in function. In each lane a
+register behind a gate loads at every ``clk`` edge what it would load with its
+enable at 1:
+
+=============================  ===================================================
+Lane registers                 Value loaded at every ``clk`` edge in capture
+=============================  ===================================================
+ingress queue entries          the pin register, which holds ``desc{i}_data`` of
+                               the edge before, whether ``desc{i}_valid`` was 1
+                               or not
+PROFILE, PASSPROF and the      the configuration data *W*, which is ``hwdata`` of
+rule staging register          the last transfer passed to the core (any word
+                               transfer but ID and STATUS, reads included), or 0
+                               during the post-reset clear
+pass count and profile number  those of the descriptor at the head of the ingress
+of every tag                   queue
+pass index of every tag        0, except at the edge after a pass of that tag ends
+=============================  ===================================================
+
+From the end of the transfer that sets *W*, the ports then show the following.
+
+* Every descriptor is classified with PROFILE = *W*\ [26:0] and PASSPROF =
+  *W*\ [19:0], whatever its profile field, and every pass runs as pass 0 from
+  an empty state.
+* A descriptor leaves after the first pass at which *W*\ [26:24] is 0 or a
+  final rule of pass 0 hits, with the action of that pass. Until then it stays
+  in its lane and holds back the later results of that lane, since results
+  leave in order.
+* A lane classifies the value of ``desc{i}_data`` at the transfer or at some
+  later edge, so a result, and the length that it counts, is defined only
+  while ``desc{i}_data`` keeps one value.
+
+For example, after a write of 0x0100_0000 to CTRL (a pass count of two) no
+descriptor leaves, and a lane stops taking descriptors once its 64 tags and its
+queue are full. A later write of 0 lets them all leave in order, each with the
+action that one pass with PROFILE and PASSPROF at 0 gives.
+
 
 Lane ports (``acl_lane``)
 =========================
