@@ -66,7 +66,8 @@
       "+test=tap",
       "+test=bus",
       "+test=bistfault",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

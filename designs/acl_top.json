@@ -85,7 +85,8 @@
       "+test=tap",
       "+test=bus",
       "+test=bistfault",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",
