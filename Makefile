@@ -21,6 +21,7 @@ help:
 	@echo "make top-picture top-ir                              picture, IR estimate at the taps"
 	@echo "make ci                                              the landing check (.ci/run)"
 	@echo "make signoff                                         both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make antenna-self-test                               the strict antenna check on one good and two bad layouts"
 
 include ci.mk
 include signoff.mk

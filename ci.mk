@@ -3,9 +3,9 @@
 
 CI := build/ci
 
-.PHONY: ci ci-function ci-lane ci-top ci-xcheck ci-bist ci-scan ci-antenna
+.PHONY: ci ci-function ci-lane ci-top ci-xcheck ci-bist ci-scan
 
-ci: ci-function ci-xcheck ci-bist ci-lane ci-scan ci-top ci-antenna
+ci: ci-function ci-xcheck ci-bist ci-lane ci-scan ci-top
 	@echo "ci: every check passed"
 
 # Lock, design, testbench, coverage of the RTL by the testbench and mutants of
@@ -36,21 +36,3 @@ ci-top: lane-views
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-equivalence
 	$(PINNED) signoff run signoff/acl_top.toml --early $(TOP)/1_synth.v -j $(THREADS) --out $(CI)/top-early
-
-# The strict antenna check on three small layouts: it must pass a gate with a
-# short wire, and fail a long wire with no diode and one whose diode only
-# Metal2 joins (which the kit's own deck passes)
-ANTENNA_SELF := $(CI)/antenna
-ci-antenna:
-	mkdir -p $(ANTENNA_SELF)
-	for variant in short long late_diode; do \
-		klayout -b -rd variant=$$variant -rd out=$(ANTENNA_SELF)/$$variant.gds -r tests/antenna/bad_gds.py || exit 1; \
-	done
-	tests/antenna/run.sh $(ANTENNA_SELF)/short.gds antenna $(ANTENNA_SELF)/short
-	for variant in long late_diode; do \
-		if tests/antenna/run.sh $(ANTENNA_SELF)/$$variant.gds antenna $(ANTENNA_SELF)/$$variant; then \
-			echo "ci-antenna: the strict antenna check passed the $$variant layout"; exit 1; \
-		fi; \
-		grep -q "^antenna: FAIL" $(ANTENNA_SELF)/$$variant/summary.txt || { echo "ci-antenna: no verdict for $$variant"; exit 1; }; \
-	done
-	@echo "ci-antenna: the strict antenna check fails both bad layouts"

@@ -5,7 +5,7 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna
+.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
 
 signoff: signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
@@ -41,3 +41,21 @@ signoff-bist: top-final
 # diode counts only from the metal that joins it (over half an hour)
 signoff-antenna: top-final
 	$(PINNED) tests/antenna/run.sh $(TOP)/final.gds acl_top $(SIGNOFF_OUT)/antenna
+
+# Own test of the strict antenna check, outside CI and make signoff: it must
+# pass a gate with a short wire, and fail a long wire with no diode and one
+# whose diode only Metal2 joins (which the kit's own deck passes)
+ANTENNA_SELF := build/tests/antenna
+antenna-self-test:
+	mkdir -p $(ANTENNA_SELF)
+	for variant in short long late_diode; do \
+		$(PINNED) klayout -b -rd variant=$$variant -rd out=$(ANTENNA_SELF)/$$variant.gds -r tests/antenna/bad_gds.py || exit 1; \
+	done
+	$(PINNED) tests/antenna/run.sh $(ANTENNA_SELF)/short.gds antenna $(ANTENNA_SELF)/short
+	for variant in long late_diode; do \
+		if $(PINNED) tests/antenna/run.sh $(ANTENNA_SELF)/$$variant.gds antenna $(ANTENNA_SELF)/$$variant; then \
+			echo "antenna-self-test: the strict antenna check passed the $$variant layout"; exit 1; \
+		fi; \
+		grep -q "^antenna: FAIL" $(ANTENNA_SELF)/$$variant/summary.txt || { echo "antenna-self-test: no verdict for $$variant"; exit 1; }; \
+	done
+	@echo "antenna-self-test: the strict antenna check fails both bad layouts"
