@@ -1,18 +1,52 @@
-# The landing check: function of both levels with coverage, the lane's flow through global
-# placement with its equivalence and constraint checks, and the top's constraints
+# The landing check: function of both levels, the lane's flow through global
+# placement with its checks, and the top's synthesis with its checks
 
 CI := build/ci
 
-.PHONY: ci ci-function ci-lane ci-top ci-xcheck ci-bist ci-scan
+.PHONY: ci ci-function ci-lane-function ci-flow ci-flow-steps ci-lane ci-top ci-xcheck ci-bist ci-scan
 
-ci: ci-function ci-xcheck ci-bist ci-lane ci-scan ci-top
+# CPU groups, carved from the range in CPUS (0-7 gives 0-5, 6 and 7). The
+# top's function checks set the landing check's time, mostly in the mutant
+# check, so they get all CPUs but the last two. The lane's bench spends most of
+# its time in one compiler job and gets one CPU, and the flow with the own
+# checks runs step by step on the last.
+ci_range            = $(subst -, ,$(CPUS))
+ci_first            = $(firstword $(ci_range))
+ci_last             = $(lastword $(ci_range))
+CI_FUNCTION_CPUS    = $(ci_first)-$(shell expr $(ci_last) - 2)
+CI_FUNCTION_THREADS = $(shell expr $(ci_last) - $(ci_first) - 1)
+CI_LANE_CPUS        = $(shell expr $(ci_last) - 1)
+CI_FLOW_CPUS        = $(ci_last)
+CI_FLOW_THREADS     := 1
+
+# The flow's make runs its steps in turn, whatever job slots it inherits
+ifdef CI_SERIAL
+.NOTPARALLEL:
+endif
+
+ci:
+	@test $(words $(ci_range)) -eq 2 && test $(ci_last) -ge $$(($(ci_first) + 3)) \
+		|| { echo "ci: CPUS must be a range of four CPUs or more, such as 0-7, not '$(CPUS)'"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-lane-function ci-flow
 	@echo "ci: every check passed"
 
 # Lock, design, testbench, coverage of the RTL by the testbench and mutants of
 # the top; the lane's bench is the top's
 ci-function:
-	$(PINNED) signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/top-function
-	$(PINNED) signoff run signoff/acl_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/lane-function
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/acl_top.toml --only lock,design,bench,coverage,mutants \
+		-j $(CI_FUNCTION_THREADS) --out $(CI)/top-function
+
+ci-lane-function:
+	taskset -c $(CI_LANE_CPUS) signoff run signoff/acl_lane.toml --only lock,design,bench -j 1 --out $(CI)/lane-function
+
+# Every step of the flow and every simulator run pinned to the flow's CPUs
+ci-flow:
+	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory CI_SERIAL=1 \
+		CPUS=$(CI_FLOW_CPUS) THREADS=$(CI_FLOW_THREADS) XCHECK_THREADS=$(CI_FLOW_THREADS) \
+		BIST_CPUS=$(CI_FLOW_CPUS) BIST_THREADS=$(CI_FLOW_THREADS) SCAN_CPUS=$(CI_FLOW_CPUS) SCAN_THREADS=$(CI_FLOW_THREADS) \
+		ci-flow-steps
+
+ci-flow-steps: ci-lane ci-scan ci-top ci-xcheck ci-bist
 
 # Control outputs known after reset, in four states
 ci-xcheck:

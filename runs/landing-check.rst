@@ -1,0 +1,49 @@
+Landing check time
+==================
+
+The landing check (``make ci`` through ``.ci/run``) aims at 20 minutes. From
+a clean clone of commit ``f24ee63`` with an empty home folder, pinned to eight
+CPUs, it passed in 26.5 minutes (1,590 s). Every step ran after the one before
+it, and the function checks took 83% of that time:
+
+==========================================================  ===========  =============
+Step                                                        Serial, 8    Groups
+==========================================================  ===========  =============
+top: lock, design, bench, coverage, mutants                 979 s        937 s (6 CPUs)
+lane: lock, design, bench                                   333 s        389 s (1 CPU)
+lane synthesis to global placement                          10 s         15 s (1 CPU)
+lane equivalence                                            108 s        225 s
+lane early sign-off                                         34 s         97 s
+lane floorplan and scan check, scan shift                   2 s          2 s
+lane clock tree to views, for the top's synthesis           47 s         85 s
+top synthesis and equivalence                               5 s          6 s
+top early sign-off                                          33 s         99 s
+four-state reset check, BIST with faults                    15 s         23 s
+strict antenna check's own test                             24 s         (left out)
+whole landing check                                         1,590 s      939 s
+==========================================================  ===========  =============
+
+The second column is the run above (8 threads, every step in turn). The third
+is the new ``ci.mk`` on the same commit, where three groups run side by
+side, each pinned to its own CPUs of the range in ``CPUS``: the top's function
+checks on six, the lane's bench on one, and the flow with the own checks on
+the last, step by step. The flow's steps add up to 552 s there, so the
+landing check's time is the top's function checks alone.
+
+Inside those checks the mutant check sets the time. Its proof set-up (about
+5 minutes) and the compile of the mutated bench (4 to 6 minutes) each run as
+a single job, and only the runs of the bench for the 52 mutants and the proofs
+after them spread over the CPUs. Each compile of the bench waits about 5
+minutes on the one C++ file of the testbench's own code, which is also why the
+lane's bench gains nothing from more than one CPU. A longer testbench will
+add to the first group in the same measure, while the other two have about 6
+minutes in hand.
+
+A trial with five CPUs for the top's function checks and two for the flow
+took 1,184 s, because the mutant runs slowed more than the flow gained, so
+the split moved to six, one and one. The strict antenna check's own test,
+which checks the check and not the design, has left the landing check and is
+repeated by ``make antenna-self-test`` (``antenna-self-test.rst``).
+
+What was not run: the split was timed on eight CPUs only, and the landing
+check was not timed on the machine's other seven.
