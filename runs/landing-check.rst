@@ -45,5 +45,16 @@ the split moved to six, one and one. The strict antenna check's own test,
 which checks the check and not the design, has left the landing check and is
 repeated by ``make antenna-self-test`` (``antenna-self-test.rst``).
 
+The same landing check from a clean clone of commit ``8ca812f``, which
+commits this split, passed in 1,205 s (20.1 minutes) on CPUs 7 to 14 with
+an empty home folder. The machine was then busy with other builds, one of
+them pinned to CPUs 0 to 7 for the last eight minutes, and the jobs that run
+alone were slower: the mutated bench compiled in 6.8 minutes against 4.4, and the
+top's function checks took 1,202 s against 937. The lane's bench ended after
+555 s and the flow after 714 s, so the other two groups
+still ended well ahead. A first
+try of that run, while another build ran pinned to the same eight CPUs, took
+1,226 s.
+
 What was not run: the split was timed on eight CPUs only, and the landing
-check was not timed on the machine's other seven.
+check was not timed on the machine's other seven, nor on an idle machine.
