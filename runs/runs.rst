@@ -37,6 +37,8 @@ top       560-um spine, bus low        final        +0.188     0        +0.085  
 top       ECO on sign-off's wires      final        +0.064     0        +0.097  --                0      328,167 um2
 top       flat timing, both levels     final        +0.137     0        +0.069  --                --     --
 top       whole sign-off (sign-off)    final        +0.094     0        +0.087  --                0      335,700 um2
+lane      release run (sign-off)       final        +0.273     0        +0.072  0                 0      335,141 um2
+top       release run (sign-off)       final        +0.149     0        +0.091  --                0      329,270 um2
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
@@ -49,3 +51,8 @@ corner), the rest as extracted. The top's complete whole sign-off run, on commit
 global router's count of gcell edges (lane) or tracks over 115% of the
 adjusted capacity (top; from the rebuild on, horizontal tracks over the
 adjusted capacity in the spine).
+
+The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
+recorded in ``release-e5254fb.rst``. The pictures beside each level's records
+(``place.png``, ``final.png``) are drawn by ``make lane-picture`` and ``make
+top-picture`` from that run's build.

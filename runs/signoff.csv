@@ -18,7 +18,7 @@ acl_top,bench_lane_mpps,16.667
 acl_top,cell_area_um2,335700
 acl_top,core_area_um2,1.48988e+06
 acl_top,die_area_um2,6.2868e+06
-acl_top,excepted_endpoints,986
+acl_top,excepted_endpoints,970
 acl_top,exceptions,20
 acl_top,hold_slack_ns,0.08698
 acl_top,max_delays_ns,7.5
@@ -27,4 +27,4 @@ acl_top,power_mw,137.908
 acl_top,setup_slack_ns,0.093676
 acl_top,synth_cells,9513
 acl_top,timed_endpoints,41027
-acl_top,wire_length_um,4.28201e+06
+acl_top,wire_length_um,4.11432e+06

@@ -26,16 +26,23 @@ same, 64 iterations         route        --         --       --      --         
 560-um spine, bus low       final        +0.188     0        +0.085  --                 0      --           `rebuild.rst`_
 ECO on sign-off's wires     final        +0.064     0        +0.097  --                 0      328,167 um2  `rebuild.rst`_
 flat timing, both levels    final        +0.137     0        +0.069  --                 --     --           `rebuild.rst`_
+capture run, mutants        bench        --         --       --      --                 --     --           `capture-run.rst`_
+rtl check, ring from 0      synthesis    --         --       --      --                 --     --           `rtl-check-recode.rst`_
+release run of e5254fb      final        +0.149     0        +0.091  --                 0      329,270 um2  `release`_
 ==========================  ===========  =========  =======  ======  =================  =====  ===========  ==================
 
 Overflow is the global router's count of tracks over 115% of the adjusted
 capacity, or for the stand-in rows the router's prediction at placement. From
 the rebuild on it is the count of horizontal tracks over the adjusted
-capacity in the spine. The last three rows time the wires with sign-off's
-corner capacitance; the rows before, as extracted.
+capacity in the spine. The three rows before the capture run time the wires
+with sign-off's corner capacitance, the rows before them as extracted, and
+the release run's row is sign-off's own figure.
 
 .. _spine-height.rst: spine-height.rst
 .. _lane-views.rst: lane-views.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _routing.rst: routing.rst
 .. _rebuild.rst: rebuild.rst
+.. _capture-run.rst: capture-run.rst
+.. _rtl-check-recode.rst: rtl-check-recode.rst
+.. _release: ../release-e5254fb.rst
