@@ -2,7 +2,8 @@ Release run of e5254fb
 ======================
 
 ``make -k signoff`` from a clean checkout of ``e5254fb``, with ``build/`` an
-empty folder and ``CPUS=0-7 THREADS=8``. It rebuilt both levels to GDS, ran
+empty folder and ``CPUS=0-7 THREADS=8``. It took 8,882 s (2 hours 28
+minutes) and exited with 2, because the top's sign-off failed its record check. It rebuilt both levels to GDS, ran
 the sign-off command on the lane and then on the top, and then the project's
 own checks on the final netlists and the merged GDS. This is the first build
 of the top with the TAP's ``tdo_en`` and falling-edge updates, and with the
@@ -72,7 +73,7 @@ sign-off ran, with the same results)::
     XCHECK RESULT PASS 32 outputs at 10631.2 ns
     SCAN signoff_lane PASS, SCAN signoff_flat PASS (16 chains, 1,064 to 1,065 flops)
     BIST signoff PASS: 11 cases, 17,967 cycles
-    {{ANTENNA_LINE}}
+    antenna: 31 rules read, 0 markers; antenna: PASS
 
 The four-state check first failed in an earlier build of this commit's
 layout (run1 of ``cca8553``) on its own count alone: it expected 31 outputs

@@ -10,65 +10,65 @@ through exactly two register stages, and holds AHB-Lite configuration, an
 IEEE 1149.1 TAP and March C- BIST of all 19 SRAMs. The lane is hardened once
 and placed four times.
 
-![acl_top routed, with its four lanes](runs/acl_top/final.png)
+![acl_top after routing: the four lanes, the spine's three memories, the two frame-bus stages and the update pipeline's flops among the placed cells, without wires or the supply grid](runs/acl_top/final.png)
 
 ## Targets and results
 
-Figures come from the layout that the scripts of commit `c2e381b` build and
-from the runs named. "Lane sign-off" is the lane's whole sign-off run on its
-current GDS, which passed (`runs/acl_lane/signoff-pass.txt`); "top sign-off"
-is the top's complete whole run on commit `4931e12`
-(`runs/acl_top/signoff-full.rst`, status lines in
-`runs/acl_top/signoff-whole.txt`); "flat" is the project's own flat timing of
-the top with its four lanes (`flow/signoff/run.sh`). `runs/runs.rst` lists the
-runs of both levels.
+Every figure below comes from one `make -k signoff` from a clean checkout of
+commit `e5254fb`, which rebuilt both levels to GDS and ran the sign-off
+command on each and the project's own checks. It took 2 hours 28 minutes on
+8 threads and exited with 2 because of the top's record check alone (report
+excerpts in `runs/release-e5254fb.rst`). "Lane" and "top" are the sign-off command's runs
+of each level, "flat" the project's own flat timing of the top with its four
+lanes (`flow/signoff/run.sh`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.094 ns (capture), +0.231 ns (func); flat +0.137 ns | lane sign-off; top sign-off; flat |
-| hold | ≥ 0 at every corner | lane +0.072 ns; top +0.087 ns; flat +0.069 ns (fast) | lane sign-off; top sign-off; flat |
+| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.149 ns; flat +0.201 ns (capture) | lane; top; flat |
+| hold | ≥ 0 at every corner | lane +0.072 ns; top +0.091 ns; flat +0.069 ns (fast) | lane; top; flat |
 | lane throughput, four-pass 64-byte frames | ≥ 14.9 Mpps | 16.667 Mpps (every lane) | testbench `workload` |
-| BIST of 19 SRAMs | within 25,000 core cycles | 17,958 (testbench); 17,967 on the final netlists | testbench `bist`; BIST check, final netlists |
-| cells per lane (planned 17,000, `INGRESS_DEPTH` 4 to 12) | at most 1.5 × the locked 34,000 | 10,175 at depth 12 | lane sign-off `size` |
-| hold buffers | under 10% of cell area | lane 2.79%, top 1.53% | flat (hold share) |
-| core skew across partitions | ≤ 0.8 ns | 0.085 ns (slow), 0.018 ns (fast) | flat (partition skew) |
-| scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists | scan check, final netlists |
-| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS); top 0.165% (VDD), 0.178% (VSS, 2.13 mV) at 137.9 mW, the lanes at 22.79 mW each | lane sign-off; top sign-off |
-| DRC and LVS | clean | lane 0 DRC markers, LVS clean; top 0 DRC markers (main and extra decks, 862 rules), LVS clean, 0 markers of the strict antenna deck; density not checked (no fill in the block) | lane sign-off; top sign-off; strict antenna check (build/antenna/top) |
-| testbench coverage | 90% of lines and branches | 98.8% lines, 97.7% branches with the `trst_n` sweep (98.7%, 97.1% in the whole run) | partial run of bench, coverage, mutants and gatesim on `e559971` (build/lead/top_sweep) |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | top sign-off `mutants`; the same in build/lead/top_sweep |
+| BIST of 19 SRAMs | within 25,000 core cycles | 17,958 (testbench); 17,967 on the final netlists | testbench `bist`; BIST check |
+| cells per lane (planned 17,000, `INGRESS_DEPTH` 4 to 12) | at most 1.5 × the locked 34,000 | 10,175 at depth 12 | lane `size` |
+| outline at RTL freeze | lane ≤ 1,140,000 um2, top ≤ 6,300,000 um2 | lane 1,130,500 um2, top 6,286,800 um2 | lane and top `goals` |
+| hold buffers | under 10% of cell area | lane 2.79%, top 1.54% | flat (hold share) |
+| core skew across partitions | ≤ 0.8 ns | 0.031 ns (slow), 0.033 ns (fast) | flat (partition skew) |
+| scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists, lane and flat | scan check |
+| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS) at 22.79 mW; top 0.172% (VDD), 0.162% (VSS) at 136.9 mW, the lanes at 22.79 mW each | lane; top |
+| DRC and LVS | clean | lane 0 markers, LVS clean; top 0 markers (862 rules, the kit's main and extra decks on the merged GDS), LVS clean; strict antenna deck 0 markers (31 rules); density not checked (no fill in the block) | lane; top; strict antenna check |
+| testbench coverage | 90% of lines and branches | lane 100% and 100%; top 98.9% lines (1,129 of 1,141), 99.2% branches (518 of 522) | lane; top `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 18 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
 
 ## Status
 
-**Not signed off as a whole.** Both levels are routed to GDS from a clean
-build of the committed scripts, and each has had a whole sign-off run.
+**Not signed off as a whole.** In the release run of `e5254fb` the lane
+(`acl_lane`) ends SIGNOFF PASS with 30 checks. The top (`acl_top`) passes 30
+checks, DRC, LVS and the rtl check among them, and fails only the record
+check: `runs/signoff.csv` still held the figures of the previous top layout,
+and two of them moved (wire length 3.9% down, 970 excepted endpoints against
+986). The file was renewed by a run of those checks with `--record` and
+committed, and the item stays pending until a whole run compares against it.
+Every one of the project's own checks passed in the same run.
 
-- The lane (`acl_lane`) ends SIGNOFF PASS, 30 checks, on its current GDS
-  (`runs/acl_lane/signoff-pass.txt`).
-- The top (`acl_top`) ends SIGNOFF OPEN in a complete whole run on commit
-  `4931e12` (`runs/acl_top/signoff-whole.txt`): 30 checks pass, DRC and LVS
-  among them, and the only open one is the rtl check, which numbers the result
-  queues' bits differently from the netlist. That item is pending with a
-  reason that starts with "tool:" (`signoff/pending`); it failed the same way
-  when run again on its own, and the project's own equivalence proof of the
-  top's netlist against its RTL (`make top-equivalence`) stands in.
-
-The RTL is frozen at commit `89349aa` (see the specification, section RTL
-freeze).
+The RTL was frozen at commit `89349aa`. Three changes followed it, each with
+its reason in the specification (section RTL freeze): the TAP's `tdo_en` and
+its falling-edge updates, the scheduler's in-flight assertions (DR-5), and the
+result queues' ring words numbered from 0 for the rtl check.
 
 Closed:
-- specification, interface, design review (DR-1 to DR-19) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels; its `tap` run sweeps `trst_n` over every `tck` cycle of the BIST start through the TAP;
-- constraints for all five modes at both levels;
-- both levels from floorplan to GDS: the lane's grid and scan, the top's 560-um spine with the frame bus pinned below the memory row (DR-19), the core reset's buffer tree, the clock tree balanced to the lanes, routing with 0 violations and 0 antenna nets, and an ECO on sign-off's corner wires;
-- the project's own checks on the final netlists: flat timing of the top with its lanes in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains (with the chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check and BIST with injected faults;
-- DR-1: the top's IR run carries the lanes' current through their TopMetal1 straps;
-- `make signoff`, which rebuilds both levels to GDS and runs the sign-off command and the own checks; coverage, the top's equivalence proof and the strict antenna check's own test in CI.
+- specification, interface, design review (DR-1 to DR-19, and DR-T1 from the later review of the TAP) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels;
+- the TAP's pad enable `tdo_en` and its loads on the falling edge of `tck` in Update-IR and Update-DR; the testbench checks `tdo_en` in all 16 TAP states and sweeps `trst_n` through the half cycle inside Update-DR (`runs/acl_top/tap-sweep.rst`);
+- DR-5 as assertions in the lane scheduler, seen to fail on a copy without the in-flight mask (`runs/acl_lane/dr5-assertion.rst`);
+- the capture run, which holds every lane's tags with test mode high and catches the clock-gate mutant that survived before (`runs/acl_top/capture-run.rst`);
+- the rtl check of the top, which pairs the result queues' registers with the netlist since their ring words are numbered from 0 (`runs/acl_top/rtl-check-recode.rst`);
+- constraints for all five modes at both levels; both levels from floorplan to GDS;
+- the project's own checks on the final netlists: flat timing in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains at lane level and flat (chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check, BIST with injected faults, and the strict antenna deck on the merged GDS.
 
-- the strict antenna check (`tests/antenna/run.sh`): the kit's antenna deck, derived at run time so that a diode counts only from the metal that joins it; 0 markers on the top's merged GDS, and in CI it passes a short wire and fails a long one and a diode that only Metal2 joins.
-
-Open:
-- the sign-off rtl check of the top, which numbers the result queues' bits differently from the netlist (`signoff/pending`, a row whose reason starts with "tool:");
-- the testbench items listed in `signoff/pending` (DR-5's issue rule seen only at the ports, the half `tck` cycle inside Update-DR that the `trst_n` sweep does not probe, no capture-mode test of the clock gates, the BIST engine's background load that no run can show);
+Open (`signoff/pending`):
+- the top's record check in the release run, described above (`acl_top:record`);
+- the lane's six surviving mutants (4, 8, 12, 13, 101, 104), which pass the lane's limits but have no test yet (`bench_lane_mutant_survivors`);
+- a TAP start flop without its `trst_n` clear, which the `trst_n` sweep passes because the interface allows either outcome from the update edge to 10 ns after it (`bench_tap_update_half_cycle`);
+- the BIST engine's background load, which no run can show (`bench_bist_background_load`, surviving mutant 108 of the top's control draw);
+- CI took 32.7 minutes on a loaded machine with the current testbench, over the 20 minutes aimed at;
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 ## Layout of the repository
@@ -101,17 +101,23 @@ The test command, which CI runs through `.ci/run`, is
 It runs the lock, design, testbench, coverage and mutation checks, the
 four-state reset check, BIST with injected faults, the lane's flow through
 global placement with its equivalence proof, constraint check, floorplan check
-and scan shift, the top's synthesis with its equivalence proof and
-constraint check, and the strict antenna check on three small layouts. From a clean clone of commit `444aae1` it passed in 26.5
-minutes on 7 threads, with an empty home folder (`788b0dc`, before the
-`trst_n` sweep, took 20.4 minutes on 8).
+and scan shift, and the top's synthesis with its equivalence proof and
+constraint check. The top's function checks, the lane's testbench and the rest
+run side by side, each pinned to its own share of the CPUs in `CPUS`. From a
+clean clone of commit `8ca812f` it passed in 20.1 minutes on 8 CPUs with an
+empty home folder (15.7 minutes on a quieter machine, and 26.5 minutes before
+the split, `runs/landing-check.rst`). With the longer `trst_n` sweep and the
+capture run, a clean clone of `d3de19a` passed in 32.7 minutes on 7 CPUs while
+the sign-off run held the other 8, which is over the 20 minutes aimed at.
+`make antenna-self-test` repeats the strict antenna check's own test on three
+small layouts (`runs/antenna-self-test.rst`).
 
-`make signoff` (outside CI, several hours) rebuilds both levels to GDS, runs
-the sign-off command on each, then flat timing, skew and hold share, the
-four-state reset check, the scan shift at lane level and flat and BIST with
-injected faults on the final netlists, and the strict antenna deck on the
-top's GDS; `make -k signoff` goes on past a
-failing step.
+`make signoff` (outside CI) rebuilds both levels to GDS, runs the sign-off
+command on each, then flat timing, skew and hold share, the four-state reset
+check, the scan shift at lane level and flat and BIST with injected faults on
+the final netlists, and the strict antenna deck on the top's GDS; `make -k
+signoff` goes on past a failing step.
 
 `make help` lists the stages of each level (`lane-place`, `lane-route`,
-`top-place` and so on).
+`top-place` and so on), and `make lane-picture top-picture` draws both levels
+after placement and after routing into `build/pictures`.
