@@ -68,7 +68,7 @@ Open (`signoff/pending`):
 - the lane's six surviving mutants (4, 8, 12, 13, 101, 104), which pass the lane's limits but have no test yet (`bench_lane_mutant_survivors`);
 - a TAP start flop without its `trst_n` clear, which the `trst_n` sweep passes because the interface allows either outcome from the update edge to 10 ns after it (`bench_tap_update_half_cycle`);
 - the BIST engine's background load, which no run can show (`bench_bist_background_load`, surviving mutant 108 of the top's control draw);
-- CI took 32.7 minutes on a loaded machine with the current testbench, over the 20 minutes aimed at;
+- CI took 32.7 and 33.3 minutes on 7 CPUs of a loaded machine with the current testbench, over the 20 minutes aimed at;
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 ## Layout of the repository
@@ -108,7 +108,9 @@ clean clone of commit `8ca812f` it passed in 20.1 minutes on 8 CPUs with an
 empty home folder (15.7 minutes on a quieter machine, and 26.5 minutes before
 the split, `runs/landing-check.rst`). With the longer `trst_n` sweep and the
 capture run, a clean clone of `d3de19a` passed in 32.7 minutes on 7 CPUs while
-the sign-off run held the other 8, which is over the 20 minutes aimed at.
+the sign-off run held the other 8, and a clean clone of `d4b9df7` in 33.3
+minutes on the same 7 CPUs. Both are over the 20 minutes aimed at: the top's
+mutants check alone takes about 16 minutes there.
 `make antenna-self-test` repeats the strict antenna check's own test on three
 small layouts (`runs/antenna-self-test.rst`).
 
