@@ -52,7 +52,7 @@ top-scan: $(TOP)/3_scan.odb
 top-place: $(TOP)/4_place.odb
 
 # Synthesis, lanes as black boxes
-$(TOP)/hash/synth: FORCE
+$(TOP)/hash/synth: lane-views FORCE
 	$(call content_hash,$@,$(TOP_RTL) $(TOP_SDC_FILES) $(LANE_TIMING) tools/synth.tcl,$(SYNTH_DONT_USE) $(TOP_SYNTH_LIBS) $(TOP_LEFS))
 
 $(TOP)/1_synth.v: $(TOP)/hash/synth
