@@ -3,14 +3,17 @@ gahnite-acl integration notes
 =============================
 
 gahnite-acl is delivered as one hard block, ``acl_top``, which contains four
-placements of the hard lane ``acl_lane``. The chip team gets both levels'
-GDS, LEF abstracts, Liberty views for the slow and fast corners, netlists,
-SPEF and constraints for the five timing modes, with the scan chain order,
-the TAP instruction codes and the BIST procedure below. The block is IHP
-SG13G2, about 2,681 x 2,262 um with the current lane, with a single supply
-(VDD and VSS, 1.2 V nominal, timed at 1.08 V and 1.32 V). The final size
-follows the lane's outline at RTL freeze, and the LEF abstract gives it.
-Everything seen at its ports is specified in the *gahnite-acl interface*.
+placements of the hard lane ``acl_lane``. The block is IHP SG13G2, 2,681.28 x
+2,344.70 um (6.29 mm2), with a single supply (VDD and VSS, 1.2 V nominal,
+timed at 1.08 V and 1.32 V). Everything seen at its ports is specified in the
+*gahnite-acl interface*. The chip team gets both levels' layout, abstract,
+timing views, netlist, parasitics and constraints, with the scan chain order,
+the TAP instruction codes and the BIST procedure below.
+
+Every measured figure in these notes comes from the release run of
+``e5254fb``, one ``make -k signoff`` from a clean checkout of that commit, which
+rebuilt both levels to GDS, ran the sign-off command on each and then the
+project's own checks on the final netlists.
 
 
 Clocks and resets
@@ -21,8 +24,8 @@ Port        Function                         Shift           Notes
 ==========  ===============================  ==============  ====================================
 ``clk``     7.5 ns (133.3 MHz)               40 ns           core, lanes, frame bus, BIST
 ``hclk``    10 ns (100 MHz)                  40 ns           AHB-Lite, asynchronous to ``clk``
-``tck``     50 ns (20 MHz)                   50 ns           TAP, asynchronous; must stay below
-                                                             half the ``clk`` frequency
+``tck``     50 ns (20 MHz)                   50 ns           TAP, asynchronous, below half the
+                                                             ``clk`` frequency
 ==========  ===============================  ==============  ====================================
 
 In shift, ``clk`` and ``hclk`` must come from the same tester cycle, because
@@ -90,7 +93,7 @@ Edge       Ports                                                   Layer
 north      ``desc0_*`` to ``desc3_*`` (264)                        TopMetal1
 south      ``res0_*`` to ``res3_*``, AHB-Lite, TAP, ``clk``,        TopMetal1
            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
-           ``scan_out`` (269)
+           ``scan_out`` (270)
 west       ``bus_in[527:0]``, below the spine's memory row         Metal3 and Metal5
 east       ``bus_out[527:0]``, below the spine's memory row        Metal3 and Metal5
 =========  ======================================================  ===================
@@ -109,36 +112,72 @@ Power
 =====
 
 The block has one supply, VDD and VSS. The top's grid is on TopMetal2 (east
-to west) and TopMetal1, and the chip connects it at six TopMetal2 taps per
-rail, three on the north edge and three on the south edge, at one sixth, one
-half and five sixths of the die width (about 447, 1,341 and 2,234 um from the
-west edge with the current lane). The block's static IR limit is 2% per
-rail at 1.25 times its peak workload, counted from these taps, with 0.6% kept
-for each lane's own grid and 1.0% for the top's. The drop in the chip's grid
-up to the taps is not part of it. The peak power is estimated at about 168 mW
-(to be measured from the workload run's activity).
+to west) and TopMetal1, and each rail is fed at six TopMetal2 taps, three on
+the north edge and three on the south edge, at one sixth, one half and five
+sixths of the die width. Each tap is a 20 x 20 um TopMetal2 pin on the
+outermost strap of its rail, and the taps are the block's VDD and VSS pins.
+Their centres are these.
+
+======  ====================================  ==========================================
+Rail    From the west edge                    From the south edge
+======  ====================================  ==========================================
+VDD     446.88, 1,340.64 and 2,234.40 um      32.68 um (south taps), 2,289.68 um (north)
+VSS     446.88, 1,340.64 and 2,234.40 um      57.68 um (south taps), 2,314.68 um (north)
+======  ====================================  ==========================================
+
+The block's static IR limit is 2% per rail at 1.25 times its peak workload,
+counted from these taps, which is 1.6% at the peak workload itself. Of that,
+0.6% is kept for each lane's own grid and 1.0% for the top's, because the two
+drops add. The drop in the chip's grid up to the taps is not part of it.
+
+The peak workload is every lane at full rate on four-pass 64-byte frames, with
+counter and policer updates and the frame bus toggling at 50%. The
+testbench's workload run produces it, and sign-off computes the power from
+its activity at the typical corner. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+=========================  ========  ============  ============  ==============
+Level                      Power     IR drop, VDD  IR drop, VSS  Limit at peak
+=========================  ========  ============  ============  ==============
+each lane, own grid        22.79 mW  0.19%         0.23%         0.6%
+top, from the six taps     45.7 mW   0.172%        0.162%        1.0%
+block                      136.9 mW  0.36%         0.39%         1.6%
+=========================  ========  ============  ============  ==============
+
+The power column gives each level's own logic. The top's run counts each lane
+with the 22.79 mW of the lane's own run, so its drop carries the current of
+the whole block, 136.9 mW or about 114 mA per rail at 1.2 V. The lane's run
+is fed at the 48 points of each rail where the top's TopMetal2 crosses the
+lane's straps. The block's drop is the sum of the two levels' drops, which
+is at most 0.49% at 1.25 times the peak workload, against the 2% limit.
 
 
 Scan chains
 ===========
 
 There are 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``, ordered by
-placement and of equal length to within two flops. Chain *k* runs through
-top segment *k* and then segment *k* mod 4 of lane *k* / 4. A lockup latch
+placement. Chain *k* runs through top segment *k* and then segment *k* mod 4
+of lane *k* / 4. The chains hold every flop but the TAP's. A lockup latch
 ends every segment and sits at every change of clock tree inside the block,
-so ``scan_out`` can feed flops on another clock tree directly. A chip element
-that feeds ``scan_in`` from another tree needs its own lockup latch.
-The chains hold all flops except the TAP's. Synthesis gives about 1,065
-flops per chain, 43 us per load at 25 MHz, and the stitched lengths are to be
-measured.
+so ``scan_out`` can feed flops on another clock tree directly.
+
+In the release run the scan check shifted through all 16 chains on the final
+netlists, at lane level and flat, and found each 1,064 or 1,065 flops long
+(0.09% apart). A load at 25 MHz then takes 1,065 x 40 ns = 42.6 us.
 
 In shift, hold ``test_mode`` = 1 and ``scan_en`` = 1, and clock ``clk`` and
 ``hclk`` together at 40 ns. For capture, hold ``test_mode`` = 1 and
 ``scan_en`` = 0, and give ``clk`` and ``hclk`` their functional periods
 (at-speed capture). ``test_mode`` = 1 enables every clock gate and bypasses
 the core reset synchronizer, and no memory is accessed while ``scan_en`` is
-1. The chain order is delivered as a list of flops per chain, from
-``scan_in`` to ``scan_out``, with the netlists.
+1. Every clock edge in shift leaves the scanned registers undefined, so
+``rst_n`` and ``hresetn`` must both be asserted and released before
+functional use.
+
+The chain order comes with the hand-off views as ``scan_chains.tsv``. It has
+one line for each element of a chain in shift order, from ``scan_in`` to
+``scan_out``: the chain, the position, the kind (port, flop, lockup latch or
+lane pin), the instance in the final netlist and the clock.
 
 
 TAP
@@ -147,10 +186,9 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register (Capture-IR
 loads 4'b0101). The block has no boundary register, because all its ports
 are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. ``tdo`` is 0 when the TAP is not shifting, and ``tdo_en`` is 1
-exactly while it shifts, so the chip drives its TDO pad, or the next TAP's
-input, with ``tdo_en`` as the enable. The instruction and the BIST start load
-on the falling edge of ``tck`` in Update-IR and Update-DR.
+register. The instruction and the BIST start load on the falling edge of
+``tck`` in Update-IR and Update-DR. Registers shift least significant bit
+first.
 
 =======  ===============  ==============================================
 Code     Instruction      Data register
@@ -168,36 +206,58 @@ The IDCODE has version 1, part number 0xAC10 and a manufacturer field of 0.
 The chip team may need its own manufacturer code there, which is one
 constant in the RTL package.
 
+``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
+from the falling edge in Shift-IR or Shift-DR to the falling edge in the
+Exit1 state that follows, which is exactly while ``tdo`` carries shifted data.
+``tdo`` is 0 whenever ``tdo_en`` is 0, and ``trst_n`` clears both at once.
+
 
 BIST procedure
 ==============
 
-BIST runs March C- with seven word backgrounds on all 19 SRAMs at once, at
-the functional ``clk`` period, and takes at most 18,000 ``clk`` cycles (135 us
-at 133.3 MHz).
+BIST runs March C- on all 19 SRAMs at once through their BIST ports, at the
+functional ``clk`` period, with seven word backgrounds for each word width.
+Done is set at most 18,000 ``clk`` cycles (135 us at 133.3 MHz) after the
+start reaches the core. In the release run the testbench's BIST run took
+17,958 cycles. The BIST check on the final netlists took at most 17,967
+cycles over its 11 cases, counted up to the read that showed done. Its cases
+start BIST from the TAP and from AHB-Lite, with no fault and with stuck-at
+faults forced into macros of both kinds, and read the report over both ports.
+
+Before a start from either side:
 
 1. Hold ``test_mode`` = 0 and ``scan_en`` = 0, and run ``clk`` at 7.5 ns.
 2. Reset the core (``rst_n`` low for at least 16 ``clk`` and 6 ``hclk``
-   cycles), and reset the TAP (``trst_n`` low for 2 ``tck`` cycles, or five
-   ``tck`` cycles with TMS at 1).
-3. Load the instruction 4'b1000 (BIST_CTRL), shifting 0, 0, 0, 1 from least
-   significant bit, and pass Update-IR.
-4. Shift a 1 into the data register and pass Update-DR. BIST starts within a
-   few ``clk`` cycles.
-5. Wait at least 18,000 ``clk`` cycles, for example 2,700 ``tck`` cycles in
-   Run-Test/Idle at 20 MHz.
-6. Load the instruction 4'b1001 (BIST_STATUS), capture, and shift out 32
-   bits, least significant first.
-7. Bit 1 (done) must be 1. Bit 2 is fail, bits [12:8] give the lowest-numbered
-   failing macro and bits [23:16] its first failing address. A pass reads
-   0x0000_0002. For example, 0x003C_1106 means that macro 17 (token levels)
-   failed first at address 0x3C.
-8. Reset the core before any traffic, because the memories hold test
-   patterns.
+   cycles) and release it. A start while the core is in reset starts nothing.
+   A start during the post-reset clear is taken and ends the clear.
 
-The same test can be started over AHB-Lite by writing 1 to BIST_CTRL
-(0x000C) and polling BIST_STATUS (0x0010). A start while BIST has already
-run since the last core reset is ignored.
+From the TAP:
+
+1. Reset the TAP (``trst_n`` low for 2 ``tck`` cycles, or five ``tck``
+   cycles with TMS at 1).
+2. Load the instruction 4'b1000 (BIST_CTRL), shifting 0, 0, 0, 1, and pass
+   Update-IR.
+3. Shift a 1 into the data register and pass Update-DR. BIST starts a few
+   ``clk`` cycles after the falling edge of ``tck`` in Update-DR.
+4. Wait at least 18,000 ``clk`` cycles, for example 2,800 ``tck`` cycles
+   (140 us) in Run-Test/Idle at 20 MHz.
+5. Load the instruction 4'b1001 (BIST_STATUS), shifting 1, 0, 0, 1, then
+   capture and shift out 32 bits. If done is still 0, capture again.
+
+From AHB-Lite:
+
+1. Write 1 to BIST_CTRL (0x000C).
+2. Read BIST_STATUS (0x0010) until bit 1 (done) is 1. STATUS (0x0004) also
+   shows running, done and fail, in bits 2 to 4.
+
+In the report, bit 1 (done) must be 1. Bit 2 is fail, bits [12:8] give the
+lowest-numbered failing macro and bits [23:16] its first failing address in
+test order. A pass reads 0x0000_0002. For example, 0x003C_1106 means that
+macro 17 (token levels) failed first at address 0x3C.
+
+After BIST the core must be reset before any traffic, because the memories
+hold test patterns. Until then every memory access over AHB-Lite gets ERROR,
+and a second start from either side is ignored.
 
 ============  ================================================  ================
 Macro         Memory                                            Wrapper instance
@@ -215,24 +275,31 @@ Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
 0 to 63.
 
 
-Not yet delivered
-=================
+Sign-off
+========
 
-The RTL and the testbench are written. Both levels have been synthesized and
-placed in trial runs (the lane trial placement and the top trial placement,
-the top with the abstract of an earlier lane), but no routed layout or
-sign-off run exists yet. The following are therefore not yet delivered, and
-every figure marked "to be measured" in the specification comes from a run
-that is still to be made:
+In the release run the lane ended SIGNOFF PASS with 30 checks. The top passed
+30 checks, among them timing in all five modes, DRC, LVS, equivalence and IR
+drop, and failed only the record check. That check compares the run's main
+figures with those recorded for the previous top layout, and the rebuilt top
+has 3.9% less wire and 970 endpoints under timing exceptions against 986.
+The recorded figures have been renewed since, but no whole run of the top has
+compared against them, so the block is not yet signed off as a whole.
 
-* GDS, LEF, Liberty, netlists, SPEF and the per-mode constraints of both
-  levels, and the scan chain order.
-* The final lane outline, fixed at RTL freeze (the current one, 1,300.32 x
-  869.40 um, follows the lane's first synthesis), and the die size that
-  follows from it.
-* Timing in the five modes at both corners, per level and flat, including the
-  slack of ``desc_ready`` of lanes 2 and 3 and the skew between the lane and
-  top clock trees.
-* Static IR drop of both levels, the hold-buffer share, the chain lengths and
-  the measured lane rate.
-* BIST and scan shift on the final netlist.
+=============================  ==========  ==========  ===================
+Figure                         Lane        Top         Flat
+=============================  ==========  ==========  ===================
+setup slack, slow corner       +0.273 ns   +0.149 ns   +0.201 ns (capture)
+hold slack                     +0.072 ns   +0.091 ns   +0.069 ns (fast)
+=============================  ==========  ==========  ===================
+
+Lane and top are the sign-off command's runs of each level, in all five modes
+at the slow, typical and fast corners, and the top's run times the lanes by
+their Liberty views. Flat is the project's own timing of the top with the
+four lanes' netlists and parasitics, in all five modes at the slow and fast
+corners. The same run measured 0.031 ns (slow) and 0.033 ns (fast) of core
+skew between lane and top registers, against 0.8 ns, and hold buffers of
+2.79% of cell area in the lane and 1.54% in the top, against 10%. DRC found 0
+markers and LVS passed at both levels, with the kit's SRAMs as black boxes,
+and the strict antenna deck found 0 markers on the top's merged GDS. Metal
+density was not checked.
