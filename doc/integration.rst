@@ -303,3 +303,48 @@ skew between lane and top registers, against 0.8 ns, and hold buffers of
 markers and LVS passed at both levels, with the kit's SRAMs as black boxes,
 and the strict antenna deck found 0 markers on the top's merged GDS. Metal
 density was not checked.
+
+
+Hand-off views
+==============
+
+The views are built from the final layouts of a sign-off build and are not
+kept in the repository::
+
+    make signoff
+    make handoff
+
+``make signoff`` rebuilds both levels from the checkout and runs their
+sign-off, and ``make handoff`` then writes the views of each level into
+``build/handoff/acl_lane`` and ``build/handoff/acl_top``.
+
+===================================  ===================================================
+File                                 Contents
+===================================  ===================================================
+GDS                                  the final layout, which at the top is merged with
+                                     its four lanes and holds the whole block
+LEF                                  the abstract, with outline, pins, obstructions and
+                                     the supply pins
+Liberty, slow, typical and fast      the timing view at each corner
+Verilog                              the final netlist, with the scan chains stitched
+SPEF, slow and fast                  the parasitics of the final layout
+SDC of each mode                     ``func``, ``shift``, ``capture``, ``bist`` and ``tap``
+``scan_chains.tsv``                  the scan chain order (see Scan chains)
+manifest                             every file with its sha256 checksum, and the commit
+                                     that it was built from
+===================================  ===================================================
+
+The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
+(1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the
+SRAMs). Each Liberty view is written in a session of its own, with
+only its corner loaded, so that a fast view never takes the slow corner's
+clock to output. It is written from an SDC without the ports' driving cells,
+because the chip's own drivers would otherwise be counted twice. Each SDC is
+self-contained. It sources no other file, and its port budgets are resolved
+to fixed delays. The top's netlist instantiates
+``acl_lane`` as a cell, whose own views are those in the lane's folder.
+
+The target then reads its views back. In a fresh session it loads the top's
+LEF, Liberty and netlist and compares the slack that the Liberty view gives
+at every port with that of the flat timing, and it fails if any port differs
+by more than 20 ps. Its result is in the record of the hand-off run.
