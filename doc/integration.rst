@@ -159,7 +159,8 @@ There are 16 chains, each from ``scan_in[k]`` to ``scan_out[k]``, ordered by
 placement. Chain *k* runs through top segment *k* and then segment *k* mod 4
 of lane *k* / 4. The chains hold every flop but the TAP's. A lockup latch
 ends every segment and sits at every change of clock tree inside the block,
-so ``scan_out`` can feed flops on another clock tree directly.
+so ``scan_out`` can feed flops on another clock tree directly. ``scan_in``
+is not latched (see What the chip adds).
 
 In the release run the scan check shifted through all 16 chains on the final
 netlists, at lane level and flat, and found each 1,064 or 1,065 flops long
@@ -348,3 +349,30 @@ The target then reads its views back. In a fresh session it loads the top's
 LEF, Liberty and netlist and compares the slack that the Liberty view gives
 at every port with that of the flat timing, and it fails if any port differs
 by more than 20 ps. Its result is in the record of the hand-off run.
+
+
+What the chip adds
+==================
+
+**Metal fill.** The block has no fill at either level, and sign-off did not
+check metal density. The chip's fill must cover the block's area and meet
+the kit's density rules there. The SPEF and Liberty views are of the layout
+without fill.
+
+**The TDO pad.** The chip drives its TDO pad with ``tdo`` as data and
+``tdo_en`` as the output enable, so the pad drives only while the TAP shifts.
+Both change on the falling edge of ``tck``, within the TAP's 20 ns budget.
+Where the block's TAP is chained to another TAP inside the chip, ``tdo``
+feeds that TAP's TDI directly.
+
+**A lockup latch ahead of scan_in.** Each ``scan_in[k]`` reaches the first
+flop of chain *k* with no latch between them, and ``scan_chains.tsv`` gives
+that flop's clock. Where the chip
+element that feeds it is on another clock tree, the chip must put a lockup
+latch between them, clocked by that element's clock and transparent while
+it is low, as the block's own ``sg13g2_dllrq_1`` latches are.
+
+**Six supply taps a rail.** The chip's grid must reach all six VDD and all
+six VSS taps (see Power), because the block's grid and its IR figures count
+on current from each of them. The drop in the chip's grid up to the taps adds
+to the block's.
