@@ -24,9 +24,8 @@ Lane
 
 A descriptor enters a lane on ``desc_valid``/``desc_ready`` and waits in the
 ingress queue (``INGRESS_DEPTH`` entries, 8 planned, 4 to 12 accepted). We
-build 12, because synthesis of the lane gives 9,126, 9,670 and 10,179 cells at
-4, 8 and 12 entries, and 12 comes nearest the planned 17,000 cells. From
-there it is written into the descriptor memory at the tail of a ring of 64
+build 12, the most that is accepted, because the lane stays well under the
+17,000 cells estimated even then (see Size). From there it is written into the descriptor memory at the tail of a ring of 64
 tags, which allocates its tag. The pass scheduler then issues the tag's passes
 one at a time, interleaved with those of other tags, through one pass
 pipeline. When the last pass has written the final action, the tag retires at
@@ -626,6 +625,69 @@ asserted and released. The chain order measured on the final netlists is
 holds it.
 
 
+Size
+====
+
+The requirements estimated 17,000 cells in each lane and 12,000 in the top's
+own logic, about 80,000 in all, and 29,000 unique. The design is far
+smaller. The counts below are of standard cells, without the macros, and
+come from the release run of ``e5254fb``: synthesis as sign-off counts it,
+and the cell area of the final layouts.
+
+========================  ========  =========  ===============
+Level                     Estimate  Synthesis  Final cell area
+========================  ========  =========  ===============
+lane, 12 ingress entries  17,000    10,175     335,141 um2
+top's own logic           12,000    9,440      329,270 um2
+block                     80,000    50,140     1,669,834 um2
+========================  ========  =========  ===============
+
+The lane counted the same 10,175 in its earlier whole sign-off runs, and the
+top counted 9,513 in the whole sign-off run of ``4931e12``, before the
+changes after the freeze. So each lane is about 10,200 cells, the
+top's own logic about 9,500 and the block about 50,000, with 19,615 unique.
+The records of the release run give the final layouts' cell area but not
+their cell count, which the clock trees, repair buffers and hold cells raise
+above the synthesis count.
+
+The requirements do not break the estimates down, but two things show where
+they and the design part. The first is the size of a cell. The plan sizes a
+lane for about 300,000 um2 of cells after scan, which at 17,000 cells
+is 17.6 um2 a cell. The lane's synthesis takes 289,490 um2 after the scan swap
+(see Lane outline), about 28 um2 a cell, because its 3,472 flops, all scan
+flops after the swap, are a third of its cells. So the area came out near
+the estimate and the count did not.
+
+The second is how much of the function the design keeps in its macros or
+shares between users:
+
+* The wide stores are macros. The descriptors and partial
+  states of a lane's 64 tags, its 512 rules, and the top's 768 words of
+  counters, token levels and policer configuration are all SRAM words. A tag
+  keeps only its pass index, pass count and profile number (10 bits) and a
+  few flags in flops.
+* The datapaths are narrow. A rule stores 32 key bits, because the bucket
+  implies the low key byte, so each way compares 32 key bits, and a rule's
+  action fragment is 24 bits.
+* One pipeline serves many users. One pass pipeline, with one key select, one
+  hash and the two compares, serves every pass of every tag in a lane. One
+  update pipeline, whose U3 holds the only counter add, token subtract and
+  refill of the block, serves four lanes, the refill engine and
+  configuration.
+* Control and test logic is shared. One set of configuration registers
+  drives the ``cfg_*`` ports of all four lanes, and one staging register
+  serves every rule write of a lane. A lane has one BIST engine for its four
+  macros, and the top's engine drives its three macros through one set of
+  BIST pins. The TAP has no boundary register, and the bus stages have no
+  clock gate, enable or reset.
+
+Where the design is larger than the plan, it is within what the requirements
+accept: 12 ingress entries against 8, and a seventh word background in the
+top's BIST engine (see Memory BIST). No logic is added to reach the
+estimated size, and the lane's outline was derived from the synthesized cell
+area, not from the estimate.
+
+
 Floorplan
 =========
 
@@ -647,8 +709,9 @@ top)
 The lane's macros total 287,339 um2. With a cell area A (um2), the lane's core
 area is (A + 287,339) / 0.52 and its width is the square root of 1.5 times
 that. The plan's 300,000 um2 of cells gave about 1,302 x 868 um. The lane's
-synthesis at 12 ingress entries (measured, lane trial placement) has 10,179
-cells and 3,472 flops in 238,400 um2, and the scan flops that replace the
+synthesis at 12 ingress entries has 10,175 cells besides its macros (release
+run of ``e5254fb``) and 3,472 flops in 238,400 um2 (lane trial placement),
+and the scan flops that replace the
 flops add 51,090 um2, so A is 289,490 um2 and the core needs 1,109,300 um2.
 We round it to whole rows (3.78 um) and sites (0.48 um): 228 rows by 2,693
 sites, a core of 1,292.64 x 861.84 um at 51.8%. A margin of one row and eight
