@@ -162,8 +162,8 @@ slot, so frames of one to three passes run at one per three slots, 22.2 Mpps.
 Eight-pass frames run at 8.3 Mpps, which covers line rate for frames of 130
 bytes and longer. A tag needs 10 cycles per pass, so five active tags keep
 the pipeline full, and the rest of the 64 tags cover the retire and result
-latency. The testbench's sustained workload run measures the slowest lane's
-rate (to be measured).
+latency. The testbench's sustained workload run measures the slowest lane at
+16.667 Mpps (release run of ``e5254fb``), the full rate of four-pass frames.
 
 
 Act port and configuration
@@ -519,8 +519,10 @@ lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
 lane 0 or 1 on TopMetal1 (about 1.45 mm with the 560-um spine, plus a short
 jog in the spine) and must reach the north port 3.0 ns before the edge. The
 whole path was estimated at 6.9 of 7.5 ns with a 350-um spine, and the
-taller spine adds 130 um of wire to it, so its measured slack from the flat
-timing run decides (to be measured).
+taller spine adds 130 um of wire to it. The flat timing of the release run
+of ``e5254fb`` meets every path in all five modes, with +0.201 ns of setup
+slack at the worst (capture mode, slow corner), so this path has at least
+that much. Its own slack is not in the run's record.
 
 The read paths from the macros are 5.22 ns (5.32 ns for the two-port macros)
 of clock-to-output into the pin registers, which leaves about 2 ns for the
@@ -620,9 +622,10 @@ changes after the falling edge of ``clk``, as the end latch does.
 Every ``clk`` or ``hclk`` edge with ``scan_en`` high shifts the chains, so
 the state of every scanned register is undefined after it. The design is in
 a known state again only after both ``rst_n`` and ``hresetn`` have been
-asserted and released. The chain order measured on the final netlists is
-1,064 or 1,065 flops a chain (0.09%), and ``runs/acl_top/scan_chains.tsv``
-holds it.
+asserted and released. In the release run of ``e5254fb`` the scan check
+shifted through every chain of the final netlists and found each 1,064 or
+1,065 flops long (0.09% apart). The chain order comes with the hand-off views
+(*gahnite-acl integration notes*, Scan chains).
 
 
 Size
@@ -860,7 +863,7 @@ which leaves about 336 per lane and 672 per row of two lanes.
 Crossing                                                       Signals  Share
 =============================================================  =======  ==========
 north row: descriptors of all four lanes (4 x 66)              264      39% of 672
-south row: results (136), AHB-Lite (92), TAP (5), ``clk`` and  269      40% of 672
+south row: results (136), AHB-Lite (92), TAP (6), ``clk`` and  270      40% of 672
 ``rst_n`` (2), test (34)
 =============================================================  =======  ==========
 
@@ -963,7 +966,12 @@ from rail to strap 0.14 mV. With the macros' feeds and local peaks of three
 times the average we expect about 1 mV, 0.1% against the lane's 0.6%.
 
 The IR runs of both levels use the activity of the testbench's workload run,
-with six taps per rail at the top (to be measured).
+and the top's run is fed at its six taps per rail. In the release run of
+``e5254fb`` sign-off computed 22.79 mW for each lane and 136.9 mW for the
+block at the typical corner, the lanes included, against the 32.8 mW and
+168 mW estimated above at the slow corner. The drops were 0.19% (VDD) and
+0.23% (VSS) in the lane, against its 0.6%, and 0.172% and 0.162% at the top,
+against its 1.0% and well under the 0.75% of the hand estimate.
 
 
 Hold buffers
@@ -993,8 +1001,10 @@ Shares are of 300,000 um2 per lane and 210,000 um2 in the top, with 1.5 cells
 per macro endpoint. If the lane and top trees were 0.8 ns apart, as far as the
 requirements allow, every boundary net in the late direction would need about
 three delay cells, some 24,000 um2 in the top (11% of its cells). That is why
-we balance the trees to 0.25 ns. The figures after the router's repair are to
-be measured.
+we balance the trees to 0.25 ns. After the router's repair the release run of
+``e5254fb`` measured hold buffers of 2.79% of cell area in the lane and 1.54%
+in the top, with 0.031 ns (slow) and 0.033 ns (fast) of skew between lane and
+top registers.
 
 
 Hazards settled
