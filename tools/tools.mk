@@ -36,6 +36,13 @@ ALLOW_ROUTER_RULES      := DRT-9890
 ALLOW_CASE_AT_BLOCKS    := STA-3793
 ALLOW_BLOCK_VIEWS_TWICE := STA-9719
 ALLOW_BLOCK_NO_GATES    := ANT-9312
+# Hand-off views: a timing model leaves out the crossings' exceptions between
+# clocks (LPN-0006), and a mode's view gives no arc to a pin that the mode
+# holds or the design ties, such as test_mode in function (STA-9716). The
+# read-back fails a port that flat timing times and a view does not, or times
+# more than 20 ps apart, as the one port path under such an exception is.
+ALLOW_VIEW_EXCEPTIONS   := LPN-0006
+ALLOW_VIEW_OPEN_PINS    := STA-9716
 
 # The layout tool's tree builder spends skew on timing unless it is bounded.
 # Unbounded, one lane tree came out with 0.92 ns of skew and missed setup.
