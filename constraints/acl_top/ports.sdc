@@ -1,6 +1,10 @@
 # acl_top port drivers, loads and budgets
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The timing views for the chip are written without drivers, which would
+# otherwise be counted into every arc of the view and again at the chip
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [get_ports *]
 
 # Budgets outside the block, in ns
