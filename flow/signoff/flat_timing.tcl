@@ -172,6 +172,64 @@ foreach partition [concat top $lanes] {
 }
 close $partitions
 
+# Worst slack at each port, and the registers that its budget counts from,
+# for the check of the top's timing views against flat timing. Each worst
+# path's clock pessimism is kept too: a view has no clock path to share with
+# the reference register, so that credit goes with the budget.
+set constraints_file [file join $out $scene.sdc]
+write_sdc -digits 6 $constraints_file
+set file [open $constraints_file r]
+set written [split [read $file] \n]
+close $file
+set clock_ports {}
+set references {}
+foreach line $written {
+    if {[regexp {^create_clock .*\[get_ports \{([^\}]+)\}\]$} $line -> source]} {
+        lappend clock_ports $source
+    }
+    if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            fail "$clock counts its budgets from two registers, [dict get $references $clock] and $pin"
+        }
+        dict set references $clock $pin
+    }
+}
+set table [open [file join $out $scene.references.tsv] w]
+puts $table [join {clock pin early late} \t]
+dict for {clock pin} $references {
+    set reference [get_pins $pin]
+    puts $table [join [list $clock $pin [format %.6f [get_property $reference arrival_min_rise]] \
+        [format %.6f [get_property $reference arrival_max_rise]]] \t]
+}
+close $table
+
+proc slack_text {value} {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return "-"
+    }
+    return [format %.6f $value]
+}
+proc worst_crpr {port side} {
+    set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set ends [find_timing_paths $from $port -path_delay $side -group_path_count 1]
+    if {![llength $ends]} {
+        return "-"
+    }
+    return [format %.6f [expr {[[lindex $ends 0] check_crpr] * 1e9}]]
+}
+set table [open [file join $out $scene.ports.tsv] w]
+puts $table [join {port direction setup_slack hold_slack setup_crpr hold_crpr} \t]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} {
+        continue
+    }
+    puts $table [join [list $name [get_property $port direction] \
+        [slack_text [get_property $port slack_max]] [slack_text [get_property $port slack_min]] \
+        [worst_crpr $port max] [worst_crpr $port min]] \t]
+}
+close $table
+
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $out $scene.setup.rpt]
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
