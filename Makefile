@@ -22,7 +22,7 @@ help:
 	@echo "make ci                                              the landing check (.ci/run)"
 	@echo "make signoff                                         both levels rebuilt to GDS, signed off, and the own checks"
 	@echo "make antenna-self-test                               the strict antenna check on one good and two bad layouts"
-	@echo "make handoff HANDOFF_FROM=BUILD                      hand-off folders of both levels from a sign-off build"
+	@echo "make handoff handoff-check HANDOFF_FROM=BUILD        hand-off folders of both levels, and their read-back"
 
 include ci.mk
 include signoff.mk
