@@ -27,7 +27,7 @@ TOP_HANDOFF    := acl_top.gds acl_top.lef acl_top.v $(foreach view,$(call mode_c
 	$(foreach corner,slow fast,acl_top_$(corner).spef) $(foreach view,$(call mode_corners,slow fast),acl_top_$(view).sdc) \
 	scan_chains.tsv
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-self-test
 handoff: $(OUT_LANE)/manifest.tsv $(OUT_TOP)/manifest.tsv
 	@echo "handoff: $(words $(LANE_HANDOFF)) files in $(OUT_LANE), $(words $(TOP_HANDOFF)) in $(OUT_TOP)"
 
@@ -256,3 +256,7 @@ $(VIEWS_TOP): $(CHECK_TOP)/views_%.tsv: $(OUT_TOP)/acl_top_%.sdc $(OUT_TOP)/acl_
 		"$(call mode_of,$*) $(call corner_of,$*)" $@.tmp; status=$$?; column -t -s '	' $@.tmp; exit $$status
 	mv $@.tmp $@
 
+# Own test of the read-back: each fault that it must catch, one at a time
+handoff-self-test:
+	flow/handoff/self_test.sh $(HANDOFF) $(HANDOFF_FLAT) build/handoff-self-test \
+		HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_WORK=$(HANDOFF_WORK) CPUS=$(CPUS) THREADS=$(THREADS)
