@@ -55,4 +55,6 @@ adjusted capacity in the spine).
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``. The pictures beside each level's records
 (``place.png``, ``final.png``) are drawn by ``make lane-picture`` and ``make
-top-picture`` from that run's build.
+top-picture`` from that run's build. The hand-off folders of both levels,
+built by ``make handoff`` from the release clone's databases, and their
+read-back are recorded in ``handoff.rst``.
