@@ -678,6 +678,9 @@ From the end of the transfer that sets *W*, the ports then show the following.
 * A lane classifies the value of ``desc{i}_data`` at the transfer or at some
   later edge, so a result, and the length that it counts, is defined only
   while ``desc{i}_data`` keeps one value.
+* A write to the high word of a rule entry writes its data *W* into both
+  words of the entry, because the staging register holds *W* by the time the
+  entry is written. Reads of the RULE window return the table as in function.
 
 For example, after a write of 0x0100_0000 to CTRL (a pass count of two) no
 descriptor leaves, and a lane stops taking descriptors once its 64 tags and its
