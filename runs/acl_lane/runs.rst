@@ -22,7 +22,9 @@ The last two rows are sign-off's own figures; the others are the flow's.
 How the abstract and timing views for the top are made is in `views.rst`_,
 and the whole sign-off run in `signoff-full.rst`_. The scheduler's in-flight
 assertion, with the bench runs that pass it and a faulty copy that fails it,
-is in `dr5-assertion.rst`_.
+is in `dr5-assertion.rst`_. The tests written for the mutants that the lane's
+mutants check left alive, and why five of them have no outcome at the ports,
+are in `mutant-tests.rst`_.
 
 .. _scan-out-gate.rst: scan-out-gate.rst
 .. _clock-tree.rst: clock-tree.rst
@@ -32,6 +34,7 @@ is in `dr5-assertion.rst`_.
 .. _views.rst: views.rst
 .. _signoff-full.rst: signoff-full.rst
 .. _dr5-assertion.rst: dr5-assertion.rst
+.. _mutant-tests.rst: mutant-tests.rst
 
 Stages as committed
 -------------------
