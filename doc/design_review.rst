@@ -300,7 +300,9 @@ the plan in the same way, and one fault was found.
        falling edge in Update-DR, and give the ``trst_n`` positions around it:
        before the edge nothing starts, more than 10 ns after it BIST starts,
        and in between either outcome is allowed. The sweep's update reference
-       moves to the falling edge.
+       moves to the falling edge. The window is now narrowed to the first
+       rising edge of ``clk`` more than 1.25 ns after the update, with
+       1.25 ns on each side (*gahnite-acl interface*, Test access port).
      - Testbench ``tap``: the ``trst_n`` sweep with points through the second
        half of Update-DR, and ``tdo_en`` checked in every TAP state that the
        runs pass through.

@@ -593,17 +593,34 @@ IDCODE is 0x1AC1_0001 (version 1, part number 0xAC10, manufacturer field 0,
 bit 0 = 1). The BIST start register captures 0. Update-DR with a 1 in it
 starts BIST, under the same rules as a write to BIST_CTRL, with a start pulse
 that rises at the falling edge of ``tck`` in Update-DR and lasts one ``tck``
-cycle. A start that arrives while the core is in reset starts nothing. For a
-``trst_n`` around the update:
+cycle. A start that arrives while the core is in reset starts nothing.
 
-============================================================  ==================
-``trst_n`` asserted                                            BIST
-============================================================  ==================
-before the falling edge of ``tck`` in Update-DR               does not start
-from that edge to 10 ns after it                               may start or not
-more than 10 ns after that edge                                starts and runs to
-                                                               the end
-============================================================  ==================
+A ``trst_n`` close to the update is judged against the core clock. The update
+is the falling edge of ``tck`` in Update-DR, and the sampling edge is the
+first rising edge of ``clk`` more than 1.25 ns after the update. Unless a
+reset has cleared the pulse by then, the core takes it at the sampling edge,
+and from then on a TAP reset no longer reaches the start. A rising edge of ``clk`` within 1.25 ns of
+the update, before or after it, may take the pulse as well (an early edge).
+Times are at the pins, and the 1.25 ns are the margin for the cells' delays
+between the pins and the flops inside. With the core out of reset:
+
+=====================================================  ===========================
+``trst_n`` asserted                                    BIST
+=====================================================  ===========================
+more than 1.25 ns before the update                    does not start
+more than 1.25 ns before the sampling edge, when       does not start
+there is no early edge
+more than 1.25 ns after the sampling edge              starts and runs to the end
+at any other time                                      starts and runs to the
+                                                       end, or does not start
+=====================================================  ===========================
+
+A cancelled start leaves STATUS and BIST_STATUS idle and the memories open. For example, with the update 4 ns after a rising edge of
+``clk`` at the 7.5 ns period, the sampling edge comes 3.5 ns after the update
+and there is no early edge. A ``trst_n`` less than 2.25 ns after the update
+then cancels the start, and one more than 4.75 ns after it lets BIST run. The
+sampling edge is at most one core period and 1.25 ns after the update, so at
+7.5 ns no ``trst_n`` more than 10 ns after the update stops BIST.
 
 BIST_STATUS captures a synchronized copy of the AHB register of the same name,
 with the same layout, and its Update-DR does nothing. Registers shift least

@@ -334,14 +334,27 @@ first sample that shows it high, so the pulse is taken once. At 50 ns it spans
 six core cycles, which is why ``tck`` must stay below half the core
 frequency. A ``trst_n`` clears the pulse at once. One that is asserted before
 the falling edge in Update-DR starts nothing, because the TAP leaves Update-DR
-before the pulse can rise. Once the first synchronizer flop has taken the pulse,
-the start is in the core, and a TAP reset no longer stops BIST. That is certain
-for a ``trst_n`` asserted more than 10 ns after the falling edge (one core
-period and the cells' delays). Between the edge and those 10 ns either outcome
-is correct. The core synchronizer counts as "seen" while the core is in reset
-and until it holds a sample taken after the release, so a pulse that overlaps
-the end of a core reset starts nothing. A core reset after the start was taken
-ends BIST, as at any other time.
+before the pulse can rise. One asserted after that edge cancels the start if
+it clears the pulse before a rising edge of ``clk`` has loaded it into the
+synchronizer's first flop. Once that flop holds the pulse, the start is in the
+core, and a TAP reset no longer stops BIST. So the outcome turns on the first
+rising edge of ``clk`` to reach that flop after the pulse has reached it.
+
+Seen from the pins, each of the two races has its own pair of paths. At the
+update, ``tck`` to the start flop runs against ``trst_n`` to its clear. At
+the sampling edge, the pulse's edge from ``tck`` or ``trst_n`` through the
+start flop into the synchronizer runs against ``clk`` to it. The interface
+document allows 1.25 ns for each, on either side of the update and of the
+sampling edge, the first rising edge of ``clk`` at the pin more than 1.25 ns
+after the update (Test access port). The layout must keep each difference,
+with the synchronizer's setup and hold, within that margin. At 7.5 ns the
+sampling edge comes at most 8.75 ns after the update, well inside a pulse that
+lasts more than two core periods.
+
+The core synchronizer counts as "seen" while the core is in reset and until it
+holds a sample taken after the release, so a pulse that overlaps the end of a
+core reset starts nothing. A core reset after the start was taken ends BIST,
+as at any other time.
 
 BIST_STATUS captures a synchronized copy of the controller's status word. The
 controller writes the report into that word some cycles before it sets done
