@@ -304,8 +304,8 @@ the plan in the same way, and one fault was found.
        rising edge of ``clk`` more than 1.25 ns after the update, with
        1.25 ns on each side (*gahnite-acl interface*, Test access port).
      - Testbench ``tap``: the ``trst_n`` sweep with points through the second
-       half of Update-DR, and ``tdo_en`` checked in every TAP state that the
-       runs pass through.
+       half of Update-DR and on either side of the sampling edge, and
+       ``tdo_en`` checked in every TAP state that the runs pass through.
 
 Checked and found sound in the same review: ``tdo_en`` and ``tdo`` agree at
 every state change; no instruction decode acts during Update-IR; the 50 ns
