@@ -164,23 +164,128 @@ For (c2) the controller's state starts unknown rather than at 0, and the
 first reset in a shift happened to leave it where the bench's model was, so
 the run failed at a later one.
 
+What the falling-edge sweep left open
+-------------------------------------
+
+Copy (b) passed that sweep. Its pulse outlives ``trst_n`` to the next falling
+edge, so a reset from 0 to 10 ns after the edge that comes ahead of the first
+core edge no longer cancels the start (it started at 0, 1, 5 and 10 ns). The
+interface document allowed either outcome there, so no port showed the missing
+clear. Points from 11 ns on relied on one core period (7.5 ns) being shorter
+than 10 ns.
+
+
+The window narrowed to the sampling edge
+----------------------------------------
+
+The interface document now judges a ``trst_n`` near the update by the core
+clock. The sampling edge is the first rising edge of ``clk`` more than
+1.25 ns after the falling edge in Update-DR, and an early edge is one within
+1.25 ns of the update. A reset more than 1.25 ns before the update, or more
+than 1.25 ns before the sampling edge when there is no early edge, must cancel
+the start; one more than 1.25 ns after the sampling edge must let BIST run.
+Anything else may go either way, but whole. In the RTL the first flop of the
+BIST controller's start synchronizer takes the pulse at the first rising edge
+of ``clk`` after the update, so the margins only cover the cells.
+
+Commit ``ee1fc57`` brings the sweep to it. The bench foresees the sampling
+edge from the last rising edge of ``clk`` and the period before each start,
+judges every point by the rule above, and checks afterwards that a rising edge
+came at the foreseen time. Six points are new: 1.5 ns before and 1.5 ns after
+the sampling edge, with that edge in each third of the core period that
+follows the margin (1.25 to 8.75 ns after the update). Zero to two idle
+cycles in Run-Test/Idle ahead of the sequence select the third, since each
+moves the update by 5 ns against ``clk``. The run fails unless at least one
+reset after the update had to cancel the start.
+
+With seed 1 on the committed RTL the new points came out as below (times from
+the update, sampling edge in brackets):
+
+===========================  ====================  ====================================
+Third of the core period     1.5 ns before         1.5 ns after
+===========================  ====================  ====================================
+first (edge at 2.90 ns)      1.40 ns, no start     4.40 ns, BIST runs
+second (edge at 5.40 ns)     3.90 ns, no start     6.90 ns, BIST runs
+third (edge at 7.90 ns,      6.40 ns, either       9.40 ns, BIST runs
+early edge at 0.40 ns)       allowed, started
+===========================  ====================  ====================================
+
+The older points keep their places and are now judged by the same rule. With
+seed 1 the points at -1 and 0 ns had to cancel, 1 ns (an early edge) could go
+either way and started, 5 and 10 ns had to start. Seeds 2 to 9 also passed,
+with one to three resets after the update that had to cancel the start.
+
+Runs on the narrowed window
+---------------------------
+
+``taskset -c 12 signoff run signoff/acl_top.toml --only design,bench -j 1
+--out build/bench`` on ``888225c``, and the same on ``a57b687`` before the
+change (``build/bench-before``)::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 547 s
+    figures: bench_lane_mpps=16.667 bench_bist_cycles=17958
+    SIGNOFF PARTIAL acl_top (not signed off): 2 passed
+
+The same RTL and bench passed the ``tap`` test in the team's simulator as
+well (seed 1, three resets after the update that had to cancel).
+
+==========================================  ==============  ==============  ===============
+Bench                                       ``tap`` run     Core cycles     All eleven runs
+==========================================  ==============  ==============  ===============
+``a57b687``                                 2.53 s          55,833          14.4 s
+``ee1fc57``                                 2.66 s          59,220          13.0 s
+==========================================  ==============  ==============  ===============
+
+The ``tap`` times are the mean of three runs of each sign-off binary, one after
+the other on CPU 12. The last column is the sum of the eleven runs' own
+simulation times in each sign-off run. The machine's load moved it more than
+the change did, and both stay under the 40 s that the bench is allowed.
+
+Faulty copies on the narrowed window
+------------------------------------
+
+Each patch in ``tests/cases/`` was applied with ``git apply`` to a copy of
+``ee1fc57`` in ``build/tapdev`` (never committed), built as sign-off builds
+the bench and run with ``+test=tap +period_ns=7.5``:
+
+=================================  ============================  ================================
+Copy                               ``a57b687`` bench             ``ee1fc57`` bench
+=================================  ============================  ================================
+``tap_start_keeps_trst`` (b)       passes (started at 0, 1, 5    fails, 6 errors
+                                   and 10 ns)
+``tap_start_early`` (c1)           fails (as above)              fails, 10 errors
+``tap_rising_update`` (a)          fails (as above)              fails, 9 errors
+=================================  ============================  ================================
+
+The first lines of each failing run::
+
+    (b)  ERROR at 227069.200 ns: trst_n 0.0 ns from the update of the TAP's BIST start: BIST started
+         ERROR at 421719.200 ns: trst_n -1.50 ns from the sampling edge (1.40 ns from the update) of the TAP's BIST start: BIST started
+         ERROR at 432569.200 ns: trst_n -1.50 ns from the sampling edge (3.90 ns from the update) of the TAP's BIST start: BIST started
+    (c1) ERROR at 221939.200 ns: trst_n -12.5 ns from the update of the TAP's BIST start: BIST started
+         ERROR at 228939.200 ns: trst_n -1.0 ns from the update of the TAP's BIST start: BIST started
+         ERROR at 428889.200 ns: trst_n -1.50 ns from the sampling edge (1.40 ns from the update) of the TAP's BIST start: BIST started
+    (a)  ERROR at 232609.200 ns: trst_n 10.0 ns from the update of the TAP's BIST start: BIST did not start
+         ERROR at 390759.200 ns: trst_n 1.50 ns from the sampling edge (4.40 ns from the update) of the TAP's BIST start: BIST did not start
+
+In (b) and (c1) each of these lines follows a ``STATUS BIST bits without
+BIST`` line for the same start. The 0 ns failure of (b) falls in one time step
+with the falling edge of ``tck`` and depends on the simulator's order; the
+two points before the sampling edge do not. In the team's simulator (b) also
+failed at both of them, and at 1 ns instead of 0 ns, where its phase had no
+early edge. The bench of ``a57b687`` with (b) applied was built and run the
+same way and passed, as before.
+
 What is still not probed
 ------------------------
 
-Copy (b) passes. Its pulse outlives ``trst_n`` to the next falling edge, so
-a reset from 0 to 10 ns after the edge that comes ahead of the first core
-edge no longer cancels the start (it started at 0, 1, 5 and 10 ns). The
-interface document allows either outcome there, and after 10 ns the correct
-design starts BIST too, so no port shows the missing clear. The earlier
-sweep caught (b) only with a point that the specification now leaves open.
-A bench that knows the core clock's phase could expect no start for a reset
-before the first core edge after the update, but the specification would
-have to say so, for example that a ``trst_n`` asserted before the first
-rising edge of ``clk`` after the falling edge in Update-DR starts nothing.
-
-Points from 11 ns on rely on one core period (7.5 ns) being shorter than
-10 ns. The bench runs only at that clock. Whether a window point starts
-depends on the phase of ``clk`` at the update, which each seed sets. The
-Exit2-to-Update path and a ``trst_n`` in the second half of Update-IR are not
-exercised. Gate-level runs, coverage and mutants were not run with this
-bench: the netlists in build/ predate ``db1e0ed`` and have no ``tdo_en``.
+The 1.25 ns margin is a budget. Neither the crossing constraints (which bound
+the path from the start flop into the synchronizer at one core period, not at
+the margin) nor any timing run of the layout compares the differences of the
+``tck``, ``trst_n`` and ``clk`` paths with it. The bench is zero-delay, so
+points within the margin, where either outcome is allowed, show only the
+RTL's choice. The placement of the new points rests on the bench's exact clock
+periods, which the foreseen-edge check guards. The Exit2-to-Update path and a
+``trst_n`` in the second half of Update-IR are not exercised. Gate-level runs,
+coverage and mutants were not run with this bench.
