@@ -22,6 +22,7 @@ help:
 	@echo "make ci                                              the landing check (.ci/run)"
 	@echo "make signoff                                         both levels rebuilt to GDS, signed off, and the own checks"
 	@echo "make antenna-self-test                               the strict antenna check on one good and two bad layouts"
+	@echo "make tap-window-self-test                            the TAP window check with a margin that the layout exceeds"
 	@echo "make handoff handoff-check HANDOFF_FROM=BUILD        hand-off folders of both levels, and their read-back"
 
 include ci.mk

@@ -5,9 +5,9 @@
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
+.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
 
-signoff: signoff-lane signoff-top signoff-flat signoff-xcheck signoff-scan signoff-bist signoff-antenna
+signoff: signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
 # One whole sign-off run at a time: the top's waits for the lane's
@@ -21,6 +21,15 @@ signoff-top: top-final | signoff-lane
 # corners, skew across partitions and the hold buffers' share of cell area
 signoff-flat: top-final
 	flow/signoff/run.sh all --out $(SIGNOFF_OUT)/flat
+
+# The interface's window for a trst_n around the TAP's BIST start, held
+# against the final top's delays at the slow and fast corners
+signoff-tap-window: top-final
+	flow/signoff/tap_window.sh --out $(SIGNOFF_OUT)/tap_window
+
+# Own test of that check: a margin of 0.3 ns, which the delays exceed, must fail
+tap-window-self-test: top-final
+	flow/signoff/tap_window.sh selftest
 
 # Control outputs known after reset, on the final netlists
 signoff-xcheck: top-final

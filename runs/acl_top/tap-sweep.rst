@@ -277,15 +277,46 @@ failed at both of them, and at 1 ns instead of 0 ns, where its phase had no
 early edge. The bench of ``a57b687`` with (b) applied was built and run the
 same way and passed, as before.
 
+Margin against the layout
+-------------------------
+
+The 1.25 ns margin is a budget for the cells between the pins and the start's
+synchronizer, and the crossing constraints bound the path from the start flop
+into the synchronizer at one core period, not at the margin. A check of its
+own now holds the margin against the final top: ``flow/signoff/tap_window.sh``
+(``make signoff`` runs it as ``signoff-tap-window``) times four paths into the
+synchronizer's first flop at each corner, as setup and hold checks against a
+core edge at the pins. ``trst_n`` the margin before the edge must reach it in
+time to cancel, and the margin after it must not. The update the margin before
+an edge must be taken by it, and the margin after an edge must not. On the
+final top of ``bbe4f23`` (the pre-release build, whose layout the record check
+found equal to the release build's)::
+
+    TAP WINDOW PASS slow: trst_n before the edge cancels, slack 1.619 ns with a margin of 1.25 ns
+    TAP WINDOW PASS slow: trst_n after the edge lets BIST run, slack 0.774 ns with a margin of 1.25 ns
+    TAP WINDOW PASS slow: update before the edge is taken, slack 2.070 ns with a margin of 1.25 ns
+    TAP WINDOW PASS slow: update after the edge is not taken, slack 0.316 ns with a margin of 1.25 ns
+    TAP WINDOW PASS fast: trst_n before the edge cancels, slack 1.381 ns with a margin of 1.25 ns
+    TAP WINDOW PASS fast: trst_n after the edge lets BIST run, slack 1.083 ns with a margin of 1.25 ns
+    TAP WINDOW PASS fast: update before the edge is taken, slack 1.528 ns with a margin of 1.25 ns
+    TAP WINDOW PASS fast: update after the edge is not taken, slack 0.931 ns with a margin of 1.25 ns
+
+At the slow corner ``clk`` reaches the synchronizer 2.00 ns after its pin,
+the update's pulse reaches its input 0.83 ns after the falling edge of ``tck``
+and a ``trst_n`` 1.28 ns after its pin, so the tightest side is an update
+0.32 ns short of being taken by an edge 1.25 ns before it. ``make
+tap-window-self-test`` runs the check with a margin of 0.3 ns, which these
+delays exceed, and sees it fail::
+
+    TAP WINDOW FAIL fast: update after the edge is not taken, slack -0.019 ns with a margin of 0.30 ns
+    TAP WINDOW FAIL slow: trst_n after the edge lets BIST run, slack -0.176 ns with a margin of 0.30 ns
+    TAP WINDOW FAIL slow: update after the edge is not taken, slack -0.634 ns with a margin of 0.30 ns
+
 What is still not probed
 ------------------------
 
-The 1.25 ns margin is a budget. Neither the crossing constraints (which bound
-the path from the start flop into the synchronizer at one core period, not at
-the margin) nor any timing run of the layout compares the differences of the
-``tck``, ``trst_n`` and ``clk`` paths with it. The bench is zero-delay, so
-points within the margin, where either outcome is allowed, show only the
-RTL's choice. The placement of the new points rests on the bench's exact clock
-periods, which the foreseen-edge check guards. The Exit2-to-Update path and a
-``trst_n`` in the second half of Update-IR are not exercised. Gate-level runs,
-coverage and mutants were not run with this bench.
+The bench is zero-delay, so points within the margin, where either outcome is
+allowed, show only the RTL's choice. The placement of the new points rests on
+the bench's exact clock periods, which the foreseen-edge check guards. The
+Exit2-to-Update path and a ``trst_n`` in the second half of Update-IR are not
+exercised. Gate-level runs, coverage and mutants were not run with this bench.
