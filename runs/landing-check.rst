@@ -58,3 +58,30 @@ try of that run, while another build ran pinned to the same eight CPUs, took
 
 What was not run: the split was timed on eight CPUs only, and the landing
 check was not timed on the machine's other seven, nor on an idle machine.
+
+One process for each test
+-------------------------
+
+The long pole was the compile of the testbench. Every test was a task called
+from one initial block, and the simulator inlined them all into one function
+of 13.8 MB of C++ (196,000 lines), which one compiler job took about six
+minutes to build, once for the bench, once for coverage and once for the
+mutants. Since ``2b32b69`` each test runs in a process of its own, started by
+``run_test``, so the compiled tests are separate functions spread over the
+compiler's jobs. A build of the mutated lane bench then took 2.3 minutes on
+three CPUs, against about six on four, with the same checks and cycles in
+every run.
+
+==============================================  ============  ==========  ====================
+Clean clone                                     CPUs          Time        Top's mutants check
+==============================================  ============  ==========  ====================
+``d4b9df7`` (before)                            8 to 14       1,997 s     about 16 minutes
+``e0191cc`` (tests in processes)                0 to 7        406 s       404 s
+``e95ff7a`` (release, with the new tests)       8 to 14       518 s       518 s
+==============================================  ============  ==========  ====================
+
+Both trials ran ``.ci/run`` with an empty home folder, the second with
+``CPUS=8-14`` in its environment while the release run held CPUs 0 to 7. In
+both the top's mutants check set the time, and the lane's bench (1 CPU)
+ended after 250 and 279 s. The landing check is now well inside the
+20 minutes aimed at. It was not timed on an idle machine.
