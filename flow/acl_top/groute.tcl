@@ -52,6 +52,18 @@ detailed_placement
 set_dont_touch [get_cells $diode_names]
 puts "groute: $diodes diodes at the lanes' pins"
 
+# Clock pin nets
+# The clk and tck pins sit on the south edge, about 900 um from the first
+# cells of their trees, and the router takes those nets up the channel between
+# the south lanes on the lower metals. Wires four times as wide there keep the
+# pins' nets from hiding a resistance behind their capacitance, which a timing
+# view of the top gives the chip's driver as a lumped load.
+create_ndr -name clock_pin -width {Metal1 *1 Metal2:Metal5 *4 TopMetal1:TopMetal2 *1} \
+  -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
+foreach port {clk tck} {
+  assign_ndr -ndr clock_pin -net [[[$block findBTerm $port] getNet] getName]
+}
+
 # Layer adjustments: Metal2 and Metal3 keep more room than the layers above,
 # where the frame bus and the lanes' ports cross the spine. TopMetal1 gets no
 # reserve: at 3.28 um its tracks come two to a routing cell.
