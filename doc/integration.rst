@@ -356,205 +356,17 @@ the lane's cell by cell, loads each level's netlist, SPEF and constraints in a
 fresh session with every cell and pin found, and compares the pins of every
 Liberty view and abstract with the netlist's ports. Last, it times each of the
 top's slow and fast views alone against the port budgets and compares each
-interface's worst port slack with flat timing's, within 20 ps. That last
-comparison does not pass yet. The ``clk`` and ``tck`` pins reach their first
-cells only after about 900 um of wire, and a Liberty pin hands that net's
-whole capacitance to the chip's driver, so the views time the interfaces on
-those clocks up to 35 ps (``clk``) and 56 ps (``tck``) away from flat timing
-at the slow corner. One scan input path runs under a crossing exception
-without clock latency, which no timing view can hold. The figures are in the
-hand-off record, and the item is open.
-
-
-What the chip adds).
-
-In the release run the scan check shifted through all 16 chains on the final
-netlists, at lane level and flat, and found each 1,064 or 1,065 flops long
-(0.09% apart). A load at 25 MHz then takes 1,065 x 40 ns = 42.6 us.
-
-In shift, hold ``test_mode`` = 1 and ``scan_en`` = 1, and clock ``clk`` and
-``hclk`` together at 40 ns. For capture, hold ``test_mode`` = 1 and
-``scan_en`` = 0, and give ``clk`` and ``hclk`` their functional periods
-(at-speed capture). ``test_mode`` = 1 enables every clock gate and bypasses
-the core reset synchronizer, and no memory is accessed while ``scan_en`` is
-1. Every clock edge in shift leaves the scanned registers undefined, so
-``rst_n`` and ``hresetn`` must both be asserted and released before
-functional use.
-
-The chain order comes with the hand-off views as ``scan_chains.tsv``. It has
-one line for each element of a chain in shift order, from ``scan_in`` to
-``scan_out``: the chain, the position, the kind (port, flop, lockup latch or
-lane pin), the instance in the final netlist and the clock.
-
-
-TAP
-===
-
-The TAP follows IEEE 1149.1 with a 4-bit instruction register (Capture-IR
-loads 4'b0101). The block has no boundary register, because all its ports
-are internal to the chip, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. The instruction and the BIST start load on the falling edge of
-``tck`` in Update-IR and Update-DR. Registers shift least significant bit
-first.
-
-=======  ===============  ==============================================
-Code     Instruction      Data register
-=======  ===============  ==============================================
-4'b0000  EXTEST           bypass
-4'b0001  IDCODE           32 bits, 0x1AC1_0001, selected after reset
-4'b0010  SAMPLE/PRELOAD   bypass
-4'b1000  BIST_CTRL        1 bit, Update-DR with 1 starts BIST
-4'b1001  BIST_STATUS      32 bits, layout of the AHB register BIST_STATUS
-4'b1111  BYPASS           bypass
-others                    bypass
-=======  ===============  ==============================================
-
-The IDCODE has version 1, part number 0xAC10 and a manufacturer field of 0.
-The chip team may need its own manufacturer code there, which is one
-constant in the RTL package.
-
-``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
-from the falling edge in Shift-IR or Shift-DR to the falling edge in the
-Exit1 state that follows, which is exactly while ``tdo`` carries shifted data.
-``tdo`` is 0 whenever ``tdo_en`` is 0, and ``trst_n`` clears both at once.
-
-
-BIST procedure
-==============
-
-BIST runs March C- on all 19 SRAMs at once through their BIST ports, at the
-functional ``clk`` period, with seven word backgrounds for each word width.
-Done is set at most 18,000 ``clk`` cycles (135 us at 133.3 MHz) after the
-start reaches the core. In the release run the testbench's BIST run took
-17,958 cycles. The BIST check on the final netlists took at most 17,967
-cycles over its 11 cases, counted up to the read that showed done. Its cases
-start BIST from the TAP and from AHB-Lite, with no fault and with stuck-at
-faults forced into macros of both kinds, and read the report over both ports.
-
-Before a start from either side:
-
-1. Hold ``test_mode`` = 0 and ``scan_en`` = 0, and run ``clk`` at 7.5 ns.
-2. Reset the core (``rst_n`` low for at least 16 ``clk`` and 6 ``hclk``
-   cycles) and release it. A start while the core is in reset starts nothing.
-   A start during the post-reset clear is taken and ends the clear.
-
-From the TAP:
-
-1. Reset the TAP (``trst_n`` low for 2 ``tck`` cycles, or five ``tck``
-   cycles with TMS at 1).
-2. Load the instruction 4'b1000 (BIST_CTRL), shifting 0, 0, 0, 1, and pass
-   Update-IR.
-3. Shift a 1 into the data register and pass Update-DR. BIST starts a few
-   ``clk`` cycles after the falling edge of ``tck`` in Update-DR.
-4. Wait at least 18,000 ``clk`` cycles, for example 2,800 ``tck`` cycles
-   (140 us) in Run-Test/Idle at 20 MHz.
-5. Load the instruction 4'b1001 (BIST_STATUS), shifting 1, 0, 0, 1, then
-   capture and shift out 32 bits. If done is still 0, capture again.
-
-From AHB-Lite:
-
-1. Write 1 to BIST_CTRL (0x000C).
-2. Read BIST_STATUS (0x0010) until bit 1 (done) is 1. STATUS (0x0004) also
-   shows running, done and fail, in bits 2 to 4.
-
-In the report, bit 1 (done) must be 1. Bit 2 is fail, bits [12:8] give the
-lowest-numbered failing macro and bits [23:16] its first failing address in
-test order. A pass reads 0x0000_0002. For example, 0x003C_1106 means that
-macro 17 (token levels) failed first at address 0x3C.
-
-After BIST the core must be reset before any traffic, because the memories
-hold test patterns. Until then every memory access over AHB-Lite gets ERROR,
-and a second start from either side is ignored.
-
-============  ================================================  ================
-Macro         Memory                                            Wrapper instance
-============  ================================================  ================
-4 L + 0       rule way 0 of lane L (256 x 64)                   ``u_rule0``
-4 L + 1       rule way 1 of lane L (256 x 64)                   ``u_rule1``
-4 L + 2       descriptor memory of lane L (64 x 64)             ``u_desc``
-4 L + 3       state memory of lane L (64 x 64)                  ``u_state``
-16            counters (256 x 32, two-port)                     ``u_update.u_counter``
-17            token levels (256 x 32, two-port)                 ``u_update.u_token``
-18            policer configuration (256 x 32, two-port)        ``u_update.u_polcfg``
-============  ================================================  ================
-
-Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
-0 to 63.
-
-
-Sign-off
-========
-
-In the release run the lane ended SIGNOFF PASS with 30 checks. The top passed
-30 checks, among them timing in all five modes, DRC, LVS, equivalence and IR
-drop, and failed only the record check. That check compares the run's main
-figures with those recorded for the previous top layout, and the rebuilt top
-has 3.9% less wire and 970 endpoints under timing exceptions against 986.
-The recorded figures have been renewed since, but no whole run of the top has
-compared against them, so the block is not yet signed off as a whole.
-
-=============================  ==========  ==========  ===================
-Figure                         Lane        Top         Flat
-=============================  ==========  ==========  ===================
-setup slack, slow corner       +0.273 ns   +0.149 ns   +0.201 ns (capture)
-hold slack                     +0.072 ns   +0.091 ns   +0.069 ns (fast)
-=============================  ==========  ==========  ===================
-
-Lane and top are the sign-off command's runs of each level, in all five modes
-at the slow, typical and fast corners, and the top's run times the lanes by
-their Liberty views. Flat is the project's own timing of the top with the
-four lanes' netlists and parasitics, in all five modes at the slow and fast
-corners. The same run measured 0.031 ns (slow) and 0.033 ns (fast) of core
-skew between lane and top registers, against 0.8 ns, and hold buffers of
-2.79% of cell area in the lane and 1.54% in the top, against 10%. DRC found 0
-markers and LVS passed at both levels, with the kit's SRAMs as black boxes,
-and the strict antenna deck found 0 markers on the top's merged GDS. Metal
-density was not checked.
-
-
-Hand-off views
-==============
-
-The views are built from the final layouts of a sign-off build and are not
-kept in the repository::
-
-    make signoff
-    make handoff
-
-``make signoff`` rebuilds both levels from the checkout and runs their
-sign-off, and ``make handoff`` then writes the views of each level into
-``build/handoff/acl_lane`` and ``build/handoff/acl_top``.
-
-===================================  ===================================================
-File                                 Contents
-===================================  ===================================================
-GDS                                  the final layout, which at the top is merged with
-                                     its four lanes and holds the whole block
-LEF                                  the abstract, with outline, pins, obstructions and
-                                     the supply pins
-Liberty, slow, typical and fast      the timing view at each corner
-Verilog                              the final netlist, with the scan chains stitched
-SPEF, slow and fast                  the parasitics of the final layout
-SDC of each mode                     ``func``, ``shift``, ``capture``, ``bist`` and ``tap``
-``scan_chains.tsv``                  the scan chain order (see Scan chains)
-manifest                             every file with its sha256 checksum, and the commit
-                                     that it was built from
-===================================  ===================================================
-
-The corners are those of the kit's libraries: slow (1.08 V, 125 C), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C for the cells and -55 C for the
-SRAMs). Each Liberty view is written in a session of its own, with
-only its corner loaded, so that a fast view never takes the slow corner's
-clock to output. It is written from an SDC without the ports' driving cells,
-because the chip's own drivers would otherwise be counted twice. Each SDC is
-self-contained. It sources no other file, and its port budgets are resolved
-to fixed delays. The top's netlist instantiates
-``acl_lane`` as a cell, whose own views are those in the lane's folder.
-
-The target then reads its views back. In a fresh session it loads the top's
-LEF, Liberty and netlist and compares the slack that the Liberty view gives
-at every port with that of the flat timing, and it fails if any port differs
-by more than 20 ps. Its result is in the record of the hand-off run.
+interface's worst port slack with flat timing's, within 20 ps. Every row
+passes in every mode but one, the test inputs in function, bist and tap. Their
+worst path runs from ``scan_in[6]`` into the scan input of an ``hclk``
+register under the crossing's max-delay exception without clock latency,
+which no timing view can hold, so the view is optimistic there by 0.60 ns at
+the slow corner. In shift and capture, where the test inputs are used, the
+row passes. The ``clk`` and ``tck`` pins reach their first cells only after
+about 900 um of wire up the channel between the south lanes, and those two
+nets are routed four times as wide as usual, because a Liberty pin hands the
+net's whole capacitance to the chip's driver. The figures are in the hand-off
+record.
 
 
 What the chip adds
