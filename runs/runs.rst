@@ -39,6 +39,8 @@ top       flat timing, both levels     final        +0.137     0        +0.069  
 top       whole sign-off (sign-off)    final        +0.094     0        +0.087  --                0      335,700 um2
 lane      release run (sign-off)       final        +0.273     0        +0.072  0                 0      335,141 um2
 top       release run (sign-off)       final        +0.149     0        +0.091  --                0      329,270 um2
+lane      release 1.0 (sign-off)       final        +0.273     0        +0.072  0                 0      335,141 um2
+top       release 1.0 (sign-off)       final        +0.093     0        +0.082  --                0      331,260 um2
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
@@ -53,8 +55,10 @@ adjusted capacity (top; from the rebuild on, horizontal tracks over the
 adjusted capacity in the spine).
 
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
-recorded in ``release-e5254fb.rst``. The pictures beside each level's records
+recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in
+``release-a3a9776.rst``, where the top's clock pin nets are routed wide for
+its timing views. The pictures beside each level's records
 (``place.png``, ``final.png``) are drawn by ``make lane-picture`` and ``make
-top-picture`` from that run's build. The hand-off folders of both levels,
+top-picture`` from the build of release 1.0. The hand-off folders of both levels,
 built by ``make handoff`` from the release clone's databases, and their
 read-back are recorded in ``handoff.rst``.
