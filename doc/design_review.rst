@@ -229,9 +229,10 @@ that covers it.
        pulse. ``tck`` stays below half the core frequency.
      - Testbench: a TAP start made while the core is in reset starts no
        BIST, and BIST_STATUS reads 0 after the core reset that follows a BIST
-       started from the TAP. Not yet covered: ``trst_n`` swept over each
-       ``tck`` cycle of the start pulse, and a start exactly at the end of a
-       core reset.
+       started from the TAP. The ``trst_n`` sweep of the tap run puts a
+       reset in each ``tck`` cycle of the start sequence and on both sides
+       of the core's sampling edge (the TAP sweep's run record). A start
+       exactly at the end of a core reset is not covered.
    * - DR-19
      - high
      - The 350-um spine does not route. It was sized for the frame bus

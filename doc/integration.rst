@@ -10,10 +10,10 @@ timed at 1.08 V and 1.32 V). Everything seen at its ports is specified in the
 timing views, netlist, parasitics and constraints, with the scan chain order,
 the TAP instruction codes and the BIST procedure below.
 
-Every measured figure in these notes comes from the release run of
-``e5254fb``, one ``make -k signoff`` from a clean checkout of that commit, which
-rebuilt both levels to GDS, ran the sign-off command on each and then the
-project's own checks on the final netlists.
+Every measured figure in these notes comes from the run of release 1.0,
+one ``make signoff`` from a clean checkout of ``a3a9776``, which rebuilt both
+levels to GDS, ran the sign-off command on each and then the project's own
+checks on the final netlists, followed by ``make handoff``.
 
 
 Clocks and resets
@@ -140,7 +140,7 @@ without cell delays, so glitch power is left out.
 Level                      Power     IR drop, VDD  IR drop, VSS  Limit at peak
 =========================  ========  ============  ============  ==============
 each lane, own grid        22.79 mW  0.19%         0.23%         0.6%
-top, from the six taps     45.7 mW   0.172%        0.162%        1.0%
+top, from the six taps     45.7 mW   0.168%        0.165%        1.0%
 block                      136.9 mW  0.36%         0.39%         1.6%
 =========================  ========  ============  ============  ==============
 
@@ -162,7 +162,7 @@ ends every segment and sits at every change of clock tree inside the block,
 so ``scan_out`` can feed flops on another clock tree directly. ``scan_in``
 is not latched (see What the chip adds).
 
-In the release run the scan check shifted through all 16 chains on the final
+In the run of release 1.0 the scan check shifted through all 16 chains on the final
 netlists, at lane level and flat, and found each 1,064 or 1,065 flops long
 (0.09% apart). A load at 25 MHz then takes 1,065 x 40 ns = 42.6 us.
 
@@ -219,7 +219,7 @@ BIST procedure
 BIST runs March C- on all 19 SRAMs at once through their BIST ports, at the
 functional ``clk`` period, with seven word backgrounds for each word width.
 Done is set at most 18,000 ``clk`` cycles (135 us at 133.3 MHz) after the
-start reaches the core. In the release run the testbench's BIST run took
+start reaches the core. In the run of release 1.0 the testbench's BIST run took
 17,958 cycles. The BIST check on the final netlists took at most 17,967
 cycles over its 11 cases, counted up to the read that showed done. Its cases
 start BIST from the TAP and from AHB-Lite, with no fault and with stuck-at
@@ -279,28 +279,25 @@ Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
 Sign-off
 ========
 
-In the release run the lane ended SIGNOFF PASS with 30 checks. The top passed
-30 checks, among them timing in all five modes, DRC, LVS, equivalence and IR
-drop, and failed only the record check. That check compares the run's main
-figures with those recorded for the previous top layout, and the rebuilt top
-has 3.9% less wire and 970 endpoints under timing exceptions against 986.
-The recorded figures have been renewed since, but no whole run of the top has
-compared against them, so the block is not yet signed off as a whole.
+Both levels are signed off. In the run of release 1.0 the lane ended
+SIGNOFF PASS with 30 checks and the top SIGNOFF PASS with 31, among them
+timing in all five modes at three corners, DRC, LVS, equivalence, IR drop and
+the record of the main figures, and every own check passed.
 
 =============================  ==========  ==========  ===================
 Figure                         Lane        Top         Flat
 =============================  ==========  ==========  ===================
-setup slack, slow corner       +0.273 ns   +0.149 ns   +0.201 ns (capture)
-hold slack                     +0.072 ns   +0.091 ns   +0.069 ns (fast)
+setup slack, slow corner       +0.273 ns   +0.093 ns   +0.100 ns (func)
+hold slack                     +0.072 ns   +0.082 ns   +0.069 ns (fast)
 =============================  ==========  ==========  ===================
 
 Lane and top are the sign-off command's runs of each level, in all five modes
 at the slow, typical and fast corners, and the top's run times the lanes by
 their Liberty views. Flat is the project's own timing of the top with the
 four lanes' netlists and parasitics, in all five modes at the slow and fast
-corners. The same run measured 0.031 ns (slow) and 0.033 ns (fast) of core
+corners. The same run measured 0.046 ns (slow) and 0.028 ns (fast) of core
 skew between lane and top registers, against 0.8 ns, and hold buffers of
-2.79% of cell area in the lane and 1.54% in the top, against 10%. DRC found 0
+2.79% of cell area in the lane and 1.75% in the top, against 10%. DRC found 0
 markers and LVS passed at both levels, with the kit's SRAMs as black boxes,
 and the strict antenna deck found 0 markers on the top's merged GDS. Metal
 density was not checked.

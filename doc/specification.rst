@@ -163,7 +163,7 @@ Eight-pass frames run at 8.3 Mpps, which covers line rate for frames of 130
 bytes and longer. A tag needs 10 cycles per pass, so five active tags keep
 the pipeline full, and the rest of the 64 tags cover the retire and result
 latency. The testbench's sustained workload run measures the slowest lane at
-16.667 Mpps (release run of ``e5254fb``), the full rate of four-pass frames.
+16.667 Mpps (run of release 1.0, ``a3a9776``), the full rate of four-pass frames.
 
 
 Act port and configuration
@@ -532,10 +532,10 @@ lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
 lane 0 or 1 on TopMetal1 (about 1.45 mm with the 560-um spine, plus a short
 jog in the spine) and must reach the north port 3.0 ns before the edge. The
 whole path was estimated at 6.9 of 7.5 ns with a 350-um spine, and the
-taller spine adds 130 um of wire to it. The flat timing of the release run
-of ``e5254fb`` meets every path in all five modes, with +0.201 ns of setup
-slack at the worst (capture mode, slow corner), so this path has at least
-that much. Its own slack is not in the run's record.
+taller spine adds 130 um of wire to it. The flat timing of the run of release
+1.0 (``a3a9776``) meets every path in all five modes, with +0.100 ns of setup
+slack at the worst (function, slow corner), so this path has at least that
+much. Its own slack is not in the run's record.
 
 The read paths from the macros are 5.22 ns (5.32 ns for the two-port macros)
 of clock-to-output into the pin registers, which leaves about 2 ns for the
@@ -635,7 +635,7 @@ changes after the falling edge of ``clk``, as the end latch does.
 Every ``clk`` or ``hclk`` edge with ``scan_en`` high shifts the chains, so
 the state of every scanned register is undefined after it. The design is in
 a known state again only after both ``rst_n`` and ``hresetn`` have been
-asserted and released. In the release run of ``e5254fb`` the scan check
+asserted and released. In the run of release 1.0 (``a3a9776``) the scan check
 shifted through every chain of the final netlists and found each 1,064 or
 1,065 flops long (0.09% apart). The chain order comes with the hand-off views
 (*gahnite-acl integration notes*, Scan chains).
@@ -647,22 +647,22 @@ Size
 The requirements estimated 17,000 cells in each lane and 12,000 in the top's
 own logic, about 80,000 in all, and 29,000 unique. The design is far
 smaller. The counts below are of standard cells, without the macros, and
-come from the release run of ``e5254fb``: synthesis as sign-off counts it,
+come from the run of release 1.0 (``a3a9776``): synthesis as sign-off counts it,
 and the cell area of the final layouts.
 
 ========================  ========  =========  ===============
 Level                     Estimate  Synthesis  Final cell area
 ========================  ========  =========  ===============
 lane, 12 ingress entries  17,000    10,175     335,141 um2
-top's own logic           12,000    9,440      329,270 um2
-block                     80,000    50,140     1,669,834 um2
+top's own logic           12,000    9,440      331,260 um2
+block                     80,000    50,140     1,671,824 um2
 ========================  ========  =========  ===============
 
 The lane counted the same 10,175 in its earlier whole sign-off runs, and the
 top counted 9,513 in the whole sign-off run of ``4931e12``, before the
 changes after the freeze. So each lane is about 10,200 cells, the
 top's own logic about 9,500 and the block about 50,000, with 19,615 unique.
-The records of the release run give the final layouts' cell area but not
+The records of that run give the final layouts' cell area but not
 their cell count, which the clock trees, repair buffers and hold cells raise
 above the synthesis count.
 
@@ -725,8 +725,8 @@ top)
 The lane's macros total 287,339 um2. With a cell area A (um2), the lane's core
 area is (A + 287,339) / 0.52 and its width is the square root of 1.5 times
 that. The plan's 300,000 um2 of cells gave about 1,302 x 868 um. The lane's
-synthesis at 12 ingress entries has 10,175 cells besides its macros (release
-run of ``e5254fb``) and 3,472 flops in 238,400 um2 (lane trial placement),
+synthesis at 12 ingress entries has 10,175 cells besides its macros (run of
+release 1.0) and 3,472 flops in 238,400 um2 (lane trial placement),
 and the scan flops that replace the
 flops add 51,090 um2, so A is 289,490 um2 and the core needs 1,109,300 um2.
 We round it to whole rows (3.78 um) and sites (0.48 um): 228 rows by 2,693
@@ -979,11 +979,11 @@ from rail to strap 0.14 mV. With the macros' feeds and local peaks of three
 times the average we expect about 1 mV, 0.1% against the lane's 0.6%.
 
 The IR runs of both levels use the activity of the testbench's workload run,
-and the top's run is fed at its six taps per rail. In the release run of
-``e5254fb`` sign-off computed 22.79 mW for each lane and 136.9 mW for the
+and the top's run is fed at its six taps per rail. In the run of release 1.0
+(``a3a9776``) sign-off computed 22.79 mW for each lane and 136.9 mW for the
 block at the typical corner, the lanes included, against the 32.8 mW and
 168 mW estimated above at the slow corner. The drops were 0.19% (VDD) and
-0.23% (VSS) in the lane, against its 0.6%, and 0.172% and 0.162% at the top,
+0.23% (VSS) in the lane, against its 0.6%, and 0.168% and 0.165% at the top,
 against its 1.0% and well under the 0.75% of the hand estimate.
 
 
@@ -1014,10 +1014,10 @@ Shares are of 300,000 um2 per lane and 210,000 um2 in the top, with 1.5 cells
 per macro endpoint. If the lane and top trees were 0.8 ns apart, as far as the
 requirements allow, every boundary net in the late direction would need about
 three delay cells, some 24,000 um2 in the top (11% of its cells). That is why
-we balance the trees to 0.25 ns. After the router's repair the release run of
-``e5254fb`` measured hold buffers of 2.79% of cell area in the lane and 1.54%
-in the top, with 0.031 ns (slow) and 0.033 ns (fast) of skew between lane and
-top registers.
+we balance the trees to 0.25 ns. After the router's repair the run of release 1.0
+(``a3a9776``) measured hold buffers of 2.79% of cell area in the lane and
+1.75% in the top, with 0.046 ns (slow) and 0.028 ns (fast) of skew between
+lane and top registers.
 
 
 Hazards settled
