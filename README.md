@@ -8,68 +8,68 @@ table. The shared top (`acl_top`) applies the lanes' counter and policer
 updates in grant order, returns 32-bit actions, carries the 528-bit frame bus
 through exactly two register stages, and holds AHB-Lite configuration, an
 IEEE 1149.1 TAP and March C- BIST of all 19 SRAMs. The lane is hardened once
-and placed four times.
+and placed four times, and the chip places `acl_top` as one hard block.
 
-![acl_top after routing: the four lanes, the spine's three memories, the two frame-bus stages and the update pipeline's flops among the placed cells, without wires or the supply grid](runs/acl_top/final.png)
+<img src="runs/acl_top/final.png" width="480" alt="acl_top after routing: the four lanes, the spine's three memories, the two frame-bus stages and the update pipeline's flops among the placed cells, without wires or the supply grid">
+
+## Release 1.0
+
+Release 1.0 is commit `a3a9776` (tag `v1.0`). **Both levels are signed off:**
+`make signoff` from a clean checkout of that commit ended SIGNOFF PASS on
+`acl_lane` (30 checks) and on `acl_top` (31 checks), and every one of the
+project's own checks passed. It took 3,136 s (52 minutes) on CPUs 8 to 14
+with 8 threads. `make handoff` then built the hand-off views of both levels
+in 45 s. Their read-back, `make handoff-check`, passes every check but one:
+the top's timing views come within 15 ps of flat timing on every interface in
+every mode, except the test inputs in function, bist and tap, which stay open
+(below). The run is recorded in `runs/release-a3a9776.rst` and the hand-off
+in `runs/handoff.rst`. Later commits add records and documents only, and
+change none of the files that the build or the checks read.
 
 ## Targets and results
 
-Every figure below comes from one `make -k signoff` from a clean checkout of
-commit `e5254fb`, which rebuilt both levels to GDS and ran the sign-off
-command on each and the project's own checks. It took 2 hours 28 minutes on
-8 threads and exited with 2 because of the top's record check alone (report
-excerpts in `runs/release-e5254fb.rst`). "Lane" and "top" are the sign-off command's runs
-of each level, "flat" the project's own flat timing of the top with its four
-lanes (`flow/signoff/run.sh`).
+Every figure below comes from that run of `a3a9776`. "Lane" and "top" are
+the sign-off command's runs of each level, "flat" the project's own flat
+timing of the top with its four lanes (`flow/signoff/run.sh`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.149 ns; flat +0.201 ns (capture) | lane; top; flat |
-| hold | ≥ 0 at every corner | lane +0.072 ns; top +0.091 ns; flat +0.069 ns (fast) | lane; top; flat |
+| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.273 ns; top +0.093 ns; flat +0.100 ns | lane; top; flat |
+| hold | ≥ 0 at every corner | lane +0.072 ns; top +0.082 ns; flat +0.069 ns (fast) | lane; top; flat |
 | lane throughput, four-pass 64-byte frames | ≥ 14.9 Mpps | 16.667 Mpps (every lane) | testbench `workload` |
 | BIST of 19 SRAMs | within 25,000 core cycles | 17,958 (testbench); 17,967 on the final netlists | testbench `bist`; BIST check |
 | cells per lane (planned 17,000, `INGRESS_DEPTH` 4 to 12) | at most 1.5 × the locked 34,000 | 10,175 at depth 12 | lane `size` |
-| outline at RTL freeze | lane ≤ 1,140,000 um2, top ≤ 6,300,000 um2 | lane 1,130,500 um2, top 6,286,800 um2 | lane and top `goals` |
-| hold buffers | under 10% of cell area | lane 2.79%, top 1.54% | flat (hold share) |
-| core skew across partitions | ≤ 0.8 ns | 0.031 ns (slow), 0.033 ns (fast) | flat (partition skew) |
+| outline at RTL freeze | lane ≤ 1,140,000 um2, top ≤ 6,300,000 um2 | lane 1,130,498 um2, top 6,286,797 um2 | lane and top `goals` |
+| hold buffers | under 10% of cell area | lane 2.79%, top 1.75% | flat (hold share) |
+| core skew across partitions | ≤ 0.8 ns | 0.046 ns (slow), 0.028 ns (fast) | flat (partition skew) |
 | scan | 16 chains, longest within 2% of shortest | 16 chains of 1,064 or 1,065 flops (0.09%), shifted through on the final netlists, lane and flat | scan check |
-| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS) at 22.79 mW; top 0.172% (VDD), 0.162% (VSS) at 136.9 mW, the lanes at 22.79 mW each | lane; top |
-| DRC and LVS | clean | lane 0 markers, LVS clean; top 0 markers (862 rules, the kit's main and extra decks on the merged GDS), LVS clean; strict antenna deck 0 markers (31 rules); density not checked (no fill in the block) | lane; top; strict antenna check |
-| testbench coverage | 90% of lines and branches | lane 100% and 100%; top 98.9% lines (1,129 of 1,141), 99.2% branches (518 of 522) | lane; top `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 18 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
+| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.19% (VDD), 0.23% (VSS) at 22.79 mW; top 0.168% (VDD), 0.165% (VSS) at 136.9 mW, the lanes at 22.79 mW each | lane; top |
+| DRC and LVS | clean | lane and top 0 markers (862 rules, the kit's main and extra decks), LVS clean; strict antenna deck 0 markers (31 rules) on the merged GDS; density not checked (no fill in the block) | lane; top; strict antenna check |
+| TAP start window | 1.25 ns for the cells on each side of the sampling edge | tightest side 0.282 ns of slack (slow) | TAP window check |
+| testbench coverage | 90% of lines and branches | lane 100% and 100%; top 99.2% lines (1,132 of 1,141), 99.4% branches (519 of 522) | lane; top `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 19 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
+| timing views of the top | each interface within 20 ps of flat timing | 11 of 12 interface rows within 15 ps in every mode; test inputs +0.603 ns (slow) in function, bist and tap | hand-off read-back |
 
 ## Status
 
-**Not signed off as a whole.** In the release run of `e5254fb` the lane
-(`acl_lane`) ends SIGNOFF PASS with 30 checks. The top (`acl_top`) passes 30
-checks, DRC, LVS and the rtl check among them, and fails only the record
-check: `runs/signoff.csv` still held the figures of the previous top layout,
-and two of them moved (wire length 3.9% down, 970 excepted endpoints against
-986). The file was renewed by a run of those checks with `--record` and
-committed, and the item stays pending until a whole run compares against it.
-Every one of the project's own checks passed in the same run.
+Closed:
+- specification, interface, design review and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels;
+- both levels from floorplan to GDS with constraints for all five modes, each SIGNOFF PASS in one clean rebuild;
+- the project's own checks on the final netlists: flat timing in all five modes at the slow and fast corners, skew across partitions, hold share, the TAP start window, scan shift through all 16 chains at lane level and flat, the four-state reset check, BIST with injected faults, and the strict antenna deck on the merged GDS;
+- the hand-off views (`make handoff`): GDS, LEF, Liberty at three corners, netlists, SPEF, self-contained SDC of every mode, the scan chain order and a manifest, for both levels;
+- the TAP's `tdo_en` and falling-edge updates, with the `trst_n` window of the BIST start given from the core's sampling edge and swept by the testbench (`runs/acl_top/tap-sweep.rst`);
+- the landing check at 7 to 9 minutes (`runs/landing-check.rst`).
+
+Open (`signoff/pending`):
+- the top's timing views on the test inputs: one path, `scan_in[6]` into the scan input of an `hclk` register under a crossing exception without clock latency, which no timing view can hold (`handoff_view_test_inputs`);
+- five of the lane's mutants (4, 8, 12, 13, 101) that change no output of the top in any run, each with its reason (`bench_lane_mutant_survivors`, `runs/acl_lane/mutant-tests.rst`);
+- the BIST engine's background load, which no run can show (`bench_bist_background_load`, the top's control survivor);
+- metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 The RTL was frozen at commit `89349aa`. Three changes followed it, each with
 its reason in the specification (section RTL freeze): the TAP's `tdo_en` and
 its falling-edge updates, the scheduler's in-flight assertions (DR-5), and the
 result queues' ring words numbered from 0 for the rtl check.
-
-Closed:
-- specification, interface, design review (DR-1 to DR-19, and DR-T1 from the later review of the TAP) and integration notes (`doc/`), reference model, RTL of both levels, and the testbench, whose runs pass on the RTL and, at gate level, on the final netlists of both levels;
-- the TAP's pad enable `tdo_en` and its loads on the falling edge of `tck` in Update-IR and Update-DR; the testbench checks `tdo_en` in all 16 TAP states and sweeps `trst_n` through the half cycle inside Update-DR (`runs/acl_top/tap-sweep.rst`);
-- DR-5 as assertions in the lane scheduler, seen to fail on a copy without the in-flight mask (`runs/acl_lane/dr5-assertion.rst`);
-- the capture run, which holds every lane's tags with test mode high and catches the clock-gate mutant that survived before (`runs/acl_top/capture-run.rst`);
-- the rtl check of the top, which pairs the result queues' registers with the netlist since their ring words are numbered from 0 (`runs/acl_top/rtl-check-recode.rst`);
-- constraints for all five modes at both levels; both levels from floorplan to GDS;
-- the project's own checks on the final netlists: flat timing in all five modes at the slow and fast corners, skew across partitions, hold share, scan shift through all 16 chains at lane level and flat (chain order as a hand-off file, `runs/acl_top/scan_chains.tsv`), the four-state reset check, BIST with injected faults, and the strict antenna deck on the merged GDS.
-
-Open (`signoff/pending`):
-- the top's record check in the release run, described above (`acl_top:record`);
-- the lane's six surviving mutants (4, 8, 12, 13, 101, 104), which pass the lane's limits but have no test yet (`bench_lane_mutant_survivors`);
-- a TAP start flop without its `trst_n` clear, which the `trst_n` sweep passes because the interface allows either outcome from the update edge to 10 ns after it (`bench_tap_update_half_cycle`);
-- the BIST engine's background load, which no run can show (`bench_bist_background_load`, surviving mutant 108 of the top's control draw);
-- CI took 32.7 and 33.3 minutes on 7 CPUs of a loaded machine with the current testbench, over the 20 minutes aimed at;
-- metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
 ## Layout of the repository
 
@@ -78,9 +78,9 @@ Open (`signoff/pending`):
 | `rtl/` | SystemVerilog: `lane/`, `top/`, and `common/` for the SRAM, clock gate and synchronizer wrappers |
 | `model/` | transaction-level reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM models with their fault hook |
-| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), strict antenna deck (`antenna`) |
+| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), strict antenna deck (`antenna`); `cases/` holds faulty copies of the RTL, as patches, that the testbench was seen to fail on. No test input is taken from elsewhere. |
 | `constraints/` | SDC of both levels, one file for each mode (`func`, `shift`, `capture`, `bist`, `tap`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts of each level, the own timing checks (`signoff/`) and the hand-off (`handoff/`) |
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, and which tool runs each step |
 | `signoff/` | sign-off configuration of each level, the specification's limits and the list of open items |
 | `doc/` | specification, interface, design review and integration notes |
@@ -103,22 +103,22 @@ four-state reset check, BIST with injected faults, the lane's flow through
 global placement with its equivalence proof, constraint check, floorplan check
 and scan shift, and the top's synthesis with its equivalence proof and
 constraint check. The top's function checks, the lane's testbench and the rest
-run side by side, each pinned to its own share of the CPUs in `CPUS`. From a
-clean clone of commit `8ca812f` it passed in 20.1 minutes on 8 CPUs with an
-empty home folder (15.7 minutes on a quieter machine, and 26.5 minutes before
-the split, `runs/landing-check.rst`). With the longer `trst_n` sweep and the
-capture run, a clean clone of `d3de19a` passed in 32.7 minutes on 7 CPUs while
-the sign-off run held the other 8, and a clean clone of `d4b9df7` in 33.3
-minutes on the same 7 CPUs. Both are over the 20 minutes aimed at: the top's
-mutants check alone takes about 16 minutes there.
-`make antenna-self-test` repeats the strict antenna check's own test on three
-small layouts (`runs/antenna-self-test.rst`).
+run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
+clone of `e95ff7a`, which holds this release's testbench, passed in 518 s
+(8.6 minutes) on CPUs 8 to 14 with an empty home folder while the release
+candidate's sign-off held the other CPUs, and a clean clone of `e0191cc` in
+406 s on CPUs 0 to 7 (`runs/landing-check.rst`). `make antenna-self-test`,
+`make tap-window-self-test` and `make handoff-self-test` repeat the own
+checks' tests on bad inputs.
 
 `make signoff` (outside CI) rebuilds both levels to GDS, runs the sign-off
-command on each, then flat timing, skew and hold share, the four-state reset
-check, the scan shift at lane level and flat and BIST with injected faults on
-the final netlists, and the strict antenna deck on the top's GDS; `make -k
-signoff` goes on past a failing step.
+command on each, then flat timing, skew and hold share, the TAP window check,
+the four-state reset check, the scan shift at lane level and flat and BIST
+with injected faults on the final netlists, and the strict antenna deck on
+the top's GDS; `make -k signoff` goes on past a failing step. `make handoff`
+then writes the hand-off folders under `build/handoff`, and `make
+handoff-check` reads them back (`doc/integration.rst`, section Hand-off
+views).
 
 `make help` lists the stages of each level (`lane-place`, `lane-route`,
 `top-place` and so on), and `make lane-picture top-picture` draws both levels
