@@ -78,6 +78,7 @@ Clean clone                                     CPUs          Time        Top's 
 ``d4b9df7`` (before)                            8 to 14       1,997 s     about 16 minutes
 ``e0191cc`` (tests in processes)                0 to 7        406 s       404 s
 ``e95ff7a`` (release, with the new tests)       8 to 14       518 s       518 s
+``3a419c9`` (records of release 1.0)           0 to 7        418 s       417 s
 ==============================================  ============  ==========  ====================
 
 Both trials ran ``.ci/run`` with an empty home folder, the second with

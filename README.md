@@ -106,8 +106,9 @@ constraint check. The top's function checks, the lane's testbench and the rest
 run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `e95ff7a`, which holds this release's testbench, passed in 518 s
 (8.6 minutes) on CPUs 8 to 14 with an empty home folder while the release
-candidate's sign-off held the other CPUs, and a clean clone of `e0191cc` in
-406 s on CPUs 0 to 7 (`runs/landing-check.rst`). `make antenna-self-test`,
+candidate's sign-off held the other CPUs, a clean clone of `e0191cc` in 406 s
+on CPUs 0 to 7, and a clean clone of `3a419c9`, with this release's records,
+in 418 s on CPUs 0 to 7 (`runs/landing-check.rst`). `make antenna-self-test`,
 `make tap-window-self-test` and `make handoff-self-test` repeat the own
 checks' tests on bad inputs.
 
