@@ -78,11 +78,12 @@ Clean clone                                     CPUs          Time        Top's 
 ``d4b9df7`` (before)                            8 to 14       1,997 s     about 16 minutes
 ``e0191cc`` (tests in processes)                0 to 7        406 s       404 s
 ``e95ff7a`` (release, with the new tests)       8 to 14       518 s       518 s
-``3a419c9`` (records of release 1.0)           0 to 7        418 s       417 s
+``3a419c9`` (records of release 1.0)            0 to 7        418 s       417 s
 ==============================================  ============  ==========  ====================
 
-Both trials ran ``.ci/run`` with an empty home folder, the second with
-``CPUS=8-14`` in its environment while the release run held CPUs 0 to 7. In
-both the top's mutants check set the time, and the lane's bench (1 CPU)
-ended after 250 and 279 s. The landing check is now well inside the
+The three new trials ran ``.ci/run`` with an empty home folder, the one on
+CPUs 8 to 14 with ``CPUS=8-14`` in its environment while the release
+candidate's run held CPUs 0 to 7. In each the top's mutants check set the
+time, and the lane's bench (1 CPU) ended after 250 s in the first and 279 s
+in the second. The landing check is now well inside the
 20 minutes aimed at. It was not timed on an idle machine.
