@@ -41,6 +41,23 @@ check alone names it 108. It is the same mutant (``acl_bist_engine_2p.sv:230``,
 ``pin_read`` inverted), and the cause of the different number was not looked
 into.
 
+Release bars
+------------
+
+After the run, the sign-off command ran again on the same build with
+``--release``, each level with an ``--out`` of its own (``acl_lane`` on CPUs
+0 to 6, ``acl_top`` on 7 to 14). Its reports mark the runs as releases, with
+nothing left open::
+
+    SIGNOFF PASS acl_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 387 s                 (acl_top)
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS acl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release bars leave the kit's extra DRC rules out above 10,000 cells, so
+the whole run above, which ran them on both levels with 0 markers, is the
+stricter of the two.
+
 Own checks
 ----------
 

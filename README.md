@@ -17,7 +17,8 @@ and placed four times, and the chip places `acl_top` as one hard block.
 Release 1.0 is commit `a3a9776` (tag `v1.0`). **Both levels are signed off:**
 `make signoff` from a clean checkout of that commit ended SIGNOFF PASS on
 `acl_lane` (30 checks) and on `acl_top` (31 checks), and every one of the
-project's own checks passed. It took 3,136 s (52 minutes) on CPUs 8 to 14
+project's own checks passed. The sign-off command's release bars
+(`--release`) pass on both levels of the same build. It took 3,136 s (52 minutes) on CPUs 8 to 14
 with 8 threads. `make handoff` then built the hand-off views of both levels
 in 45 s. Their read-back, `make handoff-check`, passes every check but one:
 the top's timing views come within 15 ps of flat timing on every interface in
