@@ -42,6 +42,13 @@ if {[llength $gates] > 0} {
     set_dont_touch $gates
 }
 
+# Both tie cells of a constant set in metal stay, the unused one too, and
+# their value is not folded into the logic that reads it
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties] > 0} {
+    set_dont_touch $ties
+}
+
 # An SDC may source the sign-off helpers
 if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
     read_sdc -read_dir $::env(SYNTH_SDC_DIR) [setting SYNTH_SDC]
