@@ -5,6 +5,7 @@
     "rtl/top/acl_cfg_pkg.sv",
     "rtl/top/acl_top_pkg.sv",
     "rtl/common/acl_clock_gate.sv",
+    "rtl/common/acl_metal_tie.sv",
     "rtl/common/acl_reset_sync.sv",
     "rtl/common/acl_sram_1p_256x64.sv",
     "rtl/common/acl_sram_1p_64x64.sv",

@@ -43,6 +43,9 @@ package acl_cfg_pkg;
   localparam logic [3:0] IR_BYPASS      = 4'b1111;
   localparam logic [3:0] IR_CAPTURE     = 4'b0101;
 
-  localparam logic [31:0] IDCODE_VALUE  = 32'h1AC1_0001;
+  // IDCODE: version [31:28], set in metal, then part number 0xAC10,
+  // manufacturer field 0 and the mandatory 1
+  localparam logic [3:0]  IDCODE_VERSION = 4'd2;
+  localparam logic [27:0] IDCODE_FIXED   = 28'hAC1_0001;
 
 endpackage

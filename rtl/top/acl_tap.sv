@@ -47,6 +47,7 @@ module acl_tap
   logic        select_status;
   logic        select_bist_ctrl;
   logic        long_register;
+  logic [3:0]  version;
 
   // controller
   always_comb begin
@@ -112,6 +113,12 @@ module acl_tap
   assign select_bist_ctrl = (instruction == IR_BIST_CTRL);
   assign long_register    = select_idcode || select_status;
 
+  // IDCODE version bits, each from a tie pair that metal can swap
+  acl_metal_tie #(.VALUE(IDCODE_VERSION[0])) u_version0 (.value(version[0]));
+  acl_metal_tie #(.VALUE(IDCODE_VERSION[1])) u_version1 (.value(version[1]));
+  acl_metal_tie #(.VALUE(IDCODE_VERSION[2])) u_version2 (.value(version[2]));
+  acl_metal_tie #(.VALUE(IDCODE_VERSION[3])) u_version3 (.value(version[3]));
+
   // BIST status, quasi-static in the core domain
   acl_sync #(.WIDTH(32)) u_status_sync (
     .clk   (tck),
@@ -128,7 +135,7 @@ module acl_tap
       case (state)
         CAPTURE_DR: begin
           if (select_idcode) begin
-            dr_shift <= IDCODE_VALUE;
+            dr_shift <= {version, IDCODE_FIXED};
           end else if (select_status) begin
             dr_shift <= status_seen;
           end else begin
