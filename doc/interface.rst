@@ -589,8 +589,10 @@ Code     Instruction      Data register
 others                    bypass
 =======  ===============  ==============================================
 
-IDCODE is 0x1AC1_0001 (version 1, part number 0xAC10, manufacturer field 0,
-bit 0 = 1). The BIST start register captures 0. Update-DR with a 1 in it
+IDCODE is 0x2AC1_0001 in release 1.1 (version 2, part number 0xAC10,
+manufacturer field 0, bit 0 = 1). Release 1.0 read 0x1AC1_0001 (version 1).
+The version field [31:28] is set in metal, so a revision that changes only
+metal layers reads a new version. The BIST start register captures 0. Update-DR with a 1 in it
 starts BIST, under the same rules as a write to BIST_CTRL, with a start pulse
 that rises at the falling edge of ``tck`` in Update-DR and lasts one ``tck``
 cycle. A start that arrives while the core is in reset starts nothing.
