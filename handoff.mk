@@ -139,7 +139,8 @@ $(OUT_TOP)/scan_chains.tsv: $(FROM_LANE)/final.def $(FROM_TOP)/final.def tests/s
 # ----------------------------------------------------------------------------
 # Read-back of the hand-off in fresh sessions. Every file as its manifest
 # lists it; every constraint file plain SDC; the top's GDS with the lane's
-# layout in it; each level's netlist linked to the kit's and the lanes' views,
+# layout in it; each abstract's outline, pins and obstructions as released in
+# 1.0; each level's netlist linked to the kit's and the lanes' views,
 # with its parasitics and each mode's constraints giving every port the slack
 # that the writing session gave it; and each of the top's timing views, alone
 # in a wrapper with the port budgets, within 20 ps of flat timing at each
@@ -155,7 +156,7 @@ VIEWS_TOP       := $(foreach view,$(call mode_corners,slow fast),$(CHECK_TOP)/vi
 PINS_CHECKED    := $(foreach view,$(call mode_corners,typ),$(CHECK_TOP)/pins_$(view).txt) \
 	$(foreach corner,slow typ fast,$(CHECK_LANE)/pins_$(corner).txt)
 HANDOFF_RESULTS := $(HANDOFF_CHECK)/files.txt $(HANDOFF_CHECK)/constraints.txt $(HANDOFF_CHECK)/gds.txt \
-	$(HANDOFF_CHECK)/scan.txt $(READBACK_LANE) $(READBACK_TOP) $(PINS_CHECKED) $(VIEWS_TOP)
+	$(HANDOFF_CHECK)/abstract.txt $(HANDOFF_CHECK)/scan.txt $(READBACK_LANE) $(READBACK_TOP) $(PINS_CHECKED) $(VIEWS_TOP)
 
 handoff-check: $(HANDOFF_RESULTS)
 	@{ head -1 $(firstword $(VIEWS_TOP)); for table in $(VIEWS_TOP); do tail -n +2 $$table; done; } > $(HANDOFF_CHECK)/comparison.tsv
@@ -179,6 +180,15 @@ $(HANDOFF_CHECK)/gds.txt: $(OUT_LANE)/acl_lane.gds $(OUT_TOP)/acl_top.gds flow/h
 	$(PINNED) klayout -zz -rd gds=$(OUT_TOP)/acl_top.gds -rd top=acl_top -rd block=acl_lane -rd block_gds=$(OUT_LANE)/acl_lane.gds \
 		-rd copies=4 -r flow/handoff/gds_check.py >> $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@ && cat $@
+
+# Outline, pins and obstructions of each abstract against release 1.0's.
+# Both levels are compared before the step fails.
+ABSTRACT_RELEASED := flow/handoff/released
+$(HANDOFF_CHECK)/abstract.txt: $(OUT_LANE)/acl_lane.lef $(OUT_TOP)/acl_top.lef FORCE
+	@mkdir -p $(dir $@)
+	@status=0; for level in acl_lane acl_top; do \
+		python3 flow/handoff/abstract.py compare $(ABSTRACT_RELEASED)/$$level.lef.shape $(HANDOFF)/$$level/$$level.lef || status=1; \
+	done > $@.tmp; cat $@.tmp; [ $$status -eq 0 ] && mv $@.tmp $@
 
 # Sixteen chains through the top and four in the lane, each with flops
 $(HANDOFF_CHECK)/scan.txt: $(OUT_LANE)/scan_chains.tsv $(OUT_TOP)/scan_chains.tsv

@@ -349,8 +349,14 @@ folder.
 
 ``make handoff-check`` checks every file against its manifest, runs each SDC
 in an interpreter that knows only SDC commands, compares the top's GDS with
-the lane's cell by cell, loads each level's netlist, SPEF and constraints in a
-fresh session with every cell and pin found, and compares the pins of every
+the lane's cell by cell, and holds each level's abstract to release 1.0's,
+because later releases keep the outline, pins and obstructions of both
+levels. That comparison covers the macro's size, origin, class and symmetry,
+every pin with its direction, use and port shapes, and every obstruction, and
+prints each difference. Release 1.0's abstracts are kept in the repository
+reduced to one line for each of those facts, under ``flow/handoff/released``.
+The check then loads each level's netlist, SPEF and constraints in a fresh
+session with every cell and pin found, and compares the pins of every
 Liberty view and abstract with the netlist's ports. Last, it times each of the
 top's slow and fast views alone against the port budgets and compares each
 interface's worst port slack with flat timing's, within 20 ps. Every row

@@ -3,9 +3,10 @@
 # Each case copies the hand-off or the flat timing with one fault, runs the
 # step of 'make handoff-check' that must catch it, and expects that step to
 # fail with its own message: a timing view or abstract without the pin tdo,
-# a constraint file that sources the flow's helper, a file missing from the
-# folder, and a flat slack lowered by 30 ps on the AHB-Lite output that
-# meets the limit with the most margin.
+# an abstract with tdo moved along its edge, a constraint file that sources
+# the flow's helper, a file missing from the folder, and a flat slack lowered
+# by 30 ps on the AHB-Lite output that meets the limit with the most margin.
+# The abstract comparison must first pass on the unchanged copy.
 
 set -u
 export LC_ALL=C
@@ -55,6 +56,17 @@ expect() {
     fi
 }
 
+expect_pass() {
+    name=$1
+    shift
+    if make --no-print-directory "$@" > "$out/$name.log" 2>&1; then
+        echo "self-test $name: passes as it must"
+    else
+        echo "self-test $name: fails, but must pass, see $out/$name.log"
+        status=1
+    fi
+}
+
 # Liberty view without the pin tdo
 copy_handoff liberty_pin
 target=$out/liberty_pin/acl_top/acl_top_func_slow.lib
@@ -70,6 +82,17 @@ replace awk '/^  PIN tdo$/ { skip = 1 } skip { if ($0 ~ /^  END tdo$/) skip = 0;
 rewrite_manifest lef_pin
 expect lef_pin "has no pin tdo in its abstract view" "$@" HANDOFF=$out/lef_pin HANDOFF_CHECK=$out/lef_pin/check \
     HANDOFF_FLAT=$flat $out/lef_pin/check/acl_top/views_func_slow.tsv
+
+# Abstract as handed off, then with tdo moved east by its own width
+copy_handoff lef_moved
+expect_pass lef_unchanged "$@" HANDOFF=$out/lef_moved HANDOFF_CHECK=$out/lef_unchanged/check \
+    $out/lef_unchanged/check/abstract.txt
+target=$out/lef_moved/acl_top/acl_top.lef
+replace awk '/^  PIN tdo$/ { inside = 1 } inside && $1 == "RECT" { width = $4 - $2; $0 = sprintf("        RECT  %g %s %g %s ;", $2 + width, $3, $4 + width, $5) }
+    /^  END tdo$/ { inside = 0 } { print }' "$handoff/acl_top/acl_top.lef"
+rewrite_manifest lef_moved
+expect lef_moved "new  *acl_top pin tdo shape" "$@" HANDOFF=$out/lef_moved HANDOFF_CHECK=$out/lef_moved/check \
+    $out/lef_moved/check/abstract.txt
 
 # Constraints that source the budget helper
 copy_handoff sdc_source
