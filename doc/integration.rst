@@ -175,8 +175,11 @@ the core reset synchronizer, and no memory is accessed while ``scan_en`` is
 ``rst_n`` and ``hresetn`` must both be asserted and released before
 functional use.
 
-The chain order comes with the hand-off views as ``scan_chains.tsv``. It has
-one line for each element of a chain in shift order, from ``scan_in`` to
+The chain order comes with the hand-off views as ``scan_chains.tsv``, which
+``make handoff`` traces in the final netlists of both levels
+(``build/handoff/acl_top/scan_chains.tsv`` for the 16 chains through the top,
+``build/handoff/acl_lane/scan_chains.tsv`` for the lane's four). It has one
+line for each element of a chain in shift order, from ``scan_in`` to
 ``scan_out``: the chain, the position, the kind (port, flop, lockup latch or
 lane pin), the instance in the final netlist and the clock.
 
@@ -387,8 +390,8 @@ Where the block's TAP is chained to another TAP inside the chip, ``tdo``
 feeds that TAP's TDI directly.
 
 **A lockup latch ahead of scan_in.** Each ``scan_in[k]`` reaches the first
-flop of chain *k* with no latch between them, and ``scan_chains.tsv`` gives
-that flop's clock. Where the chip
+flop of chain *k* with no latch between them, and the top's
+``scan_chains.tsv`` gives that flop's clock. Where the chip
 element that feeds it is on another clock tree, the chip must put a lockup
 latch between them, clocked by that element's clock and transparent while
 it is low, as the block's own ``sg13g2_dllrq_1`` latches are.

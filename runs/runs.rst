@@ -44,7 +44,9 @@ top       release 1.0 (sign-off)       final        +0.093     0        +0.082  
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
-own ``--record`` then wrote to ``signoff.csv``. The top's rows from the
+own ``--record`` then wrote to ``signoff.csv``. The top's row of the second
+router pass times the first routed top, of ``5774a2f``, before the rebuild,
+and its figures come from that run (``acl_top/routing.rst``). The top's rows from the
 rebuild on are the committed flow, from a clean build; the last two time the
 wires with sign-off's corner capacitance (12% over nominal at the slow
 corner), the rest as extracted. The top's complete whole sign-off run, on commit ``4931e12``, is in
@@ -61,4 +63,8 @@ its timing views. The pictures beside each level's records
 (``place.png``, ``final.png``) are drawn by ``make lane-picture`` and ``make
 top-picture`` from the build of release 1.0. The hand-off folders of both levels,
 built by ``make handoff`` from the release clone's databases, and their
-read-back are recorded in ``handoff.rst``.
+read-back are recorded in ``handoff.rst``. The chain order of the release is
+the hand-off's ``scan_chains.tsv`` (``build/handoff/acl_top/scan_chains.tsv``
+for the 16 chains). The chain file that stood in ``acl_top`` was traced in the
+rebuild of ``8059771``, differs from release 1.0's final netlists and was
+removed.

@@ -1,11 +1,12 @@
 Rebuild of the top from its committed scripts
 ==============================================
 
-The routed top of the first pass missed setup by 0.550 ns and predated two
-RTL changes, so we rebuilt it from synthesis with the committed scripts,
-8 threads on CPUs 0-7. Three things had to change on the way: the core
-reset's buffer tree, the spine's height with the frame bus pins, and an ECO
-on the extracted wires at sign-off's corner capacitance.
+The routed top of the first pass (``5774a2f``, ``routing.rst``) missed setup
+by 0.550 ns in that run's timing and predated two RTL changes, so we rebuilt
+it from synthesis with the committed scripts, 8 threads on CPUs 0-7. Three
+things had to change on the way: the core reset's buffer tree, the spine's
+height with the frame bus pins, and an ECO on the extracted wires at
+sign-off's corner capacitance.
 
 Input buffers and the reset tree
 --------------------------------

@@ -51,11 +51,15 @@ it now follows the second pass.
 What did not run: the strict antenna deck of the kit and the sign-off DRC and
 LVS decks on the merged GDS.
 
-Extracted slack of the routed top (``final.modes``): setup -0.550 ns (TNS
--1.187) in func, capture and tap at the slow corner, from ``u_cfg.memop_req``
+Extracted slack of the routed top, from the flow's ``final.modes`` report of
+this run (``5774a2f``): setup -0.550 ns (TNS -1.187) in func, capture and tap
+at the slow corner, from ``u_cfg.memop_req``
 into ``g_lane[0].u_inbuf.entry_length[0][11]``; bist -0.279 ns (the counter
 memory into the BIST compare register); shift +1.478 ns; hold +0.010 ns at
 the fast corner. Skew across partitions 0.087 ns slow, 0.069 ns fast. The
 router's own check finds no violation, but ``check_antennas`` still lists 199
 nets after the second pass, which were not repaired. The merged GDS holds 428
-cells with the lanes' own layout.
+cells with the lanes' own layout. A copy of that report, without a heading or
+a commit, stood beside this record as ``final-modes.txt`` and was removed,
+because it is not of the release. The rebuild (``rebuild.rst``) replaced this
+layout, and release 1.0's timing is in ``../release-a3a9776.rst``.
