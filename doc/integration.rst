@@ -198,7 +198,7 @@ first.
 Code     Instruction      Data register
 =======  ===============  ==============================================
 4'b0000  EXTEST           bypass
-4'b0001  IDCODE           32 bits, 0x1AC1_0001, selected after reset
+4'b0001  IDCODE           32 bits, 0x2AC1_0001, selected after reset
 4'b0010  SAMPLE/PRELOAD   bypass
 4'b1000  BIST_CTRL        1 bit, Update-DR with 1 starts BIST
 4'b1001  BIST_STATUS      32 bits, layout of the AHB register BIST_STATUS
@@ -206,9 +206,12 @@ Code     Instruction      Data register
 others                    bypass
 =======  ===============  ==============================================
 
-The IDCODE has version 1, part number 0xAC10 and a manufacturer field of 0.
-The chip team may need its own manufacturer code there, which is one
-constant in the RTL package.
+The IDCODE has part number 0xAC10 and a manufacturer field of 0, and its
+version in bits [31:28] tells the releases apart. Release 1.0 reads version 1
+(0x1AC1_0001) and release 1.1 reads version 2 (0x2AC1_0001). The version is
+set in metal, so a later revision that changes only metal layers reads a new
+version too. The chip team may need its own manufacturer code, which is one
+constant in the RTL package and, unlike the version, changes the base layers.
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
 from the falling edge in Shift-IR or Shift-DR to the falling edge in the

@@ -363,6 +363,42 @@ shows done never mixes old and new fields. The TAP's own flops are not
 scanned, because the TAP controls the test.
 
 
+IDCODE version
+--------------
+
+The IDCODE register captures bits [27:0] from the package constant
+``IDCODE_FIXED`` (part number 0xAC10, manufacturer field 0 and bit 0 set) and
+bits [31:28] from a version field that a change in metal alone can set. Each
+version bit comes from its own ``acl_metal_tie`` wrapper, ``u_tap.u_version0``
+for bit 28 up to ``u_tap.u_version3`` for bit 31. A wrapper holds a tie-high
+cell (``u_high``) and a tie-low cell (``u_low``), and its output is the one
+that its bit of ``IDCODE_VERSION`` names. That net is the bit's capture
+input, which the IDCODE register's flop of the bit (``u_tap.dr_shift[28]`` to
+``u_tap.dr_shift[31]``) loads in Capture-DR.
+
+Synthesis keeps both cells of every pair, the unused one with its output
+open, and folds neither value into the capture logic. The flow places each
+pair beside the flop of its bit, so either cell can drive the capture input
+over a short wire.
+
+=======  ===============  ==================================================
+Release  Version [31:28]  How it is set
+=======  ===============  ==================================================
+1.0      1 (4'b0001)      a constant folded into the logic, fixed in the
+                          base layers
+1.1      2 (4'b0010)      bit 29 on its tie-high cell, bits 28, 30 and 31 on
+                          their tie-low cells
+=======  ===============  ==================================================
+
+A change in metal sets a bit by moving the bit's net from the tie cell that
+drives it to the other cell of its pair. No cell is added, moved or removed,
+and only the wires and vias of that net change. For example, version 3 moves
+bit 28 from ``u_tap.u_version0.u_low`` to ``u_tap.u_version0.u_high`` and
+leaves the other three bits alone. The RTL of such a revision sets
+``IDCODE_VERSION`` to the new value, so that its netlist and the changed
+layout stay equivalent.
+
+
 Memory BIST
 ===========
 
@@ -1077,4 +1113,11 @@ Result queues: the ring's three words are declared     sign-off report, rtl chec
 ``[28:0]`` and hold action bits 31 to 3; the logic     ring words of ``[31:3]`` as a memory
 is unchanged                                           numbered from 0 and paired every bit three
                                                        places off with the netlist's flops
+TAP: the IDCODE version [31:28] comes from four        release 1.1: once the base layers are
+``acl_metal_tie`` pairs (``u_tap.u_version0`` to       made, only a change in metal is
+``u_tap.u_version3``), ``IDCODE_VERSION`` = 2, and     affordable, and two revisions must not
+bits [27:0] from ``IDCODE_FIXED``                      read the same IDCODE. Release 1.0 folded
+                                                       its version into the logic. Design review
+                                                       DR-E6 for a tie cell of each value beside
+                                                       every bit
 =====================================================  ==========================================
