@@ -35,6 +35,7 @@
   end
 
 module acl_bist_tb;
+  import acl_model_pkg::IDCODE_VALUE;
 
   localparam int      LANES = 4;
   localparam int      WATCHDOG_CYCLES = 60000;
@@ -46,7 +47,6 @@ module acl_bist_tb;
   localparam logic [15:0] ADDR_BIST_CTRL   = 16'h000C;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0010;
   localparam logic [31:0] ID_VALUE         = 32'h0AC1_0100;
-  localparam logic [31:0] IDCODE_VALUE     = 32'h2AC1_0001;
   localparam logic [3:0]  IR_BIST_CTRL     = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS   = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE       = 4'b0101;

@@ -183,6 +183,8 @@ sources=$out/sources.f
       case $file in *pkg.sv) ;; *) echo "$file" ;; esac
     done
   fi
+  # IDCODE of the release, which a change in metal moves
+  echo "$PWD/model/acl_model_pkg.sv"
 } > "$sources"
 while read -r file; do
   [ -f "$file" ] || fail "source $file missing"
