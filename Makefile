@@ -24,7 +24,10 @@ help:
 	@echo "make antenna-self-test                               the strict antenna check on one good and two bad layouts"
 	@echo "make tap-window-self-test                            the TAP window check with a margin that the layout exceeds"
 	@echo "make handoff handoff-check HANDOFF_FROM=BUILD        hand-off folders of both levels, and their read-back"
+	@echo "make metal-xor XOR_BASE=GDS XOR_CHANGED=GDS XOR_TOP=CELL  base layers of a change in metal only, by XOR"
+	@echo "make metal-xor-self-test BASE_XOR_FROM=BUILD         that XOR on a moved cell and a new layer (fail), a Metal2 box (pass)"
 
 include ci.mk
 include signoff.mk
 include handoff.mk
+include flow/metal/metal.mk
