@@ -32,6 +32,7 @@
   "bench": {
     "top": "acl_tb",
     "files": [
+      "rtl/common/acl_metal_tie.sv",
       "rtl/top/acl_cfg_pkg.sv",
       "rtl/top/acl_top_pkg.sv",
       "rtl/top/acl_ahb_slave.sv",
