@@ -83,10 +83,19 @@ foreach target $targets {
   set lane_pin [$lane findITerm "scan_in\[[expr {$segment % $lane_segments}]\]"]
   $lane_pin disconnect
 
+  # The core clock's flops lead, so the test input is timed against clk in
+  # every mode and never falls under a crossing's bound into hclk or tck
+  set groups [scan_group_by_tree [top_strip_order $strip $band $north]]
+  set lead [lsearch -exact [dict keys $groups] clk]
+  if {$lead < 0} {
+    fail_stage "scan: segment $segment has no flop on clk to start on"
+  }
+  set groups [dict merge [dict create clk [dict get $groups clk]] $groups]
+
   set previous $scan_in
   set position 0
   set last ""
-  foreach {tree members} [scan_group_by_tree [top_strip_order $strip $band $north]] {
+  foreach {tree members} $groups {
     if {$last ne ""} {
       set previous [scan_lockup "scan_lockup_${segment}_$latches" $previous $last]
       puts $order_file "$segment\t-\tscan_lockup_${segment}_$latches\t-\t-\t-"
