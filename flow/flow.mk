@@ -104,7 +104,7 @@ $(LANE)/3_scan.odb: $(LANE)/hash/scan
 
 # Placement and scan chains
 $(LANE)/hash/place: $(LANE)/3_scan.odb FORCE
-	$(call content_hash,$@,$(LANE)/3_scan.def $(LANE_SCRIPTS) flow/acl_lane/place.tcl flow/scan/stitch.tcl $(LANE_CONSTRAINTS),)
+	$(call content_hash,$@,$(LANE)/3_scan.def $(LANE_SCRIPTS) flow/acl_lane/place.tcl flow/acl_lane/spares.tcl flow/scan/stitch.tcl $(LANE_CONSTRAINTS),)
 
 $(LANE)/4_place.odb: $(LANE)/hash/place
 	@mkdir -p $(LANE_REPORTS)
@@ -184,11 +184,11 @@ LANE_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(LANE_SRAMS
 LANE_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(LANE)/hash/final: $(LANE_ROUTED) FORCE
-	$(call content_hash,$@,$(LANE_ROUTED:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/final.tcl $(LANE_CONSTRAINTS),$(LANE_ROUTED))
+	$(call content_hash,$@,$(LANE_ROUTED:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/final.tcl flow/scan/chains.tcl $(LANE)/scan_chains.tsv $(LANE_CONSTRAINTS),$(LANE_ROUTED))
 
 $(LANE)/final.def: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 $(LANE)/final.def: $(LANE)/hash/final
-	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE_ROUTED) \
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(LANE_ROUTED) FLOW_CHAINS=$(LANE)/scan_chains.tsv \
 	$(call layout_run,$(LANE)/final,flow/acl_lane/final.tcl) || { tail -30 $(LANE)/final.log; exit 1; }
 
 $(LANE)/final.gds: $(LANE)/final.def flow/common/merge_gds.py

@@ -13,6 +13,18 @@ drt::check_drc -output_file [file join $reports final.drc.rpt]
 check_macros
 check_supplies
 
+# Scan chains and spare cells as routed
+source [file join $flow_dir common spares.tcl]
+set passed 0
+set failed 0
+set flops [instances_of_master sg13g2_sdfrbp*]
+source [file join $flow_dir scan chains.tcl]
+if {$failed > 0} {
+    fail_stage "final: $failed scan chain checks failed"
+}
+spare_check
+spare_report [file join $reports final_spares.txt]
+
 write_db [file join $results final.odb]
 write_def [file join $results final.def]
 write_verilog [file join $results final.v]

@@ -11,6 +11,9 @@ set reports [flow_setting FLOW_REPORTS]
 # First placement, for the chain order
 global_placement -density 0.6
 
+# Spare cell groups, ahead of the chains that take their flops
+source [file join [file dirname [info script]] spares.tcl]
+
 # Scan chains
 # Four segments per lane, equal to one flop, each from scan_in[k] to scan_out[k],
 # which scan_en gates.

@@ -63,6 +63,10 @@ detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
 
+# Spare flops are on the tree now, and repair leaves them alone from here
+source [file join $flow_dir common spares.tcl]
+spare_protect_flops
+
 # Checks and reports
 check_macros
 check_supplies

@@ -14,6 +14,12 @@ detailed_route -check_only -output_drc [file join $reports final.drc.rpt]
 check_macros
 check_supplies
 
+# Scan segments and spare cells as routed
+source [file join [file dirname [info script]] check_chains.tcl]
+source [file join $flow_dir common spares.tcl]
+spare_check
+spare_report [file join $reports final_spares.txt]
+
 write_db [file join $results final.odb]
 write_def [file join $results final.def]
 write_verilog [file join $results final.v]

@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment TopMetal1 0
 # First placement, for the chain order
 global_placement -timing_driven -routability_driven -virtual_cts -density 0.6
 
+# Spare cell groups and the version ties, ahead of the segments that take
+# the spare flops
+source [file join [file dirname [info script]] spares.tcl]
+
 source [file join [file dirname [info script]] stitch.tcl]
 global_connect
 

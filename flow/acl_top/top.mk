@@ -85,7 +85,7 @@ $(TOP)/3_scan.odb: $(TOP)/hash/scan
 
 # Placement and scan segments
 $(TOP)/hash/place: $(TOP)/3_scan.odb FORCE
-	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/reset_tree.tcl flow/acl_top/stitch.tcl flow/acl_top/check_chains.tcl \
+	$(call content_hash,$@,$(TOP)/3_scan.def $(TOP_SCRIPTS) flow/acl_top/place.tcl flow/acl_top/spares.tcl flow/acl_top/reset_tree.tcl flow/acl_top/stitch.tcl flow/acl_top/check_chains.tcl \
 		flow/acl_top/report.tcl flow/scan/stitch.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/4_place.odb: $(TOP)/hash/place
@@ -222,7 +222,7 @@ TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAMS)/gds/$(TOP_SR
 TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(TOP)/hash/final: $(TOP)/9_eco.odb FORCE
-	$(call content_hash,$@,$(TOP)/9_eco.def $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
+	$(call content_hash,$@,$(TOP)/9_eco.def $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/check_chains.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final

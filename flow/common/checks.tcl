@@ -5,6 +5,17 @@ proc fail_stage {message} {
     error $message
 }
 
+# A check of a list that counts into ::passed and ::failed
+proc verdict {ok name detail} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS  $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL  $name: $detail"
+    }
+}
+
 # Every supply pin of every instance on a supply net
 proc check_supplies {} {
     set open {}
