@@ -38,6 +38,35 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Lane clocks against the routed tree
+# The top's tree waits for the lanes' own trees behind their clk pins, and
+# routing slows its long trunk more than the lanes' short feeds: with the
+# spare cells in, the top's registers came 0.25 ns after the lanes' once
+# routed, where the tree had them level. Buffers at a lane's clk pin bring its
+# registers back to the top's mean arrival, one at a time while the gap is
+# over half a buffer's delay, at most four.
+source [file join [file dirname [info script]] clocks.tcl]
+set lane_delays 0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    for {set count 0} {$count < 4} {incr count} {
+        set arrivals [core_clock_arrivals func_slow slow]
+        set gap [expr {[lindex [dict get $arrivals top] 1] - [lindex [dict get $arrivals $lane] 1]}]
+        if {$count == 0} {
+            set first_gap $gap
+            if {$gap < 0.05} break
+        } elseif {$gap < $step / 2} {
+            break
+        }
+        set before_mean [lindex [dict get $arrivals $lane] 1]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $lane/clk] \
+            -buffer_name ${lane}_clock_delay -net_name ${lane}_clock_delayed
+        set after_mean [lindex [dict get [core_clock_arrivals func_slow slow] $lane] 1]
+        set step [expr {$after_mean - $before_mean}]
+        incr lane_delays
+    }
+    puts [format "eco: %s clock %.3f ns before the top's registers, %d buffers at its clk pin" $lane $first_gap $count]
+}
+
 # A buffer behind every switching input port. The north ports run straight
 # into the lanes' pins, and a few AHB and test inputs into one gate each, so
 # repair gave them none.
