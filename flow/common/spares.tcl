@@ -49,11 +49,16 @@ proc spare_master {name} {
     return $master
 }
 
-# Rows of one group: the gate row gets the delay cells, two or four
+# Rows of one group: the gate row gets the delay cells, two or four. With
+# four, the tie-high cell would drive nine inputs, so a second one drives the
+# last two delay cells.
 proc spare_rows {delays} {
     set gates $::spare_row_gates
     for {set index 0} {$index < $delays} {incr index} {
         set gates [linsert $gates 12 dly_$index sg13g2_dlygate4sd3_1]
+    }
+    if {$delays > 2} {
+        lappend gates tiehi_1 sg13g2_tiehi
     }
     return [list $::spare_row_flop $gates]
 }
@@ -254,7 +259,8 @@ proc spare_make_group {group place rows clock_net enable_net} {
         [[dict get $made $kind] findITerm $terminal] connect [spare_net "spare_${group}_$tie"]
     }
     foreach kind [dict keys $made dly_*] {
-        [[dict get $made $kind] findITerm A] connect [spare_net "spare_${group}_high_0"]
+        set tie [expr {$kind in {dly_2 dly_3} ? "high_1" : "high_0"}]
+        [[dict get $made $kind] findITerm A] connect [spare_net "spare_${group}_$tie"]
     }
 
     # The flop on the clock tree and the scan enable
