@@ -4,9 +4,14 @@ source [file join $flow_dir common spares.tcl]
 
 set block [ord::get_db_block]
 
-# The channels between the pin edges of each pair of memories get groups with
-# four delay cells, because hold repair into an SRAM input takes the most
+# Groups near the SRAM pin channels get four delay cells, because hold
+# repair into an SRAM input takes the most. The rule ways' channel is 20 rows
+# high, 16 of them bands of read registers, and the rule write staging sits
+# in the rest, so it gets no group itself: its groups stand at its two
+# mouths. The descriptor and state channel, 48 rows high, holds the pass
+# pipeline and takes groups between its bands.
 set delay_boxes {}
+set keepout_boxes {}
 foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
     set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
         [instances_of_master $master]]
@@ -14,8 +19,18 @@ foreach master {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} 
         fail_stage "spares: [llength $pair] memories of $master, not a pair"
     }
     lassign $pair lower upper
-    lappend delay_boxes [list [[$lower getBBox] xMin] [expr {[[$lower getBBox] yMax] - [dbu 20]}] \
-        [[$upper getBBox] xMax] [expr {[[$upper getBBox] yMin] + [dbu 20]}]]
+    set x0 [[$lower getBBox] xMin]
+    set x1 [[$lower getBBox] xMax]
+    set y0 [[$lower getBBox] yMax]
+    set y1 [[$upper getBBox] yMin]
+    if {[string match *256x64* $master]} {
+        lappend keepout_boxes [list $x0 $y0 $x1 $y1]
+        set mouth [dbu 100]
+        lappend delay_boxes [list [expr {$x0 - $mouth}] [expr {$y0 - [dbu 20]}] $x0 [expr {$y1 + [dbu 20]}]]
+        lappend delay_boxes [list $x1 [expr {$y0 - [dbu 20]}] [expr {$x1 + $mouth}] [expr {$y1 + [dbu 20]}]]
+    } else {
+        lappend delay_boxes [list $x0 [expr {$y0 - [dbu 20]}] $x1 [expr {$y1 + [dbu 20]}]]
+    }
 }
 
 # Points at most 190 um apart on lines at most 160 um apart, every other line
@@ -28,5 +43,5 @@ set reach [dbu 80]
 # placed cells gets none, since its neighbours reach those few a little farther
 set min_cells 50
 set reports [flow_setting FLOW_REPORTS]
-spare_place_groups $pitch_x $pitch_y $reach 0 {} {} clk scan_en $delay_boxes $min_cells [file join $reports spares.tsv]
+spare_place_groups $pitch_x $pitch_y $reach 0 *_read $keepout_boxes clk scan_en $delay_boxes $min_cells [file join $reports spares.tsv]
 spare_report [file join $reports 4_spares.txt]
