@@ -108,8 +108,13 @@ proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
     }
 
     set items {}
+    set lane_pins {}
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend lane_pins $iterm
+            continue
+        }
         set box [$iterm getBBox]
         lappend items [list $iterm [$box xCenter] [$box yCenter]]
     }
@@ -148,6 +153,30 @@ proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
         set items $next
         set size $upper_fanout
     }
+
+    # The lanes' pins come straight off the bypass, each behind a buffer of
+    # its own beside the mux: inside a lane the reset still crosses the lane's
+    # own tree, in the 2.275 ns that the lane's budget leaves it, where a top
+    # register is the end of its path. Under the tree's levels, a lane pin on
+    # a leaf with top registers missed capture setup by up to 0.2 ns.
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] root_x root_y
+        }
+    }
+    foreach iterm $lane_pins {
+        set name "reset_lane_[[$iterm getInst] getName]"
+        set net [odb::dbNet_create $block "${name}_net"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm X] connect $net
+        [$buffer findITerm A] connect $root
+        $buffer setLocation $root_x $root_y
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
     global_connect
-    puts "reset tree: [llength $old] buffers taken out; $sinks sinks under $added buffers in $level levels"
+    puts "reset tree: [llength $old] buffers taken out; $sinks sinks under [expr {$added - [llength $lane_pins]}] buffers in $level levels,\
+        [llength $lane_pins] lane pins on buffers of their own"
 }
