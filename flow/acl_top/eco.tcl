@@ -43,14 +43,18 @@ global_route -start_incremental
 # routing slows its long trunk more than the lanes' short feeds: with the
 # spare cells in, the top's registers came 0.25 ns after the lanes' once
 # routed, where the tree had them level. Buffers at a lane's clk pin bring its
-# registers back to the top's mean arrival, one at a time while the gap is
-# over half a buffer's delay, at most four.
+# registers to 0.1 ns after the top's mean arrival, one at a time while the
+# gap is over half a buffer's delay, at most four. The lanes come a little
+# late on purpose: the capture mode's reset into the lanes is the tightest
+# path across the boundary, while the lanes' outputs into the top keep over
+# 1 ns of setup and the boundary's hold about 0.2 ns at the fast corner.
 source [file join [file dirname [info script]] clocks.tcl]
+set lane_lag 0.1
 set lane_delays 0
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     for {set count 0} {$count < 4} {incr count} {
         set arrivals [core_clock_arrivals func_slow slow]
-        set gap [expr {[lindex [dict get $arrivals top] 1] - [lindex [dict get $arrivals $lane] 1]}]
+        set gap [expr {[lindex [dict get $arrivals top] 1] + $lane_lag - [lindex [dict get $arrivals $lane] 1]}]
         if {$count == 0} {
             set first_gap $gap
             if {$gap < 0.05} break
@@ -64,7 +68,8 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
         set step [expr {$after_mean - $before_mean}]
         incr lane_delays
     }
-    puts [format "eco: %s clock %.3f ns before the top's registers, %d buffers at its clk pin" $lane $first_gap $count]
+    puts [format "eco: %s clock %.3f ns before its aim, %.1f ns after the top's registers; %d buffers at its clk pin" \
+        $lane $first_gap $lane_lag $count]
 }
 
 # A buffer behind every switching input port. The north ports run straight
