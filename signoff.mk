@@ -10,12 +10,15 @@ SIGNOFF_OUT := build/signoff
 signoff: signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
-# One whole sign-off run at a time: the top's waits for the lane's
+# One whole sign-off run at a time: the top's waits for the lane's.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the recorded figures.
+SIGNOFF_FLAGS ?=
 signoff-lane: lane-final lane-views
-	$(PINNED) signoff run signoff/acl_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_lane
+	$(PINNED) signoff run signoff/acl_lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_lane $(SIGNOFF_FLAGS)
 
 signoff-top: top-final | signoff-lane
-	$(PINNED) signoff run signoff/acl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_top
+	$(PINNED) signoff run signoff/acl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_top $(SIGNOFF_FLAGS)
 
 # Flat timing of the top with its lanes in all five modes at the slow and fast
 # corners, skew across partitions and the hold buffers' share of cell area
