@@ -1086,6 +1086,104 @@ as follows.
 The review table of these cases, with the tests that cover them, is in the
 *gahnite-acl design review*.
 
+Spare cells and changes in metal
+================================
+
+Once the chip's base layers are made, a fix to this block is affordable only
+in metal. Both levels therefore carry groups of spare standard cells, and the
+IDCODE version is set by tie cells (see IDCODE version), so that a small logic
+change or a new revision number needs new metal masks alone.
+
+Group mix
+---------
+
+A group is two abutted rows of cells. The mix is what a fix of a few dozen
+gates needs anywhere in the design: every basic gate once, inverters and
+buffers in two drives, a register, delay cells for hold and a diode for an
+antenna on the new wires.
+
+=========================  =========  ==================================================
+Cell                       Per group  Use
+=========================  =========  ==================================================
+``sg13g2_sdfrbp_1``        1          a new register, scanned and with its reset
+``sg13g2_mux2_1``          1          a select
+``sg13g2_xor2_1``          1          a compare or a parity bit
+``sg13g2_a21oi_1``         1          AND-OR logic, an enable
+``sg13g2_o21ai_1``         1          OR-AND logic
+``sg13g2_nand2_1``         1          two-input logic
+``sg13g2_nor2_1``          1          two-input logic
+``sg13g2_inv_1``           1          an inverted input or output
+``sg13g2_inv_4``           1          the same on a long wire
+``sg13g2_buf_1``           1          a repeater, a little hold delay
+``sg13g2_buf_4``           1          a repeater on a long wire
+``sg13g2_dlygate4sd3_1``   2 or 4     hold repair
+``sg13g2_antennanp``       1          a diode for a long new wire
+``sg13g2_tielo``           2          constant 0 for the inputs
+``sg13g2_tiehi``           1 or 2     constant 1 for the inputs and the flop's reset
+=========================  =========  ==================================================
+
+A group of 17 cells takes 232.3 um2 and is 33.6 um wide. Groups near the
+SRAM pin channels in the lane, and within 80 um of the spine's north or south
+edge in the top, where the lanes' pins are, get four delay cells and a
+second tie-high cell (20 cells, 272.2 um2), because hold repair into the SRAM
+inputs and across the lane boundary takes the most delay.
+
+Every logic input of a spare is tied to a constant through a tie cell of its
+own group, so a change in metal can free any input by cutting one short wire.
+The kit holds nets to a fanout of 8, so each tie cell drives at most eight
+inputs: ``spare_<g>_low_0`` the flop's D, the mux, the XOR and two AOI21
+inputs; ``spare_<g>_low_1`` the third AOI21 input, the OAI21, the inverters
+and buffers; ``spare_<g>_high_0`` the NAND2, the NOR2, the flop's RESET_B
+and the first two delay cells; ``spare_<g>_high_1`` the other two. Outputs
+are left open, and so is the diode's pin.
+
+The spare flop is an ordinary sink of the core clock tree and sits in a scan
+chain, with D tied low and RESET_B tied high. A flop with its clock tied off
+could only be joined to a leaf of the tree in metal as a ninth sink, over
+the fanout limit, and a flop outside the chains would leave the register it
+becomes unscanned. The chains' balance counts the spare flops.
+
+Placement
+---------
+
+The spares are placed by ``flow/common/spares.tcl`` after the first global
+placement, ahead of stitching and the clock tree, with names that every
+script finds (``spare_<group>_<kind>``). Grid points lie on lines at most
+160 um apart, at most 190 um apart along a line, and every other line is
+offset by half a pitch with a point at each end. That puts every point of
+the rows within about 101 um of a grid point, since the circumradius of the
+triangle between neighbouring points is (a^2/4 + h^2) / 2h for a spacing a
+along a line and h between lines (184.6 and 143.7 um in the lane). Each
+group goes to the place of least overlap with the placed cells within 80 um
+of its point, clear of macros and of other groups. A point gets a group only
+where that group would be the first within 100 um of at least 50 placed
+cells, so empty rows, and points that a macro pushes next to a neighbouring
+group, get none. In the lane the groups keep out of the read-register bands
+and out of the rule ways' channel, whose four rows between the bands hold
+the rule write staging; that channel's groups stand at its two mouths. The
+descriptor and state channel, 48 rows high, takes groups between its bands,
+beside the pass pipeline. In the top the strip between the memory row and the spine's
+north edge gets no group, because it holds the north lanes' port buffers
+under the descriptor wires (a group there kept the route over lane 0 from
+closing), and the reset synchronizer's small region is kept clear.
+
+Spares are fixed and closed to repair, the flops once the tree is built.
+The final stage of each level checks every spare (master, fixed, inputs on
+its group's tie nets, outputs open, the flop on the clock, the scan enable
+and a chain) and traces the scan chains again.
+
+Hold that one group can repair
+------------------------------
+
+At the fast corner one ``sg13g2_dlygate4sd3_1`` delays 0.24 to 0.30 ns (the
+kit's Liberty at 1 to 23 fF and 19 to 97 ps of input slew), and the buffers
+add 0.04 to 0.08 ns each. So a group repairs about 0.5 ns of hold on one
+path with its two delay cells, and about 1.1 ns with four, for example one
+SRAM input that is 0.3 ns short and another that is 0.7 ns short. Each delay
+cell costs 0.54 to 0.71 ns at the slow corner, so a path with less setup
+slack than that takes buffers instead.
+
+
 RTL freeze
 ==========
 
