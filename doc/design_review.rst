@@ -315,3 +315,97 @@ length outlasts the pulse; the TAP reset by TMS clears the pulse and
 ``tdo_en``; the output and half-cycle budgets on ``tck`` (3.5 ns to the pins
 after the 20 ns budget and the uncertainty, 23.5 ns inside); and the new flops
 stay out of the scan chains.
+
+
+Later review of spare cells, the revision field and changes in metal
+====================================================================
+
+For release 1.1 the block gets spare cells, an IDCODE version field that
+metal alone can set, and a scripted stage for changes in metal only,
+rehearsed on two changes. The plan of that work was reviewed against the
+requirements, the architecture and the released implementation in the same
+way, and seven faults were found, four of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-E1
+     - high
+     - A lane change rehearsed at lane level alone never reaches what the
+       chip receives: the top's sign-off still takes the released lane's GDS
+       and RTL, or, if the lane's build is overwritten, its levels check sees
+       a lane run on other RTL. The lane's function is tested only through
+       the top's testbench.
+     - A lane change is made at both levels: the lane's edit list, then the
+       top with the changed lane's views and its own cells and wires
+       unchanged. Both levels are signed off on the change's own
+       configurations and output folders, with the base-layer XOR on the
+       merged top GDS and flat timing, flat scan and BIST on it.
+     - Lane rehearsal ``lane_sticky``: both levels' verdicts, the XOR and the
+       flat checks (not yet run on the release base).
+   * - DR-E2
+     - high
+     - A spare flop with its clock tied off cannot be used in metal: joining
+       it to the nearest leaf of the clock tree makes a ninth sink where the
+       kit holds clock nets to a fanout of 8. A spare flop placed after
+       stitching is in no chain, so using it leaves a functional register
+       unscanned.
+     - Spare flops are ordinary sinks of the clock tree and are stitched into
+       the chains with D and reset tied, counted in the balance. The chain
+       trace runs on both levels' final databases.
+     - The final stages' chain and spare checks; the flat scan shift of
+       ``make signoff`` (release record); the lane rehearsal uses a spare
+       flop that is on a chain.
+   * - DR-E3
+     - high
+     - The test inputs' row cannot be closed by leaving the test inputs
+       untimed outside shift: the port budget holds every test input to
+       3.75 ns in function, capture, bist and tap. The kit's scan flops time
+       SCD whatever SCE is, so case analysis does not remove the path. After
+       stitching again, another flop may lead a segment.
+     - Every top segment starts on a ``clk`` flop, so no test input falls
+       under the bound from ``clk`` to ``hclk``. The top's chain check finds
+       each segment's first flop by query and fails on one of another clock,
+       for all 16 inputs.
+     - Hand-off read-back, the test inputs' row in every mode (release
+       record).
+   * - DR-E4
+     - high
+     - With no delay cell among the spares, hold cannot be repaired in metal:
+       an SRAM input needs about 0.3 ns more delay at the fast corner, one or
+       two ``sg13g2_dlygate4sd3_1``, but four to eight ``sg13g2_buf_1`` in
+       series across several groups.
+     - Every group holds two ``sg13g2_dlygate4sd3_1``, and four near the SRAM
+       pin channels and the top's lane boundary. The specification states
+       how much hold one group repairs (about 0.5 ns with two, 1.1 ns with
+       four, at the fast corner).
+     - Rehearsal records: hold at the fast corner after each change (not yet
+       run on the release base).
+   * - DR-E5
+     - low
+     - The top's channel between the lane columns has no rows, so spares
+       cannot be placed there.
+     - The top's spares go in the spine.
+     - Run record *Spare cells: placement trials and the lanes' clocks*.
+   * - DR-E6
+     - low
+     - A version bit driven by one tie cell cannot change to the other value
+       without a spare inverter or a distant tie cell.
+     - A tie-high and a tie-low cell beside each version bit.
+     - Version rehearsal ``version3`` (2 to 3; not yet run on the release
+       base).
+   * - DR-E7
+     - low
+     - The released routing stages repair antennas by adding diodes, which a
+       change in metal cannot do, and the XOR would fail.
+     - Every group holds a spare diode. The stage in metal fails on an
+       antenna violation instead of adding cells, and the router cures
+       antennas by metal alone.
+     - Rehearsal records: the antenna result of each change (not yet run on
+       the release base).

@@ -378,6 +378,52 @@ net's whole capacitance to the chip's driver. The figures are in the hand-off
 record.
 
 
+Spare cells and changes in metal
+================================
+
+From release 1.1 both levels carry groups of spare cells, and the IDCODE's
+version field is set by tie cells, so that a fix after the chip's base layers
+are made needs new metal masks alone. The specification gives the group mix
+and the placement rule (*gahnite-acl specification*, Spare cells and changes
+in metal).
+
+==================  =============  ==============  =================  ==================
+Level               Groups         Spare cells     Area               Share of cells
+==================  =============  ==============  =================  ==================
+``acl_lane``        28 (5 with     491             6,702 um2          1.97%
+                    four delays)
+``acl_top``         35 (12 with    631             8,608 um2          2.54%
+                    four delays)
+==================  =============  ==============  =================  ==================
+
+Figures of the build of ``94069ba``. The shares are of each level's other
+standard cells. Every spare is named ``spare_<group>_<kind>`` and is fixed.
+Its logic inputs sit on the group's tie nets (``spare_<group>_low_<n>``,
+``spare_<group>_high_<n>``), and its outputs and the diode's pin are open.
+The spare flops are sinks of the core clock tree and sit in the scan chains,
+so the hand-off's ``scan_chains.tsv`` lists them among the other flops, and
+a chip-level pattern must shift through them. Their D input is tied low, so
+they capture 0.
+
+**Revision field.** The IDCODE's version bits [31:28] come from a tie-high and
+a tie-low cell each (``u_tap.u_version0`` to ``u_tap.u_version3``), placed
+beside the IDCODE register. Release 1.1 reads version 2 (0x2AC1_0001). A
+revision made in metal alone moves the nets of the bits that change to the
+other cell of their pair, so it reads a new version without new base layers.
+
+**Making a change.** A change in metal is a folder of an RTL patch, a
+testbench patch and an edit list for each level it touches, applied by
+``make metal-change CHANGE=NAME`` to a release build. The edit list only
+connects, disconnects and reties pins, the touched nets are routed again,
+and the stage fails on an antenna or routing violation or on any cell that
+is added, moved or resized. Its checks prove the base layers of the merged
+GDS equal to the release's, the changed netlist equal to the changed RTL,
+and run both levels' sign-off and the own checks on the change's folders. A
+change inside the lane is made at both levels: the lane's edit list, then
+the top with the changed lane's views and its own cells and wires
+unchanged. The procedure is written out in *Changes in metal only*.
+
+
 What the chip adds
 ==================
 
