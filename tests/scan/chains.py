@@ -224,13 +224,13 @@ class Design:
         return None
 
 
-def from_scan_enable(design, net, limit=256):
-    # True if the net is scan_en, through buffers and pairs of inverters
+def from_scan_enable(design, net, limit=256, want_inverted=False):
+    # True if the net is scan_en (or its inverse), through buffers and inverters
     inverted = False
     for _ in range(limit):
         port = design.port_of(net)
         if port is not None:
-            return port[0] == "scan_en" and not inverted
+            return port[0] == "scan_en" and inverted == want_inverted
         driver = design.drivers.get(net)
         if driver is None or not re.match(r"sg13g2_(buf|dlygate|inv)", driver[0]):
             return False
@@ -280,6 +280,19 @@ def trace(designs, name, start, visited, path):
                 net = first
             else:
                 raise NetlistError(f"AND gate {instance} on the chain is not gated by scan_en")
+            path.append(("gate", name, instance))
+        elif re.match(r"sg13g2_nor2b_", cell):
+            # Y = B_N and not A: synthesis maps the scan_out AND this way,
+            # with scan_en inverted on A
+            first = design.pin(instance, "A")
+            second = design.pin(instance, "B_N")
+            if from_scan_enable(design, first, want_inverted=True):
+                net = second
+            elif from_scan_enable(design, second):
+                inverted = not inverted
+                net = first
+            else:
+                raise NetlistError(f"NOR gate {instance} on the chain is not gated by scan_en")
             path.append(("gate", name, instance))
         elif re.match(r"sg13g2_sdfrbpq?_", cell) and pin == "Q":
             path.append(("flop", name, instance))
