@@ -1,8 +1,9 @@
 # Spare cell groups for changes in metal only
 #
-# A group is two rows of cells side by side. Every logic input sits on a tie
-# net of its own group, and every output is open, so a change in metal can
-# free any input. The flop is an ordinary sink of the clock tree and joins a
+# A group is two rows of cells side by side. Every logic input, and the
+# diode's pin, sits on a tie net of its own group, and every output is open,
+# so a change in metal can free any of them. An open diode pin would stop a
+# netlist from linking. The flop is an ordinary sink of the clock tree and joins a
 # scan chain at stitching, with D and RESET_B tied.
 
 # Cells of each row of a group, west to east: instance kind and master
@@ -33,7 +34,7 @@ set spare_ties {
     a21oi/B1 low_1 o21ai/A1 low_1 o21ai/A2 low_1 o21ai/B1 low_1
     inv_1/A low_1  inv_4/A low_1  buf_1/A low_1  buf_4/A low_1
     nand2/A high_0 nand2/B high_0 nor2/A high_0  nor2/B high_0
-    flop/RESET_B high_0
+    flop/RESET_B high_0 diode/A high_0
 }
 
 proc spare_centre {inst} {
@@ -545,7 +546,7 @@ proc spare_report {report} {
 }
 
 # Every spare as placed: its master, fixed and closed to repair, each logic
-# input on a tie net of its group, each logic output and the diode open, and
+# input and the diode on a tie net of its group, each logic output open, and
 # the flop on a clock, the scan enable and a chain
 proc spare_check {} {
     set block [ord::get_db_block]
@@ -576,11 +577,7 @@ proc spare_check {} {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
-            if {$kind eq "diode"} {
-                if {$net ne "NULL"} {
-                    lappend faults "$name/$pin on $net_name"
-                }
-            } elseif {$kind eq "flop" && $pin in {CLK SCE SCD Q}} {
+            if {$kind eq "flop" && $pin in {CLK SCE SCD Q}} {
                 if {$net eq "NULL"} {
                     lappend faults "$name/$pin open"
                 }
