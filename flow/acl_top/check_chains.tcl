@@ -55,6 +55,7 @@ for {set segment 0} {$segment < 16} {incr segment} {
   set net [[$block findBTerm "scan_in\[$segment\]"] getNet]
   set expected "u_lane[expr {$segment / 4}]/scan_in\[[expr {$segment % 4}]\]"
   set flops 0
+  set last_flop ""
   while {1} {
     set next [chain_next $net]
     if {[llength $next] != 1} {
@@ -76,6 +77,10 @@ for {set segment 0} {$segment < 16} {incr segment} {
         lappend first_clocks [chain_clock $inst]
       }
       incr flops
+      set last_flop [$inst getName]
+    } elseif {[string match *first* $last_flop]} {
+      # A synchronizer's first stage must feed nothing but its second
+      fail_stage "scan chain $segment: the synchronizer stage $last_flop feeds the lockup latch [$inst getName]"
     }
     set net [[$inst findITerm Q] getNet]
   }

@@ -52,14 +52,17 @@ proc top_strip_order {flops band upward} {
   }]
 }
 
-# A synchronizer's first stage never feeds a lockup latch or the lane: it
-# changes places with the flop ahead of it.
+# A synchronizer's first stage never feeds a lockup latch or the lane: the
+# last flop of the group that is no first stage moves to the end. First
+# stages can stand together there, as the hclk group's do.
 proc top_away_from_end {members} {
-  set count [llength $members]
-  if {$count > 1 && [string match *first* [[lindex $members end] getName]]} {
-    set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first* [[lindex $members $index] getName]]} break
   }
-  return $members
+  if {$index < 0 || $index == [llength $members] - 1} {
+    return $members
+  }
+  return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 }
 
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
