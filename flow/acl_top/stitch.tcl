@@ -65,20 +65,79 @@ proc top_away_from_end {members} {
   return [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 }
 
+# Strips of equal count from west to east, one for each target in turn
+set strips {}
+set start 0
+for {set index 1} {$index <= $segments} {incr index} {
+  set end [expr {$index * $total / $segments}]
+  lappend strips [lmap entry [lrange $by_x $start [expr {$end - 1}]] {lindex $entry 2}]
+  set start $end
+}
+
+# A strip whose flops of a tree other than clk are all synchronizer first
+# stages would end that tree's run on one. Those flops go to the nearest strip
+# that holds another flop of their tree, for as many of its clk flops on the
+# side that faces them, so the counts stay equal.
+proc top_flops_of {strip tree} {
+  set found {}
+  foreach flop $strip {
+    if {[scan_clock_tree $flop] eq $tree} {
+      lappend found $flop
+    }
+  }
+  return $found
+}
+for {set index 0} {$index < $segments} {incr index} {
+  set trees {}
+  foreach flop [lindex $strips $index] {
+    dict lappend trees [scan_clock_tree $flop] $flop
+  }
+  dict for {tree members} $trees {
+    if {$tree eq "clk" || [lsearch -not -glob [lmap flop $members {$flop getName}] *first*] >= 0} continue
+    set donor ""
+    foreach offset {-1 1 -2 2 -3 3} {
+      set candidate [expr {$index + $offset}]
+      if {$candidate < 0 || $candidate >= $segments} continue
+      foreach flop [top_flops_of [lindex $strips $candidate] $tree] {
+        if {![string match *first* [$flop getName]]} {
+          set donor $candidate
+        }
+      }
+      if {$donor ne ""} break
+    }
+    if {$donor eq ""} {
+      fail_stage "scan: the $tree flops of strip $index are all first stages of synchronizers, with no other $tree flop near"
+    }
+    set clocked [lsort -command {apply {{a b} {expr {[lindex [scan_centre $a] 0] - [lindex [scan_centre $b] 0]}}}} \
+      [top_flops_of [lindex $strips $donor] clk]]
+    if {$donor > $index} {
+      set back [lrange $clocked 0 [expr {[llength $members] - 1}]]
+    } else {
+      set back [lrange $clocked end-[expr {[llength $members] - 1}] end]
+    }
+    set mine [lindex $strips $index]
+    set theirs [lindex $strips $donor]
+    foreach flop $members other $back {
+      set mine [lreplace $mine [lsearch -exact $mine $flop] [lsearch -exact $mine $flop] $other]
+      set theirs [lreplace $theirs [lsearch -exact $theirs $other] [lsearch -exact $theirs $other] $flop]
+    }
+    lset strips $index $mine
+    lset strips $donor $theirs
+    puts "scan: [llength $members] $tree first stages from strip $index to strip $donor, for as many clk flops"
+  }
+}
+
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set order_file [open [file join [flow_setting FLOW_RESULTS] scan_chains.tsv] w]
 puts $order_file "# segment\tposition\tinstance\tclock_tree\tx_um\ty_um"
 set latches 0
 set lengths [lrepeat $segments 0]
-set start 0
 set strip_index 0
 
 foreach target $targets {
   lassign $target pin_x south segment north
+  set strip [lindex $strips $strip_index]
   incr strip_index
-  set end [expr {$strip_index * $total / $segments}]
-  set strip [lmap entry [lrange $by_x $start [expr {$end - 1}]] {lindex $entry 2}]
-  set start $end
   lset lengths $segment [llength $strip]
 
   set scan_in [[$block findBTerm "scan_in\[$segment\]"] getNet]
