@@ -46,7 +46,9 @@ FORCE:
 
 LANE          := build/acl_lane
 LANE_REPORTS  := $(LANE)/reports
-LANE_RTL      ?= $(wildcard rtl/acl_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
+# RTL of the lane in a source tree, $(1) the tree's folder with a slash or empty
+lane_rtl_in    = $(wildcard $(1)rtl/acl_pkg.sv) $(sort $(wildcard $(1)rtl/common/*.sv)) $(sort $(wildcard $(1)rtl/lane/*.sv))
+LANE_RTL      ?= $(call lane_rtl_in,)
 LANE_SDC      ?= $(firstword $(wildcard constraints/acl_lane/func.sdc) $(sort $(wildcard constraints/acl_lane/*.sdc)))
 # The mode files and the clock and port files that each of them sources
 LANE_MODES    := func shift capture bist tap

@@ -3,9 +3,11 @@
 
 TOP           := build/acl_top
 TOP_REPORTS   := $(TOP)/reports
-TOP_RTL       ?= $(wildcard rtl/acl_pkg.sv rtl/lane/acl_lane_pkg.sv) $(sort $(wildcard rtl/common/*.sv)) \
-	$(sort $(wildcard rtl/top/*_pkg.sv)) \
-	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+# RTL of the top in a source tree, as lane_rtl_in
+top_rtl_in     = $(wildcard $(1)rtl/acl_pkg.sv $(1)rtl/lane/acl_lane_pkg.sv) $(sort $(wildcard $(1)rtl/common/*.sv)) \
+	$(sort $(wildcard $(1)rtl/top/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard $(1)rtl/top/*.sv)))
+TOP_RTL       ?= $(call top_rtl_in,)
 TOP_SDC       ?= constraints/acl_top/func.sdc
 # Placement and later stages time all five modes, each SDC a mode
 TOP_MODE_SDCS := $(foreach mode,func shift capture bist tap,constraints/acl_top/$(mode).sdc)
@@ -221,12 +223,15 @@ $(TOP)/9_eco.odb: $(TOP)/hash/eco
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT_SRAMS)/gds/$(TOP_SRAM).gds $(LANE)/final.gds
 TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(TOP)/hash/final: $(TOP)/9_eco.odb FORCE
-	$(call content_hash,$@,$(TOP)/9_eco.def $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/check_chains.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
+# The ECO's result is the routed design
+TOP_ROUTED ?= $(TOP)/9_eco.odb
+
+$(TOP)/hash/final: $(TOP_ROUTED) FORCE
+	$(call content_hash,$@,$(TOP_ROUTED:.odb=.def) $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/check_chains.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final
-	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP)/9_eco.odb \
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(TOP_ROUTED) \
 	$(call layout_run,$(TOP)/final,flow/acl_top/final.tcl) || { tail -30 $(TOP)/final.log; exit 1; }
 
 $(TOP)/final.gds: $(TOP)/final.def $(LANE)/final.gds flow/common/merge_gds.py
