@@ -3,7 +3,9 @@
 # checks on the final netlists. 'make -k signoff' goes on past a failing check
 # and leaves each result in its own folder under build/signoff.
 
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT   ?= build/signoff
+# Name of the own checks' folders under build/tests and build/xcheck
+SIGNOFF_TESTS ?= signoff
 
 .PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
 
@@ -23,12 +25,14 @@ signoff-top: top-final | signoff-lane
 # Flat timing of the top with its lanes in all five modes at the slow and fast
 # corners, skew across partitions and the hold buffers' share of cell area
 signoff-flat: top-final
-	flow/signoff/run.sh all --out $(SIGNOFF_OUT)/flat
+	flow/signoff/run.sh all --lane-netlist $(LANE)/final.v --lane-spef-slow $(LANE)/final.slow.spef \
+		--lane-spef-fast $(LANE)/final.fast.spef --top-netlist $(TOP)/final.v --top-spef-slow $(TOP)/final.slow.spef \
+		--top-spef-fast $(TOP)/final.fast.spef --out $(SIGNOFF_OUT)/flat
 
 # The interface's window for a trst_n around the TAP's BIST start, held
 # against the final top's delays at the slow and fast corners
 signoff-tap-window: top-final
-	flow/signoff/tap_window.sh --out $(SIGNOFF_OUT)/tap_window
+	flow/signoff/tap_window.sh --lane $(LANE) --top $(TOP) --out $(SIGNOFF_OUT)/tap_window
 
 # Own test of that check: a margin of 0.3 ns, which the delays exceed, must fail
 tap-window-self-test: top-final
@@ -36,18 +40,18 @@ tap-window-self-test: top-final
 
 # Control outputs known after reset, on the final netlists
 signoff-xcheck: top-final
-	tests/xcheck/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff
+	tests/xcheck/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
 
 # Every chain shifted through at each level and flat; the flat run writes the
 # hand-off file of the chain order, which is copied beside the results
 signoff-scan: top-final
-	tests/scan/run.sh --lane $(LANE)/final.v --name signoff_lane
-	tests/scan/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff_flat
-	cp build/tests/scan/signoff_flat/scan_chains.tsv $(SIGNOFF_OUT)/scan_chains.tsv
+	tests/scan/run.sh --lane $(LANE)/final.v --name $(SIGNOFF_TESTS)_lane
+	tests/scan/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)_flat
+	mkdir -p $(SIGNOFF_OUT) && cp build/tests/scan/$(SIGNOFF_TESTS)_flat/scan_chains.tsv $(SIGNOFF_OUT)/scan_chains.tsv
 
 # BIST of all 19 memories on the final netlists, with the injected faults
 signoff-bist: top-final
-	tests/bist/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name signoff
+	tests/bist/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
 
 # The strict antenna deck on the top's merged GDS, which holds the lanes: a
 # diode counts only from the metal that joins it (over half an hour)

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/../.."
 
 margin=1.25
 out=build/tap_window
-netlist=build/acl_top/final.v
-spef_stem=build/acl_top/final
+lane=build/acl_lane
+top=build/acl_top
 if [ "${1:-}" = selftest ]; then
     if "$0" --margin 0.3 --out build/tap_window_selftest > build/tap_window_selftest.log 2>&1; then
         echo "tap window selftest: a margin of 0.3 ns passed, but must fail"
@@ -23,19 +23,23 @@ if [ "${1:-}" = selftest ]; then
     exit 0
 fi
 while [ $# -gt 0 ]; do
-    [ $# -ge 2 ] || { echo "usage: flow/signoff/tap_window.sh [selftest] [--margin NS] [--out DIR]"; exit 2; }
+    [ $# -ge 2 ] || { echo "usage: flow/signoff/tap_window.sh [selftest] [--margin NS] [--lane DIR] [--top DIR] [--out DIR]"; exit 2; }
     case $1 in
         --margin) margin=$2 ;;
+        --lane) lane=$2 ;;
+        --top) top=$2 ;;
         --out) out=$2 ;;
         *) echo "tap window: unknown option $1"; exit 2 ;;
     esac
     shift 2
 done
+netlist=$top/final.v
+spef_stem=$top/final
 
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
 kit_srams=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-libs_slow="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_srams/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib build/acl_lane/acl_lane_slow.lib"
-libs_fast="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_srams/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib build/acl_lane/acl_lane_fast.lib"
+libs_slow="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit_srams/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $lane/acl_lane_slow.lib"
+libs_fast="$platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit_srams/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $lane/acl_lane_fast.lib"
 
 rm -rf "$out"
 mkdir -p "$out"
