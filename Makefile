@@ -26,8 +26,12 @@ help:
 	@echo "make handoff handoff-check HANDOFF_FROM=BUILD        hand-off folders of both levels, and their read-back"
 	@echo "make metal-xor XOR_BASE=GDS XOR_CHANGED=GDS XOR_TOP=CELL  base layers of a change in metal only, by XOR"
 	@echo "make metal-xor-self-test BASE_XOR_FROM=BUILD         that XOR on a moved cell and a new layer (fail), a Metal2 box (pass)"
+	@echo "make metal-change CHANGE=NAME [BASE=BUILD]           a change in metal only on the base's routed levels, in build/changes/NAME"
+	@echo "make metal-change-xor                                its base layers against the base's"
+	@echo "make metal-change-self-test                          the stage in metal on edits that it must refuse"
 
 include ci.mk
 include signoff.mk
 include handoff.mk
 include flow/metal/metal.mk
+include flow/metal/change.mk

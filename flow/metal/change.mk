@@ -1,0 +1,167 @@
+# Changes in metal only on a released build. A change is a folder of
+# CHANGES_DIR with an RTL patch (rtl.patch, for patch -p1) and an edit list for
+# each level that it touches (lane.edits, top.edits).
+
+CHANGE      ?=
+CHANGES_DIR ?= tests/cases
+BASE        ?= build
+BASE_XOR    ?= flow/metal/base_xor.sh
+
+CHANGE_CASE := $(CHANGES_DIR)/$(CHANGE)
+CHANGE_OUT  := build/changes/$(CHANGE)
+CHANGE_SRC  := $(CHANGE_OUT)/src
+CHANGE_LANE := $(CHANGE_OUT)/acl_lane
+CHANGE_TOP  := $(CHANGE_OUT)/acl_top
+BASE_LANE   := $(BASE)/acl_lane
+BASE_TOP    := $(BASE)/acl_top
+
+# The folders that a patch may touch, copied for it
+CHANGE_TREES := rtl tb designs doc model
+CHANGE_PATCH := $(wildcard $(CHANGE_CASE)/rtl.patch)
+LANE_EDITS   := $(wildcard $(CHANGE_CASE)/lane.edits)
+TOP_EDITS    := $(wildcard $(CHANGE_CASE)/top.edits)
+METAL_SCRIPTS := flow/metal/change.tcl flow/metal/edits.tcl
+
+# Every level of the change is built by the level's own rules, with the
+# level's folders pointed at the change's and each routed database taken from
+# the stage in metal
+change_levels = LANE=$(CHANGE_LANE) TOP=$(CHANGE_TOP) LANE_ROUTED=$(CHANGE_LANE)/metal.odb \
+	TOP_ROUTED=$(CHANGE_TOP)/metal.odb CHANGE=$(CHANGE) CHANGES_DIR=$(CHANGES_DIR) BASE=$(BASE)
+
+.PHONY: metal-change metal-change-source metal-change-xor metal-change-self-test \
+	change_named change-levels change-same
+
+change_named:
+	@test -n "$(CHANGE)" || { echo "name the change: make $(MAKECMDGOALS) CHANGE=NAME (a folder of $(CHANGES_DIR))"; exit 1; }
+	@test -d "$(CHANGE_CASE)" || { echo "no change folder $(CHANGE_CASE)"; exit 1; }
+	@test -n "$(LANE_EDITS)$(TOP_EDITS)" || { echo "$(CHANGE_CASE) holds no lane.edits or top.edits"; exit 1; }
+	@for file in $(BASE_LANE)/final.odb $(BASE_LANE)/final.def $(BASE_LANE)/final.gds $(BASE_LANE)/acl_lane.lef \
+		$(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/final.gds; do \
+		test -f $$file || { echo "the base lacks $$file"; exit 1; }; done
+
+# Both levels of the change, then the check that a level without edits came
+# out as the base left it
+metal-change: metal-change-source
+	$(MAKE) --no-print-directory $(change_levels) change-levels
+	$(MAKE) --no-print-directory $(change_levels) change-same
+
+# Patched copy of the sources, whose design files are rewritten to name the
+# copy, so that sign-off reads the changed RTL and bench from the project's
+# root. The frozen design's own files stay as they are.
+$(CHANGE_OUT)/hash/source: FORCE
+	$(call content_hash,$@,$(CHANGE_PATCH) $(shell find $(CHANGE_TREES) -type f | sort) flow/metal/source.py,)
+
+$(CHANGE_SRC)/patched: $(CHANGE_OUT)/hash/source
+	rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
+	cp -r $(CHANGE_TREES) $(CHANGE_SRC)/
+	python3 flow/metal/source.py $(CHANGE_SRC) $(CHANGE_TREES) $(if $(CHANGE_PATCH),--patch $(CHANGE_PATCH))
+	touch $@
+
+metal-change-source: change_named $(CHANGE_SRC)/patched
+
+# The RTL of the patched copy, once the copy exists
+ifeq ($(LANE),$(CHANGE_LANE))
+LANE_RTL := $(call lane_rtl_in,$(CHANGE_SRC)/)
+TOP_RTL  := $(call top_rtl_in,$(CHANGE_SRC)/)
+endif
+
+change-levels: $(CHANGE_LANE)/1_synth.v lane-final lane-views $(CHANGE_TOP)/1_synth.v top-final
+	cp $(BASE_LANE)/scan_chains.tsv $(CHANGE_LANE)/scan_chains.tsv
+	cp $(BASE_TOP)/scan_chains.tsv $(CHANGE_TOP)/scan_chains.tsv
+
+# A level that the change does not touch is the base's, file for file. The
+# top's database holds the lane's abstract, so the changed lane's must be the
+# base's too.
+change-same:
+	cmp $(BASE_LANE)/acl_lane.lef $(CHANGE_LANE)/acl_lane.lef
+	$(if $(LANE_EDITS),,cmp $(BASE_LANE)/final.def $(CHANGE_LANE)/final.def)
+	$(if $(TOP_EDITS),,cmp $(BASE_TOP)/final.def $(CHANGE_TOP)/final.def)
+	@echo "metal-change $(CHANGE): $(if $(LANE_EDITS),lane changed,lane as the base)," \
+		"$(if $(TOP_EDITS),top changed,top as the base), lane abstract as the base's"
+
+# ----------------------------------------------------------------------------
+# Stage in metal of each level. A level without an edit list takes the base's
+# routed database as it is, so that its final stage, views and GDS are made
+# by the same rules as a changed level's.
+
+change_in_levels = @test "$(LANE)" = "$(CHANGE_LANE)" || { echo "the stage in metal runs through make metal-change"; exit 1; }
+
+$(CHANGE_LANE)/hash/metal: $(BASE_LANE)/final.odb FORCE
+	$(call content_hash,$@,$(BASE_LANE)/final.def $(LANE_EDITS) $(LANE_SCRIPTS) $(METAL_SCRIPTS) $(LANE_CONSTRAINTS),$(BASE_LANE))
+
+$(CHANGE_LANE)/metal.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
+$(CHANGE_LANE)/metal.odb: $(CHANGE_LANE)/hash/metal
+	$(change_in_levels)
+	@mkdir -p $(CHANGE_LANE)/reports
+ifneq ($(LANE_EDITS),)
+	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
+	FLOW_RESULTS=$(CHANGE_LANE) FLOW_REPORTS=$(CHANGE_LANE)/reports METAL_LEVEL=acl_lane METAL_EDITS=$(LANE_EDITS) \
+	$(call layout_run,$(CHANGE_LANE)/metal,flow/metal/change.tcl) || { tail -30 $(CHANGE_LANE)/metal.log; exit 1; }
+else
+	cp $(BASE_LANE)/final.def $(CHANGE_LANE)/metal.def
+	cp $(BASE_LANE)/final.odb $@
+endif
+
+# The top reads the changed lane's abstract
+$(CHANGE_TOP)/hash/metal: $(BASE_TOP)/final.odb $(LANE_VIEWS) FORCE
+	$(call content_hash,$@,$(BASE_TOP)/final.def $(TOP_EDITS) $(LANE_ABSTRACT) $(TOP_SCRIPTS) $(METAL_SCRIPTS) $(TOP_SDC_FILES),$(BASE_TOP))
+
+$(CHANGE_TOP)/metal.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
+$(CHANGE_TOP)/metal.odb: $(CHANGE_TOP)/hash/metal
+	$(change_in_levels)
+	@mkdir -p $(CHANGE_TOP)/reports
+	cmp $(BASE_LANE)/acl_lane.lef $(LANE_ABSTRACT) || { echo "the changed lane's abstract differs from the base's"; exit 1; }
+ifneq ($(TOP_EDITS),)
+	$(top_env) $(top_corners_env) FLOW_INPUT=$(BASE_TOP)/final.odb \
+	FLOW_RESULTS=$(CHANGE_TOP) FLOW_REPORTS=$(CHANGE_TOP)/reports METAL_LEVEL=acl_top METAL_EDITS=$(TOP_EDITS) \
+	$(call layout_run,$(CHANGE_TOP)/metal,flow/metal/change.tcl) || { tail -30 $(CHANGE_TOP)/metal.log; exit 1; }
+else
+	cp $(BASE_TOP)/final.def $(CHANGE_TOP)/metal.def
+	cp $(BASE_TOP)/final.odb $@
+endif
+
+# ----------------------------------------------------------------------------
+# Checks of a change
+
+# Base layers of each level's merged GDS against the base's, over the whole die
+metal-change-xor: change_named
+	@test -x $(BASE_XOR) || { echo "metal-change-xor: no XOR script $(BASE_XOR)"; exit 1; }
+	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_LANE)/final.gds $(CHANGE_LANE)/final.gds acl_lane $(CHANGE_OUT)/xor/acl_lane
+	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_TOP)/final.gds $(CHANGE_TOP)/final.gds acl_top $(CHANGE_OUT)/xor/acl_top
+
+# ----------------------------------------------------------------------------
+# Own test of the stage on the base lane: every edit list of the refused
+# cases must stop it with the message that its first line expects, and the
+# check of the cells must name a moved, a resized, a turned and an added cell
+METAL_REFUSED   := $(sort $(wildcard tests/cases/metal_refused/*.edits))
+METAL_SELF_TEST := build/changes/self-test
+
+metal-change-self-test: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
+metal-change-self-test:
+	@test -f $(BASE_LANE)/final.odb || { echo "the self-test needs the base lane $(BASE_LANE)/final.odb"; exit 1; }
+	@rm -rf $(METAL_SELF_TEST)
+	@failures=0; for edits in $(METAL_REFUSED); do \
+		name=$$(basename $$edits .edits); out=$(METAL_SELF_TEST)/$$name; mkdir -p $$out; \
+		expected=$$(sed -n 's/^# expect: //p' $$edits); \
+		test -n "$$expected" || { echo "$$edits: no '# expect:' line"; exit 1; }; \
+		if $(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
+			FLOW_RESULTS=$$out FLOW_REPORTS=$$out METAL_LEVEL=acl_lane METAL_EDITS=$$edits \
+			$(call layout_run,$$out/metal,flow/metal/change.tcl); then \
+			echo "metal-change-self-test $$name: the stage passed, but must refuse it"; failures=$$((failures + 1)); \
+		elif grep '^FLOW FAIL:' $$out/metal.log | grep -qF "$$expected"; then \
+			echo "metal-change-self-test $$name: refused, $$(grep -m1 '^FLOW FAIL:' $$out/metal.log)"; \
+		else \
+			echo "metal-change-self-test $$name: failed without \"$$expected\", see $$out/metal.log"; failures=$$((failures + 1)); \
+		fi; \
+	done; \
+	mkdir -p $(METAL_SELF_TEST)/cells; \
+	if $(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
+		FLOW_RESULTS=$(METAL_SELF_TEST)/cells FLOW_REPORTS=$(METAL_SELF_TEST)/cells METAL_LEVEL=acl_lane \
+		$(call layout_run,$(METAL_SELF_TEST)/cells/test,flow/metal/cells_self_test.tcl); then \
+		grep '^METAL SELF-TEST' $(METAL_SELF_TEST)/cells/test.log; \
+	else \
+		echo "metal-change-self-test cells: $$(grep -m1 '^FLOW FAIL:' $(METAL_SELF_TEST)/cells/test.log)"; failures=$$((failures + 1)); \
+	fi; \
+	test $$failures -eq 0 || { echo "metal-change-self-test: $$failures cases failed"; exit 1; }; \
+	echo "metal-change-self-test: $(words $(METAL_REFUSED)) edit lists refused, and the cell check sees every changed cell"
+

@@ -1,0 +1,280 @@
+# Edit lists of a change in metal, read and applied on the database
+#
+# One edit a line; '#' starts a comment. A pin is INSTANCE/PIN, split at its
+# last '/'. Names are those of the netlist, with or without the backslashes
+# that the database puts before brackets.
+#
+#   net NAME                    a new signal net
+#   connect INSTANCE/PIN NET    the pin leaves its net for NET
+#   disconnect INSTANCE/PIN     the pin is left open
+#   tie INSTANCE/PIN high|low   the pin goes to the nearest tie net of its
+#                               spare group (spare_<group>_high_<n> or _low_<n>)
+#
+# Edits run in the order written, so a driver is disconnected before another
+# one is connected to its net.
+
+set ::metal_refused_verbs {add insert create_cell remove delete move place resize size swap replace}
+
+# A name as the database holds it
+proc metal_find {kind name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name]] {
+        set object [$block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+proc metal_iterm {text where} {
+    set split [string last / $text]
+    if {$split <= 0 || $split == [string length $text] - 1} {
+        fail_stage "$where: '$text' is no INSTANCE/PIN"
+    }
+    set name [string range $text 0 [expr {$split - 1}]]
+    set pin [string range $text [expr {$split + 1}] end]
+    set inst [metal_find Inst $name]
+    if {$inst eq "NULL"} {
+        fail_stage "$where: no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail_stage "$where: [[$inst getMaster] getName] $name has no pin $pin"
+    }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        fail_stage "$where: $text is a supply pin"
+    }
+    return $iterm
+}
+
+proc metal_signal_net {name where} {
+    set net [metal_find Net $name]
+    if {$net eq "NULL"} {
+        fail_stage "$where: no net $name (declare a new one with 'net $name')"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        fail_stage "$where: $name is a supply net"
+    }
+    return $net
+}
+
+# Reads an edit list into a list of {line verb arguments}, refusing every
+# edit that would add, remove, move or resize a cell
+proc metal_read_edits {file} {
+    set edits {}
+    set channel [open $file r]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set text [string trim [lindex [split $line #] 0]]
+        if {$text eq ""} {
+            continue
+        }
+        set words [regexp -all -inline {\S+} $text]
+        set verb [lindex $words 0]
+        set where "[file tail $file]:$number"
+        if {[string tolower $verb] in $::metal_refused_verbs} {
+            close $channel
+            fail_stage "$where: '$verb' refused, since a change in metal adds, removes, moves or resizes no cell"
+        }
+        set counts {net 2 connect 3 disconnect 2 tie 3}
+        if {![dict exists $counts $verb]} {
+            close $channel
+            fail_stage "$where: unknown edit '$verb'"
+        }
+        if {[llength $words] != [dict get $counts $verb]} {
+            close $channel
+            fail_stage "$where: '$verb' takes [expr {[dict get $counts $verb] - 1}] arguments"
+        }
+        if {$verb eq "tie" && [lindex $words 2] ni {high low}} {
+            close $channel
+            fail_stage "$where: a pin is tied high or low, not '[lindex $words 2]'"
+        }
+        lappend edits [list $where {*}$words]
+    }
+    close $channel
+    if {[llength $edits] == 0} {
+        fail_stage "[file tail $file] holds no edit"
+    }
+    return $edits
+}
+
+# The tie net of a spare cell's group, of the given level, nearest to the cell
+proc metal_tie_net {iterm level where} {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_} $name -> group]} {
+        fail_stage "$where: $name is no spare cell, so it has no group's tie net; name the net with 'connect'"
+    }
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![string match "spare_${group}_${level}_*" [$net getName]]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[[$other getMTerm] getIoType] ne "OUTPUT"} {
+                continue
+            }
+            lassign [[$other getInst] getLocation] tie_x tie_y
+            set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        fail_stage "$where: spare group $group has no tie-$level net"
+    }
+    return $best
+}
+
+# A pin onto a net. dont_touch is lifted from the cell and the net for the
+# edit alone, because the database refuses to rewire them otherwise.
+proc metal_move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    set touched {}
+    if {$old ne "NULL"} {
+        set old_held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_held
+        lappend touched $old
+    }
+    if {$net ne "NULL"} {
+        set net_held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $net_held
+        lappend touched $net
+    }
+    $inst setDoNotTouch $inst_held
+    return $touched
+}
+
+# Applies the edits and returns the nets they touched, by name
+proc metal_apply_edits {edits} {
+    set block [ord::get_db_block]
+    set touched {}
+    foreach edit $edits {
+        set arguments [lassign $edit where verb]
+        switch $verb {
+            net {
+                set name [lindex $arguments 0]
+                if {[metal_find Net $name] ne "NULL"} {
+                    fail_stage "$where: net $name exists already"
+                }
+                odb::dbNet_create $block $name
+                puts "metal: $where: new net $name"
+                continue
+            }
+            connect {
+                set iterm [metal_iterm [lindex $arguments 0] $where]
+                set net [metal_signal_net [lindex $arguments 1] $where]
+            }
+            disconnect {
+                set iterm [metal_iterm [lindex $arguments 0] $where]
+                set net NULL
+            }
+            tie {
+                set iterm [metal_iterm [lindex $arguments 0] $where]
+                set net [metal_tie_net $iterm [lindex $arguments 1] $where]
+            }
+        }
+        set old [$iterm getNet]
+        if {$old ne "NULL" && [$old isSpecial]} {
+            fail_stage "$where: [lindex $arguments 0] is on the supply net [$old getName]"
+        }
+        if {$net ne "NULL" && $old eq $net} {
+            fail_stage "$where: [lindex $arguments 0] is on [$net getName] already"
+        }
+        foreach net [metal_move_pin $iterm $net] {
+            dict set touched [$net getName] 1
+        }
+        puts "metal: $where: $verb [join $arguments] ([expr {$old eq "NULL" ? "open" : [$old getName]}] -> [expr {[$iterm getNet] eq "NULL" ? "open" : [[$iterm getNet] getName]}])"
+    }
+    return [dict keys $touched]
+}
+
+# Drivers and loads of a net: output pins and input ports drive
+proc metal_net_pins {net} {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        switch [[$iterm getMTerm] getIoType] {
+            OUTPUT { incr drivers }
+            INOUT { incr drivers; incr loads }
+            default { incr loads }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        switch [$bterm getIoType] {
+            INPUT { incr drivers }
+            INOUT { incr drivers; incr loads }
+            default { incr loads }
+        }
+    }
+    return [list $drivers $loads]
+}
+
+# Every input pin of an edited cell is on a net. Every touched net has at
+# most one driver, and one wherever it has a load.
+proc metal_check_drivers {edits names} {
+    set block [ord::get_db_block]
+    foreach edit $edits {
+        if {[lindex $edit 1] eq "net"} {
+            continue
+        }
+        set inst [[metal_iterm [lindex $edit 2] [lindex $edit 0]] getInst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+                fail_stage "[$inst getName]/[[$iterm getMTerm] getName] is an input left open"
+            }
+        }
+    }
+    foreach name $names {
+        lassign [metal_net_pins [$block findNet $name]] drivers loads
+        if {$drivers > 1} {
+            fail_stage "net $name has $drivers drivers after the edits"
+        }
+        if {$loads > 0 && $drivers == 0} {
+            fail_stage "net $name has $loads loads and no driver after the edits"
+        }
+    }
+}
+
+# Master, location, orientation and placement status of every instance
+proc metal_cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+
+proc metal_compare_cells {before after} {
+    set differences {}
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            lappend differences "$name removed"
+        } elseif {[dict get $after $name] ne $state} {
+            lappend differences "$name was {$state}, is {[dict get $after $name]}"
+        }
+    }
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            lappend differences "$name added ([lindex $state 0])"
+        }
+    }
+    if {[llength $differences] > 0} {
+        fail_stage "[llength $differences] cells differ from the base, such as [lrange $differences 0 4]"
+    }
+    return [dict size $before]
+}
