@@ -27,7 +27,8 @@ help:
 	@echo "make metal-xor XOR_BASE=GDS XOR_CHANGED=GDS XOR_TOP=CELL  base layers of a change in metal only, by XOR"
 	@echo "make metal-xor-self-test BASE_XOR_FROM=BUILD         that XOR on a moved cell and a new layer (fail), a Metal2 box (pass)"
 	@echo "make metal-change CHANGE=NAME [BASE=BUILD]           a change in metal only on the base's routed levels, in build/changes/NAME"
-	@echo "make metal-change-xor                                its base layers against the base's"
+	@echo "make metal-change-xor metal-change-equivalence       its base layers against the base's, its netlists against the changed RTL"
+	@echo "make metal-change-equivalence-self-test              a change that breaks the function, which the equivalence must fail"
 	@echo "make metal-change-self-test                          the stage in metal on edits that it must refuse"
 
 include ci.mk

@@ -66,6 +66,33 @@ proc bypass_latches {source target pattern} {
     close $file
 }
 
+# A copy of a netlist in which pins of instances are connected anew, each
+# given as instance, pin and the connection in Verilog, such as the port bits
+# that the RTL wires to a block's scan input in place of the layout's segment
+proc reconnect_pins {source target connections} {
+    set file [open $source r]
+    set text [read $file]
+    close $file
+
+    foreach {instance pin connection} $connections {
+        set start [string first " $instance (" $text]
+        if {$start < 0} {
+            error "no instance $instance in $source"
+        }
+        set end [string first ");\n" $text $start]
+        set body [string range $text $start $end]
+        set expression [string cat {\.} $pin {\((\{[^{}]*\}|[^(){}]*)\)}]
+        if {![regsub $expression $body ".$pin\($connection\)" body]} {
+            error "instance $instance has no pin $pin in $source"
+        }
+        set text [string replace $text $start $end $body]
+    }
+
+    set file [open $target w]
+    puts -nonewline $file $text
+    close $file
+}
+
 if {[info exists argv0] && [file tail $argv0] eq "netlist.tcl"} {
     [lindex $argv 0] {*}[lrange $argv 1 end]
 }

@@ -28,8 +28,9 @@ METAL_SCRIPTS := flow/metal/change.tcl flow/metal/edits.tcl
 change_levels = LANE=$(CHANGE_LANE) TOP=$(CHANGE_TOP) LANE_ROUTED=$(CHANGE_LANE)/metal.odb \
 	TOP_ROUTED=$(CHANGE_TOP)/metal.odb CHANGE=$(CHANGE) CHANGES_DIR=$(CHANGES_DIR) BASE=$(BASE)
 
-.PHONY: metal-change metal-change-source metal-change-xor metal-change-self-test \
-	change_named change-levels change-same
+.PHONY: metal-change metal-change-source metal-change-xor metal-change-equivalence \
+	metal-change-self-test metal-change-equivalence-self-test change_named change-levels change-same \
+	change-equivalence-lane change-equivalence-top
 
 change_named:
 	@test -n "$(CHANGE)" || { echo "name the change: make $(MAKECMDGOALS) CHANGE=NAME (a folder of $(CHANGES_DIR))"; exit 1; }
@@ -129,6 +130,46 @@ metal-change-xor: change_named
 	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_LANE)/final.gds $(CHANGE_LANE)/final.gds acl_lane $(CHANGE_OUT)/xor/acl_lane
 	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_TOP)/final.gds $(CHANGE_TOP)/final.gds acl_top $(CHANGE_OUT)/xor/acl_top
 
+# Final netlists of both levels against the changed RTL
+metal-change-equivalence: metal-change-source
+	$(MAKE) --no-print-directory $(change_levels) change-equivalence-lane change-equivalence-top
+
+# As lane-equivalence, on the final netlist: scan_out left out, the lockup
+# latches as buffers and scan_en held at 0
+CHANGE_LANE_EQ := $(CHANGE_OUT)/equivalence/acl_lane
+change-equivalence-lane:
+	$(change_in_levels)
+	rm -rf $(CHANGE_LANE_EQ) && mkdir -p $(CHANGE_LANE_EQ)/in
+	cp -r $(CHANGE_LANE)/synth_stages $(CHANGE_LANE_EQ)/in/stages
+	$(call equiv_reference,acl_lane,$(LANE_LIBS),scan_out,$(foreach p,$(LANE_PARAMETERS),-G $(p)),$(CHANGE_LANE_EQ)/in/reference.v,$(LANE_RTL)) \
+		> $(CHANGE_LANE_EQ)/reference.log 2>&1 || { tail -20 $(CHANGE_LANE_EQ)/reference.log; exit 1; }
+	tclsh flow/common/netlist.tcl drop_outputs $(CHANGE_LANE)/final.v $(CHANGE_LANE_EQ)/unscanned.v acl_lane scan_out
+	tclsh flow/common/netlist.tcl bypass_latches $(CHANGE_LANE_EQ)/unscanned.v $(CHANGE_LANE_EQ)/in/placed.v 'scan_lockup_\S*'
+	sed -e 's|@TOP@|acl_lane|g' -e "s|@LIBS@|$(call yaml_list,$(abspath $(LANE_LIBS)))|" -e 's|@CLOCKS@|clk|' -e 's|@CONSTANTS@|scan_en: 0|' \
+		-e 's|@RESET@|rst_n: 0|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(CHANGE_LANE_EQ)/job.yaml
+	($(call equiv_run,$$(realpath $(CHANGE_LANE_EQ)),job.yaml)) > $(CHANGE_LANE_EQ)/equivalence.log 2>&1; \
+		status=$$?; tail -5 $(CHANGE_LANE_EQ)/equivalence.log; exit $$status
+
+# As top-equivalence, on the final netlist, with the lanes compared at their
+# pins. Scan is held off as at the lane, and each lane's scan inputs go back
+# to the ports that the RTL wires to them.
+CHANGE_TOP_EQ := $(CHANGE_OUT)/equivalence/acl_top
+top_lane_scan := u_lane0 scan_in scan_in[3:0] u_lane1 scan_in scan_in[7:4] u_lane2 scan_in scan_in[11:8] u_lane3 scan_in scan_in[15:12]
+change-equivalence-top:
+	$(change_in_levels)
+	rm -rf $(CHANGE_TOP_EQ) && mkdir -p $(CHANGE_TOP_EQ)/in
+	cp -r $(CHANGE_TOP)/synth_stages $(CHANGE_TOP_EQ)/in/stages
+	$(call equiv_reference,acl_top,$(TOP_SYNTH_LIBS),scan_out,,$(CHANGE_TOP_EQ)/in/reference.v,$(TOP_RTL)) \
+		> $(CHANGE_TOP_EQ)/reference.log 2>&1 || { tail -20 $(CHANGE_TOP_EQ)/reference.log; exit 1; }
+	tclsh flow/common/netlist.tcl drop_outputs $(CHANGE_TOP)/final.v $(CHANGE_TOP_EQ)/unscanned.v acl_top scan_out
+	tclsh flow/common/netlist.tcl bypass_latches $(CHANGE_TOP_EQ)/unscanned.v $(CHANGE_TOP_EQ)/unlatched.v 'scan_lockup_\S*'
+	tclsh flow/common/netlist.tcl reconnect_pins $(CHANGE_TOP_EQ)/unlatched.v $(CHANGE_TOP_EQ)/in/placed.v '$(top_lane_scan)'
+	sed -e 's|@TOP@|acl_top|g' -e "s|@LIBS@|$(call yaml_list,$(abspath $(TOP_SYNTH_LIBS)))|" -e 's|@CLOCKS@|clk, hclk, tck|' \
+		-e 's|@CONSTANTS@|scan_en: 0|' -e 's|@RESET@|rst_n: 0, hresetn: 0, trst_n: 0|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(CHANGE_TOP_EQ)/job.yaml
+	cat $(EQUIV_JOB_CLOCKS) >> $(CHANGE_TOP_EQ)/job.yaml
+	($(call equiv_run,$$(realpath $(CHANGE_TOP_EQ)),job.yaml)) > $(CHANGE_TOP_EQ)/equivalence.log 2>&1; \
+		status=$$?; tail -3 $(CHANGE_TOP_EQ)/equivalence.log; exit $$status
+
 # ----------------------------------------------------------------------------
 # Own test of the stage on the base lane: every edit list of the refused
 # cases must stop it with the message that its first line expects, and the
@@ -164,4 +205,15 @@ metal-change-self-test:
 	fi; \
 	test $$failures -eq 0 || { echo "metal-change-self-test: $$failures cases failed"; exit 1; }; \
 	echo "metal-change-self-test: $(words $(METAL_REFUSED)) edit lists refused, and the cell check sees every changed cell"
+
+# Own test of the equivalence of a change: a change that ties a data flop's
+# input high must route, and then fail the equivalence with the unchanged RTL
+metal-change-equivalence-self-test:
+	$(MAKE) --no-print-directory metal-change CHANGE=metal_wrong_function
+	@if $(MAKE) --no-print-directory metal-change-equivalence CHANGE=metal_wrong_function; then \
+		echo "metal-change-equivalence-self-test: the wrong change proved equivalent"; exit 1; \
+	fi; \
+	grep -q 'Verdict: NOT-EQUIVALENT' build/changes/metal_wrong_function/equivalence/acl_lane/equivalence.log \
+		|| { echo "metal-change-equivalence-self-test: the lane's check failed without finding a difference"; exit 1; }
+	@echo "metal-change-equivalence-self-test: the wrong change fails the lane's equivalence"
 
