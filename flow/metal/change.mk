@@ -27,10 +27,11 @@ METAL_SCRIPTS := flow/metal/change.tcl flow/metal/edits.tcl
 # the stage in metal
 change_levels = LANE=$(CHANGE_LANE) TOP=$(CHANGE_TOP) LANE_ROUTED=$(CHANGE_LANE)/metal.odb \
 	TOP_ROUTED=$(CHANGE_TOP)/metal.odb CHANGE=$(CHANGE) CHANGES_DIR=$(CHANGES_DIR) BASE=$(BASE)
+change_checks = $(change_levels) SIGNOFF_OUT=$(CHANGE_OUT)/signoff SIGNOFF_TESTS=change_$(CHANGE)
 
-.PHONY: metal-change metal-change-source metal-change-xor metal-change-equivalence \
-	metal-change-self-test metal-change-equivalence-self-test change_named change-levels change-same \
-	change-equivalence-lane change-equivalence-top
+.PHONY: metal-change metal-change-source metal-change-xor metal-change-equivalence metal-change-logic \
+	metal-change-signoff metal-change-checks metal-change-self-test metal-change-equivalence-self-test \
+	change_named change-levels change-same change-equivalence-lane change-equivalence-top
 
 change_named:
 	@test -n "$(CHANGE)" || { echo "name the change: make $(MAKECMDGOALS) CHANGE=NAME (a folder of $(CHANGES_DIR))"; exit 1; }
@@ -129,6 +130,31 @@ metal-change-xor: change_named
 	@test -x $(BASE_XOR) || { echo "metal-change-xor: no XOR script $(BASE_XOR)"; exit 1; }
 	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_LANE)/final.gds $(CHANGE_LANE)/final.gds acl_lane $(CHANGE_OUT)/xor/acl_lane
 	THREADS=$(THREADS) $(PINNED) $(BASE_XOR) $(BASE_TOP)/final.gds $(CHANGE_TOP)/final.gds acl_top $(CHANGE_OUT)/xor/acl_top
+
+# Sign-off of the change, each level on its own configuration with the
+# change's files and the base's database as the frozen start
+change_frozen  = signoff/changes/$(if $(2),$(1).frozen,unchanged).toml
+change_signoff = $(PINNED) signoff run signoff/changes/$(1).toml -D change=$(CHANGE_OUT) -D base=$(BASE) \
+	-D frozen=$(call change_frozen,$(1),$(2)) -j $(THREADS)
+
+# The logic group alone (equivalence, structure, crossings and the frozen
+# layout), each level in a folder of its own
+metal-change-logic: change_named
+	$(call change_signoff,acl_lane,$(LANE_EDITS)) --only logic --out $(CHANGE_OUT)/signoff-logic/acl_lane
+	$(call change_signoff,acl_top,$(TOP_EDITS)) --only logic --out $(CHANGE_OUT)/signoff-logic/acl_top
+
+# The whole sign-off of both levels, the top's after the lane's, whose report
+# the top's levels check reads; then the own checks, the XOR and equivalence
+metal-change-signoff: metal-change
+	$(call change_signoff,acl_lane,$(LANE_EDITS)) --out $(CHANGE_OUT)/signoff/acl_lane
+	$(call change_signoff,acl_top,$(TOP_EDITS)) --out $(CHANGE_OUT)/signoff/acl_top
+	$(MAKE) --no-print-directory metal-change-checks metal-change-xor metal-change-equivalence
+	@echo "metal-change-signoff $(CHANGE): both levels and every own check passed; results in $(CHANGE_OUT)"
+
+# The own checks of make signoff on the change's folders
+metal-change-checks: metal-change-source
+	$(MAKE) --no-print-directory $(change_checks) signoff-flat signoff-scan signoff-bist signoff-xcheck \
+		signoff-tap-window signoff-antenna
 
 # Final netlists of both levels against the changed RTL
 metal-change-equivalence: metal-change-source
