@@ -13,6 +13,7 @@ usage: flow/signoff/run.sh timing|skew|hold|all|selftest [options]
   --lane-netlist FILE      lane's routed netlist (build/acl_lane/final.v)
   --lane-spef-slow FILE    lane's parasitics at max RC (build/acl_lane/final.slow.spef)
   --lane-spef-fast FILE    lane's parasitics at min RC (build/acl_lane/final.fast.spef)
+  --lane-views DIR         folder of the lane's timing views (the lane netlist's)
   --top-netlist FILE       top's netlist, with --top-spef-slow and --top-spef-fast
   --top-spef-slow FILE
   --top-spef-fast FILE
@@ -73,6 +74,7 @@ fi
 lane_netlist=build/acl_lane/final.v
 lane_spef_slow=build/acl_lane/final.slow.spef
 lane_spef_fast=build/acl_lane/final.fast.spef
+lane_views=
 top_netlist=
 top_spef_slow=
 top_spef_fast=
@@ -91,6 +93,7 @@ while [ $# -gt 0 ]; do
         --lane-netlist) lane_netlist=$2 ;;
         --lane-spef-slow) lane_spef_slow=$2 ;;
         --lane-spef-fast) lane_spef_fast=$2 ;;
+        --lane-views) lane_views=$2 ;;
         --top-netlist) top_netlist=$2 ;;
         --top-spef-slow) top_spef_slow=$2 ;;
         --top-spef-fast) top_spef_fast=$2 ;;
@@ -106,6 +109,7 @@ while [ $# -gt 0 ]; do
     esac
     shift 2
 done
+[ -n "$lane_views" ] || lane_views=$(dirname "$lane_netlist")
 
 # Kit views at each corner, as the flow reads them
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/ihp-sg13g2}
@@ -176,7 +180,7 @@ if [ -n "$top_layout" ]; then
             FLAT_CORNER=$corner FLAT_OUT=$out FLAT_TOP_LAYOUT=$top_layout FLAT_TOP_NETLIST=$top_netlist \
             FLAT_TOP_SPEF=$spef FLAT_WIRE_SCALE=$scale FLAT_WIRE_RC=$platform/setRC.tcl \
             FLAT_RC_RULES=$platform/IHP_rcx_patterns.rules \
-            FLAT_LIBS="$cell_lib $(top_sram_lib $corner) build/acl_lane/acl_lane_$corner.lib" \
+            FLAT_LIBS="$cell_lib $(top_sram_lib $corner) $lane_views/acl_lane_$corner.lib" \
                 session flow/signoff/flat_timing.tcl "$out/top_parasitics.$corner.log" \
                 || missing="$missing top-parasitics-$corner($out/top_parasitics.$corner.log)"
         done
@@ -254,7 +258,7 @@ if [ "$check" = hold ] || [ "$check" = all ]; then
     HOLD_PATTERN=$hold_pattern HOLD_LIMIT_PCT=$hold_limit HOLD_OUT=$out/hold.acl_lane.tsv \
         session flow/signoff/hold_share.tcl "$out/hold.acl_lane.log" || hold_failed=1
     HOLD_LEVEL=acl_top HOLD_NETLIST=$top_netlist HOLD_DESIGN=acl_top \
-    HOLD_CELL_LIB=$cell_lib_slow HOLD_MACRO_LIBS="$(top_sram_lib slow) build/acl_lane/acl_lane_slow.lib" \
+    HOLD_CELL_LIB=$cell_lib_slow HOLD_MACRO_LIBS="$(top_sram_lib slow) $lane_views/acl_lane_slow.lib" \
     HOLD_PATTERN=$hold_pattern HOLD_LIMIT_PCT=$hold_limit HOLD_OUT=$out/hold.acl_top.tsv \
         session flow/signoff/hold_share.tcl "$out/hold.acl_top.log" || hold_failed=1
     grep -h "^hold \|^HOLD FAIL\|^\[ERROR" "$out/hold.acl_lane.log" "$out/hold.acl_top.log"
