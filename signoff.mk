@@ -6,6 +6,9 @@
 SIGNOFF_OUT   ?= build/signoff
 # Name of the own checks' folders under build/tests and build/xcheck
 SIGNOFF_TESTS ?= signoff
+# Sources that the own checks' benches read beside the netlists
+SIGNOFF_RTL   ?= rtl
+SIGNOFF_MODEL ?= model/acl_model_pkg.sv
 
 .PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
 
@@ -40,7 +43,7 @@ tap-window-self-test: top-final
 
 # Control outputs known after reset, on the final netlists
 signoff-xcheck: top-final
-	tests/xcheck/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
+	tests/xcheck/run.sh --rtl $(SIGNOFF_RTL) --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
 
 # Every chain shifted through at each level and flat; the flat run writes the
 # hand-off file of the chain order, which is copied beside the results
@@ -51,7 +54,7 @@ signoff-scan: top-final
 
 # BIST of all 19 memories on the final netlists, with the injected faults
 signoff-bist: top-final
-	tests/bist/run.sh --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
+	tests/bist/run.sh --rtl $(SIGNOFF_RTL) --model $(SIGNOFF_MODEL) --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
 
 # The strict antenna deck on the top's merged GDS, which holds the lanes: a
 # diode counts only from the metal that joins it (over half an hour)

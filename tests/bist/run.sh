@@ -1,5 +1,5 @@
 #!/bin/sh
-# Usage: tests/bist/run.sh [--rtl DIR] [--lane NETLIST --top NETLIST] [--name NAME] [--case CASE]
+# Usage: tests/bist/run.sh [--rtl DIR] [--lane NETLIST --top NETLIST] [--model FILE] [--name NAME] [--case CASE]
 #   (output in build/tests/bist/NAME, exit 1 on any failure)
 # Seen to fail: --rtl on a copy of rtl/ whose top/acl_bist_engine_2p.sv has LAST_BACKGROUND = 3'd5 (no 0xFFFF_FFFF
 # background) gave counter_a31_sa0 and token_b31_sa1 FAIL: BIST passed, and the fault never changed a read.
@@ -19,6 +19,7 @@ absolute() {
 }
 
 rtl=""
+model=""
 lane=""
 top=""
 name=""
@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "option $1 needs a value"
   case $1 in
     --rtl) rtl=$(absolute "$2") ;;
+    --model) model=$(absolute "$2") ;;
     --lane) lane=$(absolute "$2") ;;
     --top) top=$(absolute "$2") ;;
     --name) name=$2 ;;
@@ -55,6 +57,7 @@ if [ -z "$name" ]; then
   fi
 fi
 rtl=${rtl:-$PWD/rtl}
+model=${model:-$PWD/model/acl_model_pkg.sv}
 
 out=build/tests/bist/$name
 rm -rf "$out"
@@ -184,7 +187,7 @@ sources=$out/sources.f
     done
   fi
   # IDCODE of the release, which a change in metal moves
-  echo "$PWD/model/acl_model_pkg.sv"
+  echo "$model"
 } > "$sources"
 while read -r file; do
   [ -f "$file" ] || fail "source $file missing"
