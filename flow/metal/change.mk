@@ -1,10 +1,13 @@
 # Changes in metal only on a released build. A change is a folder of
-# CHANGES_DIR with an RTL patch (rtl.patch, for patch -p1) and an edit list for
-# each level that it touches (lane.edits, top.edits).
+# CHANGES_DIR with its patches for patch -p1 (rtl.patch, then bench.patch for
+# the testbench and model) and an edit list for each level that it touches
+# (lane.edits, top.edits).
 
 CHANGE      ?=
 CHANGES_DIR ?= tests/cases
 BASE        ?= build
+# The commit that the base was built from, where it is not the checkout's own
+BASE_SOURCE ?=
 BASE_XOR    ?= flow/metal/base_xor.sh
 
 CHANGE_CASE := $(CHANGES_DIR)/$(CHANGE)
@@ -16,8 +19,8 @@ BASE_LANE   := $(BASE)/acl_lane
 BASE_TOP    := $(BASE)/acl_top
 
 # The folders that a patch may touch, copied for it
-CHANGE_TREES := rtl tb designs doc model
-CHANGE_PATCH := $(wildcard $(CHANGE_CASE)/rtl.patch)
+CHANGE_TREES   := rtl tb designs doc model
+CHANGE_PATCHES := $(wildcard $(CHANGE_CASE)/rtl.patch) $(wildcard $(CHANGE_CASE)/bench.patch)
 LANE_EDITS   := $(wildcard $(CHANGE_CASE)/lane.edits)
 TOP_EDITS    := $(wildcard $(CHANGE_CASE)/top.edits)
 METAL_SCRIPTS := flow/metal/change.tcl flow/metal/edits.tcl
@@ -27,7 +30,8 @@ METAL_SCRIPTS := flow/metal/change.tcl flow/metal/edits.tcl
 # the stage in metal
 change_levels = LANE=$(CHANGE_LANE) TOP=$(CHANGE_TOP) LANE_ROUTED=$(CHANGE_LANE)/metal.odb \
 	TOP_ROUTED=$(CHANGE_TOP)/metal.odb CHANGE=$(CHANGE) CHANGES_DIR=$(CHANGES_DIR) BASE=$(BASE)
-change_checks = $(change_levels) SIGNOFF_OUT=$(CHANGE_OUT)/signoff SIGNOFF_TESTS=change_$(CHANGE)
+change_checks = $(change_levels) SIGNOFF_OUT=$(CHANGE_OUT)/signoff SIGNOFF_TESTS=change_$(CHANGE) \
+	SIGNOFF_RTL=$(CHANGE_SRC)/rtl SIGNOFF_MODEL=$(CHANGE_SRC)/model/acl_model_pkg.sv
 
 .PHONY: metal-change metal-change-source metal-change-xor metal-change-equivalence metal-change-logic \
 	metal-change-signoff metal-change-checks metal-change-self-test metal-change-equivalence-self-test \
@@ -51,12 +55,12 @@ metal-change: metal-change-source
 # copy, so that sign-off reads the changed RTL and bench from the project's
 # root. The frozen design's own files stay as they are.
 $(CHANGE_OUT)/hash/source: FORCE
-	$(call content_hash,$@,$(CHANGE_PATCH) $(shell find $(CHANGE_TREES) -type f | sort) flow/metal/source.py,)
+	$(call content_hash,$@,$(CHANGE_PATCHES) $(if $(BASE_SOURCE),,$(shell find $(CHANGE_TREES) -type f | sort)) flow/metal/source.py,$(if $(BASE_SOURCE),$(shell git rev-parse $(BASE_SOURCE)^{tree})))
 
 $(CHANGE_SRC)/patched: $(CHANGE_OUT)/hash/source
 	rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
-	cp -r $(CHANGE_TREES) $(CHANGE_SRC)/
-	python3 flow/metal/source.py $(CHANGE_SRC) $(CHANGE_TREES) $(if $(CHANGE_PATCH),--patch $(CHANGE_PATCH))
+	$(if $(BASE_SOURCE),git archive $(BASE_SOURCE) $(CHANGE_TREES) | tar -x -C $(CHANGE_SRC),cp -r $(CHANGE_TREES) $(CHANGE_SRC)/)
+	python3 flow/metal/source.py $(CHANGE_SRC) $(CHANGE_TREES) $(foreach patch,$(CHANGE_PATCHES),--patch $(patch))
 	touch $@
 
 metal-change-source: change_named $(CHANGE_SRC)/patched

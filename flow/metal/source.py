@@ -1,6 +1,6 @@
 """Patch a copy of the sources for a change, and point its design files at the copy.
 
-Usage: python3 flow/metal/source.py COPY TREE... [--patch FILE]
+Usage: python3 flow/metal/source.py COPY TREE... [--patch FILE]...
 """
 import json
 import pathlib
@@ -45,17 +45,17 @@ def moved(value, copy, trees):
 
 def main():
     arguments = sys.argv[1:]
-    patch = None
-    if "--patch" in arguments:
+    patches = []
+    while "--patch" in arguments:
         at = arguments.index("--patch")
-        patch = pathlib.Path(arguments[at + 1])
+        patches.append(pathlib.Path(arguments[at + 1]))
         del arguments[at:at + 2]
     if len(arguments) < 2:
         fail(__doc__.strip().splitlines()[-1])
     copy = arguments[0].rstrip("/")
     trees = arguments[1:]
 
-    if patch is not None:
+    for patch in patches:
         names = patched_files(patch)
         if not names:
             fail(f"{patch} names no file")
@@ -82,8 +82,8 @@ def main():
         for name in data.get("files", []) + data.get("bench", {}).get("files", []):
             if not pathlib.Path(name).is_file():
                 fail(f"{design} names {name}, which the copy lacks")
-    print(f"change source: {copy} holds {', '.join(trees)}"
-          f"{f', patched by {patch}' if patch else ', unpatched'}; {len(designs)} design files point at it")
+    patched = f"patched by {', '.join(map(str, patches))}" if patches else "unpatched"
+    print(f"change source: {copy} holds {', '.join(trees)}, {patched}; {len(designs)} design files point at it")
 
 
 main()
