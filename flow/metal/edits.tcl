@@ -1,17 +1,5 @@
-# Edit lists of a change in metal, read and applied on the database
-#
-# One edit a line; '#' starts a comment. A pin is INSTANCE/PIN, split at its
-# last '/'. Names are those of the netlist, with or without the backslashes
-# that the database puts before brackets.
-#
-#   net NAME                    a new signal net
-#   connect INSTANCE/PIN NET    the pin leaves its net for NET
-#   disconnect INSTANCE/PIN     the pin is left open
-#   tie INSTANCE/PIN high|low   the pin goes to the nearest tie net of its
-#                               spare group (spare_<group>_high_<n> or _low_<n>)
-#
-# Edits run in the order written, so a driver is disconnected before another
-# one is connected to its net.
+# Edit lists of a change in metal, read and applied on the database. The
+# format is given in Changes in metal only, section Edit lists.
 
 set ::metal_refused_verbs {add insert create_cell remove delete move place resize size swap replace}
 
