@@ -41,6 +41,10 @@ lane      release run (sign-off)       final        +0.273     0        +0.072  
 top       release run (sign-off)       final        +0.149     0        +0.091  --                0      329,270 um2
 lane      release 1.0 (sign-off)       final        +0.273     0        +0.072  0                 0      335,141 um2
 top       release 1.0 (sign-off)       final        +0.093     0        +0.082  --                0      331,260 um2
+lane      1.0, lockup tie in metal     metal, final +0.236     0        +0.069  --                0      --
+top       1.0, lockup tie in metal     metal, final +0.092     0        +0.097  --                0      --
+top       spares, version 3 in metal   metal, final +0.053     0        +0.063  --                0      --
+lane      spares, sticky bit in metal  metal, final +0.138     0        +0.060  --                0      --
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The lane's whole sign-off run passed every check but ``record``, which its
@@ -55,6 +59,11 @@ corner), the rest as extracted. The top's complete whole sign-off run, on commit
 global router's count of gcell edges (lane) or tracks over 115% of the
 adjusted capacity (top; from the rebuild on, horizontal tracks over the
 adjusted capacity in the spine).
+
+The four changes in metal only are recorded in ``metal-change.rst``: two
+that keep the function on release 1.0, and the rehearsals of version 3 and of
+the sticky bit on a build with spare cells that is not the release. Their
+figures are the flow's, at both corners, and equal their bases'.
 
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in
