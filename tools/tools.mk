@@ -44,6 +44,10 @@ ALLOW_BLOCK_NO_GATES    := ANT-9312
 ALLOW_VIEW_EXCEPTIONS   := LPN-0006
 ALLOW_VIEW_OPEN_PINS    := STA-9716
 
+# A change in metal only: the router cures antenna violations with metal
+# bridges alone, since its other cures add diodes or repeaters
+METAL_ROUTE_OPTIONS := -bridge_antennas
+
 # The layout tool's tree builder spends skew on timing unless it is bounded.
 # Unbounded, one lane tree came out with 0.92 ns of skew and missed setup.
 cts_options = -max_skew $(1)
