@@ -88,8 +88,9 @@ layout tool, on the base's ``final.odb``:
    a net that is left with one pin.
 3. ``global_route -end_incremental`` and ``detailed_route`` on the level's
    own layers (Metal2 to Metal5 in the lane, Metal2 to TopMetal1 in the top).
-   The router cures antenna violations with metal bridges alone
-   (``-bridge_antennas``), because its other cures add diodes or repeaters.
+   The router may cure an antenna violation by metal alone, with the options
+   that the tools' settings give, because its other cures add diodes or
+   repeaters.
 4. ``check_antennas``. Any violation fails the stage. A spare diode
    (``spare_<group>_diode``) is joined by the edit list instead.
 5. Any routing violation left fails the stage, as does a touched net of two

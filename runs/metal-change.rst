@@ -104,9 +104,9 @@ minutes and the rest about 6.
 What failed on the way
 ----------------------
 
-The first stage stopped in ``check_antennas`` with ANT-9311 (nets with guides
-and no wire): the latch's old tie net was left with its one pin and the old
-route's guides. The stage now clears the guides of a net left with one pin.
+The first stage stopped in ``check_antennas``, which refused a net with
+guides and no wire: the latch's old tie net was left with its one pin and the
+old route's guides. The stage now clears the guides of a net left with one pin.
 The sign-off command refused the top's ``[frozen]`` table on a lane change
 (``frozen.start is the final layout itself``), since an untouched level's DEF
 equals the base's, so such a level now takes no ``[frozen]`` table. The flat
@@ -116,8 +116,8 @@ now take the folders they are given.
 
 On the build with spare cells, the own checks of ``version3`` found faults of
 that build, not of the change, and the same on the base itself: flat timing,
-the hold share and the TAP window stop at link with STA-9701 (36 spare diodes
-with pin ``A`` on no net), and the flat scan trace of chain 4 breaks at
+the hold share and the TAP window stop at ``link_design``, which refuses 36
+spare diodes whose pin ``A`` is on no net, and the flat scan trace of chain 4 breaks at
 ``_06838_`` (``sg13g2_nor2b_2``), though its simulated delay of 1,074 cycles
 is right. Scan at lane level, BIST and the X check passed. The BIST bench,
 given the change's model, read IDCODE 0x3AC1_0001 on the changed top, and the

@@ -93,7 +93,7 @@ change-same:
 change_in_levels = @test "$(LANE)" = "$(CHANGE_LANE)" || { echo "the stage in metal runs through make metal-change"; exit 1; }
 
 $(CHANGE_LANE)/hash/metal: $(BASE_LANE)/final.odb FORCE
-	$(call content_hash,$@,$(BASE_LANE)/final.def $(LANE_EDITS) $(LANE_SCRIPTS) $(METAL_SCRIPTS) $(LANE_CONSTRAINTS),$(BASE_LANE))
+	$(call content_hash,$@,$(BASE_LANE)/final.def $(LANE_EDITS) $(LANE_SCRIPTS) $(METAL_SCRIPTS) $(LANE_CONSTRAINTS),$(BASE_LANE) $(METAL_ROUTE_OPTIONS))
 
 $(CHANGE_LANE)/metal.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 $(CHANGE_LANE)/metal.odb: $(CHANGE_LANE)/hash/metal
@@ -102,6 +102,7 @@ $(CHANGE_LANE)/metal.odb: $(CHANGE_LANE)/hash/metal
 ifneq ($(LANE_EDITS),)
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
 	FLOW_RESULTS=$(CHANGE_LANE) FLOW_REPORTS=$(CHANGE_LANE)/reports METAL_LEVEL=acl_lane METAL_EDITS=$(LANE_EDITS) \
+	FLOW_ROUTE_OPTIONS='$(METAL_ROUTE_OPTIONS)' \
 	$(call layout_run,$(CHANGE_LANE)/metal,flow/metal/change.tcl) || { tail -30 $(CHANGE_LANE)/metal.log; exit 1; }
 else
 	cp $(BASE_LANE)/final.def $(CHANGE_LANE)/metal.def
@@ -110,7 +111,7 @@ endif
 
 # The top reads the changed lane's abstract
 $(CHANGE_TOP)/hash/metal: $(BASE_TOP)/final.odb $(LANE_VIEWS) FORCE
-	$(call content_hash,$@,$(BASE_TOP)/final.def $(TOP_EDITS) $(LANE_ABSTRACT) $(TOP_SCRIPTS) $(METAL_SCRIPTS) $(TOP_SDC_FILES),$(BASE_TOP))
+	$(call content_hash,$@,$(BASE_TOP)/final.def $(TOP_EDITS) $(LANE_ABSTRACT) $(TOP_SCRIPTS) $(METAL_SCRIPTS) $(TOP_SDC_FILES),$(BASE_TOP) $(METAL_ROUTE_OPTIONS))
 
 $(CHANGE_TOP)/metal.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(CHANGE_TOP)/metal.odb: $(CHANGE_TOP)/hash/metal
@@ -120,6 +121,7 @@ $(CHANGE_TOP)/metal.odb: $(CHANGE_TOP)/hash/metal
 ifneq ($(TOP_EDITS),)
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(BASE_TOP)/final.odb \
 	FLOW_RESULTS=$(CHANGE_TOP) FLOW_REPORTS=$(CHANGE_TOP)/reports METAL_LEVEL=acl_top METAL_EDITS=$(TOP_EDITS) \
+	FLOW_ROUTE_OPTIONS='$(METAL_ROUTE_OPTIONS)' \
 	$(call layout_run,$(CHANGE_TOP)/metal,flow/metal/change.tcl) || { tail -30 $(CHANGE_TOP)/metal.log; exit 1; }
 else
 	cp $(BASE_TOP)/final.def $(CHANGE_TOP)/metal.def
@@ -216,7 +218,7 @@ metal-change-self-test:
 		expected=$$(sed -n 's/^# expect: //p' $$edits); \
 		test -n "$$expected" || { echo "$$edits: no '# expect:' line"; exit 1; }; \
 		if $(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
-			FLOW_RESULTS=$$out FLOW_REPORTS=$$out METAL_LEVEL=acl_lane METAL_EDITS=$$edits \
+			FLOW_RESULTS=$$out FLOW_REPORTS=$$out METAL_LEVEL=acl_lane METAL_EDITS=$$edits FLOW_ROUTE_OPTIONS='$(METAL_ROUTE_OPTIONS)' \
 			$(call layout_run,$$out/metal,flow/metal/change.tcl); then \
 			echo "metal-change-self-test $$name: the stage passed, but must refuse it"; failures=$$((failures + 1)); \
 		elif grep '^FLOW FAIL:' $$out/metal.log | grep -qF "$$expected"; then \

@@ -51,11 +51,15 @@ foreach name $touched {
 }
 step_done global_route
 
-# Detailed route. An antenna violation is cured with metal bridges only, since
-# a repair by diodes or repeaters would add cells; a spare diode is joined by
-# the edit list instead.
+# Detailed route. The router's options from the tools' settings let it cure an
+# antenna violation by metal alone, since a cure by diodes or repeaters would
+# add cells; a spare diode is joined by the edit list instead.
+set route_options {}
+if {[info exists ::env(FLOW_ROUTE_OPTIONS)]} {
+    set route_options $::env(FLOW_ROUTE_OPTIONS)
+}
 set drc_report [file join $reports metal.drc.rpt]
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer -bridge_antennas \
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer $top_layer {*}$route_options \
     -output_drc $drc_report -verbose 1
 step_done detailed_route
 
