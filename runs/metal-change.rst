@@ -76,6 +76,20 @@ marker. ``make metal-change-self-test`` refused all ten bad edit lists with
 their own messages and saw the cell check name a moved, a resized, a turned
 and an added cell, in 7 s.
 
+The whole sign-off of the changed lane, on ``signoff/changes/acl_lane.toml``
+with the release's limits and the frozen table, took 40 min 35 s beside the
+other runs and passed::
+
+    PASS  frozen       6 of 6 items passed, 102 s
+    PASS  slack        105 of 105 items passed, 2042 s
+    PASS  gatesim      22 of 22 items passed, 2230 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its slack (0.273 ns setup, 0.072 ns hold) and every recorded figure equal the
+release's. The lock check had nothing to compare in the work tree it ran in,
+which has no shared lock folder beside it.
+
 Times
 -----
 
@@ -119,15 +133,17 @@ that build, not of the change, and the same on the base itself: flat timing,
 the hold share and the TAP window stop at ``link_design``, which refuses 36
 spare diodes whose pin ``A`` is on no net, and the flat scan trace of chain 4 breaks at
 ``_06838_`` (``sg13g2_nor2b_2``), though its simulated delay of 1,074 cycles
-is right. Scan at lane level, BIST and the X check passed. The BIST bench,
-given the change's model, read IDCODE 0x3AC1_0001 on the changed top, and the
-base top fails the same run with 0x2AC1_0001.
+is right. Scan at lane level (with the used spare flop still in its chain),
+BIST, the X check and the strict antenna deck passed on both rehearsals. The
+BIST bench, given the change's model, read IDCODE 0x3AC1_0001 on the changed
+top, and the base top fails the same run with 0x2AC1_0001.
 
 What was not run
 ----------------
 
 No whole sign-off of the top ran on any change, and the whole sign-off of the
-lane ran on the 1.0 lane change alone. The antenna and DRC failure paths of
+lane ran on the 1.0 lane change alone, so neither rehearsal has its timing at
+sign-off or its bench on the changed netlists yet. The antenna and DRC failure paths of
 the stage were not seen to fail on a real layout, since no test change
 breaks a rule; the cell check and every refusal were. The rehearsals rest on
 a build that is not the release, and their edit lists name nets by
