@@ -555,6 +555,14 @@ proc spare_check {} {
             dict set masters $kind $master
         }
     }
+    # A change in metal names the spare cells that it wires into the function
+    # in the file FLOW_SPARES_USED; their pins are no longer held to the ties
+    set used {}
+    if {[info exists ::env(FLOW_SPARES_USED)] && $::env(FLOW_SPARES_USED) ne ""} {
+        set file [open $::env(FLOW_SPARES_USED) r]
+        set used [split [string trim [read $file]] \n]
+        close $file
+    }
     set faults {}
     set count 0
     foreach inst [$block getInsts] {
@@ -568,6 +576,9 @@ proc spare_check {} {
         }
         if {[$inst getPlacementStatus] ne "FIRM" || ![$inst isDoNotTouch]} {
             lappend faults "$name is [$inst getPlacementStatus], do-not-touch [$inst isDoNotTouch]"
+        }
+        if {$name in $used} {
+            continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} {
@@ -599,5 +610,5 @@ proc spare_check {} {
     if {[llength $faults] > 0} {
         fail_stage "spares: [llength $faults] faults, [lrange $faults 0 9]"
     }
-    puts "spares: $count spare cells as placed, inputs tied, outputs open"
+    puts "spares: $count spare cells as placed, [llength $used] of them used by a change in metal, the others with inputs tied and outputs open"
 }
