@@ -72,8 +72,6 @@ TOP_RTL  := $(call top_rtl_in,$(CHANGE_SRC)/)
 endif
 
 change-levels: $(CHANGE_LANE)/1_synth.v lane-final lane-views $(CHANGE_TOP)/1_synth.v top-final
-	cp $(BASE_LANE)/scan_chains.tsv $(CHANGE_LANE)/scan_chains.tsv
-	cp $(BASE_TOP)/scan_chains.tsv $(CHANGE_TOP)/scan_chains.tsv
 
 # A level that the change does not touch is the base's, file for file. The
 # top's database holds the lane's abstract, so the changed lane's must be the
@@ -93,12 +91,14 @@ change-same:
 change_in_levels = @test "$(LANE)" = "$(CHANGE_LANE)" || { echo "the stage in metal runs through make metal-change"; exit 1; }
 
 $(CHANGE_LANE)/hash/metal: $(BASE_LANE)/final.odb FORCE
-	$(call content_hash,$@,$(BASE_LANE)/final.def $(LANE_EDITS) $(LANE_SCRIPTS) $(METAL_SCRIPTS) $(LANE_CONSTRAINTS),$(BASE_LANE) $(METAL_ROUTE_OPTIONS))
+	$(call content_hash,$@,$(BASE_LANE)/final.def $(BASE_LANE)/scan_chains.tsv $(LANE_EDITS) $(LANE_SCRIPTS) $(METAL_SCRIPTS) $(LANE_CONSTRAINTS),$(BASE_LANE) $(METAL_ROUTE_OPTIONS))
 
 $(CHANGE_LANE)/metal.odb: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
+# A change in metal keeps every chain's order, which the final stage checks
 $(CHANGE_LANE)/metal.odb: $(CHANGE_LANE)/hash/metal
 	$(change_in_levels)
 	@mkdir -p $(CHANGE_LANE)/reports
+	cp $(BASE_LANE)/scan_chains.tsv $(CHANGE_LANE)/scan_chains.tsv
 ifneq ($(LANE_EDITS),)
 	$(lane_env) $(lane_corners_env) FLOW_CLOCK_TREE=1 FLOW_INPUT=$(BASE_LANE)/final.odb \
 	FLOW_RESULTS=$(CHANGE_LANE) FLOW_REPORTS=$(CHANGE_LANE)/reports METAL_LEVEL=acl_lane METAL_EDITS=$(LANE_EDITS) \
@@ -107,16 +107,18 @@ ifneq ($(LANE_EDITS),)
 else
 	cp $(BASE_LANE)/final.def $(CHANGE_LANE)/metal.def
 	cp $(BASE_LANE)/final.odb $@
+	: > $(CHANGE_LANE)/metal.spares
 endif
 
 # The top reads the changed lane's abstract
 $(CHANGE_TOP)/hash/metal: $(BASE_TOP)/final.odb $(LANE_VIEWS) FORCE
-	$(call content_hash,$@,$(BASE_TOP)/final.def $(TOP_EDITS) $(LANE_ABSTRACT) $(TOP_SCRIPTS) $(METAL_SCRIPTS) $(TOP_SDC_FILES),$(BASE_TOP) $(METAL_ROUTE_OPTIONS))
+	$(call content_hash,$@,$(BASE_TOP)/final.def $(BASE_TOP)/scan_chains.tsv $(TOP_EDITS) $(LANE_ABSTRACT) $(TOP_SCRIPTS) $(METAL_SCRIPTS) $(TOP_SDC_FILES),$(BASE_TOP) $(METAL_ROUTE_OPTIONS))
 
 $(CHANGE_TOP)/metal.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(CHANGE_TOP)/metal.odb: $(CHANGE_TOP)/hash/metal
 	$(change_in_levels)
 	@mkdir -p $(CHANGE_TOP)/reports
+	cp $(BASE_TOP)/scan_chains.tsv $(CHANGE_TOP)/scan_chains.tsv
 	cmp $(BASE_LANE)/acl_lane.lef $(LANE_ABSTRACT) || { echo "the changed lane's abstract differs from the base's"; exit 1; }
 ifneq ($(TOP_EDITS),)
 	$(top_env) $(top_corners_env) FLOW_INPUT=$(BASE_TOP)/final.odb \
@@ -126,7 +128,13 @@ ifneq ($(TOP_EDITS),)
 else
 	cp $(BASE_TOP)/final.def $(CHANGE_TOP)/metal.def
 	cp $(BASE_TOP)/final.odb $@
+	: > $(CHANGE_TOP)/metal.spares
 endif
+
+# The final stages hold every spare cell to its ties but those that the stage
+# in metal wired into the function
+$(CHANGE_LANE)/final.def: export FLOW_SPARES_USED = $(CHANGE_LANE)/metal.spares
+$(CHANGE_TOP)/final.def: export FLOW_SPARES_USED = $(CHANGE_TOP)/metal.spares
 
 # ----------------------------------------------------------------------------
 # Checks of a change

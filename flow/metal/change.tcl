@@ -92,6 +92,14 @@ set cells [metal_compare_cells $base_cells [metal_cell_states]]
 puts "metal: $cells cells, every one with the base's master, location and orientation"
 check_supplies
 
+# The spare cells now in the function, which the final stage's spare check
+# takes out of its ties
+set spares [metal_used_spares $edits]
+set file [open [file join $results metal.spares] w]
+puts -nonewline $file [join [lmap name $spares {string cat $name \n}] ""]
+close $file
+puts "metal: [llength $spares] spare cells used: $spares"
+
 save_stage metal
 if {$violations > 0} {
     fail_stage "$violations routing violations are left, see $drc_report"

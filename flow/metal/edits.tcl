@@ -190,6 +190,21 @@ proc metal_apply_edits {edits} {
     return [dict keys $touched]
 }
 
+# Spare cells whose pins the edits rewire, by name
+proc metal_used_spares {edits} {
+    set names {}
+    foreach edit $edits {
+        if {[lindex $edit 1] eq "net"} {
+            continue
+        }
+        set name [[[metal_iterm [lindex $edit 2] [lindex $edit 0]] getInst] getName]
+        if {[string match spare_* $name]} {
+            dict set names $name 1
+        }
+    }
+    return [dict keys $names]
+}
+
 # Drivers and loads of a net: output pins and input ports drive
 proc metal_net_pins {net} {
     set drivers 0
