@@ -226,8 +226,11 @@ TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con
 # The ECO's result is the routed design
 TOP_ROUTED ?= $(TOP)/9_eco.odb
 
+# The final stage times the top on the lanes' views, which a change in metal
+# inside the lane changes under an unchanged top
 $(TOP)/hash/final: $(TOP_ROUTED) FORCE
-	$(call content_hash,$@,$(TOP_ROUTED:.odb=.def) $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/check_chains.tcl flow/acl_top/wires.tcl $(TOP_SDC_FILES),)
+	$(call content_hash,$@,$(TOP_ROUTED:.odb=.def) $(TOP_SCRIPTS) flow/acl_top/final.tcl flow/acl_top/check_chains.tcl flow/acl_top/wires.tcl \
+		$(TOP_SDC_FILES) $(LANE_TIMING) $(LANE_FAST),)
 
 $(TOP)/final.def: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/final.def: $(TOP)/hash/final
