@@ -33,6 +33,11 @@ estimate_parasitics -placement
 # The core reset's buffer tree by location, ahead of repair
 source [file join [file dirname [info script]] reset_tree.tcl]
 build_reset_tree
+
+# The TAP reset's too: it crosses 1.2 mm of spine from its pin to the TAP's
+# 111 registers, half of them on the falling edge of tck, and left to repair
+# it grew a chain of 23 buffers that missed the half cycle by 0.067 ns
+build_reset_tree [[[ord::get_db_block] findBTerm trst_n] getNet] tap_reset_tree
 detailed_placement
 estimate_parasitics -placement
 

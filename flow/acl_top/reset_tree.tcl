@@ -92,10 +92,12 @@ proc reset_tree_split {items size} {
                    [reset_tree_split [lrange $sorted $half end] $size]]
 }
 
-proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
+proc build_reset_tree {{root ""} {prefix reset_tree} {fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
-    set root [reset_tree_root]
+    if {$root eq ""} {
+        set root [reset_tree_root]
+    }
 
     # Start from the bare net: the buffers that synthesis and repair put there go
     set old [reset_tree_buffers $root]
@@ -127,7 +129,7 @@ proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
         set next {}
         set number 0
         foreach group [reset_tree_split $items $size] {
-            set name "reset_tree_${level}_$number"
+            set name "${prefix}_${level}_$number"
             set net [odb::dbNet_create $block "${name}_net"]
             set buffer [odb::dbInst_create $block $master $name]
             set x 0
@@ -177,6 +179,6 @@ proc build_reset_tree {{fanout 8} {upper_fanout 2} {cell sg13g2_buf_8}} {
         incr added
     }
     global_connect
-    puts "reset tree: [llength $old] buffers taken out; $sinks sinks under [expr {$added - [llength $lane_pins]}] buffers in $level levels,\
+    puts "$prefix: [llength $old] buffers taken out; $sinks sinks under [expr {$added - [llength $lane_pins]}] buffers in $level levels,\
         [llength $lane_pins] lane pins on buffers of their own"
 }
