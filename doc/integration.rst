@@ -390,13 +390,13 @@ in metal).
 ==================  =============  ==============  =================  ==================
 Level               Groups         Spare cells     Area               Share of cells
 ==================  =============  ==============  =================  ==================
-``acl_lane``        28 (5 with     491             6,702 um2          1.97%
+``acl_lane``        28 (5 with     491             6,702 um2          1.96%
                     four delays)
-``acl_top``         35 (12 with    631             8,608 um2          2.54%
+``acl_top``         34 (13 with    617             8,415 um2          2.49%
                     four delays)
 ==================  =============  ==============  =================  ==================
 
-Figures of the build of ``94069ba``. The shares are of each level's other
+Figures of the build of ``946a3c3``. The shares are of each level's other
 standard cells. Every spare is named ``spare_<group>_<kind>`` and is fixed.
 Its logic inputs sit on the group's tie nets (``spare_<group>_low_<n>``,
 ``spare_<group>_high_<n>``), and its outputs and the diode's pin are open.
