@@ -45,9 +45,21 @@ lane      1.0, lockup tie in metal     metal, final +0.236     0        +0.069  
 top       1.0, lockup tie in metal     metal, final +0.092     0        +0.097  --                0      --
 top       spares, version 3 in metal   metal, final +0.053     0        +0.063  --                0      --
 lane      spares, sticky bit in metal  metal, final +0.138     0        +0.060  --                0      --
+lane      spares, 30 groups            final        +0.135     0        +0.059  0                 0      346,120 um2
+top       spares, before clock lag     ECO          -0.160     -0.39    +0.063  --                0      --
+top       spares, lanes re-balanced    ECO          +0.053     0        +0.063  --                0      --
+lane      spares in the rule channel   final        -0.278     -0.42    +0.056  0                 0      --
+lane      rule channel kept clear      final        +0.139     0        +0.096  0                 0      --
+top       lane pins on reset leaves    ECO          -0.205     -0.46    +0.091  --                0      --
+top       lane pins on own buffers     ECO          +0.017     0        +0.101  --                0      --
+top       lanes 0.1 ns after the top   ECO          +0.100     0        +0.091  --                0      --
+top       TAP reset left to repair     ECO          -0.067     -0.27    +0.062  --                0      --
+top       TAP reset tree               ECO          +0.072     0        +0.053  --                0      --
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
-The lane's whole sign-off run passed every check but ``record``, which its
+The rows from "spares, 30 groups" on bring the spare cells in, with the
+flow's own figures but the first row's, which is the lane's sign-off timing;
+their record is ``spare-cells.rst``. The lane's whole sign-off run passed every check but ``record``, which its
 own ``--record`` then wrote to ``signoff.csv``. The top's row of the second
 router pass times the first routed top, of ``5774a2f``, before the rebuild,
 and its figures come from that run (``acl_top/routing.rst``). The top's rows from the
