@@ -97,15 +97,19 @@ layout tool, on the base's ``final.odb``:
    pins or more without a wire, and any instance whose master, location,
    orientation or placement status differs from the base's.
 
-The routed result is saved as ``metal.odb``, and the level's own final stage
-then writes ``final.odb``, ``final.def``, ``final.v`` and the SPEF files from
-it, with its DRC and antenna reports. The lane's LEF and its slow, typical and
+The routed result is saved as ``metal.odb``, with ``metal.spares``, the list
+of spare cells that the edits wired into the function. The level's own final
+stage then writes ``final.odb``, ``final.def``, ``final.v`` and the SPEF files
+from it, with its DRC and antenna reports. It checks the scan chains against
+the base's chain order, which a change in metal keeps, and holds every spare
+cell to its group's ties but those in ``metal.spares``, which keep only their
+master, place and ``dont_touch``. The lane's LEF and its slow, typical and
 fast Liberty follow, each corner in a session of its own, and each level's
 GDS is merged again, the top's with the changed lane.
 
 A level without an edit list takes the base's database as it is and goes
 through the same final stage, so a lane change also builds the top with the
-changed lane's views. Its final DEF must then equal the base's byte for
+changed lane's views, and times it on them. Its final DEF must then equal the base's byte for
 byte. The top's database holds the lane's abstract, so the changed lane's LEF
 must equal the base's too, and the top's stage stops if it does not.
 
