@@ -34,8 +34,8 @@ change_checks = $(change_levels) SIGNOFF_OUT=$(CHANGE_OUT)/signoff SIGNOFF_TESTS
 	SIGNOFF_RTL=$(CHANGE_SRC)/rtl SIGNOFF_MODEL=$(CHANGE_SRC)/model/acl_model_pkg.sv
 
 .PHONY: metal-change metal-change-source metal-change-xor metal-change-equivalence metal-change-logic \
-	metal-change-signoff metal-change-checks metal-change-self-test metal-change-equivalence-self-test \
-	change_named change-levels change-same change-equivalence-lane change-equivalence-top
+	metal-change-signoff metal-change-signoff-lane metal-change-signoff-top metal-change-checks metal-change-self-test \
+	metal-change-equivalence-self-test change_named change-levels change-same change-equivalence-lane change-equivalence-top
 
 change_named:
 	@test -n "$(CHANGE)" || { echo "name the change: make $(MAKECMDGOALS) CHANGE=NAME (a folder of $(CHANGES_DIR))"; exit 1; }
@@ -158,12 +158,19 @@ metal-change-logic: change_named
 	$(call change_signoff,acl_top,$(TOP_EDITS)) --only logic --out $(CHANGE_OUT)/signoff-logic/acl_top
 
 # The whole sign-off of both levels, the top's after the lane's, whose report
-# the top's levels check reads; then the own checks, the XOR and equivalence
+# the top's levels check reads; then the own checks, the XOR and equivalence.
+# Each level's run alone is metal-change-signoff-lane or -top.
 metal-change-signoff: metal-change
-	$(call change_signoff,acl_lane,$(LANE_EDITS)) --out $(CHANGE_OUT)/signoff/acl_lane
-	$(call change_signoff,acl_top,$(TOP_EDITS)) --out $(CHANGE_OUT)/signoff/acl_top
+	$(MAKE) --no-print-directory metal-change-signoff-lane
+	$(MAKE) --no-print-directory metal-change-signoff-top
 	$(MAKE) --no-print-directory metal-change-checks metal-change-xor metal-change-equivalence
 	@echo "metal-change-signoff $(CHANGE): both levels and every own check passed; results in $(CHANGE_OUT)"
+
+metal-change-signoff-lane: change_named
+	$(call change_signoff,acl_lane,$(LANE_EDITS)) --out $(CHANGE_OUT)/signoff/acl_lane
+
+metal-change-signoff-top: change_named
+	$(call change_signoff,acl_top,$(TOP_EDITS)) --out $(CHANGE_OUT)/signoff/acl_top
 
 # The own checks of make signoff on the change's folders
 metal-change-checks: metal-change-source
