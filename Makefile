@@ -29,6 +29,7 @@ help:
 	@echo "make metal-change CHANGE=NAME [BASE=BUILD]           a change in metal only on the base's routed levels, in build/changes/NAME"
 	@echo "make metal-change-xor metal-change-equivalence       its base layers against the base's, its netlists against the changed RTL"
 	@echo "make metal-change-logic metal-change-signoff         its logic checks; its sign-off of both levels, own checks, XOR, equivalence"
+	@echo "make metal-change-signoff-lane metal-change-signoff-top   one level's whole sign-off of the change"
 	@echo "make metal-change-equivalence-self-test              a change that breaks the function, which the equivalence must fail"
 	@echo "make metal-change-self-test                          the stage in metal on edits that it must refuse"
 

@@ -129,6 +129,8 @@ Target                                   Check
 ``make metal-change-signoff``            the whole sign-off of the lane, then of the top, the
                                          own checks of ``make signoff`` on the change's
                                          folders, the XOR and the equivalence
+``make metal-change-signoff-lane``       one level's whole sign-off alone, the lane's before
+``make metal-change-signoff-top``        the top's, whose levels check reads the lane's report
 ``make metal-change-checks``             the own checks alone: flat timing, scan, BIST, the
                                          X check, the TAP window and the strict antenna deck
 =======================================  =====================================================
