@@ -113,8 +113,19 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set annotation_file [open [file join $out annotation.$corner.rpt] w]
 puts $annotation_file $annotation
 close $annotation_file
+
+# An open output, as every spare cell's is, drives no wire and has no
+# parasitics to read, so it is not counted
+set open_outputs 0
+foreach line [split $annotation \n] {
+    set pin [get_pins -quiet [string trim $line]]
+    if {[llength $pin] == 1 && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+        incr open_outputs
+    }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
 set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT]
-puts "parasitics: $unannotated unannotated and $partial partly annotated drivers (limit $unannotated_limit)"
+puts "parasitics: $unannotated unannotated and $partial partly annotated drivers (limit $unannotated_limit), $open_outputs open outputs"
 if {$unannotated + $partial > $unannotated_limit} {
     fail "[expr {$unannotated + $partial}] drivers without full parasitics, see annotation.$corner.rpt"
 }
