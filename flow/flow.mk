@@ -90,7 +90,7 @@ $(LANE)/1_synth.v: $(LANE)/hash/synth
 
 # Floorplan, power grid and ports
 $(LANE)/hash/floorplan: $(LANE)/1_synth.v FORCE
-	$(call content_hash,$@,$< $(LANE_SCRIPTS) flow/acl_lane/floorplan.tcl flow/acl_lane/pdn.tcl $(LANE_CONSTRAINTS),$(LANE_LEFS) $(LANE_LIBS))
+	$(call content_hash,$@,$< $(LANE_SCRIPTS) flow/acl_lane/floorplan.tcl flow/acl_lane/pdn.tcl flow/handoff/released/acl_lane.lef.shape $(LANE_CONSTRAINTS),$(LANE_LEFS) $(LANE_LIBS))
 
 $(LANE)/2_floorplan.odb: $(LANE)/hash/floorplan
 	$(lane_env) FLOW_NETLIST=$(LANE)/1_synth.v \

@@ -162,6 +162,10 @@ for {set strip 0} {$strip < 4} {incr strip} {
 }
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 0.96 -corner_avoidance 20
 
+# Then every pin where release 1.0 put it, which the chip's floorplan holds
+source [file join $flow_dir common pins.tcl]
+place_released_pins acl_lane
+
 source [file join [file dirname [info script]] pdn.tcl]
 
 check_macros

@@ -216,6 +216,11 @@ set_io_pin_constraint -group -order -pin_names [get_ports {tdo tdo_en}]
 place_pins -hor_layers Metal3 -ver_layers TopMetal1 \
   -min_distance 1 -min_distance_in_tracks {*}$excluded
 
+# Then every pin where release 1.0 put it: with the version field's cells the
+# placer moved the south pins, and the chip's floorplan holds them
+source [file join $flow_dir common pins.tcl]
+place_released_pins acl_top
+
 check_macros
 check_supplies
 save_stage 2_floorplan

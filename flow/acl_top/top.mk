@@ -70,7 +70,7 @@ $(TOP)/1_synth.v: $(TOP)/hash/synth
 
 # Floorplan, pins and power grid
 $(TOP)/hash/floorplan: $(TOP)/1_synth.v FORCE
-	$(call content_hash,$@,$< $(TOP_SCRIPTS) flow/acl_top/floorplan.tcl flow/acl_top/pdn.tcl $(LANE_ABSTRACT) $(TOP_SDC_FILES),$(TOP_LEFS) $(TOP_LIBS))
+	$(call content_hash,$@,$< $(TOP_SCRIPTS) flow/acl_top/floorplan.tcl flow/acl_top/pdn.tcl flow/handoff/released/acl_top.lef.shape $(LANE_ABSTRACT) $(TOP_SDC_FILES),$(TOP_LEFS) $(TOP_LIBS))
 
 $(TOP)/2_floorplan.odb: $(TOP)/hash/floorplan
 	@mkdir -p $(TOP_REPORTS)
