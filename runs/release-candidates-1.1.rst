@@ -1,0 +1,79 @@
+Release candidates of 1.1
+=========================
+
+Each candidate ran ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of its commit, with an empty build folder, on CPUs 0 to 7 with 8
+threads. ``--record`` wrote each level's main figures to the clone's
+``runs/signoff.csv`` instead of comparing them, because the spare cells move
+them. None of the three is released, and no commit is tagged ``v1.1`` yet.
+
+=========  ==========================================  ==========================================
+Candidate  Result                                      Fix that followed
+=========  ==========================================  ==========================================
+94069ba    lane SIGNOFF PASS; top FAIL on crossings:   stitching keeps first stages off the end of
+           the first stage ``u_ahb.u_ack_sync.first``  a tree's run (``ab13bb5``, ``15572ae``);
+           fed a lockup latch; run stopped before the  spare diodes on a tie net (``14b561a``);
+           own checks. Flat timing would not link the  scan trace takes the NOR2B gate
+           netlists (36 open spare diode pins), and    (``99f1dea``); TAP reset tree
+           the flat scan trace broke at a NOR2B        (``946a3c3``)
+           scan_out gate
+946a3c3    lane SIGNOFF PASS; stopped in the top's     flat timing no longer counts an open spare
+           DRC once flat timing was seen to count      output as a driver without parasitics
+           every open spare output as a driver         (``ea49503``)
+           without parasitics (1,952 of them)
+39dc942    ``make signoff`` exit 0 in 3,483 s: both    every signal pin placed where release
+           levels SIGNOFF PASS and every own check     1.0's abstract has it (``pins.tcl``)
+           passed; ``make handoff`` passed;
+           ``make handoff-check`` failed: the top's
+           south pins had moved
+=========  ==========================================  ==========================================
+
+Candidate 39dc942
+-----------------
+
+Sign-off, from the run's log::
+
+    PASS  slack        105 of 105 items passed, 662 s            (acl_lane)
+    PASS  mutants      2 of 2 items passed, 833 s                (acl_lane)
+    SIGNOFF PASS acl_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  crossings    18 of 18 items passed, 76 s               (acl_top)
+    PASS  slack        120 of 120 items passed, 464 s            (acl_top)
+    PASS  drc          3 of 3 items passed, 1282 s               (acl_top)
+    SIGNOFF PASS acl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Own checks::
+
+    skew slow: across partitions 0.072 ns, at the lane ports 0.178 ns over 1015 registers, limit 0.8 ns: pass
+    hold acl_lane: 1087 cells like hold*, 12323.4 of 348631.6 um2 of standard cells, 3.53% (limit 10%)
+    hold acl_top: 1232 cells like hold*, 13938.2 of 341604.0 um2 of standard cells, 4.08% (limit 10%)
+    FLAT TIMING PASS
+    TAP WINDOW PASS slow: update after the edge is not taken, slack 0.451 ns with a margin of 1.25 ns
+    XCHECK RESULT PASS 32 outputs at 10631.2 ns
+    SCAN balance PASS: longest 1074, shortest 1073 flops (0.09%)
+    BIST signoff PASS: 11 cases
+    antenna: PASS
+
+=====================================  ============  ============  ============
+Figure                                 Lane          Top           Flat
+=====================================  ============  ============  ============
+setup slack (slow)                     +0.064 ns     +0.034 ns     +0.039 ns
+hold slack (fast)                      +0.067 ns     +0.059 ns     +0.065 ns
+power                                  24.27 mW      143.3 mW      --
+IR drop, VDD and VSS                   0.255/0.265%  0.202/0.169%  --
+cell area, spare cells included        348,276 um2   346,627 um2   --
+coverage, lines and branches           100/100%      99.2/99.4%    --
+mutants caught, all and control        26/30, 19/20  30/30, 19/20  --
+=====================================  ============  ============  ============
+
+The hand-off read-back then failed. The lane's abstract equals release 1.0's,
+but 524 lines of the top's differ: the pin placer had moved the south pins,
+for example ``clk`` from x = 1,273.46 to 1,407.94 um, because the top's
+netlist now holds the version field's cells. The chip's floorplan is built
+on 1.0's abstract, so both floorplans now put every signal pin back on its
+released layer and rectangle, read from the committed reduction of that
+abstract. Run with ``-k``, the read-back also showed the test inputs' row
+within 3 ps in every mode, the row that was open in 1.0, and three other rows
+over the 20 ps limit on this layout: AHB inputs, whose views gave 0.116 ns
+less setup than flat timing at the slow corner, the TAP inputs' hold
+(+0.033 ns) and the test outputs in shift (-0.021 ns). These were not looked
+into, because the layout changes with the pins.
