@@ -360,8 +360,8 @@ way, and seven faults were found, four of them serious.
        the chains with D and reset tied, counted in the balance. The chain
        trace runs on both levels' final databases.
      - The final stages' chain and spare checks; the flat scan shift of
-       ``make signoff`` (release record); the lane rehearsal uses a spare
-       flop that is on a chain.
+       ``make signoff`` on candidate ``39dc942`` (16 chains of 1,073 or 1,074
+       flops); the lane rehearsal uses a spare flop that is on a chain.
    * - DR-E3
      - high
      - The test inputs' row cannot be closed by leaving the test inputs
@@ -373,8 +373,8 @@ way, and seven faults were found, four of them serious.
        under the bound from ``clk`` to ``hclk``. The top's chain check finds
        each segment's first flop by query and fails on one of another clock,
        for all 16 inputs.
-     - Hand-off read-back, the test inputs' row in every mode (release
-       record).
+     - Hand-off read-back, the test inputs' row in every mode: within 3 ps
+       on candidate ``39dc942`` (*Release candidates of 1.1*).
    * - DR-E4
      - high
      - With no delay cell among the spares, hold cannot be repaired in metal:

@@ -10,10 +10,13 @@ timed at 1.08 V and 1.32 V). Everything seen at its ports is specified in the
 timing views, netlist, parasitics and constraints, with the scan chain order,
 the TAP instruction codes and the BIST procedure below.
 
-Every measured figure in these notes comes from the run of release 1.0,
-one ``make signoff`` from a clean checkout of ``a3a9776``, which rebuilt both
-levels to GDS, ran the sign-off command on each and then the project's own
-checks on the final netlists, followed by ``make handoff``.
+These notes describe release 1.1, which adds spare cells, an IDCODE version
+set in metal and changes in metal only, and which is not released yet.
+Unless a section names another run, every measured figure comes from the run
+of release 1.0, one ``make signoff`` from a clean checkout of ``a3a9776``,
+which rebuilt both levels to GDS, ran the sign-off command on each and then
+the project's own checks on the final netlists, followed by ``make
+handoff``.
 
 
 Clocks and resets
@@ -396,7 +399,7 @@ Level               Groups         Spare cells     Area               Share of c
                     four delays)
 ==================  =============  ==============  =================  ==================
 
-Figures of the build of ``946a3c3``. The shares are of each level's other
+Figures of the clean run of the 1.1 candidate ``39dc942``. The shares are of each level's other
 standard cells. Every spare is named ``spare_<group>_<kind>`` and is fixed.
 Its logic inputs sit on the group's tie nets (``spare_<group>_low_<n>``,
 ``spare_<group>_high_<n>``), and its outputs and the diode's pin are open.

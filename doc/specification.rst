@@ -683,21 +683,29 @@ Size
 The requirements estimated 17,000 cells in each lane and 12,000 in the top's
 own logic, about 80,000 in all, and 29,000 unique. The design is far
 smaller. The counts below are of standard cells, without the macros, and
-come from the run of release 1.0 (``a3a9776``): synthesis as sign-off counts it,
-and the cell area of the final layouts.
+come from the run of the 1.1 candidate (``39dc942``): synthesis as sign-off
+counts it, and the cell area of the final layouts with the spare cells
+counted apart.
 
-========================  ========  =========  ===============
-Level                     Estimate  Synthesis  Final cell area
-========================  ========  =========  ===============
-lane, 12 ingress entries  17,000    10,175     335,141 um2
-top's own logic           12,000    9,440      331,260 um2
-block                     80,000    50,140     1,671,824 um2
-========================  ========  =========  ===============
+========================  ========  =========  ===============  ======================
+Level                     Estimate  Synthesis  Final cell area  Spare cells
+========================  ========  =========  ===============  ======================
+lane, 12 ingress entries  17,000    10,175     341,574 um2      491 in 6,702 um2
+top's own logic           12,000    9,459      338,212 um2      617 in 8,415 um2
+block                     80,000    50,159     1,704,508 um2    2,581 in 35,223 um2
+========================  ========  =========  ===============  ======================
+
+Release 1.0 (``a3a9776``) counted the same 10,175 in the lane and 9,440 in
+the top. The top's 19 more cells come with its one RTL change since, the
+version field's eight tie cells and the capture logic that can no longer
+fold the version in. Its final cell areas were 335,141 um2 and
+331,260 um2, without spares.
 
 The lane counted the same 10,175 in its earlier whole sign-off runs, and the
 top counted 9,513 in the whole sign-off run of ``4931e12``, before the
 changes after the freeze. So each lane is about 10,200 cells, the
-top's own logic about 9,500 and the block about 50,000, with 19,615 unique.
+top's own logic about 9,500 and the block about 50,000, with 19,634 unique
+in 1.1.
 The records of that run give the final layouts' cell area but not
 their cell count, which the clock trees, repair buffers and hold cells raise
 above the synthesis count.
