@@ -10,7 +10,7 @@ through exactly two register stages, and holds AHB-Lite configuration, an
 IEEE 1149.1 TAP and March C- BIST of all 19 SRAMs. The lane is hardened once
 and placed four times, and the chip places `acl_top` as one hard block.
 
-<img src="runs/acl_top/final.png" width="480" alt="acl_top after routing: the four lanes, the spine's three memories, the two frame-bus stages and the update pipeline's flops among the placed cells, without wires or the supply grid">
+<img src="runs/acl_top/final-39dc942.png" width="480" alt="acl_top of the 1.1 candidate 39dc942 after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
 
 ## Release 1.1 (in progress)
 
