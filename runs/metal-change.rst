@@ -6,41 +6,85 @@ build of ``a3a9776``, copied to ``build/release-1.0``, with
 ``BASE_SOURCE=a3a9776`` so that the change's copy of the sources is the
 release's. Release 1.0 has no spare cells, so its two test changes keep the
 function: one lockup latch takes its ``RESET_B`` from the tie-high cell of a
-neighbouring latch. Both rehearsals were then written on a build with spare
-cells that is not the release (the lane and the top as built at 03:55 and
-04:18, copied to ``build/spares-0418``). Every run was pinned to CPUs 8, 9 and
-14 with three threads, mostly beside other runs on the same CPUs, so the
-times are upper bounds.
+neighbouring latch. The two rehearsals, IDCODE version 3 (``version3``) and
+the sticky ring-full bit (``lane_sticky``), were then made on the release
+candidate's layout of main ``946a3c3``, which ``39dc942`` repeats, copied to
+``build/rc-946a3c3``. Runs were pinned to CPUs 8 to 14, mostly beside other
+runs, so the times are upper bounds.
 
-Cases
------
+The rehearsals
+--------------
 
-=========================  =======  =========================================================
-Case                       Base     Edits
-=========================  =======  =========================================================
-``lockup_tie_move``        1.0      lane: ``scan_lockup_2_2/RESET_B`` onto
-                                    ``scan_lockup_3_3_reset_b``, 265 um east
-``top_lockup_tie_move``    1.0      top: ``scan_lockup_14_14/RESET_B`` onto
-                                    ``scan_lockup_13_17_reset_b``, 174 um east
-``version3``               spares   top: IDCODE bit 28 from ``u_tap.u_version0.u_low`` to
-                                    ``u_high`` (2 edits)
-``lane_sticky``            spares   lane: ring_full_seen from spare group 14 (flop, mux2,
-                                    inv_1, a21oi; 3 new nets, 16 edits)
-``metal_wrong_function``   1.0      lane: one ingress data flop's ``D`` on a tie-high net
-=========================  =======  =========================================================
+``version3`` moves IDCODE bit 28 from the tie-low cell of its pair to the
+tie-high one; ``lane_sticky`` builds ``ring_full_seen`` and its read path into
+LANE_STATUS bit 7 from spare cells. Both patches and edit lists are in
+``tests/cases``.
+
+=================  =====  ==============================  ==============  =============================
+Change             Level  Cells used                      Location (um)   New or changed wire
+=================  =====  ==============================  ==============  =============================
+``version3``       top    ``u_tap.u_version0.u_high``     beside the      bit net ``_06536_``: 9.9 um
+                          (tie pair of bit 28)            capture flop    to 13.7 um
+``lane_sticky``    lane   ``spare_15_flop``               (262.1, 359.1)  D net 21.8 um, reset leaf
+                                                                          ``net4876`` 83.8 to 126.2 um
+                          ``spare_15_mux2``               (280.3, 359.1)  ``tags_in_ring[6]`` 537.1 to
+                                                                          591.1 um
+                          ``spare_14_inv_1``              (81.6, 362.9)   ``_02118_`` 196.3 to 79.2 um
+                          ``spare_14_a21oi``              (108.5, 359.1)  select ``_01910_`` 49.1 to
+                                                                          173.8 um, flop output 60.3 to
+                                                                          203.8 um, read net 140.6 um
+=================  =====  ==============================  ==============  =============================
+
+The sticky flop lies 56 um from the ring counter's flop of ``tags_in_ring[6]``
+and 46 um from its reset leaf's nearest pin; the inverter lies 78 um from the
+nor3 that it reads, and the a21oi 143 um from the a22oi that it drives. The first versions
+took the flop from group 14 and its reset from the response flops' leaf,
+126 um away. That wire cost the response flops 0.11 ns of reset recovery (the
+lane's worst path from +0.139 to +0.027 ns on the earlier candidate
+``94069ba``), and the top's capture mode went from +0.100 to -0.017 ns on the
+lanes' reset pins, so the flop moved to group 15 on the counter's own leaf.
+
+Timing before and after, as the flow times the final layouts (setup and hold
+worst negative slack in ns, every mode at the slow and fast corners):
+
+=======  ==========  ============  ============  ============  ============
+Level    Mode        Slow setup    Slow hold     Fast setup    Fast hold
+=======  ==========  ============  ============  ============  ============
+lane     func        +0.003        +0.218        +0.776        +0.065
+lane     shift       +3.049        +0.281        +3.507        +0.107
+lane     capture     +0.003        +0.218        +0.776        +0.065
+top      func        +0.389        +0.193        +2.496        +0.053
+top      shift       +0.926        +0.193        +2.496        +0.053
+top      capture     +0.072        +0.193        +2.165        +0.053
+=======  ==========  ============  ============  ============  ============
+
+The base and both changes give these figures, but the lane's shift setup of
+``lane_sticky`` at +3.050 ns; bist and tap equal func at both levels. The
+touched paths of ``lane_sticky`` at the slow and fast corners:
+
+===========================================  ==============  ==============
+Endpoint                                     Setup (slow)    Hold (fast)
+===========================================  ==============  ==============
+``u_cfg.cfg_rdata[7]`` D, base               +1.12           +0.28
+``u_cfg.cfg_rdata[7]`` D, changed            +0.88           +0.28
+``spare_15_flop`` D                          +5.54           +0.31
+``spare_15_flop`` RESET_B (recovery)         +0.99           +0.31
+``u_ring.tags_in_ring[6]`` RESET_B, base     +1.04           +0.29
+``u_ring.tags_in_ring[6]`` RESET_B, changed  +1.00           +0.30
+===========================================  ==============  ==============
 
 Results
 -------
 
-=========================  ======  ======  ========  =========  ============  =================
-Case                       Nets    DRC     Antenna   Cells      Equivalence   Logic group
-=========================  ======  ======  ========  =========  ============  =================
-``lockup_tie_move``        2       0       0         as base    both pass     6 + 5 pass
-``top_lockup_tie_move``    2       0       0         as base    both pass     5 + 6 pass
-``version3``               2       0       0         as base    both pass     5 + 6 pass
-``lane_sticky``            11      0       0         as base    both pass     6 + 5 pass
-``metal_wrong_function``   2       0       0         as base    lane fails    not run
-=========================  ======  ======  ========  =========  ============  =================
+=========================  ======  ===  =======  =======  ===========  ===========  =======
+Case                       Nets    DRC  Antenna  Cells    Equivalence  Logic group  XOR
+=========================  ======  ===  =======  =======  ===========  ===========  =======
+``lockup_tie_move``        2       0    0        as base  both pass    both pass    pass
+``top_lockup_tie_move``    2       0    0        as base  both pass    both pass    not run
+``version3``               2       0    0        as base  both pass    both pass    pass
+``lane_sticky``            11      0    0        as base  both pass    both pass    pass
+``metal_wrong_function``   2       0    0        as base  lane fails   not run      not run
+=========================  ======  ===  =======  =======  ===========  ===========  =======
 
 Nets are those the edits touched. DRC and antenna count the router's
 violations left and ``check_antennas`` after the stage, and the final stage's
@@ -48,47 +92,84 @@ reports agree (all empty). A DEF comparison of ``lockup_tie_move`` against
 the base found exactly the two touched nets changed among 15,471, and one of
 ``top_lockup_tie_move`` the two among 17,787. In every case the untouched
 level's final DEF and the lane's LEF came out equal to the base's, byte for
-byte. The logic group (sign-off's equiv, rtl, structure, crossings, size and
-frozen) passed on both levels, with the level that the change leaves alone
-N/A on frozen. The lane's frozen check gave::
+byte, and the final stages' chain and spare checks passed, with the four
+spare cells of ``lane_sticky`` taken out of their ties. The logic group
+(sign-off's equiv, rtl, structure, crossings, size and frozen) passed on both
+levels of every change, with the level that a change leaves alone N/A on
+frozen::
 
     frozen   base_layers, placement, clock_tree, pins, outline, ports: 0 changes
-    figures  cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2 (lockup_tie_move), 12 (lane_sticky)
+    lane_sticky lane   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 13
+    version3 top       cells_added 0, cells_removed 1, cells_resized 0, cells_moved 0, nets_rerouted 1
 
-For ``version3`` the top's figures read ``cells_removed 1`` and
-``nets_rerouted 1`` while every kept item passed: the tie-low cell that the
-bit leaves has no signal pin on a net any more, and the check counts it out
-of the netlist, not out of the layout.
+For ``version3`` the removed cell is the tie-low cell that bit 28 leaves: it
+has no signal pin on a net any more, and the check counts it out of the
+netlist, not out of the layout, whose items all pass.
 
-Each rehearsal netlist also fails against the unpatched RTL, so the proof
-sees the change: ``version3``'s top in 52 s (``NOT-EQUIVALENT``, with spare
-flop ``spare_35_flop`` among the unpartnered registers), and
+The equivalence of the final netlists with the patched RTL (``make
+metal-change-equivalence``) proved both levels of both rehearsals, the lane in
+72 to 77 s and the top in 3 to 7 s, each verdict ``EQUIVALENT (exit 0): the
+Lean checker accepted the certificate of mode replace``, with ``scan_en`` held
+at 0 and the lanes compared at their pins. Each rehearsal netlist also fails
+against the unpatched RTL, so the proof sees the change: on an earlier build
+with spare cells, ``version3``'s top in 52 s (``NOT-EQUIVALENT``) and
 ``lane_sticky``'s lane in 13 min 49 s, which is the ring filling to 64 tags
 before bit 7 can differ. ``metal_wrong_function`` failed in 1 min 36 s.
 
-The base layer XOR passed at both levels on the 1.0 lane change (14.5 s for
-the lane, 56.2 s for the top) and on both rehearsals (``version3`` 9.5 and
-62.7 s, ``lane_sticky`` 31.5 and 65.0 s). On the 1.0 lane change the own
-checks all passed on the change's folders: flat timing, partition skew and hold share, scan at lane level and
-flat (868 and 1,065 flops a chain), BIST in 11 cases, the X check of 32
-outputs, the TAP window at both corners and the strict antenna deck with no
-marker. ``make metal-change-self-test`` refused all ten bad edit lists with
-their own messages and saw the cell check name a moved, a resized, a turned
-and an added cell, in 7 s.
+The base layer XOR passed at both levels of both rehearsals: ``version3`` in
+10.4 s (lane) and 57.2 s (top), ``lane_sticky`` in 14.0 and 72.0 s, every
+base layer alike. It also passed on the 1.0 lane change (14.5 and 56.2 s).
 
-The whole sign-off of the changed lane, on ``signoff/changes/acl_lane.toml``
-with the release's limits and the frozen table, took 40 min 35 s beside the
-other runs and passed::
+The own checks on the change's folders passed on both rehearsals: scan at
+lane level and flat (875 and 1,073 to 1,074 flops a chain, the used spare
+flop still in its chain), BIST in 11 cases, the X check of 32 outputs, the
+TAP window at both corners, partition skew, the hold share and the strict
+antenna deck with no marker; flat timing passed on ``version3`` and, once
+open outputs were no longer counted (below), on ``lane_sticky``. The BIST
+bench, given the change's model, read IDCODE 0x3AC1_0001 on ``version3``'s
+top, and the candidate's own top fails the same run with 0x2AC1_0001.
+
+Sign-off of the rehearsals
+--------------------------
+
+``lane_sticky``'s lane (``make metal-change-signoff-lane``, 28 min 54 s)
+passed 29 checks, frozen, equiv, rtl, gatesim, slack, drc and lvs among them,
+and failed ``record`` alone::
+
+    FAIL  record       12 of 16 items passed, 0 s
+            fail cell_area_um2: 3.4828e+05, recorded as 3.3514e+05 (within 6.7e+03)
+            fail setup_slack_ns: 0.063705, recorded as 0.27324 (within 0.15)
+    SIGNOFF FAIL acl_lane (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
+
+The figures recorded in the checkout are release 1.0's. Against those that
+the candidate's own clean run recorded, the change's lane is within 0.1 ps of
+setup slack (0.063705 against 0.063819 ns), equal in hold slack (0.067321 ns)
+and cell area (348,276 um2), and 0.03% longer in wire (1,404,836 against
+1,404,430 um).
+
+The whole sign-off of ``version3``'s lane, which is the candidate's, and then
+of both rehearsals' tops, one run at a time, follow; their verdicts are added
+here as they end.
+
+The 1.0 lane change
+-------------------
+
+On the 1.0 lane change the own checks all passed: flat timing, partition skew
+and hold share, scan at lane level and flat (868 and 1,065 flops a chain),
+BIST in 11 cases, the X check of 32 outputs, the TAP window at both corners
+and the strict antenna deck. Its whole lane sign-off took 40 min 35 s and
+passed::
 
     PASS  frozen       6 of 6 items passed, 102 s
     PASS  slack        105 of 105 items passed, 2042 s
-    PASS  gatesim      22 of 22 items passed, 2230 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
 
 Its slack (0.273 ns setup, 0.072 ns hold) and every recorded figure equal the
 release's. The lock check had nothing to compare in the work tree it ran in,
-which has no shared lock folder beside it.
+which has no shared lock folder beside it. ``make metal-change-self-test``
+refused all ten bad edit lists with their own messages and saw the cell check
+name a moved, a resized, a turned and an added cell, in 7 s.
 
 Times
 -----
@@ -96,57 +177,60 @@ Times
 ========================================  ===============  ===============
 Step                                      Lane             Top
 ========================================  ===============  ===============
-read libraries, database, constraints     0.6 to 0.8 s     26 to 29 s
-global route, incremental                 0.3 to 0.5 s     2.5 to 2.7 s
-detailed route                            0.6 to 1.2 s     2.0 to 2.3 s
-antenna check and cell check              0.3 s            0.3 to 0.4 s
-stage session in all                      2.0 to 3.6 s     32 to 35 s
-final stage (DEF, netlist, SPEF)          2.2 to 4.9 s     36 to 46 s
-views, each corner and the LEF            0.7 to 3.7 s     n/a
+read libraries, database, constraints     0.4 to 0.8 s     21 to 29 s
+global route, incremental                 0.2 to 0.5 s     1.4 to 2.7 s
+detailed route                            0.3 to 1.2 s     0.8 to 2.3 s
+antenna check and cell check              0.1 to 0.3 s     0.2 to 0.4 s
+stage session in all                      1.4 to 3.6 s     24 to 35 s
+final stage (DEF, netlist, SPEF)          1.7 to 4.9 s     26 to 46 s
+views, each corner and the LEF            0.4 to 3.7 s     n/a
 GDS merge                                 5 to 9 s         16 to 23 s
-synthesis of the patched copy             1.8 to 3.4 s     1.4 to 1.8 s
-equivalence of the final netlist          73 to 110 s      3 to 7 s
-logic group of sign-off                   46 s             39 to 61 s
-XOR of the merged GDS                     9.5 to 31.5 s    56 to 65 s
+synthesis of the patched copy             1.2 to 3.4 s     1.4 to 1.9 s
+equivalence of the final netlist          70 to 110 s      3 to 7 s
+logic group of sign-off                   32 to 46 s       22 to 61 s
+XOR of the merged GDS                     10 to 31 s       56 to 72 s
+whole sign-off                            29 to 41 min     not yet run
 ========================================  ===============  ===============
 
-``make metal-change`` took 61 s for the lane change on release 1.0, 96 s for
-the top change, 113 s for ``version3`` and 84 s for ``lane_sticky``. Of the
-own checks on the 1.0 lane change, the strict antenna deck took about 12.5
-minutes and the rest about 6.
+``make metal-change`` took 70 s for ``version3`` and 55 s for
+``lane_sticky`` on the candidate, and 61 s and 96 s for the two 1.0 changes.
+Of the own checks, the strict antenna deck took about 12.5 minutes and the
+rest about 6.
 
 What failed on the way
 ----------------------
 
 The first stage stopped in ``check_antennas``, which refused a net with
 guides and no wire: the latch's old tie net was left with its one pin and the
-old route's guides. The stage now clears the guides of a net left with one pin.
-The sign-off command refused the top's ``[frozen]`` table on a lane change
-(``frozen.start is the final layout itself``), since an untouched level's DEF
-equals the base's, so such a level now takes no ``[frozen]`` table. The flat
-check's hold share read the lane's Liberty from ``build/acl_lane`` whatever
-lane it was given, and the TAP window read both levels from ``build``; both
-now take the folders they are given.
+old route's guides. The stage now clears the guides of a net left with one
+pin. The sign-off command refused the top's ``[frozen]`` table on a lane
+change (``frozen.start is the final layout itself``), since an untouched
+level's DEF equals the base's, so such a level now takes no ``[frozen]``
+table. The flat check's hold share read the lane's Liberty from
+``build/acl_lane`` whatever lane it was given, and the TAP window read both
+levels from ``build``; both now take the folders they are given. On the
+candidate the lane's final stage refused the used spare cells as untied and
+wanted the chain order beside the changed lane; the stage now lists the
+spares it uses and copies the base's chain order. The top's final stage was
+not timed again on a changed lane's views, since its input hash did not hold
+them; it does now.
 
-On the build with spare cells, the own checks of ``version3`` found faults of
-that build, not of the change, and the same on the base itself: flat timing,
-the hold share and the TAP window stop at ``link_design``, which refuses 36
-spare diodes whose pin ``A`` is on no net, and the flat scan trace of chain 4 breaks at
-``_06838_`` (``sg13g2_nor2b_2``), though its simulated delay of 1,074 cycles
-is right. Scan at lane level (with the used spare flop still in its chain),
-BIST, the X check and the strict antenna deck passed on both rehearsals. The
-BIST bench, given the change's model, read IDCODE 0x3AC1_0001 on the changed
-top, and the base top fails the same run with 0x2AC1_0001.
+On the earlier candidates the own checks found faults of the candidate
+itself, since fixed on main: spare diodes with an open pin stopped flat
+timing, the hold share and the TAP window at ``link_design``, the flat scan
+trace of chain 4 broke at the NOR2B ``scan_out`` gate, and sign-off's
+crossings check of the top failed the synchronizer ``u_ahb.u_ack_sync``,
+whose first stage also fed a lockup latch. On ``946a3c3`` flat timing still
+counted the 1,952 open outputs of the spare cells as drivers without
+parasitics, against a limit of 5; it no longer counts open outputs
+(``ea49503``), and 4 real ones remain.
 
 What was not run
 ----------------
 
-No whole sign-off of the top ran on any change, and the whole sign-off of the
-lane ran on the 1.0 lane change alone, so neither rehearsal has its timing at
-sign-off or its bench on the changed netlists yet. The antenna and DRC failure paths of
-the stage were not seen to fail on a real layout, since no test change
-breaks a rule; the cell check and every refusal were. The rehearsals rest on
-a build that is not the release, and their edit lists name nets by
-synthesis's names, which hold only while the layout repeats. The lane's
-design file has no sticky run, so the changed lane's netlist is tested for
-the sticky bit by equivalence alone, not by gate simulation.
+The antenna and DRC failure paths of the stage were not seen to fail on a
+real layout, since no test change breaks a rule; the cell check and every
+refusal were. The rehearsals' edit lists name nets by synthesis's names,
+which hold only while the candidate's layout repeats. The lane's design file
+has no sticky run, so the changed lane's netlist is tested for the sticky bit
+by equivalence alone, not by gate simulation.
