@@ -43,8 +43,8 @@ lane      release 1.0 (sign-off)       final        +0.273     0        +0.072  
 top       release 1.0 (sign-off)       final        +0.093     0        +0.082  --                0      331,260 um2
 lane      1.0, lockup tie in metal     metal, final +0.236     0        +0.069  --                0      --
 top       1.0, lockup tie in metal     metal, final +0.092     0        +0.097  --                0      --
-top       spares, version 3 in metal   metal, final +0.053     0        +0.063  --                0      --
-lane      spares, sticky bit in metal  metal, final +0.138     0        +0.060  --                0      --
+top       RC, version 3 in metal       metal, final +0.072     0        +0.053  --                0      --
+lane      RC, sticky bit in metal      metal, final +0.003     0        +0.065  --                0      --
 lane      spares, 30 groups            final        +0.135     0        +0.059  0                 0      346,120 um2
 top       spares, before clock lag     ECO          -0.160     -0.39    +0.063  --                0      --
 top       spares, lanes re-balanced    ECO          +0.053     0        +0.063  --                0      --
@@ -74,8 +74,8 @@ adjusted capacity in the spine).
 
 The four changes in metal only are recorded in ``metal-change.rst``: two
 that keep the function on release 1.0, and the rehearsals of version 3 and of
-the sticky bit on a build with spare cells that is not the release. Their
-figures are the flow's, at both corners, and equal their bases'.
+the sticky bit on the release candidate (RC) of ``946a3c3``. Their figures
+are the flow's, at both corners, and equal their bases'.
 
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in
