@@ -147,9 +147,17 @@ setup slack (0.063705 against 0.063819 ns), equal in hold slack (0.067321 ns)
 and cell area (348,276 um2), and 0.03% longer in wire (1,404,836 against
 1,404,430 um).
 
-The whole sign-off of ``version3``'s lane, which is the candidate's, and then
-of both rehearsals' tops, one run at a time, follow; their verdicts are added
-here as they end.
+``version3``'s lane, which is the candidate's, passed its whole sign-off in
+26 min 38 s, with the record check against the figures that the candidate's
+own clean run recorded (its ``runs/signoff.csv``, put in the work tree for the
+run and not committed here)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acl_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The whole sign-off of ``version3``'s top followed, then ``lane_sticky``'s lane
+again against the candidate's record, and its top, one run at a time; their
+verdicts are added here as they end.
 
 The 1.0 lane change
 -------------------
@@ -189,7 +197,7 @@ synthesis of the patched copy             1.2 to 3.4 s     1.4 to 1.9 s
 equivalence of the final netlist          70 to 110 s      3 to 7 s
 logic group of sign-off                   32 to 46 s       22 to 61 s
 XOR of the merged GDS                     10 to 31 s       56 to 72 s
-whole sign-off                            29 to 41 min     not yet run
+whole sign-off                            27 to 41 min     not yet ended
 ========================================  ===============  ===============
 
 ``make metal-change`` took 70 s for ``version3`` and 55 s for
