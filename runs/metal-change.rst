@@ -149,15 +149,33 @@ and cell area (348,276 um2), and 0.03% longer in wire (1,404,836 against
 
 ``version3``'s lane, which is the candidate's, passed its whole sign-off in
 26 min 38 s, with the record check against the figures that the candidate's
-own clean run recorded (its ``runs/signoff.csv``, put in the work tree for the
-run and not committed here)::
+own clean run recorded (the ``runs/signoff.csv`` of ``946a3c3``'s clean run,
+put in the work tree for the run and not committed here)::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS acl_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The whole sign-off of ``version3``'s top followed, then ``lane_sticky``'s lane
-again against the candidate's record, and its top, one run at a time; their
-verdicts are added here as they end.
+``version3``'s top (22 min 40 s) passed 30 checks, frozen, levels (on the
+lane's passing report), equiv, rtl, bench, gatesim, slack, drc and lvs among
+them, and failed ``record`` alone, because the candidate's run whose record
+file it read had been stopped before the top's figures were recorded::
+
+    PASS  frozen       6 of 6 items passed, 115 s
+    PASS  slack        120 of 120 items passed, 541 s
+    PASS  drc          3 of 3 items passed, 1356 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 3.4663e+05, recorded as 3.357e+05 (within 6.71e+03)
+    SIGNOFF FAIL acl_top (not signed off): 30 passed; failed: record; not applicable: lock, rebuilt, faults
+
+Against the figures that the clean run of ``39dc942`` then recorded, every
+figure of ``version3``'s top is equal (setup slack 0.03441 ns, hold slack
+0.05868 ns, cell area 346,627 um2, power 143.268 mW, wire 4,131,820 um), but
+``synth_cells``, 9,510 against 9,459 (+0.54%), since the patched copy is
+synthesized anew, and that is within the check's 2%.
+
+``lane_sticky``'s lane then ran again against that record, and its top after
+it, one run at a time; their verdicts are added here as they end.
 
 The 1.0 lane change
 -------------------
@@ -197,7 +215,7 @@ synthesis of the patched copy             1.2 to 3.4 s     1.4 to 1.9 s
 equivalence of the final netlist          70 to 110 s      3 to 7 s
 logic group of sign-off                   32 to 46 s       22 to 61 s
 XOR of the merged GDS                     10 to 31 s       56 to 72 s
-whole sign-off                            27 to 41 min     not yet ended
+whole sign-off                            27 to 41 min     23 min
 ========================================  ===============  ===============
 
 ``make metal-change`` took 70 s for ``version3`` and 55 s for
