@@ -12,6 +12,12 @@ candidate's layout of main ``946a3c3``, which ``39dc942`` repeats, copied to
 ``build/rc-946a3c3``. Runs were pinned to CPUs 8 to 14, mostly beside other
 runs, so the times are upper bounds.
 
+That layout is not the base of release 1.1: its hand-off read-back found the
+top's south pins moved from release 1.0's places (*Release candidates of
+1.1*), and the floorplans now put them back, which changes the top's layout.
+The lane's layout is the same in the next candidate, ``17997c8``. Both
+rehearsals must be made again on the release base before 1.1 is tagged.
+
 The rehearsals
 --------------
 
