@@ -79,6 +79,7 @@ Clean clone                                     CPUs          Time        Top's 
 ``e0191cc`` (tests in processes)                0 to 7        406 s       404 s
 ``e95ff7a`` (release, with the new tests)       8 to 14       518 s       518 s
 ``3a419c9`` (records of release 1.0)            0 to 7        418 s       417 s
+``221fc13`` (1.1 work, spare cells)             8 to 14       510 s       --
 ==============================================  ============  ==========  ====================
 
 The three new trials ran ``.ci/run`` with an empty home folder, the one on
@@ -87,3 +88,9 @@ candidate's run held CPUs 0 to 7. In each the top's mutants check set the
 time, and the lane's bench (1 CPU) ended after 250 s in the first and 279 s
 in the second. The landing check is now well inside the
 20 minutes aimed at. It was not timed on an idle machine.
+
+The clean clone of ``221fc13``, with the spare cells, the IDCODE version
+field and the stage in metal, ran ``make ci CPUS=8-14`` with an empty home
+folder while a release candidate's sign-off held CPUs 0 to 7, and passed in
+510 s (``ci: every check passed``); the split of its time was not read out.
+

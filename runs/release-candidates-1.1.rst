@@ -5,7 +5,7 @@ Each candidate ran ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of its commit, with an empty build folder, on CPUs 0 to 7 with 8
 threads. ``--record`` wrote each level's main figures to the clone's
 ``runs/signoff.csv`` instead of comparing them, because the spare cells move
-them. None of the three is released, and no commit is tagged ``v1.1`` yet.
+them. None of them is released, and no commit is tagged ``v1.1`` yet.
 
 =========  ==========================================  ==========================================
 Candidate  Result                                      Fix that followed
@@ -77,3 +77,23 @@ over the 20 ps limit on this layout: AHB inputs, whose views gave 0.116 ns
 less setup than flat timing at the slow corner, the TAP inputs' hold
 (+0.033 ns) and the test outputs in shift (-0.021 ns). These were not looked
 into, because the layout changes with the pins.
+
+Candidate 17997c8
+-----------------
+
+With every pin back at release 1.0's place and the lanes' clocks 0.2 ns after
+the top's registers, the clean run of ``17997c8`` (started 07:55) gave both
+levels SIGNOFF PASS::
+
+    PASS  slack        105 of 105 items passed, 494 s            (acl_lane)
+    SIGNOFF PASS acl_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  crossings    18 of 18 items passed, 74 s               (acl_top)
+    PASS  slack        120 of 120 items passed, 553 s            (acl_top)
+    PASS  drc          3 of 3 items passed, 1191 s               (acl_top)
+    SIGNOFF PASS acl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lane's layout and figures equal those of ``39dc942``. The top gave +0.078
+ns of setup, +0.055 ns of hold and 144.1 mW. The own checks, ``make handoff``
+and the read-back were still running when this record was written, so their
+results, and whether the abstracts now equal 1.0's, are not known here.
+
