@@ -31,8 +31,10 @@ both levels stay as in 1.0, and `make handoff-check` holds each abstract to
 `make signoff` from a clean checkout (both levels SIGNOFF PASS, every own
 check passing, 3,483 s on CPUs 0 to 7), but its hand-off read-back failed,
 because the pin placer had moved the top's south pins. The floorplans now
-place every pin from 1.0's abstract, and the next candidate needs its own
-clean run. The candidates are recorded in `runs/release-candidates-1.1.rst`.
+place every pin from 1.0's abstract. The next candidate, `17997c8`, ended
+SIGNOFF PASS at both levels (top +0.078 ns setup, +0.055 ns hold); its own
+checks and hand-off read-back had not finished when this was written. The
+candidates are recorded in `runs/release-candidates-1.1.rst`.
 Both rehearsed changes in metal (IDCODE version 2 to 3 in the top, a sticky
 ring-full bit in the lane at both levels) were made and checked on the
 layout of `39dc942` (`runs/metal-change.rst`), not yet on the release base.
@@ -127,8 +129,8 @@ and scan shift, and the top's synthesis with its equivalence proof and
 constraint check. The top's function checks, the lane's testbench and the rest
 run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `3a419c9`, with release 1.0's records, passed in 418 s on CPUs 0
-to 7 with an empty home folder (`runs/landing-check.rst`); the landing check
-has not been timed on the 1.1 work yet. `make antenna-self-test`, `make
+to 7 with an empty home folder, and a clean clone of `221fc13`, with the 1.1
+work, in 510 s on CPUs 8 to 14 (`runs/landing-check.rst`). `make antenna-self-test`, `make
 tap-window-self-test`, `make handoff-self-test`, `make metal-xor-self-test`,
 `make metal-change-self-test` and `make metal-change-equivalence-self-test`
 repeat the own checks' tests on bad inputs.
