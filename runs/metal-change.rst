@@ -180,8 +180,19 @@ figure of ``version3``'s top is equal (setup slack 0.03441 ns, hold slack
 ``synth_cells``, 9,510 against 9,459 (+0.54%), since the patched copy is
 synthesized anew, and that is within the check's 2%.
 
-``lane_sticky``'s lane then ran again against that record, and its top after
-it, one run at a time; their verdicts are added here as they end.
+``lane_sticky``'s lane then ran again against that record (``39dc942``'s
+``runs/signoff.csv``, in the work tree and not committed here) and passed in
+15 min 4 s::
+
+    PASS  frozen       6 of 6 items passed, 74 s
+    PASS  slack        105 of 105 items passed, 253 s
+    PASS  gatesim      22 of 22 items passed, 784 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The whole sign-off of ``lane_sticky``'s top, on that passing lane report, was
+started after it; a rerun of ``version3``'s top against the complete record
+was not started.
 
 The 1.0 lane change
 -------------------
