@@ -190,9 +190,17 @@ synthesized anew, and that is within the check's 2%.
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The whole sign-off of ``lane_sticky``'s top, on that passing lane report, was
-started after it; a rerun of ``version3``'s top against the complete record
-was not started.
+``lane_sticky``'s top, on that passing lane report and the same record,
+passed in 31 min 38 s, its bench of 17 runs with the sticky run among them::
+
+    PASS  bench        17 of 17 items passed, 763 s
+    PASS  slack        120 of 120 items passed, 802 s
+    PASS  drc          3 of 3 items passed, 1894 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acl_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``version3``'s top was not run again against the complete record.
 
 The 1.0 lane change
 -------------------
@@ -232,7 +240,7 @@ synthesis of the patched copy             1.2 to 3.4 s     1.4 to 1.9 s
 equivalence of the final netlist          70 to 110 s      3 to 7 s
 logic group of sign-off                   32 to 46 s       22 to 61 s
 XOR of the merged GDS                     10 to 31 s       56 to 72 s
-whole sign-off                            27 to 41 min     23 min
+whole sign-off                            15 to 41 min     23 to 32 min
 ========================================  ===============  ===============
 
 ``make metal-change`` took 70 s for ``version3`` and 55 s for
@@ -276,4 +284,6 @@ real layout, since no test change breaks a rule; the cell check and every
 refusal were. The rehearsals' edit lists name nets by synthesis's names,
 which hold only while the candidate's layout repeats. The lane's design file
 has no sticky run, so the changed lane's netlist is tested for the sticky bit
-by equivalence alone, not by gate simulation.
+by equivalence alone, not by gate simulation; the top's bench runs it on the
+lane's RTL. ``version3``'s top has no passing record check of its own yet,
+only the equal figures above.
