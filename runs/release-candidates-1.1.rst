@@ -93,7 +93,17 @@ levels SIGNOFF PASS::
     SIGNOFF PASS acl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The lane's layout and figures equal those of ``39dc942``. The top gave +0.078
-ns of setup, +0.055 ns of hold and 144.1 mW. The own checks, ``make handoff``
-and the read-back were still running when this record was written, so their
-results, and whether the abstracts now equal 1.0's, are not known here.
+ns of setup, +0.055 ns of hold and 144.1 mW. The run then ended with every
+own check passing (``make signoff`` exit 0), and ``make handoff`` passed.
+The read-back found both abstracts equal to release 1.0's::
+
+    ABSTRACT PASS acl_lane: outline, 225 pins with 259 port shapes, 5 obstructions as in flow/handoff/released/acl_lane.lef.shape
+    ABSTRACT PASS acl_top: outline, 1592 pins with 1602 port shapes, 7 obstructions as in flow/handoff/released/acl_top.lef.shape
+
+but two rows of the top's timing views stayed over the 20 ps limit: the AHB
+inputs, whose views give 0.037 ns (slow) and 0.022 ns (fast) less setup than
+flat timing in every mode, and the test inputs, 0.087 ns (slow) and 0.049 ns
+(fast) less in function, bist and tap. Both views are pessimistic, so the chip
+would see less slack than the block has. The cause was not looked into, and
+``17997c8`` is not released.
 

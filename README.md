@@ -32,8 +32,10 @@ both levels stay as in 1.0, and `make handoff-check` holds each abstract to
 check passing, 3,483 s on CPUs 0 to 7), but its hand-off read-back failed,
 because the pin placer had moved the top's south pins. The floorplans now
 place every pin from 1.0's abstract. The next candidate, `17997c8`, ended
-SIGNOFF PASS at both levels (top +0.078 ns setup, +0.055 ns hold); its own
-checks and hand-off read-back had not finished when this was written. The
+SIGNOFF PASS at both levels (top +0.078 ns setup, +0.055 ns hold) with every
+own check passing, and its abstracts equal 1.0's, but its read-back finds
+the top's views 0.087 ns off flat timing on the test inputs and 0.037 ns on
+the AHB inputs, against 20 ps. The
 candidates are recorded in `runs/release-candidates-1.1.rst`.
 Both rehearsed changes in metal (IDCODE version 2 to 3 in the top, a sticky
 ring-full bit in the lane at both levels) were made and checked on the
