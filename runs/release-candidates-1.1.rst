@@ -5,7 +5,8 @@ Each candidate ran ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of its commit, with an empty build folder, on CPUs 0 to 7 with 8
 threads. ``--record`` wrote each level's main figures to the clone's
 ``runs/signoff.csv`` instead of comparing them, because the spare cells move
-them. None of them is released, and no commit is tagged ``v1.1`` yet.
+them. The committed ``runs/signoff.csv`` holds those of ``17997c8``. None of
+them is released, and no commit is tagged ``v1.1`` yet.
 
 =========  ==========================================  ==========================================
 Candidate  Result                                      Fix that followed
@@ -107,3 +108,61 @@ flat timing in every mode, and the test inputs, 0.087 ns (slow) and 0.049 ns
 would see less slack than the block has. The cause was not looked into, and
 ``17997c8`` is not released.
 
+
+Cause of the view rows on ``17997c8``
+-------------------------------------
+
+The rows were read port by port on the build of ``17997c8``. The top's
+timing session that writes the views (top netlist, lane views, extracted
+wires) gives every AHB input exactly the slack of flat timing, so the lanes
+are not the cause. The difference comes from the input wires between the
+north and south pins and their first cells. The chip's driver (``sg13g2_buf_4``
+in the hand-off constraints) sees such a wire's resistance in flat timing,
+which shields part of its capacitance, while the view can only give the
+whole capacitance as a lumped pin load. For ``haddr[2]`` the driver's delay is
+0.324 ns in flat timing and 0.370 ns against the view, with the same 0.308 pF.
+The same extra delay makes the view's hold optimistic by as much: 36 inputs
+read over 20 ps more hold slack in the view than in flat timing at the slow
+corner (``hwdata[8]`` 0.079 ns) and 16 at the fast corner (0.041 ns). Only the
+setup rows fail the limit, because each row compares the interface's worst
+port, but the view is wrong in both directions on these ports.
+
+The resistance is in the routes. The edge pins stand on every TopMetal1
+track of their stretch of edge, and 80 of the 270 south nets, with most of
+the north ones, run along the strip between the die edge and the lanes and up
+the channel or a side margin on Metal2 to Metal5 instead of straight down
+TopMetal1 over their lane: ``haddr[2]`` has 858 um of Metal4 and 604 ohm,
+``scan_in[11]`` 927 ohm. A session that routes one such net alone takes it
+straight down TopMetal1; with the 534 edge nets alone the global router
+detours 64 of them in its first pass and about 300 after its congestion
+rounds, which never clear 18 overloaded routing-cell edges at the lanes'
+spine-side boundary.
+
+Tried at global route, counting edge nets with over 100 um of lower-metal
+route outside the spine. "All nets" routes the whole top, "edge nets" only
+the 534 nets of the north and south pins:
+
+==========================================================  =========  ==========
+Change                                                      Routed     Edge nets
+==========================================================  =========  ==========
+none (``17997c8``'s placement)                              all nets   404
+lower metals closed in the strips along the north and       all nets   298
+south edges
+top's TopMetal1 straps held 15 um back from the spine's     all nets   420
+edges (placed again)
+none (``17997c8``'s placement)                              edge nets  322
+TopMetal1 alone asked for on the edge nets                  edge nets  286
+TopMetal1 tracks at half pitch in the global router         edge nets  316
+==========================================================  =========  ==========
+
+None of these keeps the nets on TopMetal1. A full top layout with the
+clock pins' wide rule (four times the width on Metal2 to Metal5) on every
+edge input net routed with no violation and kept the flow's timing (capture
++0.039 ns setup at the slow corner, hold +0.069 ns at the fast corner). The
+driver's delay against a lumped load then exceeds flat timing's by at most
+0.062 ns (``desc1_data[49]``), against 0.108 ns on ``17997c8``, and on 32
+inputs by over 15 ps, against 74. That is not enough for the 20 ps limit, so
+the change was not taken. What is left is to put the first cell of every edge
+input next to its pin, which needs rows in the strips along the north and
+south edges with their own supply, or to keep these nets on TopMetal1 over
+their lanes.

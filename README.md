@@ -67,7 +67,7 @@ flat timing of the top with its four lanes (`flow/signoff/run.sh`).
 | testbench coverage | 90% of lines and branches | lane 100% and 100%; top 99.2% lines (1,133 of 1,142), 99.4% branches (521 of 524) | lane; top `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 19 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
 | spare cells | groups within about 100 um of every cell, about 2% of cell area | lane 28 groups, 1.96%; top 34 groups, 2.49%; 1,521 and 973 cells beyond 100 um | final stages' spare report |
-| timing views of the top | each interface within 20 ps of flat timing | test inputs now within 3 ps; AHB inputs 0.116 ns, TAP inputs' hold 0.033 ns and test outputs in shift 0.021 ns over | hand-off read-back |
+| timing views of the top | each interface within 20 ps of flat timing | candidate `17997c8`: test inputs 0.087 ns and AHB inputs 0.037 ns pessimistic on setup; hold on 36 inputs over 20 ps optimistic per port | hand-off read-back |
 
 ## Status
 
@@ -86,7 +86,7 @@ later design review (DR-E1 to DR-E7).
 
 Open (`signoff/pending` and above):
 - release 1.1 itself: a clean run of a candidate with the pins in place, its hand-off read-back, both rehearsals again on that base, and the tag;
-- the top's timing views on the AHB inputs, the TAP inputs' hold and the test outputs in shift, over 20 ps on the layout of `39dc942` and not looked into (`handoff_view_test_inputs` is kept until a read-back passes);
+- the top's timing views on the edge inputs (`handoff_view_test_inputs`): a third of the north and south input nets run on the lower metals round by the channel and margins, and a view gives the chip's driver their capacitance without their resistance; the cause and the routing changes tried are in `runs/release-candidates-1.1.rst`;
 - the spare groups' cover: 1,521 lane and 973 top cells beyond 100 um of a group (`spare_cover`);
 - five of the lane's mutants that change no output of the top (`bench_lane_mutant_survivors`) and the BIST engine's background load (`bench_bist_background_load`), as in 1.0;
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
