@@ -80,6 +80,7 @@ Clean clone                                     CPUs          Time        Top's 
 ``e95ff7a`` (release, with the new tests)       8 to 14       518 s       518 s
 ``3a419c9`` (records of release 1.0)            0 to 7        418 s       417 s
 ``221fc13`` (1.1 work, spare cells)             8 to 14       510 s       --
+``d38c260`` (1.1 work, records)                 8 to 14       507 s       --
 ==============================================  ============  ==========  ====================
 
 The three new trials ran ``.ci/run`` with an empty home folder, the one on
@@ -94,3 +95,6 @@ field and the stage in metal, ran ``make ci CPUS=8-14`` with an empty home
 folder while a release candidate's sign-off held CPUs 0 to 7, and passed in
 510 s (``ci: every check passed``); the split of its time was not read out.
 
+The clean clone of ``d38c260`` ran ``.ci/run`` with ``CPUS=8-14`` and an
+empty home folder while a trial layout held CPUs 0 to 7, and passed in 507 s
+(``ci: every check passed``).
