@@ -150,12 +150,18 @@ lower metals closed in the strips along the north and       all nets   298
 south edges
 top's TopMetal1 straps held 15 um back from the spine's     all nets   420
 edges (placed again)
+Metal2 to Metal5 blocked in the strips along the north      all nets   66
+and south edges
 none (``17997c8``'s placement)                              edge nets  322
 TopMetal1 alone asked for on the edge nets                  edge nets  286
 TopMetal1 tracks at half pitch in the global router         edge nets  316
 ==========================================================  =========  ==========
 
-None of these keeps the nets on TopMetal1. A full top layout with the
+Only the blockages come near. They left the spine with over twice the
+horizontal overflow (1,436 routing cells against 662 after the repairs), and
+detailed routing then left 203 violations, all on TopMetal1 at the edge pins,
+where the nets that still had to move sideways took the top metal.
+None of these keeps the nets on TopMetal1 with a clean route. A full top layout with the
 clock pins' wide rule (four times the width on Metal2 to Metal5) on every
 edge input net routed with no violation and kept the flow's timing (capture
 +0.039 ns setup at the slow corner, hold +0.069 ns at the fast corner). The
