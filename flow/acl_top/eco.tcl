@@ -43,14 +43,16 @@ global_route -start_incremental
 # routing slows its long trunk more than the lanes' short feeds: with the
 # spare cells in, the top's registers came 0.25 ns after the lanes' once
 # routed, where the tree had them level. Buffers at a lane's clk pin bring its
-# registers to 0.2 ns after the top's mean arrival, one at a time while the
+# registers to 0.3 ns after the top's mean arrival, one at a time while the
 # gap is over half a buffer's delay, at most four. The lanes come late on
 # purpose: the capture mode's reset into the lanes is the tightest path
 # across the boundary, and missed by up to 0.1 ns with the lanes 0.1 ns late,
 # while the lanes' outputs into the top keep over 1 ns of setup and hold
-# across the boundary is repaired below.
+# across the boundary is repaired below. With the edge inputs' tracks held
+# (edge_inputs.tcl) the spine routes more round, and the reset into u_lane0
+# missed by 0.13 ns at 0.2 ns late; at 0.3 ns it met with 0.15 ns to spare.
 source [file join [file dirname [info script]] clocks.tcl]
-set lane_lag 0.2
+set lane_lag 0.3
 set lane_delays 0
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     for {set count 0} {$count < 4} {incr count} {

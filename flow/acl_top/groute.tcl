@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common reports.tcl]
 source [file join [file dirname [info script]] congestion.tcl]
+source [file join [file dirname [info script]] edge_inputs.tcl]
 
 set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
@@ -47,10 +48,13 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     }
   }
 }
+puts "groute: $diodes diodes at the lanes' pins"
+
+# The edge inputs' first cells under their pins (edge_inputs.tcl)
+place_edge_buffers
 global_connect
 detailed_placement
 set_dont_touch [get_cells $diode_names]
-puts "groute: $diodes diodes at the lanes' pins"
 
 # Clock pin nets
 # The clk and tck pins sit on the south edge, about 900 um from the first
@@ -62,6 +66,12 @@ create_ndr -name clock_pin -width {Metal1 *1 Metal2:Metal5 *4 TopMetal1:TopMetal
   -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
 foreach port {clk tck} {
   assign_ndr -ndr clock_pin -net [[[$block findBTerm $port] getNet] getName]
+}
+# The same for the few edge inputs whose pin's track passes too near a supply
+# strap to run straight down (edge_inputs.tcl): the router takes them along
+# the strip to a free track
+foreach net $::edge_inputs_aside {
+  assign_ndr -ndr clock_pin -net $net
 }
 
 # Layer adjustments: Metal2 and Metal3 keep more room than the layers above,
@@ -88,7 +98,9 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental pass leaves a few edges over where the new cells crowd, so
-# every net is routed again
+# every net is routed again, with the edge inputs' tracks held
+# (edge_inputs.tcl)
+reserve_edge_tracks
 set congestion_file [file join $reports 6_groute.congestion.rpt]
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_file
 estimate_parasitics -global_routing
@@ -98,6 +110,10 @@ report_congestion_parts $congestion_file [file join $reports 6_groute.parts]
 # a 30% margin on the ratio
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file [file join $reports 6_groute.antennas.rpt]
+
+# The edge inputs' wires straight down TopMetal1 (edge_inputs.tcl)
+release_edge_tracks
+straight_edge_guides
 
 # Filler cells before detailed routing. No decap cells, because they break the
 # Metal1 spacing rule M1.b.

@@ -8,6 +8,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir common reports.tcl]
+source [file join [file dirname [info script]] edge_inputs.tcl]
 
 set results [flow_setting FLOW_RESULTS]
 set reports [flow_setting FLOW_REPORTS]
@@ -56,6 +57,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     filler_placement $fillers
     global_connect
+    find_edge_input_nets
+    straight_edge_guides
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
         -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] \
         -output_drc $drc_report -verbose 1

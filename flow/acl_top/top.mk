@@ -169,7 +169,7 @@ $(TOP)/5_cts.odb: $(TOP)/hash/cts
 top-groute: $(TOP)/6_groute.odb
 
 $(TOP)/hash/groute: $(TOP)/5_cts.odb FORCE
-	$(call content_hash,$@,$(TOP)/5_cts.def $(TOP_SCRIPTS) flow/acl_top/groute.tcl flow/acl_top/congestion.tcl \
+	$(call content_hash,$@,$(TOP)/5_cts.def $(TOP_SCRIPTS) flow/acl_top/groute.tcl flow/acl_top/edge_inputs.tcl flow/acl_top/congestion.tcl \
 		flow/acl_top/clocks.tcl flow/acl_top/check_chains.tcl $(TOP_SDC_FILES),)
 
 $(TOP)/6_groute.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
@@ -186,7 +186,7 @@ top-route: $(TOP)/7_route.odb
 TOP_ROUTE_ITERATIONS := 64
 
 $(TOP)/hash/route: $(TOP)/6_groute.odb FORCE
-	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
+	$(call content_hash,$@,$(TOP)/6_groute.def $(TOP_SCRIPTS) flow/acl_top/route.tcl flow/acl_top/groute.tcl flow/acl_top/edge_inputs.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
 
 $(TOP)/7_route.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/7_route.odb: $(TOP)/hash/route
@@ -197,7 +197,7 @@ $(TOP)/7_route.odb: $(TOP)/hash/route
 top-reroute: $(TOP)/8_reroute.odb
 
 $(TOP)/hash/reroute: $(TOP)/7_route.odb FORCE
-	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/reroute.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
+	$(call content_hash,$@,$(TOP)/7_route.def $(TOP_SCRIPTS) flow/acl_top/reroute.tcl flow/acl_top/edge_inputs.tcl flow/acl_top/clocks.tcl $(TOP_SDC_FILES),$(TOP_ROUTE_ITERATIONS))
 
 $(TOP)/8_reroute.odb: LAYOUT_ALLOW := $(TOP_WIRES_ALLOW)
 $(TOP)/8_reroute.odb: $(TOP)/hash/reroute
