@@ -53,7 +53,12 @@ if {[llength $drivers] != $count} {
 }
 set open 0
 foreach name $drivers {
-    set net [get_nets -of_objects [get_pins $name]]
+    # A spare cell's output is open: no net, so no load either
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq "" || $net eq "NULL"} {
+        incr open
+        continue
+    }
     set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
         [get_ports -quiet -of_objects $net -filter "direction == output"]]
     if {[llength $loads]} {
