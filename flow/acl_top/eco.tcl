@@ -43,16 +43,14 @@ global_route -start_incremental
 # routing slows its long trunk more than the lanes' short feeds: with the
 # spare cells in, the top's registers came 0.25 ns after the lanes' once
 # routed, where the tree had them level. Buffers at a lane's clk pin bring its
-# registers to 0.3 ns after the top's mean arrival, one at a time while the
+# registers to 0.2 ns after the top's mean arrival, one at a time while the
 # gap is over half a buffer's delay, at most four. The lanes come late on
 # purpose: the capture mode's reset into the lanes is the tightest path
 # across the boundary, and missed by up to 0.1 ns with the lanes 0.1 ns late,
 # while the lanes' outputs into the top keep over 1 ns of setup and hold
-# across the boundary is repaired below. With the edge inputs' tracks held
-# (edge_inputs.tcl) the spine routes more round, and the reset into u_lane0
-# missed by 0.13 ns at 0.2 ns late; at 0.3 ns it met with 0.15 ns to spare.
+# across the boundary is repaired below.
 source [file join [file dirname [info script]] clocks.tcl]
-set lane_lag 0.3
+set lane_lag 0.2
 set lane_delays 0
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     for {set count 0} {$count < 4} {incr count} {
@@ -74,6 +72,55 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     puts [format "eco: %s clock %.3f ns before its aim, %.1f ns after the top's registers; %d buffers at its clk pin" \
         $lane $first_gap $lane_lag $count]
 }
+
+# Clock pins of registers over the slew that sign-off allows
+# A leaf of the tree can hold registers on both sides of a memory, whose wire
+# then runs round it: on 17997c8's successor two registers under the token
+# memory, on the leaf of six above it, read 154.5 ps at the typical corner,
+# over sign-off's 150 ps (0.164 ns here at the slow corner, where register
+# pins under 0.145 ns read under 150 ps there). Such registers get a buffer
+# of their own beside them, on the same leaf.
+set clock_slew_limit 0.145
+set far_sinks {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    with_output_to_variable text {report_slews -scene func_slow $pin}
+    if {![regexp {\^ ([\d.]+):([\d.]+)} $text -> early late]} continue
+    if {$late > $clock_slew_limit} {
+        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set clock_repeaters 0
+dict for {leaf pins} $far_sinks {
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set x [expr {$x / [llength $pins] / 1000.0}]
+    set y [expr {$y / [llength $pins] / 1000.0}]
+    # Spare flops keep their place and ties; only their clock pin moves to the
+    # new buffer, so their hold from repair is lifted for the insertion
+    set kept {}
+    foreach pin $pins {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+        }
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_repeater -net_name clock_repeated
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    incr clock_repeaters
+    puts [format "eco: %d registers of %s over %.3f ns of clock slew get a buffer at (%.1f, %.1f)" \
+        [llength $pins] $leaf $clock_slew_limit $x $y]
+}
+puts "eco: $clock_repeaters clock buffers for registers far out on their leaf"
 
 # A buffer behind every switching input port. The north ports run straight
 # into the lanes' pins, and a few AHB and test inputs into one gate each, so
@@ -156,6 +203,69 @@ if {[check_antennas] > 0} {
         -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] -output_drc $drc_report -verbose 1
 }
 set antenna_nets [check_antennas -report_file [file join $reports 9_eco.antennas.rpt]]
+
+# Capacitance of the new wires as extracted
+# The repairs above estimate a new buffer's wire from placement, at about
+# 0.21 fF a micron, where the routed spine gives over twice as much: on
+# 17997c8's successor two buf_1 drove 640 um wires of 349 and 357 fF at the
+# slow corner, over the 300 fF of their Liberty limit, which sign-off holds.
+# So the routed result is extracted, and a buffer or inverter over its limit
+# is sized up and its wires routed again.
+extract_parasitics -ext_model_file [file join [flow_setting PLATFORM_DIR] IHP_rcx_patterns.rules]
+set first_spef [file join [flow_setting FLOW_RESULTS] 9_eco.first.spef]
+write_spef $first_spef
+read_scene_wires $first_spef
+if {[catch {with_output_to_variable text {report_check_types -max_capacitance -violators -scene func_slow}}]} {
+    with_output_to_variable text {report_check_types -max_capacitance -violators}
+}
+set upsized {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $upsized $name]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $master -> kind drive]} {
+        puts "eco: $name ($master) is over its capacitance limit and is not a buffer or inverter"
+        continue
+    }
+    set bigger [expr {$drive < 4 ? 4 : 2 * $drive}]
+    set new [[ord::get_db] findMaster ${kind}_$bigger]
+    if {$new eq "NULL"} {
+        puts "eco: $name ($master) is over its capacitance limit and has no larger size"
+        continue
+    }
+    $inst swapMaster $new
+    dict set upsized $name $inst
+    puts "eco: $name from $master to ${kind}_$bigger, over its capacitance limit"
+}
+if {[dict size $upsized]} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] eq "PLACED"
+            && ![dict exists $upsized [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [dict values $upsized] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+        -droute_end_iter [flow_setting FLOW_ROUTE_ITERATIONS] -output_drc $drc_report -verbose 1
+    set antenna_nets [check_antennas -report_file [file join $reports 9_eco.antennas.rpt]]
+}
+puts "eco: [dict size $upsized] drivers sized up for their extracted load"
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
