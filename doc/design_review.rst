@@ -376,8 +376,10 @@ way, and seven faults were found, four of them serious.
      - Hand-off read-back, the test inputs' row in every mode: within 3 ps
        on candidate ``39dc942``. On ``17997c8``, with the pins back at 1.0's
        places, the row misses by 0.087 ns for another cause, the resistance
-       of edge input nets routed round by the channel, which stays open
-       (*Release candidates of 1.1*).
+       of edge input nets routed round by the channel. With each edge input
+       straight down its own TopMetal1 track, the read-back of ``e19a773``'s
+       build passed, the test inputs within 8 ps (*Release candidates of
+       1.1*).
    * - DR-E4
      - high
      - With no delay cell among the spares, hold cannot be repaired in metal:

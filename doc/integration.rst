@@ -110,6 +110,15 @@ lanes 1 and 3 over the south-east lane, and the clock, reset, AHB-Lite, TAP
 and test input pins in the middle 1,000 um of the edge. Exact pin positions
 are in the LEF abstract.
 
+From 1.1 every north and south input but ``clk``, ``hclk`` and ``tck`` runs
+straight down its own TopMetal1 track to one buffer and one antenna diode in
+the first or second spine row next to its lane, in line with the pin. The
+pin's wire is then a few ohms, so the input capacitance in the top's timing
+views is the load that the chip's driver sees. Six inputs whose track passes
+within the layer's spacing of a supply strap, with no free track near, take
+the router's route at four times the width on Metal2 to Metal5. The clock
+pins' nets keep that wide rule as in 1.0.
+
 
 Power
 =====

@@ -172,3 +172,90 @@ the change was not taken. What is left is to put the first cell of every edge
 input next to its pin, which needs rows in the strips along the north and
 south edges with their own supply, or to keep these nets on TopMetal1 over
 their lanes.
+
+The edge inputs straight down TopMetal1 (``e19a773``)
+-----------------------------------------------------
+
+The top's flow now keeps these nets on TopMetal1 (``flow/acl_top/edge_inputs.tcl``,
+called from the global route and antenna stages):
+
+- Each north and south input but ``clk``, ``hclk`` and ``tck`` gets its first
+  cell, a buffer, in line with its pin in the first or second spine row next
+  to its lane (by turns along the edge), with an antenna diode beside it:
+  194 buffers that placement gave the nets moved there and 149 were added,
+  for the descriptor inputs that ran straight into the lanes' pins. The cells
+  and nets are kept from repair.
+- While the global router lays out every other net, each such pin's own
+  TopMetal1 track is held by an obstruction from the pin to its buffer's row.
+  The obstructions then go, and the flow writes the net's guides as the
+  global router writes them: the pin's routing cell, the column on
+  TopMetal1, and the loads' routing cells on every layer.
+- A pin whose track passes within TopMetal1's spacing of a supply strap takes
+  a free track within six of its own (one net); where there is none (five
+  descriptor inputs and ``test_mode``, each 2.24 um from a lane strap's edge
+  among pins on every track) the net keeps the router's route with the clock
+  pins' wide rule.
+
+Steps that did not serve, each judged on a detailed route of the top (about
+two minutes here): guides alone, without the held tracks, left 1,881
+violations, all on TopMetal1 over the lanes, because the other nets' global
+routes used the same tracks; guides two routing cells wide let the detailed
+router put two nets on one track (3,126 after the first call); buffers left
+in their own rows deep in the spine held TopMetal1 across it and the reset
+into ``u_lane0`` missed its capture path. With the held tracks and the rows
+next to the lanes the detailed route closed with no violation.
+
+An own probe on the worktree's layout before the clean run (each input's
+driver, ``sg13g2_buf_4``, against the extracted wire and against the view's
+lumped load, slow corner) read at most 0.033 ns of difference
+(``desc0_data[0]``, one of those six) and two ports over 20 ps, against 0.108 ns
+and 44 ports on ``17997c8``.
+
+Candidate e19a773
+-----------------
+
+Clean run from 18:12, ``make -k signoff`` exit 2 in 3,534 s::
+
+    PASS  slack        105 of 105 items passed, 385 s            (acl_lane)
+    SIGNOFF PASS acl_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  electrical   36 of 46 items passed, 341 s              (acl_top)
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst max_cap14554/X 356.8 fF (at most 300), max_cap14550/X 348.8 fF (at most 300)
+    PASS  slack        120 of 120 items passed, 341 s
+    FAIL  clocks       50 of 55 items passed, 743 s
+            fail slew/func/typ_1p20V_25C: 154.53 ps (at most 150), u_update.u4_data[45]$_DFF_P_/CLK; 2 of 3315 pins over
+    PASS  drc          3 of 3 items passed, 1298 s
+    SIGNOFF FAIL acl_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+    capture_slow: FLAT FAIL: capture_slow: setup slack -0.027 ns
+
+The top read +0.138 ns of setup, +0.035 ns of hold and 144.6 mW; every other
+own check passed (scan, BIST in 11 cases, X check, TAP window, partition skew,
+hold share, strict antenna deck with no marker). ``make handoff`` passed.
+``make handoff-check`` then stopped in the lane's read-back: a spare cell's
+open output has no net, and the read-back asked for the net's pins. The
+build of ``17997c8`` shows the same stop, which its record above missed.
+With the read-back fixed (``00ef481``) the whole read-back of ``e19a773``'s
+build passed::
+
+    ABSTRACT PASS acl_lane: outline, 225 pins with 259 port shapes, 5 obstructions as in flow/handoff/released/acl_lane.lef.shape
+    ABSTRACT PASS acl_top: outline, 1592 pins with 1602 port shapes, 7 obstructions as in flow/handoff/released/acl_top.lef.shape
+    HANDOFF CHECK PASS: 43 checks, the views' comparison in build/handoff-check/comparison.tsv
+
+Every row of the top's views lies within 17 ps of flat timing (worst: test
+outputs in shift, setup, slow), the test inputs within 8 ps and the AHB
+inputs within 3 ps in every mode, against 0.087 and 0.037 ns on ``17997c8``.
+
+The three failures come from the ECO stage on the new routes, and
+``949fec1`` answers them:
+
+- The two buf_1 were added by the ECO's repair, which estimates a new wire
+  from placement at about 0.21 fF a micron, where these 640 um wires
+  extracted at over 0.5. The ECO now extracts its routed result and sizes up
+  any buffer or inverter over its Liberty limit, then routes its nets again.
+- The two registers lie under the token memory on a leaf whose buffer and six
+  other registers are above it. The ECO now gives registers over 0.145 ns of
+  clock slew at the slow corner (where these read 0.164 ns, and no other
+  register over 0.150) a buffer of their own beside them on the same leaf.
+- The lanes' clocks 0.3 ns late did not help flat timing, whose budget
+  reference for ``rst_n`` is a lane register and moves with them. They are
+  0.2 ns late again, as in ``17997c8``, where the ECO's repair then works on
+  the reset into the lanes.
