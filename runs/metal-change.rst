@@ -287,3 +287,35 @@ has no sticky run, so the changed lane's netlist is tested for the sticky bit
 by equivalence alone, not by gate simulation; the top's bench runs it on the
 lane's RTL. ``version3``'s top has no passing record check of its own yet,
 only the equal figures above.
+
+Both rehearsals on the base of 949fec1
+--------------------------------------
+
+The release candidate ``949fec1`` changes the top's layout (edge inputs on
+their own TopMetal1 tracks, the ECO's capacitance and clock rounds), not the
+lane's. Both changes were made again from the candidate's layout, built in
+a work tree of ``949fec1`` with the same flow files and thread count as its
+clean run (``BASE=build/base-949fec1 BASE_SOURCE=949fec1``, CPUs 8 to 14),
+with the edit lists in ``tests/cases`` unchanged: ``_06536_`` is still the
+version bit's net, since the top's synthesis did not change.
+
+=====================================  =================  =================
+Step                                   ``version3``       ``lane_sticky``
+=====================================  =================  =================
+stage in metal (``make metal-change``)  passed, 86 s       passed, 51 s
+base layer XOR, lane and top           PASS, PASS         PASS, PASS
+equivalence with the patched RTL       EQUIVALENT         EQUIVALENT
+own checks (``metal-change-checks``)   passed, 784 s      passed, 769 s
+lane sign-off                          SIGNOFF PASS,      not run yet
+                                       1,010 s
+top sign-off                           running at the     not run yet
+                                       time of writing
+=====================================  =================  =================
+
+The own checks include flat timing (FLAT TIMING PASS on both), scan, BIST in
+11 cases, the X check of 32 outputs, the TAP window at both corners,
+partition skew, the hold share and the strict antenna deck. ``version3``'s
+lane is the base's; its sign-off passed the record check, whose lane figures
+are the same in ``17997c8``'s and ``949fec1``'s recorded runs. The spare cells used and the lane's wires are those of the table
+above, since the lane's layout is unchanged. The rehearsals' top sign-offs,
+and ``lane_sticky``'s lane sign-off on this base, are still to be recorded.

@@ -259,3 +259,60 @@ The three failures come from the ECO stage on the new routes, and
   reference for ``rst_n`` is a lane register and moves with them. They are
   0.2 ns late again, as in ``17997c8``, where the ECO's repair then works on
   the reset into the lanes.
+
+Candidate 949fec1
+-----------------
+
+Clean run from 20:01, ``make -k signoff SIGNOFF_FLAGS=--record`` exit 0 in
+3,880 s::
+
+    PASS  slack        105 of 105 items passed, 658 s            (acl_lane)
+    PASS  drc          3 of 3 items passed, 858 s                (acl_lane)
+    SIGNOFF PASS acl_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  electrical   46 of 46 items passed, 328 s              (acl_top)
+    PASS  slack        120 of 120 items passed, 330 s            (acl_top)
+    PASS  clocks       55 of 55 items passed, 798 s              (acl_top)
+    PASS  drc          3 of 3 items passed, 1506 s               (acl_top)
+    SIGNOFF PASS acl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Own checks::
+
+    skew slow: across partitions 0.253 ns, at the lane ports 0.419 ns over 1015 registers, limit 0.8 ns: pass
+    hold acl_lane: 1087 cells like hold*, 12323.4 of 348631.6 um2 of standard cells, 3.53% (limit 10%)
+    hold acl_top: 563 cells like hold*, 7108.8 of 339604.6 um2 of standard cells, 2.09% (limit 10%)
+    FLAT TIMING PASS
+    TAP WINDOW PASS slow: update after the edge is not taken, slack 0.104 ns with a margin of 1.25 ns
+    XCHECK RESULT PASS 32 outputs at 10631.2 ns
+    SCAN balance PASS: longest 1074, shortest 1073 flops (0.09%)
+    BIST signoff PASS: 11 cases
+    antenna: PASS
+
+=====================================  ============  ============  ============
+Figure                                 Lane          Top           Flat
+=====================================  ============  ============  ============
+setup slack (slow)                     +0.064 ns     +0.118 ns     +0.012 ns
+hold slack (fast)                      +0.067 ns     +0.035 ns     +0.065 ns
+power                                  24.27 mW      144.6 mW      --
+IR drop, worse rail                    0.265%        0.182%        --
+cell area, spare cells included        348,276 um2   344,796 um2   --
+coverage, lines and branches           100/100%      99.2/99.4%    --
+mutants caught, all and control        26/30, 19/20  30/30, 19/20  --
+=====================================  ============  ============  ============
+
+Flat timing's worst path is the capture mode's reset into ``u_lane0``
+(``rst_n`` to ``u_ring.desc_wen``), +0.012 ns. The lane's layout and figures
+equal those of ``17997c8``. ``runs/signoff.csv`` now holds this run's
+recorded figures.
+
+``make handoff`` passed, and ``make -k handoff-check`` passed in full::
+
+    ABSTRACT PASS acl_lane: outline, 225 pins with 259 port shapes, 5 obstructions as in flow/handoff/released/acl_lane.lef.shape
+    ABSTRACT PASS acl_top: outline, 1592 pins with 1602 port shapes, 7 obstructions as in flow/handoff/released/acl_top.lef.shape
+    HANDOFF CHECK PASS: 43 checks, the views' comparison in build/handoff-check/comparison.tsv
+
+Every row of the top's views lies within 17 ps of flat timing on setup (test
+outputs in shift, slow) and 10 ps on hold, the test inputs within 7 ps and
+the AHB inputs within 3 ps. The manifests name the tree as changed, because
+``--record`` had rewritten ``runs/signoff.csv``. ``949fec1`` is not tagged
+yet: the release waits for both rehearsals' sign-off on its layout
+(*Changes in metal only* record).

@@ -10,7 +10,7 @@ through exactly two register stages, and holds AHB-Lite configuration, an
 IEEE 1149.1 TAP and March C- BIST of all 19 SRAMs. The lane is hardened once
 and placed four times, and the chip places `acl_top` as one hard block.
 
-<img src="runs/acl_top/final-39dc942.png" width="480" alt="acl_top of the 1.1 candidate 39dc942 after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
+<img src="runs/acl_top/final-949fec1.png" width="480" alt="acl_top of the 1.1 candidate 949fec1 after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
 
 ## Release 1.1 (in progress)
 
@@ -25,49 +25,45 @@ both levels stay as in 1.0, and `make handoff-check` holds each abstract to
 - the IDCODE version from four tie pairs, the one RTL change, with its reason in the specification's RTL freeze section;
 - every top scan segment starts on a `clk` flop, so the test inputs are timed against the core clock in every mode, and no run of a clock tree ends on a synchronizer's first stage;
 - the top's flow builds the TAP reset's buffer tree by location, feeds each lane's `rst_n` straight from the test bypass, and sets the lanes' clocks 0.2 ns after the top's registers once routed; both floorplans put every pin where 1.0's abstract has it (`runs/spare-cells.rst`);
+- every north and south input runs straight down its own TopMetal1 track to a buffer and a diode next to its lane, so that the top's timing views give the chip's driver the load it sees (`flow/acl_top/edge_inputs.tcl`, integration notes); the top's ECO sizes up drivers over their capacitance limit once extracted and buffers registers far out on a clock leaf;
 - `make metal-change CHANGE=NAME` with its checks: base layers compared by XOR, equivalence with the changed RTL, the logic group with the frozen layout, both levels' sign-off and the own checks on the change (`doc/metal_changes.rst`).
 
-**Not released yet; no commit is tagged `v1.1`.** Candidate `39dc942` passed
-`make signoff` from a clean checkout (both levels SIGNOFF PASS, every own
-check passing, 3,483 s on CPUs 0 to 7), but its hand-off read-back failed,
-because the pin placer had moved the top's south pins. The floorplans now
-place every pin from 1.0's abstract. The next candidate, `17997c8`, ended
-SIGNOFF PASS at both levels (top +0.078 ns setup, +0.055 ns hold) with every
-own check passing, and its abstracts equal 1.0's, but its read-back finds
-the top's views 0.087 ns off flat timing on the test inputs and 0.037 ns on
-the AHB inputs, against 20 ps. The
-candidates are recorded in `runs/release-candidates-1.1.rst`.
-Both rehearsed changes in metal (IDCODE version 2 to 3 in the top, a sticky
-ring-full bit in the lane at both levels) were made and checked on the
-layout of `39dc942` (`runs/metal-change.rst`), not yet on the release base.
+**Not released yet; no commit is tagged `v1.1`.** Candidate `949fec1` passed
+`make signoff` from a clean checkout, both levels SIGNOFF PASS and every own
+check passing, in 3,880 s on CPUs 0 to 7; `make handoff` and `make
+handoff-check` passed after it, both abstracts equal to 1.0's and every row of
+the top's views within 17 ps of flat timing. The rehearsals on its layout are recorded in
+`runs/metal-change.rst` as far as they have run; the release waits for both
+rehearsals' sign-off on this base. The candidates before it, and why each
+was not released, are in `runs/release-candidates-1.1.rst`.
 
 Release 1.0 (commit `a3a9776`, tag `v1.0`) is the block's signed-off release,
 recorded in `runs/release-a3a9776.rst`.
 
 ## Targets and results
 
-Every figure below comes from the clean run of candidate `39dc942`. "Lane" and
+Every figure below comes from the clean run of candidate `949fec1`. "Lane" and
 "top" are the sign-off command's runs of each level, "flat" the project's own
 flat timing of the top with its four lanes (`flow/signoff/run.sh`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.064 ns; top +0.034 ns; flat +0.039 ns | lane; top; flat |
-| hold | ≥ 0 at every corner | lane +0.067 ns; top +0.059 ns; flat +0.065 ns (fast) | lane; top; flat |
+| core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 5% OCV, all five modes | lane +0.064 ns; top +0.118 ns; flat +0.012 ns (capture) | lane; top; flat |
+| hold | ≥ 0 at every corner | lane +0.067 ns; top +0.035 ns; flat +0.065 ns (fast) | lane; top; flat |
 | lane throughput, four-pass 64-byte frames | ≥ 14.9 Mpps | 16.667 Mpps (every lane) | testbench `workload` |
 | BIST of 19 SRAMs | within 25,000 core cycles | 17,958 (testbench); 17,967 on the final netlists | testbench `bist`; BIST check |
 | cells per lane (planned 17,000, `INGRESS_DEPTH` 4 to 12) | at most 1.5 × the locked 34,000 | 10,175 at depth 12 | lane `size` |
-| outline | lane ≤ 1,140,000 um2, top ≤ 6,300,000 um2; pins as in 1.0 | lane 1,130,498 um2, top 6,286,797 um2; lane's abstract as 1.0's, top's south pins moved (fixed since) | lane and top `goals`; hand-off read-back |
-| hold buffers | under 10% of cell area | lane 3.53%, top 4.08% | flat (hold share) |
-| core skew across partitions | ≤ 0.8 ns | 0.072 ns (slow), 0.053 ns (fast) | flat (partition skew) |
+| outline | lane ≤ 1,140,000 um2, top ≤ 6,300,000 um2; pins as in 1.0 | lane 1,130,498 um2, top 6,286,797 um2; both abstracts' outline, pins and obstructions as 1.0's | lane and top `goals`; hand-off read-back |
+| hold buffers | under 10% of cell area | lane 3.53%, top 2.09% | flat (hold share) |
+| core skew across partitions | ≤ 0.8 ns | 0.253 ns (slow), 0.127 ns (fast) | flat (partition skew) |
 | scan | 16 chains, longest within 2% of shortest | 16 chains of 1,073 or 1,074 flops (0.09%), spare flops included, shifted through on the final netlists, lane and flat | scan check |
-| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.255% (VDD), 0.265% (VSS) at 24.27 mW; top 0.202% (VDD), 0.169% (VSS) at 143.3 mW | lane; top |
+| static IR drop | lane 0.6%, top 1.0% of the supply | lane 0.265% (worse rail) at 24.27 mW; top 0.182% (worse rail) at 144.6 mW | lane; top |
 | DRC and LVS | clean | lane and top 0 markers (862 rules), LVS clean; strict antenna deck 0 markers on the merged GDS; density not checked (no fill in the block) | lane; top; strict antenna check |
-| TAP start window | 1.25 ns for the cells on each side of the sampling edge | tightest side 0.451 ns of slack (slow) | TAP window check |
+| TAP start window | 1.25 ns for the cells on each side of the sampling edge | tightest side 0.104 ns of slack (slow) | TAP window check |
 | testbench coverage | 90% of lines and branches | lane 100% and 100%; top 99.2% lines (1,133 of 1,142), 99.4% branches (521 of 524) | lane; top `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 19 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
-| spare cells | groups within about 100 um of every cell, about 2% of cell area | lane 28 groups, 1.96%; top 34 groups, 2.49%; 1,521 and 973 cells beyond 100 um | final stages' spare report |
-| timing views of the top | each interface within 20 ps of flat timing | candidate `17997c8`: test inputs 0.087 ns and AHB inputs 0.037 ns pessimistic on setup; hold on 36 inputs over 20 ps optimistic per port | hand-off read-back |
+| spare cells | groups within about 100 um of every cell, about 2% of cell area | lane 28 groups, 1.96%; top 34 groups, 2.49%; 1,521 lane and 1,365 top cells beyond 100 um | final stages' spare report |
+| timing views of the top | each interface within 20 ps of flat timing | every row within 17 ps (test outputs in shift); test inputs 7 ps, AHB inputs 3 ps, against 0.087 and 0.037 ns on `17997c8` | hand-off read-back |
 
 ## Status
 
@@ -81,13 +77,15 @@ checks and specification; the IDCODE version field, with the testbench and
 the BIST bench checking 0x2AC1_0001; the abstracts held to 1.0's by the
 hand-off read-back; the test inputs' row of the top's timing views (every
 segment starts on `clk`); the scripted stage for changes in metal with its
-checks, self-tests and both rehearsals on the layout of `39dc942`; the
-later design review (DR-E1 to DR-E7).
+checks and self-tests; the top's timing views within 20 ps of flat timing at
+every interface (the edge inputs on their own TopMetal1 tracks); the later
+design review (DR-E1 to DR-E7).
 
 Open (`signoff/pending` and above):
-- release 1.1 itself: a clean run of a candidate with the pins in place, its hand-off read-back, both rehearsals again on that base, and the tag;
-- the top's timing views on the edge inputs (`handoff_view_test_inputs`): a third of the north and south input nets run on the lower metals round by the channel and margins, and a view gives the chip's driver their capacitance without their resistance; the cause and the routing changes tried are in `runs/release-candidates-1.1.rst`;
-- the spare groups' cover: 1,521 lane and 973 top cells beyond 100 um of a group (`spare_cover`);
+- release 1.1 itself: both rehearsals' sign-off on the base of `949fec1`, and the tag;
+- six edge inputs whose track passes a supply strap keep the router's route with a wide rule; an own probe read up to 0.033 ns between their driver's delay against the view and in flat timing, within the rows' limit but over it per port;
+- flat timing's capture reset into `u_lane0` meets with 0.012 ns only;
+- the spare groups' cover: 1,521 lane and 1,365 top cells beyond 100 um of a group (`spare_cover`);
 - five of the lane's mutants that change no output of the top (`bench_lane_mutant_survivors`) and the BIST engine's background load (`bench_bist_background_load`), as in 1.0;
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
 
