@@ -98,3 +98,8 @@ folder while a release candidate's sign-off held CPUs 0 to 7, and passed in
 The clean clone of ``d38c260`` ran ``.ci/run`` with ``CPUS=8-14`` and an
 empty home folder while a trial layout held CPUs 0 to 7, and passed in 507 s
 (``ci: every check passed``).
+
+The clean clone of ``0baa26f``, with the records of candidate ``949fec1``,
+ran ``.ci/run`` with ``CPUS=0-7`` and an empty home folder while a
+rehearsal's sign-off held CPUs 8 to 14, and passed in 532 s (``ci: every
+check passed``).

@@ -308,8 +308,8 @@ equivalence with the patched RTL       EQUIVALENT         EQUIVALENT
 own checks (``metal-change-checks``)   passed, 784 s      passed, 769 s
 lane sign-off                          SIGNOFF PASS,      not run yet
                                        1,010 s
-top sign-off                           running at the     not run yet
-                                       time of writing
+top sign-off                           SIGNOFF PASS,      not run yet
+                                       1,612 s
 =====================================  =================  =================
 
 The own checks include flat timing (FLAT TIMING PASS on both), scan, BIST in
@@ -317,5 +317,18 @@ The own checks include flat timing (FLAT TIMING PASS on both), scan, BIST in
 partition skew, the hold share and the strict antenna deck. ``version3``'s
 lane is the base's; its sign-off passed the record check, whose lane figures
 are the same in ``17997c8``'s and ``949fec1``'s recorded runs. The spare cells used and the lane's wires are those of the table
-above, since the lane's layout is unchanged. The rehearsals' top sign-offs,
-and ``lane_sticky``'s lane sign-off on this base, are still to be recorded.
+above, since the lane's layout is unchanged. ``version3``'s top sign-off passed 31 checks, frozen, levels (on its lane's
+passing report), equiv, bench, slack, drc and record among them, against
+``949fec1``'s recorded figures::
+
+    PASS  frozen       6 of 6 items passed, 119 s
+    PASS  slack        120 of 120 items passed, 694 s
+    PASS  drc          3 of 3 items passed, 1608 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS acl_top: 31 passed; not applicable: lock, rebuilt, faults
+
+Its figures equal the base's (setup +0.118 ns, hold +0.035 ns, 144.6 mW,
+344,796 um2), and the flow's timing of the changed top equals the base's in
+every mode at both corners. The edits touched two nets (``_06536_``, and the
+tie-high output's own net ``_06761_``). ``lane_sticky``'s lane and top
+sign-off on this base are still to be run.
