@@ -306,8 +306,8 @@ stage in metal (``make metal-change``)  passed, 86 s       passed, 51 s
 base layer XOR, lane and top           PASS, PASS         PASS, PASS
 equivalence with the patched RTL       EQUIVALENT         EQUIVALENT
 own checks (``metal-change-checks``)   passed, 784 s      passed, 769 s
-lane sign-off                          SIGNOFF PASS,      not run yet
-                                       1,010 s
+lane sign-off                          SIGNOFF PASS,      SIGNOFF PASS,
+                                       1,010 s            1,001 s
 top sign-off                           SIGNOFF PASS,      not run yet
                                        1,612 s
 =====================================  =================  =================
@@ -330,5 +330,15 @@ passing report), equiv, bench, slack, drc and record among them, against
 Its figures equal the base's (setup +0.118 ns, hold +0.035 ns, 144.6 mW,
 344,796 um2), and the flow's timing of the changed top equals the base's in
 every mode at both corners. The edits touched two nets (``_06536_``, and the
-tie-high output's own net ``_06761_``). ``lane_sticky``'s lane and top
-sign-off on this base are still to be run.
+tie-high output's own net ``_06761_``). ``lane_sticky``'s lane passed 30 checks on this base, against ``949fec1``'s
+recorded figures::
+
+    PASS  frozen       6 of 6 items passed, 77 s
+    PASS  slack        105 of 105 items passed, 425 s
+    PASS  gatesim      22 of 22 items passed, 873 s
+    PASS  drc          3 of 3 items passed, 910 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its top's sign-off on this base was started and stopped unfinished at the
+end of the session; it is still to be run.
