@@ -347,8 +347,10 @@ way, and seven faults were found, four of them serious.
        unchanged. Both levels are signed off on the change's own
        configurations and output folders, with the base-layer XOR on the
        merged top GDS and flat timing, flat scan and BIST on it.
-     - Lane rehearsal ``lane_sticky``: both levels' verdicts, the XOR and the
-       flat checks (not yet run on the release base).
+     - Lane rehearsal ``lane_sticky`` on the release layout of ``949fec1``:
+       lane and top SIGNOFF PASS, each on the change's own configuration and
+       folder, the base-layer XOR passed at both levels, and flat timing,
+       flat scan and BIST passed on the merged top (*Changes in metal only: the stage on release 1.0 and the two rehearsals*, section Both rehearsals on the base of 949fec1).
    * - DR-E2
      - high
      - A spare flop with its clock tied off cannot be used in metal: joining
@@ -360,8 +362,10 @@ way, and seven faults were found, four of them serious.
        the chains with D and reset tied, counted in the balance. The chain
        trace runs on both levels' final databases.
      - The final stages' chain and spare checks; the flat scan shift of
-       ``make signoff`` on candidate ``39dc942`` (16 chains of 1,073 or 1,074
-       flops); the lane rehearsal uses a spare flop that is on a chain.
+       ``make signoff`` on ``949fec1`` (16 chains of 1,073 or 1,074 flops,
+       spare flops included); the lane rehearsal uses ``spare_15_flop``,
+       which stays a sink of its leaf and on its chain, and its scan check
+       passed flat on the change.
    * - DR-E3
      - high
      - The test inputs' row cannot be closed by leaving the test inputs
@@ -378,8 +382,8 @@ way, and seven faults were found, four of them serious.
        places, the row misses by 0.087 ns for another cause, the resistance
        of edge input nets routed round by the channel. With each edge input
        straight down its own TopMetal1 track, the read-back of ``e19a773``'s
-       build passed, the test inputs within 8 ps (*Release candidates of
-       1.1*).
+       build passed, the test inputs within 8 ps, and that of ``949fec1``'s
+       within 7 ps (*Release candidates of 1.1*).
    * - DR-E4
      - high
      - With no delay cell among the spares, hold cannot be repaired in metal:
@@ -390,8 +394,12 @@ way, and seven faults were found, four of them serious.
        pin channels and the top's lane boundary. The specification states
        how much hold one group repairs (about 0.5 ns with two, 1.1 ns with
        four, at the fast corner).
-     - Rehearsal records: hold at the fast corner after each change (not yet
-       run on the release base).
+     - Rehearsal records on ``949fec1``: hold at the fast corner after each
+       change is the base's at both levels (lane +0.067 ns, top +0.035 ns),
+       and the touched paths of ``lane_sticky`` keep at least +0.164 ns
+       (*Changes in metal only: the stage on release 1.0 and the two rehearsals*, section Both rehearsals on the base of 949fec1). Neither rehearsal needed a delay
+       cell, so a hold repair in metal has not been made; the figures of one
+       group are the specification's estimate.
    * - DR-E5
      - low
      - The top's channel between the lane columns has no rows, so spares
@@ -403,8 +411,9 @@ way, and seven faults were found, four of them serious.
      - A version bit driven by one tie cell cannot change to the other value
        without a spare inverter or a distant tie cell.
      - A tie-high and a tie-low cell beside each version bit.
-     - Version rehearsal ``version3`` (2 to 3; not yet run on the release
-       base).
+     - Version rehearsal ``version3`` (2 to 3) on ``949fec1``: both levels
+       SIGNOFF PASS, and the BIST bench, which checks the IDCODE of the
+       change's model (0x3AC1_0001), passed on the changed top's netlist (*Changes in metal only: the stage on release 1.0 and the two rehearsals*, section Both rehearsals on the base of 949fec1).
    * - DR-E7
      - low
      - The released routing stages repair antennas by adding diodes, which a
@@ -412,5 +421,8 @@ way, and seven faults were found, four of them serious.
      - Every group holds a spare diode. The stage in metal fails on an
        antenna violation instead of adding cells, and the router cures
        antennas by metal alone.
-     - Rehearsal records: the antenna result of each change (not yet run on
-       the release base).
+     - Rehearsal records on ``949fec1``: 0 antenna nets and 0 router
+       violations on both levels of both changes, no spare diode used, and
+       the strict antenna deck found 0 markers on the changed tops. The
+       stage's refusal on an antenna violation was not seen on a real
+       layout, since no rehearsal breaks a rule.

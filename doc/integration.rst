@@ -10,13 +10,15 @@ timed at 1.08 V and 1.32 V). Everything seen at its ports is specified in the
 timing views, netlist, parasitics and constraints, with the scan chain order,
 the TAP instruction codes and the BIST procedure below.
 
-These notes describe release 1.1, which adds spare cells, an IDCODE version
-set in metal and changes in metal only, and which is not released yet.
-Unless a section names another run, every measured figure comes from the run
-of release 1.0, one ``make signoff`` from a clean checkout of ``a3a9776``,
-which rebuilt both levels to GDS, ran the sign-off command on each and then
-the project's own checks on the final netlists, followed by ``make
-handoff``.
+These notes describe release 1.1 (tag ``v1.1``), which adds spare cells, an
+IDCODE version set in metal and changes in metal only, and whose layout is
+that of commit ``949fec1``. The sections on power, scan chains, sign-off,
+hand-off views and spare cells give the figures of one ``make signoff`` from
+a clean checkout of ``949fec1``, which rebuilt both levels to GDS, ran the
+sign-off command on each and then the project's own checks on the final
+netlists, followed by ``make handoff`` and ``make handoff-check``. Unless a
+section names that run, a measured figure comes from the run of release 1.0,
+from a clean checkout of ``a3a9776``.
 
 
 Clocks and resets
@@ -151,17 +153,19 @@ without cell delays, so glitch power is left out.
 =========================  ========  ============  ============  ==============
 Level                      Power     IR drop, VDD  IR drop, VSS  Limit at peak
 =========================  ========  ============  ============  ==============
-each lane, own grid        22.79 mW  0.19%         0.23%         0.6%
-top, from the six taps     45.7 mW   0.168%        0.165%        1.0%
-block                      136.9 mW  0.36%         0.39%         1.6%
+each lane, own grid        24.27 mW  0.255%        0.265%        0.6%
+top, from the six taps     47.5 mW   0.182%        0.181%        1.0%
+block                      144.6 mW  0.437%        0.445%        1.6%
 =========================  ========  ============  ============  ==============
 
-The power column gives each level's own logic. The top's run counts each lane
-with the 22.79 mW of the lane's own run, so its drop carries the current of
-the whole block, 136.9 mW or about 114 mA per rail at 1.2 V. The lane's run
-is fed at the 48 points of each rail where the top's TopMetal2 crosses the
-lane's straps. The block's drop is the sum of the two levels' drops, which
-is at most 0.49% at 1.25 times the peak workload, against the 2% limit.
+Figures of the clean run of release 1.1's layout (``949fec1``). The power
+column gives each level's own logic. The top's run counts each lane with the
+24.27 mW of the lane's own run, so its drop carries the current of the whole
+block, 144.6 mW or about 121 mA per rail at 1.2 V. The lane's run is fed at
+the 48 points of each rail where the top's TopMetal2 crosses the lane's
+straps. The block's drop is the sum of the two levels' drops, which is at
+most 0.56% at 1.25 times the peak workload, against the 2% limit. Release
+1.0 read 136.9 mW and 0.39% for the block.
 
 
 Scan chains
@@ -174,9 +178,11 @@ ends every segment and sits at every change of clock tree inside the block,
 so ``scan_out`` can feed flops on another clock tree directly. ``scan_in``
 is not latched (see What the chip adds).
 
-In the run of release 1.0 the scan check shifted through all 16 chains on the final
-netlists, at lane level and flat, and found each 1,064 or 1,065 flops long
-(0.09% apart). A load at 25 MHz then takes 1,065 x 40 ns = 42.6 us.
+In the clean run of release 1.1's layout (``949fec1``) the scan check
+shifted through all 16 chains on the final netlists, at lane level and flat,
+and found each 1,073 or 1,074 flops long (0.09% apart), the spare flops
+among them. A load at 25 MHz then takes 1,074 x 40 ns = 43.0 us. Release 1.0
+had 1,064 or 1,065 flops a chain.
 
 In shift, hold ``test_mode`` = 1 and ``scan_en`` = 1, and clock ``clk`` and
 ``hclk`` together at 40 ns. For capture, hold ``test_mode`` = 1 and
@@ -297,28 +303,31 @@ Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
 Sign-off
 ========
 
-Both levels are signed off. In the run of release 1.0 the lane ended
-SIGNOFF PASS with 30 checks and the top SIGNOFF PASS with 31, among them
-timing in all five modes at three corners, DRC, LVS, equivalence, IR drop and
-the record of the main figures, and every own check passed.
+Both levels are signed off. In the clean run of release 1.1's layout (the
+commit ``949fec1``, which the release repeats) the lane ended SIGNOFF PASS
+with 30 checks and the top SIGNOFF PASS with 31, among them timing in all
+five modes at three corners, DRC, LVS, equivalence, IR drop and the record
+of the main figures, and every own check passed.
 
-=============================  ==========  ==========  ===================
+=============================  ==========  ==========  =========================
 Figure                         Lane        Top         Flat
-=============================  ==========  ==========  ===================
-setup slack, slow corner       +0.273 ns   +0.093 ns   +0.100 ns (func)
-hold slack                     +0.072 ns   +0.082 ns   +0.069 ns (fast)
-=============================  ==========  ==========  ===================
+=============================  ==========  ==========  =========================
+setup slack, slow corner       +0.064 ns   +0.118 ns   +0.205 ns (func), +0.012
+                                                       ns (capture)
+hold slack, fast corner        +0.067 ns   +0.035 ns   +0.065 ns
+=============================  ==========  ==========  =========================
 
 Lane and top are the sign-off command's runs of each level, in all five modes
 at the slow, typical and fast corners, and the top's run times the lanes by
 their Liberty views. Flat is the project's own timing of the top with the
 four lanes' netlists and parasitics, in all five modes at the slow and fast
-corners. The same run measured 0.046 ns (slow) and 0.028 ns (fast) of core
-skew between lane and top registers, against 0.8 ns, and hold buffers of
-2.79% of cell area in the lane and 1.75% in the top, against 10%. DRC found 0
-markers and LVS passed at both levels, with the kit's SRAMs as black boxes,
-and the strict antenna deck found 0 markers on the top's merged GDS. Metal
-density was not checked.
+corners; its tightest path is the capture mode's reset into ``u_lane0``. The
+same run measured 0.253 ns (slow) and 0.127 ns (fast) of core skew between
+lane and top registers, against 0.8 ns, and hold buffers of 3.53% of cell
+area in the lane and 2.09% in the top, against 10%. DRC found 0 markers and
+LVS passed at both levels, with the kit's SRAMs as black boxes, and the
+strict antenna deck found 0 markers on the top's merged GDS. Metal density
+was not checked. Release 1.0's figures are kept in its run record.
 
 
 Hand-off views
@@ -377,13 +386,12 @@ The check then loads each level's netlist, SPEF and constraints in a fresh
 session with every cell and pin found, and compares the pins of every
 Liberty view and abstract with the netlist's ports. Last, it times each of the
 top's slow and fast views alone against the port budgets and compares each
-interface's worst port slack with flat timing's, within 20 ps. Every row
-passes in every mode but one, the test inputs in function, bist and tap. Their
-worst path runs from ``scan_in[6]`` into the scan input of an ``hclk``
-register under the crossing's max-delay exception without clock latency,
-which no timing view can hold, so the view is optimistic there by 0.60 ns at
-the slow corner. In shift and capture, where the test inputs are used, the
-row passes. The ``clk`` and ``tck`` pins reach their first cells only after
+interface's worst port slack with flat timing's, within 20 ps. On release
+1.1's build every row passes in every mode, the widest 17 ps apart (the test
+outputs in shift), the test inputs within 7 ps and the AHB inputs within
+3 ps. Every top scan segment starts on a ``clk`` flop, so no test input
+meets the bound from ``clk`` to ``hclk``, which no timing view can hold. The
+``clk`` and ``tck`` pins reach their first cells only after
 about 900 um of wire up the channel between the south lanes, and those two
 nets are routed four times as wide as usual, because a Liberty pin hands the
 net's whole capacitance to the chip's driver. The figures are in the hand-off
@@ -404,11 +412,16 @@ Level               Groups         Spare cells     Area               Share of c
 ==================  =============  ==============  =================  ==================
 ``acl_lane``        28 (5 with     491             6,702 um2          1.96%
                     four delays)
-``acl_top``         34 (13 with    617             8,415 um2          2.49%
+``acl_top``         34 (12 with    614             8,375 um2          2.49%
                     four delays)
 ==================  =============  ==============  =================  ==================
 
-Figures of the clean run of the 1.1 candidate ``39dc942``. The shares are of each level's other
+Figures of the clean run of release 1.1's layout (``949fec1``). Each group
+holds a scan flop with reset (``sg13g2_sdfrbp_1``), a 2:1 mux, an XOR2, an
+AOI21, an OAI21, inverters and buffers in two drives (``inv_1``, ``inv_4``,
+``buf_1``, ``buf_4``), a NAND2, a NOR2, two or four
+``sg13g2_dlygate4sd3_1``, an ``sg13g2_antennanp`` diode, two tie-low cells
+and one or two tie-high cells. The shares are of each level's other
 standard cells. Every spare is named ``spare_<group>_<kind>`` and is fixed.
 Its logic inputs sit on the group's tie nets (``spare_<group>_low_<n>``,
 ``spare_<group>_high_<n>``), and its outputs and the diode's pin are open.
@@ -434,6 +447,14 @@ and run both levels' sign-off and the own checks on the change's folders. A
 change inside the lane is made at both levels: the lane's edit list, then
 the top with the changed lane's views and its own cells and wires
 unchanged. The procedure is written out in *Changes in metal only*.
+
+Two changes rehearse it from release 1.1's layout and are not released:
+IDCODE version 3 in the top, which moves one bit's net to the other tie
+cell, and a sticky ring-full bit in the lane, readable in LANE_STATUS bit 7,
+built from a spare flop, mux, inverter and AOI21. Both passed the stage,
+the base-layer XOR, the equivalence proof, both levels' sign-off and every
+own check (run record *Changes in metal only: the stage on release 1.0 and
+the two rehearsals*); their folders in ``tests/cases`` repeat them.
 
 
 What the chip adds

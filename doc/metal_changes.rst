@@ -62,12 +62,12 @@ Edit                              Effect
 Edits run in the order written, so a driver is disconnected from a net
 before another one is connected to it. For example, version 3 of the IDCODE
 moves bit 28 from the tie-low cell of its pair to the tie-high cell. The
-bit's net is named by synthesis (``_06595_`` in the top that the rehearsal
-was written on), so an edit list holds for the build that it names::
+bit's net is named by synthesis (``_06536_`` in release 1.1's top), so an
+edit list holds for the build that it names::
 
     # IDCODE version 3: bit 28 on its tie-high cell
     disconnect u_tap.u_version0.u_low/L_LO
-    connect u_tap.u_version0.u_high/L_HI _06595_
+    connect u_tap.u_version0.u_high/L_HI _06536_
 
 The stage refuses, before it changes anything, an edit that names a verb
 other than these four (``add``, ``remove``, ``move``, ``resize``, ``swap`` and

@@ -683,7 +683,7 @@ Size
 The requirements estimated 17,000 cells in each lane and 12,000 in the top's
 own logic, about 80,000 in all, and 29,000 unique. The design is far
 smaller. The counts below are of standard cells, without the macros, and
-come from the run of the 1.1 candidate (``39dc942``): synthesis as sign-off
+come from the clean run of release 1.1's layout (``949fec1``): synthesis as sign-off
 counts it, and the cell area of the final layouts with the spare cells
 counted apart.
 
@@ -691,8 +691,8 @@ counted apart.
 Level                     Estimate  Synthesis  Final cell area  Spare cells
 ========================  ========  =========  ===============  ======================
 lane, 12 ingress entries  17,000    10,175     341,574 um2      491 in 6,702 um2
-top's own logic           12,000    9,459      338,212 um2      617 in 8,415 um2
-block                     80,000    50,159     1,704,508 um2    2,581 in 35,223 um2
+top's own logic           12,000    9,459      336,421 um2      614 in 8,375 um2
+block                     80,000    50,159     1,702,715 um2    2,578 in 35,185 um2
 ========================  ========  =========  ===============  ======================
 
 Release 1.0 (``a3a9776``) counted the same 10,175 in the lane and 9,440 in

@@ -16,7 +16,9 @@ That layout is not the base of release 1.1: its hand-off read-back found the
 top's south pins moved from release 1.0's places (*Release candidates of
 1.1*), and the floorplans now put them back, which changes the top's layout.
 The lane's layout is the same in the next candidate, ``17997c8``. Both
-rehearsals must be made again on the release base before 1.1 is tagged.
+rehearsals were made again on the release base, the layout of ``949fec1``
+(last section), and the sections between record the runs on the earlier
+layouts.
 
 The rehearsals
 --------------
@@ -285,60 +287,191 @@ refusal were. The rehearsals' edit lists name nets by synthesis's names,
 which hold only while the candidate's layout repeats. The lane's design file
 has no sticky run, so the changed lane's netlist is tested for the sticky bit
 by equivalence alone, not by gate simulation; the top's bench runs it on the
-lane's RTL. ``version3``'s top has no passing record check of its own yet,
-only the equal figures above.
+lane's RTL. On that candidate ``version3``'s top had no passing record
+check of its own, only the equal figures above; on the base of ``949fec1``
+it has (next section).
 
 Both rehearsals on the base of 949fec1
 --------------------------------------
 
-The release candidate ``949fec1`` changes the top's layout (edge inputs on
-their own TopMetal1 tracks, the ECO's capacitance and clock rounds), not the
-lane's. Both changes were made again from the candidate's layout, built in
-a work tree of ``949fec1`` with the same flow files and thread count as its
-clean run (``BASE=build/base-949fec1 BASE_SOURCE=949fec1``, CPUs 8 to 14),
-with the edit lists in ``tests/cases`` unchanged: ``_06536_`` is still the
-version bit's net, since the top's synthesis did not change.
+Release 1.1's layout is that of candidate ``949fec1``. It changes the top's
+layout from the earlier candidates (edge inputs on their own TopMetal1
+tracks, the ECO's capacitance and clock rounds), not the lane's. Both
+changes were made again from that layout, built in a work tree of
+``949fec1`` with the same flow files and thread count as its clean run
+(``BASE=build/base-949fec1 BASE_SOURCE=949fec1``, CPUs 8 to 14), with the
+edit lists in ``tests/cases`` unchanged: ``_06536_`` is still the version
+bit's net, since the top's synthesis did not change. Each level's sign-off
+ran on the change's own configuration and output folder, and the record
+check read ``949fec1``'s recorded figures (its ``runs/signoff.csv``, put in
+the work tree for the runs).
 
-=====================================  =================  =================
-Step                                   ``version3``       ``lane_sticky``
-=====================================  =================  =================
-stage in metal (``make metal-change``)  passed, 86 s       passed, 51 s
-base layer XOR, lane and top           PASS, PASS         PASS, PASS
-equivalence with the patched RTL       EQUIVALENT         EQUIVALENT
-own checks (``metal-change-checks``)   passed, 784 s      passed, 769 s
-lane sign-off                          SIGNOFF PASS,      SIGNOFF PASS,
-                                       1,010 s            1,001 s
-top sign-off                           SIGNOFF PASS,      not run yet
-                                       1,612 s
-=====================================  =================  =================
+=======================================  =================  =================
+Step                                     ``version3``       ``lane_sticky``
+=======================================  =================  =================
+stage in metal (``make metal-change``)   passed, 86 s       passed, 51 s
+base layer XOR, lane and top             PASS, PASS         PASS, PASS
+equivalence with the patched RTL         EQUIVALENT         EQUIVALENT
+own checks (``metal-change-checks``)     passed, 784 s      passed, 769 s
+lane sign-off                            SIGNOFF PASS,      SIGNOFF PASS,
+                                         1,010 s            1,001 s
+top sign-off                             SIGNOFF PASS,      SIGNOFF PASS,
+                                         1,612 s            1,437 s
+=======================================  =================  =================
 
-The own checks include flat timing (FLAT TIMING PASS on both), scan, BIST in
-11 cases, the X check of 32 outputs, the TAP window at both corners,
-partition skew, the hold share and the strict antenna deck. ``version3``'s
-lane is the base's; its sign-off passed the record check, whose lane figures
-are the same in ``17997c8``'s and ``949fec1``'s recorded runs. The spare cells used and the lane's wires are those of the table
-above, since the lane's layout is unchanged. ``version3``'s top sign-off passed 31 checks, frozen, levels (on its lane's
-passing report), equiv, bench, slack, drc and record among them, against
-``949fec1``'s recorded figures::
+The own checks are those of ``make signoff`` on the change's folders: flat
+timing (FLAT TIMING PASS on both), partition skew and hold share, scan at
+lane level and flat, BIST in 11 cases, the X check of 32 outputs, the TAP
+window at both corners and the strict antenna deck on the merged top GDS (0
+markers). The stage's router reported 0 violations and ``check_antennas`` 0
+nets on both levels of both changes, so no diode was needed; the spare
+diodes were left unused.
 
-    PASS  frozen       6 of 6 items passed, 119 s
-    PASS  slack        120 of 120 items passed, 694 s
-    PASS  drc          3 of 3 items passed, 1608 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF PASS acl_top: 31 passed; not applicable: lock, rebuilt, faults
+Spare cells used and their wires on this base (cell centres; wire lengths
+of the routed nets, base and change, read from the final databases):
 
-Its figures equal the base's (setup +0.118 ns, hold +0.035 ns, 144.6 mW,
-344,796 um2), and the flow's timing of the changed top equals the base's in
-every mode at both corners. The edits touched two nets (``_06536_``, and the
-tie-high output's own net ``_06761_``). ``lane_sticky``'s lane passed 30 checks on this base, against ``949fec1``'s
-recorded figures::
+=================  =====  ======================  ==============  ====================================
+Change             Level  Cell                    Centre (um)     Wires
+=================  =====  ======================  ==============  ====================================
+``version3``       top    ``u_version0.u_high``   (592.3, 924.2)  bit net ``_06536_`` 22.9 um, before
+                          in ``u_tap``                            and after; the a22oi that reads it
+                                                                  is 18 um away
+``lane_sticky``    lane   ``spare_15_flop``       (271.2, 361.0)  D 21.8 um; reset leaf ``net4876``
+                                                                  84.4 to 126.9 um
+                          ``spare_15_mux2``       (282.7, 361.0)  select ``tags_in_ring[6]`` 538.0 to
+                                                                  591.6 um
+                          ``spare_14_inv_1``      (82.3, 364.8)   ``_02118_`` 196.6 to 79.2 um
+                          ``spare_14_a21oi``      (109.7, 361.0)  ``_01910_`` 50.1 to 174.4 um; inverter
+                                                                  to a21oi 29.3 um; flop output 60.3 to
+                                                                  203.8 um; read net 140.6 um
+=================  =====  ======================  ==============  ====================================
 
-    PASS  frozen       6 of 6 items passed, 77 s
-    PASS  slack        105 of 105 items passed, 425 s
-    PASS  gatesim      22 of 22 items passed, 873 s
-    PASS  drc          3 of 3 items passed, 910 s
-    PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
+The sticky flop stands 56 um (x plus y) from the ring counter's flop
+``u_ring.tags_in_ring[6]`` at (245.0, 330.8), whose output it samples, and on
+that flop's reset leaf.
 
-Its top's sign-off on this base was started and stopped unfinished at the
-end of the session; it is still to be run.
+Timing before and after, as the sign-off command's slack check gives it:
+the worst slack of the setup kind (setup, recovery, output setup) and of the
+hold kind (hold, removal, output hold) in each mode at the slow and fast
+corners, for the base (``949fec1``'s clean run), ``version3`` (change 1) and
+``lane_sticky`` (change 2). The tables are made by
+``flow/metal/timing_table.py`` from the runs' ``report.json`` files; the
+script stops on a report without a slack check or with an item it cannot
+read, and was seen to stop on both.
+
+Lane (``version3`` leaves the lane as the base's, so its lane is the base
+layout signed off again):
+
+=======  ======  =====  ======  ========  ========
+Mode     Corner  Check  base    change 1  change 2
+=======  ======  =====  ======  ========  ========
+func     slow    setup  +0.064  +0.064    +0.064
+func     slow    hold   +0.212  +0.212    +0.212
+func     fast    setup  +0.824  +0.824    +0.824
+func     fast    hold   +0.067  +0.067    +0.067
+bist     slow    setup  +0.064  +0.064    +0.064
+bist     slow    hold   +0.212  +0.212    +0.212
+bist     fast    setup  +0.824  +0.824    +0.824
+bist     fast    hold   +0.067  +0.067    +0.067
+capture  slow    setup  +0.064  +0.064    +0.064
+capture  slow    hold   +0.212  +0.212    +0.212
+capture  fast    setup  +0.824  +0.824    +0.824
+capture  fast    hold   +0.067  +0.067    +0.067
+shift    slow    setup  +3.145  +3.145    +3.145
+shift    slow    hold   +0.277  +0.277    +0.277
+shift    fast    setup  +3.508  +3.508    +3.508
+shift    fast    hold   +0.082  +0.082    +0.082
+tap      slow    setup  +0.064  +0.064    +0.064
+tap      slow    hold   +0.212  +0.212    +0.212
+tap      fast    setup  +0.824  +0.824    +0.824
+tap      fast    hold   +0.067  +0.067    +0.067
+=======  ======  =====  ======  ========  ========
+
+Top:
+
+=======  ======  =====  ======  ========  ========
+Mode     Corner  Check  base    change 1  change 2
+=======  ======  =====  ======  ========  ========
+func     slow    setup  +0.238  +0.238    +0.238
+func     slow    hold   +0.251  +0.251    +0.251
+func     fast    setup  +2.608  +2.608    +2.608
+func     fast    hold   +0.035  +0.035    +0.035
+bist     slow    setup  +0.238  +0.238    +0.238
+bist     slow    hold   +0.251  +0.251    +0.251
+bist     fast    setup  +2.608  +2.608    +2.608
+bist     fast    hold   +0.035  +0.035    +0.035
+capture  slow    setup  +0.118  +0.118    +0.118
+capture  slow    hold   +0.251  +0.251    +0.251
+capture  fast    setup  +2.100  +2.100    +2.100
+capture  fast    hold   +0.035  +0.035    +0.035
+shift    slow    setup  +1.364  +1.364    +1.364
+shift    slow    hold   +0.302  +0.302    +0.302
+shift    fast    setup  +2.650  +2.650    +2.650
+shift    fast    hold   +0.035  +0.035    +0.035
+tap      slow    setup  +0.238  +0.238    +0.238
+tap      slow    hold   +0.251  +0.251    +0.251
+tap      fast    setup  +2.608  +2.608    +2.608
+tap      fast    hold   +0.035  +0.035    +0.035
+=======  ======  =====  ======  ========  ========
+
+The touched paths of ``lane_sticky``, from the endpoint tables of the lane's
+sign-off in function (``timing/func/CORNER/sta.tsv``), in ns:
+
+================================================  ==========  ==========
+Endpoint                                          Slow setup  Fast hold
+================================================  ==========  ==========
+``u_cfg.cfg_rdata[7]`` D, base                    +1.135      +0.279
+``u_cfg.cfg_rdata[7]`` D, changed                 +0.892      +0.279
+``spare_15_flop`` D, changed                      +5.543      +0.309
+``spare_15_flop`` RESET_B, changed                +1.028      +0.267
+``u_ring.tags_in_ring[6]`` RESET_B, base          +1.086      +0.247
+``u_ring.tags_in_ring[6]`` RESET_B, changed       +1.037      +0.261
+``u_ring.tags_in_ring[3]`` SCD, base              +6.545      +0.164
+``u_ring.tags_in_ring[3]`` SCD, changed           +6.303      +0.220
+================================================  ==========  ==========
+
+The RESET_B rows give recovery and removal; ``u_ring.tags_in_ring[3]``'s
+scan input is fed by the spare flop's output. The read path into
+``cfg_rdata[7]`` loses 0.243 ns of its 1.135 ns, and
+hold at the fast corner moves by 0.056 ns at most, upwards, on the spare
+flop's scan path, whose Q net grew by 143.5 um. No path that the change
+touches comes within 0.8 ns of the lane's worst setup slack.
+
+Sign-off figures against the base's (the record check's items; all within
+its tolerances):
+
+======================  ===============  ===============  ===============
+Figure                  Base             ``version3``     ``lane_sticky``
+======================  ===============  ===============  ===============
+lane setup slack        0.063819 ns      0.063819 ns      0.063705 ns
+lane hold slack         0.067321 ns      0.067321 ns      0.067321 ns
+lane cell area          348,276 um2      348,276 um2      348,276 um2
+lane wire length        1,404,430 um     1,404,430 um     1,404,836 um
+lane power              24.272 mW        24.272 mW        24.271 mW
+top setup slack         0.118221 ns      0.118221 ns      0.118221 ns
+top hold slack          0.035027 ns      0.035027 ns      0.035027 ns
+top cell area           344,796 um2      344,796 um2      344,796 um2
+top power               144.586 mW       144.586 mW       144.582 mW
+top synthesis cells     9,459            9,510            9,459
+======================  ===============  ===============  ===============
+
+The patched copy is synthesized anew, so the top's synthesis count differs
+(within the check's 2%); its layout is the base's. ``version3``'s edits
+touched two nets (``_06536_``, and the tie-high output's own net
+``_06761_``, left with no pin); ``lane_sticky``'s lane edits touched 13 nets
+and used four spare cells, and its top took the changed lane's views with
+its own cells and wires unchanged: the stage's own check found the top's
+final DEF equal to the base's, byte for byte, and sign-off's frozen check is
+not applicable at a level without edits. The top's bench of 17 runs, the
+sticky run among them, passed on the changed RTL, and its levels check on
+the changed lane's passing report.
+
+The verdicts::
+
+    version3 lane     SIGNOFF PASS acl_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    version3 top      SIGNOFF PASS acl_top: 31 passed; not applicable: lock, rebuilt, faults
+    lane_sticky lane  SIGNOFF PASS acl_lane: 30 passed; not applicable: lock, rebuilt, levels, faults
+    lane_sticky top   SIGNOFF PASS acl_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check is not applicable in the work tree, which has no locked
+limits folder beside it; the release run's lock check passed on both levels.

@@ -41,10 +41,10 @@ lane      release run (sign-off)       final        +0.273     0        +0.072  
 top       release run (sign-off)       final        +0.149     0        +0.091  --                0      329,270 um2
 lane      release 1.0 (sign-off)       final        +0.273     0        +0.072  0                 0      335,141 um2
 top       release 1.0 (sign-off)       final        +0.093     0        +0.082  --                0      331,260 um2
-lane      1.0, lockup tie in metal     metal, final +0.236     0        +0.069  --                0      --
-top       1.0, lockup tie in metal     metal, final +0.092     0        +0.097  --                0      --
-top       RC, version 3 in metal       metal, final +0.072     0        +0.053  --                0      --
-lane      RC, sticky bit in metal      metal, final +0.003     0        +0.065  --                0      --
+lane      1.0, lockup tie in metal     in metal     +0.236     0        +0.069  --                0      --
+top       1.0, lockup tie in metal     in metal     +0.092     0        +0.097  --                0      --
+top       RC, version 3 in metal       in metal     +0.072     0        +0.053  --                0      --
+lane      RC, sticky bit in metal      in metal     +0.003     0        +0.065  --                0      --
 lane      spares, 30 groups            final        +0.135     0        +0.059  0                 0      346,120 um2
 top       spares, before clock lag     ECO          -0.160     -0.39    +0.063  --                0      --
 top       spares, lanes re-balanced    ECO          +0.053     0        +0.063  --                0      --
@@ -55,11 +55,18 @@ top       lane pins on own buffers     ECO          +0.017     0        +0.101  
 top       lanes 0.1 ns after the top   ECO          +0.100     0        +0.091  --                0      --
 top       TAP reset left to repair     ECO          -0.067     -0.27    +0.062  --                0      --
 top       TAP reset tree               ECO          +0.072     0        +0.053  --                0      --
+lane      1.1 layout, 949fec1          final        +0.064     0        +0.067  0                 0      348,276 um2
+top       1.1 layout, 949fec1          final        +0.118     0        +0.035  --                0      344,796 um2
+top       1.1, version 3 in metal      in metal     +0.118     0        +0.035  --                0      344,796 um2
+lane      1.1, sticky bit in metal     in metal     +0.064     0        +0.067  --                0      348,276 um2
+top       1.1, sticky bit in metal     in metal     +0.118     0        +0.035  --                0      344,796 um2
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
 The rows from "spares, 30 groups" on bring the spare cells in, with the
 flow's own figures but the first row's, which is the lane's sign-off timing;
-their record is ``spare-cells.rst``. The lane's whole sign-off run passed every check but ``record``, which its
+their record is ``spare-cells.rst``. The last five rows are the sign-off
+command's figures of release 1.1's layout, from the clean run of ``949fec1``,
+and of the two rehearsals made from it (``metal-change.rst``). The lane's whole sign-off run passed every check but ``record``, which its
 own ``--record`` then wrote to ``signoff.csv``. The top's row of the second
 router pass times the first routed top, of ``5774a2f``, before the rebuild,
 and its figures come from that run (``acl_top/routing.rst``). The top's rows from the
@@ -74,8 +81,12 @@ adjusted capacity in the spine).
 
 The four changes in metal only are recorded in ``metal-change.rst``: two
 that keep the function on release 1.0, and the rehearsals of version 3 and of
-the sticky bit on the release candidate (RC) of ``946a3c3``. Their figures
-are the flow's, at both corners, and equal their bases'.
+the sticky bit on the release candidate (RC) of ``946a3c3``, and both
+rehearsals again on release 1.1's layout, that of ``949fec1``, each signed
+off at both levels. Their timing before and after is the sign-off command's,
+at both corners, in tables that ``flow/metal/timing_table.py`` makes from
+the runs' reports. The candidates of release 1.1 and their clean runs are in
+``release-candidates-1.1.rst``.
 
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in

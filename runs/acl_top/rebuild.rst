@@ -106,8 +106,8 @@ with the standing cells locked, and routes the 563 touched nets again.
 =====================  =====================  ================  ====================
 Routed top             Setup (slow corner)    Hold (fast)       Skew across lanes
 =====================  =====================  ================  ====================
-before the ECO         -0.280 (func, capture,  +0.070           0.051 ns slow,
-                       bist, tap)                                0.053 ns fast
+before the ECO         -0.280 (func,          +0.070            0.051 ns slow,
+                       capture, bist, tap)                      0.053 ns fast
 after the ECO, final   +0.064 (capture),      +0.097            0.113 ns slow,
                        +0.244 (func)                            0.029 ns fast
 =====================  =====================  ================  ====================

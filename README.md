@@ -12,14 +12,14 @@ and placed four times, and the chip places `acl_top` as one hard block.
 
 <img src="runs/acl_top/final-949fec1.png" width="480" alt="acl_top of the 1.1 candidate 949fec1 after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 makes the block ready for changes in metal only: both levels
-carry groups of spare cells, the IDCODE's version field is set by tie cells
-(1.1 reads version 2, 0x2AC1_0001), and `make metal-change` applies a change
-in metal to a release build and checks it. Outline, pins and obstructions of
-both levels stay as in 1.0, and `make handoff-check` holds each abstract to
-1.0's. What changed from 1.0:
+Release 1.1 (tag `v1.1`) makes the block ready for changes in metal only:
+both levels carry groups of spare cells, the IDCODE's version field is set by
+tie cells (1.1 reads version 2, 0x2AC1_0001), and `make metal-change` applies
+a change in metal to a release build and checks it. Outline, pins and
+obstructions of both levels stay as in 1.0, and `make handoff-check` holds
+each abstract to 1.0's. What changed from 1.0:
 
 - spare cells: 28 groups in the lane and 34 in the top's spine, each with a scan flop on the clock tree and in a chain, the basic gates, two or four delay cells, a diode and their tie cells (`flow/common/spares.tcl`; specification, section Spare cells and changes in metal);
 - the IDCODE version from four tie pairs, the one RTL change, with its reason in the specification's RTL freeze section;
@@ -28,21 +28,28 @@ both levels stay as in 1.0, and `make handoff-check` holds each abstract to
 - every north and south input runs straight down its own TopMetal1 track to a buffer and a diode next to its lane, so that the top's timing views give the chip's driver the load it sees (`flow/acl_top/edge_inputs.tcl`, integration notes); the top's ECO sizes up drivers over their capacitance limit once extracted and buffers registers far out on a clock leaf;
 - `make metal-change CHANGE=NAME` with its checks: base layers compared by XOR, equivalence with the changed RTL, the logic group with the frozen layout, both levels' sign-off and the own checks on the change (`doc/metal_changes.rst`).
 
-**Not released yet; no commit is tagged `v1.1`.** Candidate `949fec1` passed
-`make signoff` from a clean checkout, both levels SIGNOFF PASS and every own
-check passing, in 3,880 s on CPUs 0 to 7; `make handoff` and `make
-handoff-check` passed after it, both abstracts equal to 1.0's and every row of
-the top's views within 17 ps of flat timing. The rehearsals on its layout are recorded in
-`runs/metal-change.rst` as far as they have run; the release waits for both
-rehearsals' sign-off on this base. The candidates before it, and why each
-was not released, are in `runs/release-candidates-1.1.rst`.
+The release's layout is that of commit `949fec1`: the tagged commit holds
+the same RTL, constraints, layout flow and sign-off configuration, and adds
+records, the figures that `949fec1`'s run recorded (`runs/signoff.csv`), the
+list of open items and a script for the rehearsals' timing tables. A
+clean checkout of `949fec1` passed `make signoff`, both levels SIGNOFF PASS
+and every own check passing, in 3,880 s on CPUs 0 to 7; `make handoff` and
+`make handoff-check` passed after it, both abstracts equal to 1.0's and every
+row of the top's views within 17 ps of flat timing. Both rehearsals of a
+change in metal, IDCODE version 3 in the top and a sticky status bit in a
+lane from four spare cells, were made from that layout and passed the stage,
+the base-layer XOR, the equivalence proof, both levels' sign-off and every
+own check (`runs/metal-change.rst`); they are not released. The candidates
+before it, and why each was not released, are in
+`runs/release-candidates-1.1.rst`.
 
 Release 1.0 (commit `a3a9776`, tag `v1.0`) is the block's signed-off release,
 recorded in `runs/release-a3a9776.rst`.
 
 ## Targets and results
 
-Every figure below comes from the clean run of candidate `949fec1`. "Lane" and
+Every figure below comes from the clean run of `949fec1`, release 1.1's
+layout. "Lane" and
 "top" are the sign-off command's runs of each level, "flat" the project's own
 flat timing of the top with its four lanes (`flow/signoff/run.sh`).
 
@@ -72,17 +79,17 @@ integration notes (`doc/`), reference model, RTL of both levels and the
 testbench; both levels to GDS in all five modes; the own checks on the final
 netlists; the hand-off views; the landing check.
 
-Closed for 1.1 so far: spare cells at both levels with their placement step,
+Closed in 1.1: spare cells at both levels with their placement step,
 checks and specification; the IDCODE version field, with the testbench and
 the BIST bench checking 0x2AC1_0001; the abstracts held to 1.0's by the
 hand-off read-back; the test inputs' row of the top's timing views (every
 segment starts on `clk`); the scripted stage for changes in metal with its
 checks and self-tests; the top's timing views within 20 ps of flat timing at
-every interface (the edge inputs on their own TopMetal1 tracks); the later
-design review (DR-E1 to DR-E7).
+every interface (the edge inputs on their own TopMetal1 tracks); both
+rehearsals of a change in metal on the release's layout, each signed off at
+both levels; the later design review (DR-E1 to DR-E7).
 
 Open (`signoff/pending` and above):
-- release 1.1 itself: both rehearsals' sign-off on the base of `949fec1`, and the tag;
 - six edge inputs whose track passes a supply strap keep the router's route with a wide rule; an own probe read up to 0.033 ns between their driver's delay against the view and in flat timing, within the rows' limit but over it per port;
 - flat timing's capture reset into `u_lane0` meets with 0.012 ns only;
 - the spare groups' cover: 1,521 lane and 1,365 top cells beyond 100 um of a group (`spare_cover`);
