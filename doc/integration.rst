@@ -16,7 +16,8 @@ that of commit ``949fec1``. The sections on power, scan chains, sign-off,
 hand-off views and spare cells give the figures of one ``make signoff`` from
 a clean checkout of ``949fec1``, which rebuilt both levels to GDS, ran the
 sign-off command on each and then the project's own checks on the final
-netlists, followed by ``make handoff`` and ``make handoff-check``. Unless a
+netlists, followed by ``make handoff`` and ``make handoff-check``; the
+release run of ``274448d`` gave the same figures. Unless a
 section names that run, a measured figure comes from the run of release 1.0,
 from a clean checkout of ``a3a9776``.
 

@@ -103,3 +103,7 @@ The clean clone of ``0baa26f``, with the records of candidate ``949fec1``,
 ran ``.ci/run`` with ``CPUS=0-7`` and an empty home folder while a
 rehearsal's sign-off held CPUs 8 to 14, and passed in 532 s (``ci: every
 check passed``).
+
+The clean clone of ``274448d``, release 1.1 (tag ``v1.1``), ran ``.ci/run``
+with ``CPUS=8-14 THREADS=7`` and an empty home folder while the release run
+held CPUs 0 to 7, and passed in 624 s (``ci: every check passed``).

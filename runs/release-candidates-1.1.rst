@@ -5,8 +5,10 @@ Each candidate ran ``make -k signoff SIGNOFF_FLAGS=--record`` from a clean
 clone of its commit, with an empty build folder, on CPUs 0 to 7 with 8
 threads. ``--record`` wrote each level's main figures to the clone's
 ``runs/signoff.csv`` instead of comparing them, because the spare cells move
-them. The committed ``runs/signoff.csv`` holds those of ``17997c8``. None of
-them is released, and no commit is tagged ``v1.1`` yet.
+them. The committed ``runs/signoff.csv`` holds those of ``949fec1``. None of
+them is tagged: release 1.1 is ``274448d`` (tag ``v1.1``), which keeps
+``949fec1``'s layout and adds records, and whose own clean run is in
+*Release run of 274448d (release 1.1)*.
 
 =========  ==========================================  ==========================================
 Candidate  Result                                      Fix that followed
@@ -313,6 +315,6 @@ recorded figures.
 Every row of the top's views lies within 17 ps of flat timing on setup (test
 outputs in shift, slow) and 10 ps on hold, the test inputs within 7 ps and
 the AHB inputs within 3 ps. The manifests name the tree as changed, because
-``--record`` had rewritten ``runs/signoff.csv``. ``949fec1`` is not tagged
-yet: the release waits for both rehearsals' sign-off on its layout
-(*Changes in metal only* record).
+``--record`` had rewritten ``runs/signoff.csv``. Both rehearsals were then
+signed off on its layout (*Changes in metal only* record), and its layout was
+released as 1.1 at ``274448d``.

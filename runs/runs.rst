@@ -91,7 +91,8 @@ the runs' reports. The candidates of release 1.1 and their clean runs are in
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in
 ``release-a3a9776.rst``, where the top's clock pin nets are routed wide for
-its timing views. The pictures beside each level's records
+its timing views, and that of release 1.1, ``274448d``, in
+``release-274448d.rst``. The pictures beside each level's records
 (``place.png``, ``final.png``) are drawn by ``make lane-picture`` and ``make
 top-picture`` from the build of release 1.0. The hand-off folders of both levels,
 built by ``make handoff`` from the release clone's databases, and their

@@ -10,11 +10,11 @@ through exactly two register stages, and holds AHB-Lite configuration, an
 IEEE 1149.1 TAP and March C- BIST of all 19 SRAMs. The lane is hardened once
 and placed four times, and the chip places `acl_top` as one hard block.
 
-<img src="runs/acl_top/final-949fec1.png" width="480" alt="acl_top of the 1.1 candidate 949fec1 after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
+<img src="runs/acl_top/final-949fec1.png" width="480" alt="acl_top of release 1.1 (the layout of 949fec1) after routing: the four lanes, the spine's three memories, the two frame-bus stages, the update pipeline's flops and the spare cell groups among the placed cells, without wires or the supply grid">
 
 ## Release 1.1
 
-Release 1.1 (tag `v1.1`) makes the block ready for changes in metal only:
+Release 1.1 (commit `274448d`, tag `v1.1`) makes the block ready for changes in metal only:
 both levels carry groups of spare cells, the IDCODE's version field is set by
 tie cells (1.1 reads version 2, 0x2AC1_0001), and `make metal-change` applies
 a change in metal to a release build and checks it. Outline, pins and
@@ -28,14 +28,14 @@ each abstract to 1.0's. What changed from 1.0:
 - every north and south input runs straight down its own TopMetal1 track to a buffer and a diode next to its lane, so that the top's timing views give the chip's driver the load it sees (`flow/acl_top/edge_inputs.tcl`, integration notes); the top's ECO sizes up drivers over their capacitance limit once extracted and buffers registers far out on a clock leaf;
 - `make metal-change CHANGE=NAME` with its checks: base layers compared by XOR, equivalence with the changed RTL, the logic group with the frozen layout, both levels' sign-off and the own checks on the change (`doc/metal_changes.rst`).
 
-The release's layout is that of commit `949fec1`: the tagged commit holds
-the same RTL, constraints, layout flow and sign-off configuration, and adds
-records, the figures that `949fec1`'s run recorded (`runs/signoff.csv`), the
-list of open items and a script for the rehearsals' timing tables. A
-clean checkout of `949fec1` passed `make signoff`, both levels SIGNOFF PASS
-and every own check passing, in 3,880 s on CPUs 0 to 7; `make handoff` and
-`make handoff-check` passed after it, both abstracts equal to 1.0's and every
-row of the top's views within 17 ps of flat timing. Both rehearsals of a
+A clean checkout of `274448d` passed `make signoff`, both levels SIGNOFF
+PASS with the record check against the committed figures and every own
+check passing, in 3,572 s on CPUs 0 to 7; `make handoff` and `make
+handoff-check` passed after it, both abstracts equal to 1.0's and every row
+of the top's views within 17 ps of flat timing (`runs/release-274448d.rst`).
+The release's layout is that of commit `949fec1`, whose RTL, constraints,
+layout flow and sign-off configuration it keeps; its clean run gave the same
+figures. Both rehearsals of a
 change in metal, IDCODE version 3 in the top and a sticky status bit in a
 lane from four spare cells, were made from that layout and passed the stage,
 the base-layer XOR, the equivalence proof, both levels' sign-off and every
@@ -48,8 +48,8 @@ recorded in `runs/release-a3a9776.rst`.
 
 ## Targets and results
 
-Every figure below comes from the clean run of `949fec1`, release 1.1's
-layout. "Lane" and
+Every figure below comes from the release run of `274448d` (tag `v1.1`),
+and equals that of `949fec1`'s clean run. "Lane" and
 "top" are the sign-off command's runs of each level, "flat" the project's own
 flat timing of the top with its four lanes (`flow/signoff/run.sh`).
 
@@ -70,7 +70,7 @@ flat timing of the top with its four lanes (`flow/signoff/run.sh`).
 | testbench coverage | 90% of lines and branches | lane 100% and 100%; top 99.2% lines (1,133 of 1,142), 99.4% branches (521 of 524) | lane; top `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26 of 30, 19 of 20; top 30 of 30, 19 of 20 | lane; top `mutants` |
 | spare cells | groups within about 100 um of every cell, about 2% of cell area | lane 28 groups, 1.96%; top 34 groups, 2.49%; 1,521 lane and 1,365 top cells beyond 100 um | final stages' spare report |
-| timing views of the top | each interface within 20 ps of flat timing | every row within 17 ps (test outputs in shift); test inputs 7 ps, AHB inputs 3 ps, against 0.087 and 0.037 ns on `17997c8` | hand-off read-back |
+| timing views of the top | each interface within 20 ps of flat timing | every row within 17 ps (test outputs in shift); test inputs 7 ps, AHB inputs 3 ps (setup) and 5 ps (hold), against 0.087 and 0.037 ns on `17997c8` | hand-off read-back |
 
 ## Status
 
@@ -95,6 +95,7 @@ Open (`signoff/pending` and above):
 - the spare groups' cover: 1,521 lane and 1,365 top cells beyond 100 um of a group (`spare_cover`);
 - five of the lane's mutants that change no output of the top (`bench_lane_mutant_survivors`) and the BIST engine's background load (`bench_bist_background_load`), as in 1.0;
 - metal density, which sign-off did not check: the block has no fill, which is left to the chip.
+- no rehearsal repaired hold in metal with the spare delay cells, so the hold one group can repair is the specification's estimate; the stage's refusal on an antenna violation was not seen on a real layout, since no rehearsal broke a rule; the rehearsals' edit lists name nets by synthesis's names, which hold only for a build that repeats the release's layout.
 
 The RTL was frozen at commit `89349aa`. Four changes followed it, each with
 its reason in the specification (section RTL freeze): the TAP's `tdo_en` and
@@ -137,7 +138,7 @@ constraint check. The top's function checks, the lane's testbench and the rest
 run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `3a419c9`, with release 1.0's records, passed in 418 s on CPUs 0
 to 7 with an empty home folder, and a clean clone of `221fc13`, with the 1.1
-work, in 510 s on CPUs 8 to 14, and one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7 (`runs/landing-check.rst`). `make antenna-self-test`, `make
+work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, and one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run (`runs/landing-check.rst`). `make antenna-self-test`, `make
 tap-window-self-test`, `make handoff-self-test`, `make metal-xor-self-test`,
 `make metal-change-self-test` and `make metal-change-equivalence-self-test`
 repeat the own checks' tests on bad inputs.
