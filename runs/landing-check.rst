@@ -107,3 +107,7 @@ check passed``).
 The clean clone of ``274448d``, release 1.1 (tag ``v1.1``), ran ``.ci/run``
 with ``CPUS=8-14 THREADS=7`` and an empty home folder while the release run
 held CPUs 0 to 7, and passed in 624 s (``ci: every check passed``).
+
+The clean clone of ``e3df21e``, with the records of release 1.1, ran
+``.ci/run`` with ``CPUS=0-7 THREADS=8`` and an empty home folder on an
+otherwise idle machine, and passed in 513 s (``ci: every check passed``).
