@@ -49,12 +49,15 @@ if {[llength $ties] > 0} {
     set_dont_touch $ties
 }
 
-# An SDC may source the sign-off helpers
-if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
-    read_sdc -read_dir $::env(SYNTH_SDC_DIR) [setting SYNTH_SDC]
-} else {
-    read_sdc [setting SYNTH_SDC]
+# An SDC may source files in the folders of SYNTH_SDC_DIR, such as the
+# sign-off helpers and the core clock's file that both levels share
+set sdc_folders {}
+if {[info exists ::env(SYNTH_SDC_DIR)]} {
+    foreach folder $::env(SYNTH_SDC_DIR) {
+        lappend sdc_folders -read_dir $folder
+    }
 }
+read_sdc {*}$sdc_folders [setting SYNTH_SDC]
 synthesize -stages $stages
 
 report_results
