@@ -52,7 +52,7 @@ LANE_RTL      ?= $(call lane_rtl_in,)
 LANE_SDC      ?= $(firstword $(wildcard constraints/acl_lane/func.sdc) $(sort $(wildcard constraints/acl_lane/*.sdc)))
 # The mode files and the clock and port files that each of them sources
 LANE_MODES    := func shift capture bist tap
-LANE_CONSTRAINTS := $(LANE_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc
+LANE_CONSTRAINTS := $(LANE_SDC) constraints/core_clock.sdc constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc
 # Empty: the RTL's own INGRESS_DEPTH, which the top uses too
 LANE_PARAMETERS ?=
 LANE_SRAMS    := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -75,14 +75,14 @@ lane-place: $(LANE)/4_place.odb
 
 # Synthesis
 $(LANE)/hash/synth: FORCE
-	$(call content_hash,$@,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(LANE_PARAMETERS) $(SYNTH_DONT_USE) $(LANE_LIBS) $(LANE_LEFS))
+	$(call content_hash,$@,$(LANE_RTL) $(LANE_CONSTRAINTS) tools/synth.tcl,$(LANE_PARAMETERS) $(SYNTH_DONT_USE) $(LANE_LIBS) $(LANE_LEFS))
 
 $(LANE)/1_synth.v: $(LANE)/hash/synth
 	@test -n "$(LANE_RTL)" -a -n "$(LANE_SDC)" || { echo "synthesis needs the lane's RTL and SDC"; exit 1; }
 	@mkdir -p $(LANE_REPORTS)
 	rm -rf $(LANE)/synth_stages
 	SYNTH_TOP=acl_lane SYNTH_FILES='$(LANE_RTL)' SYNTH_PARAMETERS='$(LANE_PARAMETERS)' \
-	SYNTH_SDC='$(LANE_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS)' SYNTH_LIBS='$(LANE_LIBS)' SYNTH_LEFS='$(LANE_LEFS)' \
+	SYNTH_SDC='$(LANE_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS) constraints' SYNTH_LIBS='$(LANE_LIBS)' SYNTH_LEFS='$(LANE_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' THREADS=$(THREADS) \
 	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(LANE)/synth_stages SYNTH_COUNTS=$(LANE_REPORTS)/1_synth.cells \
 	$(call synth_run,$(LANE)/1_synth) || { tail -30 $(LANE)/1_synth.log; exit 1; }
@@ -212,7 +212,7 @@ lane-views: $(LANE_VIEWS)
 
 $(LANE)/hash/views: $(LANE_VIEW_SOURCE:.odb=.def) FORCE
 	$(call content_hash,$@,$(LANE_VIEW_SOURCE:.odb=.def) $(LANE_SCRIPTS) flow/acl_lane/abstract.tcl \
-		$(LANE_VIEW_SDC) constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
+		$(LANE_VIEW_SDC) constraints/core_clock.sdc constraints/acl_lane/clocks.sdc constraints/acl_lane/ports.sdc,$(LANE_VIEW_SOURCE))
 
 $(LANE)/acl_lane_%.lib: $(LANE)/hash/views
 	$(lane_env) FLOW_LIBS='$(call lane_libs_at,$*)' FLOW_SDC=$(LANE_VIEW_SDC) FLOW_INPUT=$(LANE_VIEW_SOURCE) $(lane_view_tree) \

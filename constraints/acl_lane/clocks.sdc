@@ -2,8 +2,13 @@
 
 create_clock -name clk -period $core_period [get_ports clk]
 
-# Uncertainty: 3% of the period for setup, 50 ps for hold
-set_clock_uncertainty -setup [expr {3 * $core_period / 100}] [get_clocks clk]
+# Uncertainty of clk for setup: the grade's figure (core_clock.sdc) at the core period, and 3% of the
+# 40 ns cycle in shift; 50 ps for hold
+if {$scan_shift} {
+    set_clock_uncertainty -setup [expr {3 * $core_period / 100}] [get_clocks clk]
+} else {
+    set_clock_uncertainty -setup $core_setup_uncertainty_ns [get_clocks clk]
+}
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # On-chip variation

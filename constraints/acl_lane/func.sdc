@@ -1,8 +1,9 @@
 # acl_lane functional mode
 
-set core_period 7.5
-set scan_shift 0
 set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
+set core_period $core_clock_ns
+set scan_shift 0
 
 source [file join $here clocks.sdc]
 

@@ -12,16 +12,18 @@ set_load 0.020 [get_ports *]
 # design's limit instead, which is the library's default limit and the smallest limit of any cell.
 set_max_capacitance 0.3 [current_design]
 
-# Lane budgets, derived from the top's
-# At 7.5 ns less 0.225 ns of setup uncertainty, 7.275 ns are shared by the outside, the top's route and the lane.
-# Every lane input is registered next to its pin and every output comes from a flop, so the lane keeps 1.275 ns
-# on each side (input buffer and setup, or clock to output and output buffer) and leaves 6.0 ns outside its pins.
+# Lane budgets, derived from the top's and from the core period of the grade (core_clock.sdc)
+# At 6.666 ns less 0.225 ns of setup uncertainty, 6.441 ns are shared by the outside, the top's route and the
+# lane. Every lane input is registered next to its pin and every output comes from a flop, so the lane keeps
+# 1.275 ns on each side (input buffer and setup, or clock to output and output buffer), as at 7.5 ns, and leaves
+# 5.166 ns outside its pins; the 0.834 ns that the shorter period takes come off the outside.
 # The tightest user is desc_ready of lanes 2 and 3. The top gives it 3.0 ns at the north port, which leaves
-# 3.0 ns for the route from the lane's spine edge over the spine and a north lane (about 1.3 mm), and the plan
-# estimates the whole path at 6.9 ns. desc_valid and desc_data take the same split in the other direction. The
-# act, cfg and bist ports meet top registers in the spine, where the top has the whole 6.0 ns.
-# In capture the top bypasses its reset synchronizer and rst_n comes from the south port (3.75 ns outside). We
-# allow 1.25 ns for the route to the lanes, so rst_n has 5.0 ns outside and the lane 2.275 ns for its reset tree.
+# 2.166 ns for the route from the lane's spine edge over the spine and a north lane (about 1.45 mm).
+# desc_valid and desc_data take the same split in the other direction. The act, cfg and bist ports meet top
+# registers in the spine, where the top has the whole 5.166 ns.
+# rst_n comes from the top's reset synchronizer in the spine. The lane keeps 2.275 ns for its reset tree, as at
+# 7.5 ns, so rst_n has 6.441 - 2.275 = 4.166 ns outside. In capture the test procedure holds rst_n inactive
+# (capture.sdc), so the bypassed path from the south port is not timed at speed.
 # In shift the top gives its test ports 10 ns of the 40 ns cycle and its route another 10, so every lane port has
 # 20 ns outside. The scan ports differ because lockup latches launch them on the falling edge (20 ns). scan_in
 # comes from the latch that ends a top segment, which leaves the top 5 ns for the latch and its route, so it has
@@ -31,7 +33,11 @@ set_max_capacitance 0.3 [current_design]
 if {$scan_shift} {
     lassign {20.0 20.0 25.0 15.0} port_ns reset_ns scan_in_ns scan_out_ns
 } else {
-    lassign {6.0 5.0 6.0 6.0} port_ns reset_ns scan_in_ns scan_out_ns
+    set core_usable_ns [expr {$core_period - $core_setup_uncertainty_ns}]
+    set port_ns [format %.3f [expr {$core_usable_ns - 1.275}]]
+    set reset_ns [format %.3f [expr {$core_usable_ns - 2.275}]]
+    set scan_in_ns $port_ns
+    set scan_out_ns $port_ns
 }
 
 # Budgets count from the mean clock arrival at the registers

@@ -1,8 +1,9 @@
 # acl_lane scan shift at the tester's 40 ns cycle
 
+set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
 set core_period 40.0
 set scan_shift 1
-set here [file dirname [info script]]
 
 source [file join $here clocks.sdc]
 

@@ -1,9 +1,10 @@
 # acl_lane timing views for the top: core clock, test ports free, no port drivers
 
-set core_period 7.5
+set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
+set core_period $core_clock_ns
 set scan_shift 0
 set port_drivers 0
-set here [file dirname [info script]]
 
 source [file join $here clocks.sdc]
 

@@ -1,7 +1,7 @@
 # acl_top crossings between unrelated clocks
 
-# Bound on every crossing path, in ns
-set crossing_ns 7.5
+# Bound on every crossing path: one core period of the grade (core_clock.sdc), in every mode
+set crossing_ns $core_clock_ns
 
 # Core and fabric
 # In shift the tester drives clk and hclk from one 40 ns cycle, so the chains' hops between them, through

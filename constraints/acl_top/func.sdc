@@ -1,9 +1,10 @@
 # acl_top functional mode
 
-set core_period 7.5
+set here [file dirname [info script]]
+source [file join $here .. core_clock.sdc]
+set core_period $core_clock_ns
 set fabric_period 10.0
 set scan_shift 0
-set here [file dirname [info script]]
 
 source [file join $here clocks.sdc]
 

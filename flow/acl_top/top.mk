@@ -11,7 +11,7 @@ TOP_RTL       ?= $(call top_rtl_in,)
 TOP_SDC       ?= constraints/acl_top/func.sdc
 # Placement and later stages time all five modes, each SDC a mode
 TOP_MODE_SDCS := $(foreach mode,func shift capture bist tap,constraints/acl_top/$(mode).sdc)
-TOP_SDC_FILES := $(sort $(wildcard constraints/acl_top/*.sdc))
+TOP_SDC_FILES := constraints/core_clock.sdc $(sort $(wildcard constraints/acl_top/*.sdc))
 
 # The two-port memory is in the kit, not in the flow's platform
 KIT_SRAMS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -62,7 +62,7 @@ $(TOP)/1_synth.v: $(TOP)/hash/synth
 	@mkdir -p $(TOP_REPORTS)
 	rm -rf $(TOP)/synth_stages
 	SYNTH_TOP=acl_top SYNTH_FILES='$(TOP_RTL)' \
-	SYNTH_SDC='$(TOP_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS)' SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(CELL_LEFS)' \
+	SYNTH_SDC='$(TOP_SDC)' SYNTH_SDC_DIR='$(SDC_HELPERS) constraints' SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(CELL_LEFS)' \
 	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' THREADS=$(THREADS) \
 	SYNTH_NETLIST=$@.tmp SYNTH_STAGES=$(TOP)/synth_stages SYNTH_COUNTS=$(TOP_REPORTS)/1_synth.cells \
 	$(call synth_run,$(TOP)/1_synth) || { tail -30 $(TOP)/1_synth.log; exit 1; }

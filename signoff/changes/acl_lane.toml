@@ -48,17 +48,17 @@ model = ["$change/src/tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["$change/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
-# Lane port budgets, derived in constraints/acl_lane/ports.sdc
+# Lane port budgets at the core period of the grade, derived in constraints/acl_lane/ports.sdc
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "capture", "bist", "tap"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.166]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "capture", "bist", "tap"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [0.0, 5.166]
+output_ns = [0.0, 5.166]
 
 [[timing.port]]
 name = ["scan_out*"]
