@@ -3,7 +3,7 @@
 
 CI := build/ci
 
-.PHONY: ci ci-function ci-lane-function ci-flow ci-flow-steps ci-lane ci-top ci-xcheck ci-bist ci-scan
+.PHONY: ci period-check period-check-self-test ci-function ci-lane-function ci-flow ci-flow-steps ci-lane ci-top ci-xcheck ci-bist ci-scan
 
 # CPU groups, carved from the range in CPUS (0-7 gives 0-5, 6 and 7). The
 # top's function checks set the landing check's time, mostly in the mutant
@@ -24,11 +24,19 @@ ifdef CI_SERIAL
 .NOTPARALLEL:
 endif
 
-ci:
+ci: period-check
 	@test $(words $(ci_range)) -eq 2 && test $(ci_last) -ge $$(($(ci_first) + 3)) \
 		|| { echo "ci: CPUS must be a range of four CPUs or more, such as 0-7, not '$(CPUS)'"; exit 1; }
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-function ci-lane-function ci-flow
 	@echo "ci: every check passed"
+
+# The core period of every design description against the constraints' one
+period-check:
+	$(PINNED) python3 tests/period/check.py
+
+# Own test of that check: designs at 7.5 ns and a second definition must fail
+period-check-self-test:
+	$(PINNED) python3 tests/period/check.py --self-test
 
 # Lock, design, testbench, coverage of the RTL by the testbench and mutants of
 # the top; the lane's bench is the top's

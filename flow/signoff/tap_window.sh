@@ -46,10 +46,10 @@ mkdir -p "$out"
 status=0
 for corner in slow fast; do
     eval libs=\$libs_$corner
-    for file in $netlist $spef_stem.$corner.spef $libs; do
+    for file in $netlist $spef_stem.$corner.spef $libs constraints/core_clock.sdc; do
         [ -f "$file" ] || { echo "TAP WINDOW FAIL: missing $file"; exit 1; }
     done
-    TAP_HOOKS=tools/tap_window_checks.tcl TAP_CORNER=$corner TAP_MARGIN=$margin TAP_LIBS="$libs" TAP_NETLIST=$netlist TAP_SPEF=$spef_stem.$corner.spef \
+    TAP_HOOKS=tools/tap_window_checks.tcl TAP_CORE_CLOCK=constraints/core_clock.sdc TAP_CORNER=$corner TAP_MARGIN=$margin TAP_LIBS="$libs" TAP_NETLIST=$netlist TAP_SPEF=$spef_stem.$corner.spef \
         make -s -f tools/signoff_checks.mk check-session CHECK_SCRIPT=flow/signoff/tap_window.tcl CHECK_LOG=$out/$corner.log \
         || status=1
     lines=$(grep -c "^TAP WINDOW \(PASS\|FAIL\) $corner" $out/$corner.log 2>/dev/null)

@@ -14,7 +14,14 @@ proc fail {text} {
 
 set corner [setting TAP_CORNER]
 set margin [setting TAP_MARGIN]
-set period 7.5
+
+# Core period of the grade
+source [setting TAP_CORE_CLOCK]
+if {![info exists core_clock_ns] || ![string is double -strict $core_clock_ns] || $core_clock_ns <= 0} {
+    fail "no core_clock_ns in [setting TAP_CORE_CLOCK]"
+}
+set period $core_clock_ns
+puts "TAP WINDOW $corner: clk period $period ns"
 
 foreach lib [setting TAP_LIBS] {
     read_liberty $lib

@@ -194,10 +194,17 @@ while read -r file; do
 done < "$sources"
 [ -f tests/bist/acl_bist_tb.sv ] || fail "bench missing"
 
+# Core period, from the constraints' one definition
+period=$(sed -n 's/^[[:space:]]*set[[:space:]]\{1,\}core_clock_ns[[:space:]]\{1,\}\([0-9.]\{1,\}\)[[:space:]]*$/\1/p' \
+  constraints/core_clock.sdc 2>/dev/null)
+case $period in
+  ''|*[!0-9.]*) fail "no single core_clock_ns in constraints/core_clock.sdc" ;;
+esac
+
 if [ -n "$only" ]; then
-  echo "BIST $name: case $only"
+  echo "BIST $name: case $only, clk $period ns"
 else
-  echo "BIST $name: $(grep -c . "$cases") cases"
+  echo "BIST $name: $(grep -c . "$cases") cases, clk $period ns"
 fi
 printf '%-16s %-5s %-6s %-6s %-6s %-8s %7s %11s  %s\n' case start expect got macro address cycles reads/flips result
 failures=0
@@ -220,7 +227,7 @@ while read -r case start macro port bit address value macro2 port2 bit2 address2
 
   status=0
   timeout 1800 make -s -f tools/bist.mk bist-sim BIST_FILES="$run/files.f" BIST_LOG="$run/sim.log" \
-    BIST_ARGUMENTS="start=$start" < /dev/null > "$run/make.log" 2>&1 || status=$?
+    BIST_ARGUMENTS="start=$start period_ns=$period" < /dev/null > "$run/make.log" 2>&1 || status=$?
   cases_run=$((cases_run + 1))
   [ -f "$run/sim.log" ] || fail "$case: the simulator wrote no log (exit $status), see $run/make.log"
   [ "$status" -ne 124 ] || fail "$case: time-out after 1800 s, see $run/sim.log"

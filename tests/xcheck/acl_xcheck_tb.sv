@@ -1,5 +1,5 @@
 // Control outputs of acl_top through reset and idle, in four states
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module acl_xcheck_tb;
 
@@ -12,12 +12,23 @@ module acl_xcheck_tb;
   localparam int      MIN_SAMPLES = 200;
   localparam realtime INPUT_DELAY = 1ns;
 
-  // Clocks, with offsets so that no edges of two clocks meet
+  // Clocks, with offsets so that no edges of two clocks meet. The core period
+  // comes from the run. clk starts half a picosecond late because at 6.666 ns its
+  // edges would otherwise meet one of hclk every 16.665 us on the picosecond grid.
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
+  real  core_period_ns;
 
-  initial forever #3.75 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !(core_period_ns > 0.0)) begin
+      $display("XCHECK ERROR +period_ns=NS missing");
+      $error("arguments");
+      $finish;
+    end
+    #0.0005;
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #1.3;
@@ -148,8 +159,8 @@ module acl_xcheck_tb;
 
   // Resets at their minimum lengths. Each is unknown at power-up, then asserted and
   // released 1 ns after an edge of its own clock, so the low time is an exact
-  // number of cycles. The core reset's 16 clk cycles (120 ns) also cover its 6 hclk
-  // cycles, and the fabric reset's 6 hclk cycles (60 ns) cover its 4 clk cycles.
+  // number of cycles. The core reset's 16 clk cycles (107 ns at 6.666 ns) also cover
+  // its 6 hclk cycles, and the fabric reset's 6 hclk cycles (60 ns) cover its 4 clk cycles.
   bit core_done;
   bit fabric_done;
   bit tap_done;

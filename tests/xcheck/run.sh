@@ -98,6 +98,15 @@ while read -r file; do
   [ -f "$file" ] || fail "source $file missing"
 done < "$list"
 
+# Core period, from the constraints' one definition
+period=$(sed -n 's/^[[:space:]]*set[[:space:]]\{1,\}core_clock_ns[[:space:]]\{1,\}\([0-9.]\{1,\}\)[[:space:]]*$/\1/p' \
+  constraints/core_clock.sdc 2>/dev/null)
+case $period in
+  ''|*[!0-9.]*) fail "no single core_clock_ns in constraints/core_clock.sdc" ;;
+esac
+echo "+period_ns=$period" >> "$list"
+echo "XCHECK $name: clk $period ns"
+
 # Simulation
 log=$out/sim.log
 rm -f "$log"
