@@ -12,7 +12,7 @@ SIGNOFF_MODEL ?= model/acl_model_pkg.sv
 
 .PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
 
-signoff: signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-scan signoff-bist signoff-antenna
+signoff: period-check signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
 # One whole sign-off run at a time: the top's waits for the lane's.
@@ -78,3 +78,27 @@ antenna-self-test:
 		grep -q "^antenna: FAIL" $(ANTENNA_SELF)/$$variant/summary.txt || { echo "antenna-self-test: no verdict for $$variant"; exit 1; }; \
 	done
 	@echo "antenna-self-test: the strict antenna check fails both bad layouts"
+
+# Setup paths within a tenth of the period, by class: each level's placed
+# stage in every mode at the slow corner, then a flat run's sessions if
+# CLASSES_FLAT names its timing folder (run.sh with --classes)
+CLASSES_STAGE  ?= 4_place
+CLASSES_OUT    ?= build/classes
+CLASSES_WITHIN ?= 0.667
+CLASSES_FLAT   ?=
+.PHONY: path-classes
+path-classes: LAYOUT_ALLOW := $(ALLOW_CASE_AT_BLOCKS)
+path-classes: $(LANE)/$(CLASSES_STAGE).odb $(TOP)/$(CLASSES_STAGE).odb
+	rm -rf $(CLASSES_OUT) && mkdir -p $(CLASSES_OUT)
+	for mode in $(LANE_MODES); do \
+		$(lane_env) FLOW_SDC=constraints/acl_lane/$$mode.sdc FLOW_INPUT=$(LANE)/$(CLASSES_STAGE).odb \
+		FLOW_REPORTS=$(CLASSES_OUT) CLASSES_LEVEL=acl_lane CLASSES_FILE=$(CLASSES_OUT)/acl_lane.tsv CLASSES_SCENE=$${mode}_slow CLASSES_WITHIN=$(CLASSES_WITHIN) \
+		$(call layout_run,$(CLASSES_OUT)/acl_lane.$$mode,flow/signoff/level_classes.tcl) || exit 1; \
+		$(top_env) FLOW_SDC=constraints/acl_top/$$mode.sdc FLOW_INPUT=$(TOP)/$(CLASSES_STAGE).odb \
+		FLOW_REPORTS=$(CLASSES_OUT) CLASSES_LEVEL=acl_top CLASSES_FILE=$(CLASSES_OUT)/acl_top.tsv CLASSES_SCENE=$${mode}_slow CLASSES_WITHIN=$(CLASSES_WITHIN) \
+		$(call layout_run,$(CLASSES_OUT)/acl_top.$$mode,flow/signoff/level_classes.tcl) || exit 1; \
+	done
+	python3 flow/signoff/path_classes.py --period $$(sed -n 's/^set core_clock_ns \([0-9.]*\)$$/\1/p' constraints/core_clock.sdc) \
+		--level "lane, $(CLASSES_STAGE)" $(CLASSES_OUT)/acl_lane.tsv --level "top, $(CLASSES_STAGE)" $(CLASSES_OUT)/acl_top.tsv \
+		$(if $(CLASSES_FLAT),--level "flat$(comma) routed" $(CLASSES_FLAT)/classes.tsv) > $(CLASSES_OUT)/classes.rst
+	cat $(CLASSES_OUT)/classes.rst

@@ -246,6 +246,12 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 > [file join $out $scene.hold.rpt]
 
+# Setup paths near failing, by class, for the trial table (run.sh --classes)
+if {[info exists ::env(FLAT_CLASSES_WITHIN)] && $::env(FLAT_CLASSES_WITHIN) ne ""} {
+    source [file join [file dirname [info script]] path_classes.tcl]
+    write_path_classes [file join $out classes.tsv] $scene acl_top $::env(FLAT_CLASSES_WITHIN)
+}
+
 # Clock arrivals across partitions, in function
 if {[info exists ::env(FLAT_SKEW_SCRIPT)] && $::env(FLAT_SKEW_SCRIPT) ne ""} {
     source $::env(FLAT_SKEW_SCRIPT)

@@ -24,6 +24,7 @@ usage: flow/signoff/run.sh timing|skew|hold|all|selftest [options]
   --hold-limit PCT         hold buffers in cell area (10)
   --hold-pattern GLOB      names of hold repair's buffers (hold*)
   --unannotated-limit N    drivers without parasitics that may pass (5)
+  --classes NS             also write timing/classes.tsv: setup paths within NS of failing, by class
   --out DIR                (build/flat/run)
 Without a top netlist, the top's final.v and SPEF are taken if they exist, else
 its latest saved stage of 7_route, 6_groute and 5_cts.
@@ -45,6 +46,7 @@ if [ "$check" = selftest ]; then
     awk '/^ sg13g2_[a-z0-9_]+ / { $2 = "hold_all_" NR } { print }' build/acl_lane/final.v > $cases/lane_renamed.v
     mkdir -p $cases/constraints
     cp constraints/acl_top/*.sdc $cases/constraints/
+    cp constraints/core_clock.sdc $cases/
     sed -i 's/get_ports desc\*_ready/get_ports desc*_rdy/' $cases/constraints/ports.sdc
     if cmp -s $cases/lane_cut.v build/acl_lane/final.v; then
         echo "selftest: the cut found no data pin to cut"
@@ -85,6 +87,7 @@ skew_limit=0.8
 hold_limit=10
 hold_pattern='hold*'
 unannotated_limit=5
+classes_within=
 out=build/flat/run
 
 while [ $# -gt 0 ]; do
@@ -104,6 +107,7 @@ while [ $# -gt 0 ]; do
         --hold-limit) hold_limit=$2 ;;
         --hold-pattern) hold_pattern=$2 ;;
         --unannotated-limit) unannotated_limit=$2 ;;
+        --classes) classes_within=$2 ;;
         --out) out=$2 ;;
         *) usage ;;
     esac
@@ -214,7 +218,7 @@ if [ "$check" != hold ]; then
             FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_OUT=$out/timing FLAT_LIBS="$cell_lib $(lane_sram_libs $corner) $(top_sram_lib $corner)" \
             FLAT_LANE_NETLIST=$lane_netlist FLAT_TOP_NETLIST=$top_netlist FLAT_LANES="u_lane0 u_lane1 u_lane2 u_lane3" \
             FLAT_TOP_SPEF=$top_spef FLAT_LANE_SPEF=$lane_spef FLAT_UNANNOTATED_LIMIT=$unannotated_limit \
-            FLAT_SDC_DIR=$sdc_dir FLAT_SKEW_SCRIPT=$skew_script FLAT_SKEW_CLOCK=clk FLAT_SKEW_LIMIT=$skew_limit \
+            FLAT_SDC_DIR=$sdc_dir FLAT_CLASSES_WITHIN=$classes_within FLAT_SKEW_SCRIPT=$skew_script FLAT_SKEW_CLOCK=clk FLAT_SKEW_LIMIT=$skew_limit \
                 session flow/signoff/flat_timing.tcl "$out/timing/${mode}_$corner.log" || timing_failed=1
             grep -h "^FLAT FAIL\|^parasitics:\|^\[ERROR" "$out/timing/${mode}_$corner.log" | sed "s/^/${mode}_$corner: /"
         done
