@@ -10,9 +10,12 @@ timed at 1.08 V and 1.32 V). Everything seen at its ports is specified in the
 timing views, netlist, parasitics and constraints, with the scan chain order,
 the TAP instruction codes and the BIST procedure below.
 
-These notes describe release 1.1 (tag ``v1.1``), which adds spare cells, an
-IDCODE version set in metal and changes in metal only, and whose layout is
-that of commit ``949fec1``. The sections on power, scan chains, sign-off,
+These notes describe release 2.0, which runs the core clock at 150 MHz
+(6.666 ns) with the outline, pins and port budgets of release 1.1. Release
+1.1 (tag ``v1.1``) added spare cells, an IDCODE version set in metal and
+changes in metal only, and its layout is that of commit ``949fec1``. The
+figures measured on a layout are still those of 1.1 and earlier releases, and
+each names its run. The sections on power, scan chains, sign-off,
 hand-off views and spare cells give the figures of one ``make signoff`` from
 a clean checkout of ``949fec1``, which rebuilt both levels to GDS, ran the
 sign-off command on each and then the project's own checks on the final
@@ -28,15 +31,16 @@ Clocks and resets
 ==========  ===============================  ==============  ====================================
 Port        Function                         Shift           Notes
 ==========  ===============================  ==============  ====================================
-``clk``     7.5 ns (133.3 MHz)               40 ns           core, lanes, frame bus, BIST
+``clk``     6.666 ns (150 MHz)               40 ns           core, lanes, frame bus, BIST
 ``hclk``    10 ns (100 MHz)                  40 ns           AHB-Lite, asynchronous to ``clk``
 ``tck``     50 ns (20 MHz)                   50 ns           TAP, asynchronous, below half the
                                                              ``clk`` frequency
 ==========  ===============================  ==============  ====================================
 
-In shift, ``clk`` and ``hclk`` must come from the same tester cycle, because
-the chains pass between them through lockup latches that are timed as
-synchronous paths. All three clocks enter on the south edge.
+Releases 1.0 and 1.1 ran ``clk`` at 7.5 ns (133.3 MHz). In shift, ``clk``
+and ``hclk`` must come from the same tester cycle, because the chains pass
+between them through lockup latches that are timed as synchronous paths. All
+three clocks enter on the south edge.
 
 ==============  ==================================  ========================================
 Reset           Release                             Minimum low time, clocks running
@@ -59,7 +63,9 @@ Port budgets
 Budgets are the share of the cycle outside the block, counted from the clock
 at the block's registers. Every input is modelled as driven by
 ``sg13g2_buf_4`` and every output as loaded with 20 fF. Minimum delays are 0 ns
-in both directions.
+in both directions. The budgets are those of release 1.1 in nanoseconds, so
+at 6.666 ns the block's own share of every ``clk`` path is 0.834 ns shorter
+than at 7.5 ns.
 
 ===================================  ========  =====  =========  ==========  =============
 Interface                            Clock     Edge   Input      Output      In shift
@@ -187,12 +193,25 @@ had 1,064 or 1,065 flops a chain.
 
 In shift, hold ``test_mode`` = 1 and ``scan_en`` = 1, and clock ``clk`` and
 ``hclk`` together at 40 ns. For capture, hold ``test_mode`` = 1 and
-``scan_en`` = 0, and give ``clk`` and ``hclk`` their functional periods
-(at-speed capture). ``test_mode`` = 1 enables every clock gate and bypasses
-the core reset synchronizer, and no memory is accessed while ``scan_en`` is
-1. Every clock edge in shift leaves the scanned registers undefined, so
-``rst_n`` and ``hresetn`` must both be asserted and released before
-functional use.
+``scan_en`` = 0, and give ``clk`` and ``hclk`` their functional periods,
+6.666 ns and 10 ns (at-speed capture). ``test_mode`` = 1 enables every clock
+gate and bypasses the core reset synchronizer, and no memory is accessed
+while ``scan_en`` is 1. Every clock edge in shift leaves the scanned
+registers undefined, so ``rst_n`` and ``hresetn`` must both be asserted and
+released before functional use.
+
+The core reset needs one rule in the chip's test program. With the
+synchronizer bypassed, ``rst_n`` reaches every core register from the pin,
+and the block is timed in capture with ``rst_n`` held high:
+
+1. Hold ``rst_n`` high from the last shift cycle of each load through every
+   capture cycle at the functional periods.
+2. Test the reset's faults in slow capture. A pattern that asserts or
+   releases ``rst_n`` captures with ``clk`` and ``hclk`` at the 40 ns cycle
+   of shift, where ``rst_n`` keeps its 10 ns budget.
+
+The specification gives the reason (*gahnite-acl specification*, At-speed
+capture and the core reset).
 
 The chain order comes with the hand-off views as ``scan_chains.tsv``, which
 ``make handoff`` traces in the final netlists of both levels
@@ -217,7 +236,7 @@ first.
 Code     Instruction      Data register
 =======  ===============  ==============================================
 4'b0000  EXTEST           bypass
-4'b0001  IDCODE           32 bits, 0x2AC1_0001, selected after reset
+4'b0001  IDCODE           32 bits, 0x1AC1_5001, selected after reset
 4'b0010  SAMPLE/PRELOAD   bypass
 4'b1000  BIST_CTRL        1 bit, Update-DR with 1 starts BIST
 4'b1001  BIST_STATUS      32 bits, layout of the AHB register BIST_STATUS
@@ -225,11 +244,13 @@ Code     Instruction      Data register
 others                    bypass
 =======  ===============  ==============================================
 
-The IDCODE has part number 0xAC10 and a manufacturer field of 0, and its
-version in bits [31:28] tells the releases apart. Release 1.0 reads version 1
-(0x1AC1_0001) and release 1.1 reads version 2 (0x2AC1_0001). The version is
-set in metal, so a later revision that changes only metal layers reads a new
-version too. The chip team may need its own manufacturer code, which is one
+The IDCODE of release 2.0 has part number 0xAC15 and a manufacturer field
+of 0, and reads version 1 (0x1AC1_5001). Releases 1.0 and 1.1 had part
+number 0xAC10 and read versions 1 and 2 (0x1AC1_0001, 0x2AC1_0001). Versions
+count per part number, and a new base such as the 150 MHz grade gets a new
+part number, so a tester that picks its patterns by IDCODE never takes a 1.1
+part for a 2.0 part. The version is set in metal, so a later revision that
+changes only metal layers reads a new version of its part. The chip team may need its own manufacturer code, which is one
 constant in the RTL package and, unlike the version, changes the base layers.
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``tdo_en`` is 1
@@ -243,7 +264,7 @@ BIST procedure
 
 BIST runs March C- on all 19 SRAMs at once through their BIST ports, at the
 functional ``clk`` period, with seven word backgrounds for each word width.
-Done is set at most 18,000 ``clk`` cycles (135 us at 133.3 MHz) after the
+Done is set at most 18,000 ``clk`` cycles (120 us at 150 MHz) after the
 start reaches the core. In the run of release 1.0 the testbench's BIST run took
 17,958 cycles. The BIST check on the final netlists took at most 17,967
 cycles over its 11 cases, counted up to the read that showed done. Its cases
@@ -252,7 +273,7 @@ faults forced into macros of both kinds, and read the report over both ports.
 
 Before a start from either side:
 
-1. Hold ``test_mode`` = 0 and ``scan_en`` = 0, and run ``clk`` at 7.5 ns.
+1. Hold ``test_mode`` = 0 and ``scan_en`` = 0, and run ``clk`` at 6.666 ns.
 2. Reset the core (``rst_n`` low for at least 16 ``clk`` and 6 ``hclk``
    cycles) and release it. A start while the core is in reset starts nothing.
    A start during the post-reset clear is taken and ends the clear.
@@ -304,11 +325,11 @@ Lane *L* is the instance ``u_lane<L>``. The 64-word macros report addresses
 Sign-off
 ========
 
-Both levels are signed off. In the clean run of release 1.1's layout (the
-commit ``949fec1``, which the release repeats) the lane ended SIGNOFF PASS
-with 30 checks and the top SIGNOFF PASS with 31, among them timing in all
-five modes at three corners, DRC, LVS, equivalence, IR drop and the record
-of the main figures, and every own check passed.
+Both levels of release 1.1 are signed off, with ``clk`` at 7.5 ns. In the
+clean run of its layout (the commit ``949fec1``, which the release repeats)
+the lane ended SIGNOFF PASS with 30 checks and the top SIGNOFF PASS with 31,
+among them timing in all five modes at three corners, DRC, LVS, equivalence,
+IR drop and the record of the main figures, and every own check passed.
 
 =============================  ==========  ==========  =========================
 Figure                         Lane        Top         Flat
@@ -328,7 +349,9 @@ lane and top registers, against 0.8 ns, and hold buffers of 3.53% of cell
 area in the lane and 2.09% in the top, against 10%. DRC found 0 markers and
 LVS passed at both levels, with the kit's SRAMs as black boxes, and the
 strict antenna deck found 0 markers on the top's merged GDS. Metal density
-was not checked. Release 1.0's figures are kept in its run record.
+was not checked. Release 1.0's figures are kept in its run record. From
+release 2.0 the capture mode holds ``rst_n`` high (see Scan chains), so the
+reset path that was flat timing's tightest is timed in shift only.
 
 
 Hand-off views
@@ -433,7 +456,7 @@ they capture 0.
 
 **Revision field.** The IDCODE's version bits [31:28] come from a tie-high and
 a tie-low cell each (``u_tap.u_version0`` to ``u_tap.u_version3``), placed
-beside the IDCODE register. Release 1.1 reads version 2 (0x2AC1_0001). A
+beside the IDCODE register. Release 2.0 reads version 1 (0x1AC1_5001). A
 revision made in metal alone moves the nets of the bits that change to the
 other cell of their pair, so it reads a new version without new base layers.
 

@@ -31,10 +31,14 @@ Clocks
 Clock      Function, capture,  Scan shift     Domain
            BIST and TAP modes
 =========  ==================  =============  =========================================
-``clk``    7.5 ns (133.3 MHz)  40 ns          lanes, update pipeline, frame bus, BIST
+``clk``    6.666 ns (150 MHz)  40 ns          lanes, update pipeline, frame bus, BIST
 ``hclk``   10 ns (100 MHz)     40 ns          AHB-Lite slave
 ``tck``    50 ns (20 MHz)      50 ns          TAP controller and its data registers
 =========  ==================  =============  =========================================
+
+Release 2.0 runs ``clk`` at 150 MHz. Releases 1.0 and 1.1 ran it at 7.5 ns
+(133.3 MHz), and every other period and every port budget below is the same
+in nanoseconds as in those releases.
 
 The three clocks are asynchronous to each other. ``tck`` must run at less
 than half the frequency of ``clk``, because the TAP's BIST start is a
@@ -56,9 +60,10 @@ Reset        Domain    Release                                          Minimum 
 ``trst_n``   ``tck``   with TMS held at 1, as IEEE 1149.1 requires      2 ``tck`` cycles                          20 ns
 ===========  ========  ===============================================  ========================================  =======
 
-``clk`` and ``rst_n`` enter on the south edge. The budget of ``rst_n`` matters
-in test mode, where it bypasses the synchronizer and reaches the core
-registers directly.
+``clk`` and ``rst_n`` enter on the south edge. In test mode ``rst_n``
+bypasses the synchronizer and reaches the core registers directly, so it must
+stay high through every capture at the functional periods (see Scan and test
+ports).
 
 These lengths hold margin over what the logic itself needs (*gahnite-acl
 specification*, Resets), and a testbench applies them as given.
@@ -223,12 +228,15 @@ so results stay in order.
 
 While refills are enabled (``CTRL.refill`` = 1), the top refills one policer
 every 16 ``clk`` cycles, in the order 0, 1, ..., 255, 0, and so on, so each
-policer is refilled every 4,096 cycles (30.7 us). A refill sets the level to
-the smaller of level + refill amount and the burst limit. A level above the
-burst limit (written by software) therefore drops to the limit at its next
-refill. Refills start after the post-reset clear and stop at BIST start. The
-order restarts at policer 0 after every core reset, and a refill enable that
-is turned off and on again goes on where it stopped.
+policer is refilled every 4,096 cycles (27.3 us at 150 MHz). A refill sets
+the level to the smaller of level + refill amount and the burst limit. A
+level above the burst limit (written by software) therefore drops to the
+limit at its next refill. A policer's rate is its refill amount per 4,096
+cycles, so one amount gives a 12.5% higher rate at 150 MHz than at the
+133.3 MHz of releases 1.0 and 1.1 (30.7 us between refills). Refills start
+after the post-reset clear and stop at BIST start. The order restarts at
+policer 0 after every core reset, and a refill enable that is turned off and
+on again goes on where it stopped.
 
 
 Frame bus
@@ -297,7 +305,7 @@ unmapped and gets ERROR.
 =================  ===============  ======  ===========  =======================================
 Address            Register         Access  Reset        Class
 =================  ===============  ======  ===========  =======================================
-0x0000             ID               RO      0x0AC1_0100  fabric
+0x0000             ID               RO      0x0AC1_5100  fabric
 0x0004             STATUS           RO                   fabric
 0x0008             CTRL             RW      0            core
 0x000C             BIST_CTRL        W       reads 0      core
@@ -328,7 +336,9 @@ Other lane offsets are unmapped.
 
 Fields that are not listed read 0 and ignore writes.
 
-**ID** reads 0x0AC1_0100 at all times.
+**ID** reads 0x0AC1_5100 at all times in release 2.0. Bits [27:12] hold the
+part number of the IDCODE and bits [11:0] hold 0x100, so releases 1.0 and 1.1
+(part number 0xAC10) read 0x0AC1_0100. A change in metal leaves ID as it is.
 
 **STATUS**
 
@@ -589,10 +599,15 @@ Code     Instruction      Data register
 others                    bypass
 =======  ===============  ==============================================
 
-IDCODE is 0x2AC1_0001 in release 1.1 (version 2, part number 0xAC10,
-manufacturer field 0, bit 0 = 1). Release 1.0 read 0x1AC1_0001 (version 1).
-The version field [31:28] is set in metal, so a revision that changes only
-metal layers reads a new version. The BIST start register captures 0. Update-DR with a 1 in it
+IDCODE is 0x1AC1_5001 in release 2.0 (version 1, part number 0xAC15,
+manufacturer field 0, bit 0 = 1). Releases 1.0 and 1.1 read 0x1AC1_0001 and
+0x2AC1_0001 (versions 1 and 2 of part number 0xAC10). The version field
+[31:28] is set in metal, so a revision that changes only metal layers reads a
+new version. Versions count per part number, and each new base has a part
+number of its own, so a metal revision of 1.1 (0x3AC1_0001) never reads like a
+2.0 part.
+
+The BIST start register captures 0. Update-DR with a 1 in it
 starts BIST, under the same rules as a write to BIST_CTRL, with a start pulse
 that rises at the falling edge of ``tck`` in Update-DR and lasts one ``tck``
 cycle. A start that arrives while the core is in reset starts nothing.
@@ -617,12 +632,14 @@ at any other time                                      starts and runs to the
                                                        end, or does not start
 =====================================================  ===========================
 
-A cancelled start leaves STATUS and BIST_STATUS idle and the memories open. For example, with the update 4 ns after a rising edge of
-``clk`` at the 7.5 ns period, the sampling edge comes 3.5 ns after the update
-and there is no early edge. A ``trst_n`` less than 2.25 ns after the update
-then cancels the start, and one more than 4.75 ns after it lets BIST run. The
-sampling edge is at most one core period and 1.25 ns after the update, so at
-7.5 ns no ``trst_n`` more than 10 ns after the update stops BIST.
+A cancelled start leaves STATUS and BIST_STATUS idle and the memories open.
+For example, with the update 4 ns after a rising edge of ``clk`` at the
+6.666 ns period, the sampling edge comes 6.666 - 4 = 2.666 ns after the update
+and there is no early edge. A ``trst_n`` less than 2.666 - 1.25 = 1.416 ns
+after the update then cancels the start, and one more than 2.666 + 1.25 =
+3.916 ns after it lets BIST run. The sampling edge is at most one core period
+and 1.25 ns after the update, 7.916 ns, so no ``trst_n`` more than 9.166 ns
+after the update stops BIST.
 
 BIST_STATUS captures a synchronized copy of the AHB register of the same name,
 with the same layout, and its Update-DR does nothing. Registers shift least
@@ -663,6 +680,13 @@ capture (``test_mode`` = 1, ``scan_en`` = 0) the clocks run at their functional
 periods. While ``scan_en`` is 1 no memory is accessed. ``scan_out`` is gated
 with ``scan_en``, so it is 0 whenever ``scan_en`` is 0. The chain order is
 delivered with the netlists.
+
+``rst_n`` must be held high from the last shift cycle of a load through every
+capture at the functional periods, because in test mode it reaches the core
+registers directly and the block is timed in capture with ``rst_n`` high. A
+pattern that asserts or releases ``rst_n``, to test the reset's faults,
+captures at the 40 ns cycle of shift (slow capture), where ``rst_n`` keeps
+its 10 ns budget.
 
 **Capture in the RTL.** The RTL has no chains, so a capture cycle there is a
 functional cycle with every clock gate held open. The top has no clock gates,
@@ -712,12 +736,13 @@ Lane ports (``acl_lane``)
 
 A lane has exactly the ports below, all on ``clk``. Every input is registered
 next to its pin and every output comes from a flop, so each handshake allows
-one register of delay in each direction. The lane keeps 1.275 ns of the cycle
-on each side of its pins and leaves 6.0 ns outside them (5.0 ns for
-``rst_n``), counted from the mean clock arrival at its registers. In scan
-shift every lane port has 20 ns outside. The parameter ``INGRESS_DEPTH``
-(default 12, range 4 to 12) sets the ingress queue, and the top uses the
-default.
+one register of delay in each direction. Of the 6.441 ns that the 6.666 ns
+cycle leaves after 0.225 ns of setup uncertainty, the lane keeps 1.275 ns on
+each side of its pins and leaves 5.166 ns outside them, counted from the mean
+clock arrival at its registers. For ``rst_n`` it keeps 2.275 ns for its reset
+tree and leaves 4.166 ns outside. In scan shift every lane port has 20 ns
+outside. The parameter ``INGRESS_DEPTH`` (default 12, range 4 to 12) sets the
+ingress queue, and the top uses the default.
 
 =========================  =========  =====  ===================================================
 Port                       Direction  Width  Meaning

@@ -9,8 +9,9 @@ descriptor over a hashed two-way rule table. A shared top applies every
 lane's counter and policer update in one pipeline, returns the actions,
 carries the 528-bit frame bus through two pipeline stages, and holds the
 AHB-Lite configuration port, the TAP and the memory BIST. The process is IHP
-SG13G2, timed at 1.08 V and 125 C for setup and at the fast corner for hold,
-with a 133.3 MHz core clock.
+SG13G2, timed at 1.08 V and 125 C for setup and at the fast corner for hold.
+Release 2.0 runs the core clock at 150 MHz (6.666 ns) on the outline and pins
+of releases 1.0 and 1.1, which ran it at 133.3 MHz (7.5 ns).
 
 There are two levels. ``acl_lane`` is hardened once and placed four times in
 ``acl_top`` as ``u_lane0`` to ``u_lane3``, with no parameter override. Every
@@ -154,16 +155,29 @@ in the ring. The pass profile is read at C2 of each pass.
 Throughput
 ----------
 
-At one pass per slot a lane runs 133.3 MHz / 2 = 66.7 M passes/s. At four
-passes per 64-byte frame that is 16.7 Mpps, against 10 Gb/s / ((64 + 20) x 8
-bits) = 14.88 Mpps needed, a margin of 12%. A frame also costs three odd
+At one pass per slot a lane runs 150 MHz / 2 = 75 M passes/s. At four passes
+per 64-byte frame that is 18.75 Mpps, against 10 Gb/s / ((64 + 20) x 8 bits)
+= 14.88 Mpps needed, a margin of 26%. A frame also costs three odd
 descriptor-memory edges (ingress write, final write, retire read), one per
-slot, so frames of one to three passes run at one per three slots, 22.2 Mpps.
-Eight-pass frames run at 8.3 Mpps, which covers line rate for frames of 130
-bytes and longer. A tag needs 10 cycles per pass, so five active tags keep
-the pipeline full, and the rest of the 64 tags cover the retire and result
-latency. The testbench's sustained workload run measures the slowest lane at
-16.667 Mpps (run of release 1.0, ``a3a9776``), the full rate of four-pass frames.
+slot, so frames of one to three passes run at one per three slots.
+
+================  ===============  ===========  ===========
+Passes per frame  Slots per frame  At 6.666 ns  At 7.5 ns
+================  ===============  ===========  ===========
+1 to 3            3                25.0 Mpps    22.2 Mpps
+4                 4                18.75 Mpps   16.7 Mpps
+5                 5                15.0 Mpps    13.3 Mpps
+8                 8                9.4 Mpps     8.3 Mpps
+================  ===============  ===========  ===========
+
+So at 150 MHz five-pass 64-byte frames also reach line rate, with 0.8% to
+spare, and eight-pass frames cover it for frames of 114 bytes and longer
+(10 Gb/s / ((114 + 20) x 8 bits) = 9.33 Mpps). A tag needs 10 cycles per
+pass, so five active tags keep the pipeline full, and the rest of the 64 tags
+cover the retire and result latency. The testbench's sustained workload run
+measured the slowest lane at 16.667 Mpps at 7.5 ns (run of release 1.0,
+``a3a9776``), the full rate of four-pass frames at that period. At 6.666 ns
+the same run must show 18.75 Mpps.
 
 
 Act port and configuration
@@ -228,8 +242,8 @@ results stay in order.
 
 The refill engine asks for one refill every 16 cycles while ``CTRL.refill`` is
 set, the clear has ended and BIST has not started, so each policer is refilled
-every 4,096 cycles (30.7 us). At full rate the pipeline carries
-4 x 16.7 M + 8.3 M = 75 M operations/s, 0.56 per cycle, so a requester waits
+every 4,096 cycles (27.3 us at 150 MHz). At full rate the pipeline carries
+4 x 18.75 M + 9.4 M = 84.4 M operations/s, 0.56 per cycle, so a requester waits
 at most five cycles for its grant. Configuration reads and writes of the three
 memories pass the same pipeline and are ordered against updates. After every
 core reset the pipeline writes zero into the three memories in parallel, one
@@ -251,9 +265,9 @@ the west edge, which gives the three wire segments about 860, 960 and 860 um.
 ================================  =======================================  ====================
 Segment                           Budget                                   Wire
 ================================  =======================================  ====================
-``bus_in`` pin to stage 1         7.5 - 3.75 - 0.225 = 3.53 ns             about 860 um
-stage 1 to stage 2                7.5 - 0.225 = 7.28 ns                    about 960 um
-stage 2 to ``bus_out`` pin        7.5 - 3.4 - 0.225 = 3.88 ns              about 860 um
+``bus_in`` pin to stage 1         6.666 - 3.75 - 0.225 = 2.691 ns          about 860 um
+stage 1 to stage 2                6.666 - 0.225 = 6.441 ns                 about 960 um
+stage 2 to ``bus_out`` pin        6.666 - 3.4 - 0.225 = 3.041 ns           about 860 um
 ================================  =======================================  ====================
 
 
@@ -331,12 +345,12 @@ Update-DR of BIST_CTRL with a 1 raises the start pulse at the falling edge in
 Update-DR, and the pulse lasts one ``tck`` cycle, to the next falling edge.
 The core samples it through a two-flop synchronizer and starts BIST on the
 first sample that shows it high, so the pulse is taken once. At 50 ns it spans
-six core cycles, which is why ``tck`` must stay below half the core
-frequency. A ``trst_n`` clears the pulse at once. One that is asserted before
-the falling edge in Update-DR starts nothing, because the TAP leaves Update-DR
-before the pulse can rise. One asserted after that edge cancels the start if
-it clears the pulse before a rising edge of ``clk`` has loaded it into the
-synchronizer's first flop. Once that flop holds the pulse, the start is in the
+7.5 core periods, and ``tck`` must stay below half the core frequency so that
+every pulse spans at least two. A ``trst_n`` clears the pulse at once. One
+that is asserted before the falling edge in Update-DR starts nothing, because
+the TAP leaves Update-DR before the pulse can rise. One asserted after that
+edge cancels the start if it clears the pulse before a rising edge of ``clk``
+has loaded it into the synchronizer's first flop. Once that flop holds the pulse, the start is in the
 core, and a TAP reset no longer stops BIST. So the outcome turns on the first
 rising edge of ``clk`` to reach that flop after the pulse has reached it.
 
@@ -347,9 +361,15 @@ start flop into the synchronizer runs against ``clk`` to it. The interface
 document allows 1.25 ns for each, on either side of the update and of the
 sampling edge, the first rising edge of ``clk`` at the pin more than 1.25 ns
 after the update (Test access port). The layout must keep each difference,
-with the synchronizer's setup and hold, within that margin. At 7.5 ns the
-sampling edge comes at most 8.75 ns after the update, well inside a pulse that
-lasts more than two core periods.
+with the synchronizer's setup and hold, within that margin. At 6.666 ns the
+sampling edge comes at most 1.25 + 6.666 = 7.916 ns after the update, well
+inside the 50 ns pulse.
+
+The testbench's ``trst_n`` sweep has a known gap at this period. Its updates
+fall at multiples of the 50 ns ``tck`` cycle, which is 7.5 core periods, so
+the sampling edge meets only two positions within a core period, and about
+one third of the period is never swept. The testbench is kept as it was for
+release 1.1, so the gap stays.
 
 The core synchronizer counts as "seen" while the core is in reset and until it
 holds a sample taken after the release, so a pulse that overlaps the end of a
@@ -367,7 +387,7 @@ IDCODE version
 --------------
 
 The IDCODE register captures bits [27:0] from the package constant
-``IDCODE_FIXED`` (part number 0xAC10, manufacturer field 0 and bit 0 set) and
+``IDCODE_FIXED`` (part number 0xAC15, manufacturer field 0 and bit 0 set) and
 bits [31:28] from a version field that a change in metal alone can set. Each
 version bit comes from its own ``acl_metal_tie`` wrapper, ``u_tap.u_version0``
 for bit 28 up to ``u_tap.u_version3`` for bit 31. A wrapper holds a tie-high
@@ -381,22 +401,40 @@ open, and folds neither value into the capture logic. The flow places each
 pair beside the flop of its bit, so either cell can drive the capture input
 over a short wire.
 
-=======  ===============  ==================================================
-Release  Version [31:28]  How it is set
-=======  ===============  ==================================================
-1.0      1 (4'b0001)      a constant folded into the logic, fixed in the
-                          base layers
-1.1      2 (4'b0010)      bit 29 on its tie-high cell, bits 28, 30 and 31 on
-                          their tie-low cells
-=======  ===============  ==================================================
+Versions count per base. A new base gets a part number of its own and starts
+again at version 1, and each change in metal on that base raises the version.
+Release 2.0 is a new base at 150 MHz, so it has part number 0xAC15, and a
+metal revision of 1.1 that reaches version 3 still reads part number 0xAC10.
+No 1.1 part reads like a 2.0 part, and a tester that picks its 6.666 ns
+patterns by IDCODE must compare the part number as well as the version.
+
+The ID register names the base too. It holds the IDCODE's part number in bits
+[27:12] and 0x100 in bits [11:0], the value that releases 1.0 and 1.1 already
+read (0x0AC1_0100). ID is a constant of the base layers and does not follow the
+version, so only the IDCODE tells a metal revision from its base.
+
+======================  ===========  ======  =======  ===========  ============================================
+Release                 IDCODE       Part    Version  ID           Version bits
+======================  ===========  ======  =======  ===========  ============================================
+1.0                     0x1AC1_0001  0xAC10  1        0x0AC1_0100  a constant folded into the logic, fixed in
+                                                                   the base layers
+1.1                     0x2AC1_0001  0xAC10  2        0x0AC1_0100  bit 29 on its tie-high cell, bits 28, 30 and
+                                                                   31 on their tie-low cells
+metal revision of 1.1   0x3AC1_0001  0xAC10  3        0x0AC1_0100  bits 28 and 29 on their tie-high cells
+2.0                     0x1AC1_5001  0xAC15  1        0x0AC1_5100  bit 28 on its tie-high cell, bits 29, 30 and
+                                                                   31 on their tie-low cells
+metal revision of 2.0   0x2AC1_5001  0xAC15  2        0x0AC1_5100  bit 29 on its tie-high cell, bits 28, 30 and
+                                                                   31 on their tie-low cells
+======================  ===========  ======  =======  ===========  ============================================
 
 A change in metal sets a bit by moving the bit's net from the tie cell that
 drives it to the other cell of its pair. No cell is added, moved or removed,
-and only the wires and vias of that net change. For example, version 3 moves
-bit 28 from ``u_tap.u_version0.u_low`` to ``u_tap.u_version0.u_high`` and
-leaves the other three bits alone. The RTL of such a revision sets
-``IDCODE_VERSION`` to the new value, so that its netlist and the changed
-layout stay equivalent.
+and only the wires and vias of that net change. For example, version 2 of
+part 0xAC15 moves bit 28 from ``u_tap.u_version0.u_high`` to
+``u_tap.u_version0.u_low`` and bit 29 from ``u_tap.u_version1.u_low`` to
+``u_tap.u_version1.u_high``, and leaves bits 30 and 31 alone. The RTL of such
+a revision sets ``IDCODE_VERSION`` to the new value, so that its netlist and
+the changed layout stay equivalent.
 
 
 Memory BIST
@@ -497,18 +535,34 @@ the memories hold test patterns, so a core reset must follow before traffic.
 Clocks
 ======
 
-==========  =======  ===================================  =========================
-Clock       Period   In scan shift                        Domain
-==========  =======  ===================================  =========================
-``clk``     7.5 ns   40 ns                                lanes, update pipeline,
-                                                          frame bus, BIST
-``hclk``    10 ns    40 ns                                AHB-Lite slave
-``tck``     50 ns    50 ns                                TAP
-==========  =======  ===================================  =========================
+==========  ========  =============  ==================  =========================
+Clock       Period    In scan shift  Setup uncertainty   Domain
+==========  ========  =============  ==================  =========================
+``clk``     6.666 ns  40 ns          0.225 ns, 1.2 ns    lanes, update pipeline,
+                                     in shift            frame bus, BIST
+``hclk``    10 ns     40 ns          0.3 ns, 1.2 ns in   AHB-Lite slave
+                                     shift
+``tck``     50 ns     50 ns          1.5 ns              TAP
+==========  ========  =============  ==================  =========================
+
+``clk`` runs at 6.666 ns in function, capture, BIST and TAP modes, 150 MHz
+against the 133.3 MHz (7.5 ns) of releases 1.0 and 1.1. Every other period,
+and every port budget of the top, is the same in nanoseconds as in those
+releases. The period is 6.666 ns rather than 6.667 ns because its half
+period, 3.333 ns, is a whole number of picoseconds. The simulator keeps time
+in picoseconds, so at 6.667 ns it would round the half period and run the
+clock at 6.668 ns while the testbench counts 6,667 ps, and the ``trst_n``
+sweep, which predicts core edges about a hundred cycles ahead, would miss
+them. The period is set once, in ``constraints/core_clock.sdc``, which every
+mode of both levels sources, and the testbench's runs take the same figure
+from the design descriptions. The sign-off limits still accept ``clk`` up to
+7.5 ns in every mode, so the 6.666 ns is this design's own target, and each
+run record quotes the clock period of every mode as sign-off read it.
 
 The three clocks are asynchronous. Every top-level constraint set defines all
 three, and every crossing is a two-flop synchronizer on a level, or a held word
-whose path is bounded at one core period (7.5 ns), as listed below.
+whose path is bounded at one core period (6.666 ns, in every mode), as listed
+below.
 
 ============================================  =============  ==========================
 Crossing                                      Direction      Kind
@@ -532,8 +586,11 @@ reaches them with equal length. The requirements allow 0.8 ns of core skew acros
 arrival at lane registers and at top registers, because hold at the lane
 boundary grows with that skew (see Hold buffers).
 
-Uncertainty is 3% of the period for setup and 50 ps for hold, and OCV is 5%
-early and late.
+The setup uncertainty of ``clk`` outside shift, 0.225 ns, is the least that
+the sign-off limits accept. That is 3.4% of 6.666 ns, a little more than the
+3% of the period that the other clocks take, and in shift ``clk`` too (3% of
+7.5 ns was the same 0.225 ns). Hold uncertainty is 50 ps for every clock, and
+OCV is 5% early and late.
 
 
 Timing modes
@@ -559,23 +616,64 @@ five modes, at the slow and the fast corner.
 Port budgets and the lane boundary
 ----------------------------------
 
-The top's port budgets are in the interface document. At 7.5 ns less 0.225 ns
-of setup uncertainty, 7.275 ns are shared by the outside, the top's route and
-the lane. Every lane input is registered next to its pin and every output
-comes from a flop, so the lane keeps 1.275 ns on each side and leaves 6.0 ns
-outside its pins. The tightest path across the boundary is ``desc_ready`` of
-lanes 2 and 3. It leaves the lane at its spine edge, crosses the spine and
-lane 0 or 1 on TopMetal1 (about 1.45 mm with the 560-um spine, plus a short
-jog in the spine) and must reach the north port 3.0 ns before the edge. The
-whole path was estimated at 6.9 of 7.5 ns with a 350-um spine, and the
-taller spine adds 130 um of wire to it. The flat timing of the run of release
-1.0 (``a3a9776``) meets every path in all five modes, with +0.100 ns of setup
-slack at the worst (function, slow corner), so this path has at least that
-much. Its own slack is not in the run's record.
+The top's port budgets are in the interface document. They are the same in
+nanoseconds as in release 1.1, and so is the uncertainty, so every path
+between a die-edge port and a register inside has 0.834 ns less than at
+7.5 ns. At 6.666 ns less 0.225 ns of setup uncertainty, 6.441 ns are shared by
+the outside, the top's route and the lane. Every lane input is registered
+next to its pin and every output comes from a flop, so the lane keeps 1.275 ns
+on each side, as at 7.5 ns, and the shorter period comes off the outside. The
+lane's ``rst_n`` comes from the top's reset synchronizer in the spine, and the
+lane keeps 2.275 ns for its reset tree.
 
-The read paths from the macros are 5.22 ns (5.32 ns for the two-port macros)
-of clock-to-output into the pin registers, which leaves about 2 ns for the
-route at the slow corner.
+===============================  =====================  ===========  =========
+Share                            Derivation             At 6.666 ns  At 7.5 ns
+===============================  =====================  ===========  =========
+usable cycle                     period - 0.225         6.441 ns     7.275 ns
+outside a lane port              usable - 1.275         5.166 ns     6.0 ns
+outside the lane's ``rst_n``     usable - 2.275         4.166 ns     5.0 ns
+``desc_ready`` route, lane edge  outside - 3.0 (north   2.166 ns     3.0 ns
+to north port                    port budget)
+===============================  =====================  ===========  =========
+
+The lanes' ports are timed at these figures from the mean clock arrival at
+the lane's registers. In capture the test procedure holds ``rst_n`` inactive
+(see At-speed capture and the core reset), so the lanes' reset is timed at
+the core period only from the synchronizer, in the other modes.
+
+The tightest path across the boundary is ``desc_ready`` of lanes 2 and 3. It
+leaves the lane at its spine edge, crosses the spine and lane 0 or 1 on
+TopMetal1 (about 1.45 mm with the 560-um spine, plus a short jog in the
+spine) and must reach the north port 3.0 ns before the edge, which leaves
+2.166 ns for that route. The plan estimated the whole path at 6.9 of 7.5 ns
+with a 350-um spine, and the taller spine adds 130 um of wire to it. That
+estimate does not fit in 6.441 ns, and the +0.100 ns of setup slack at the
+worst that flat timing measured at 7.5 ns in the run of release 1.0
+(``a3a9776``) says nothing of this period. A path across the lane boundary or
+to a die edge that does not fit is mended with a register at its cause, for
+example a skid buffer at a handshake, which keeps the valid/ready behaviour,
+and never by moving one side's clock alone.
+
+A read from a macro leaves little of the cycle. The single-port macros'
+clock-to-output is 5.15 to 5.46 ns at the slow corner over the loads and
+clock slews that a read register sees, and the two-port macros' reaches
+5.44 ns. With the 5% late derate, what is left of the 6.441 ns for the wire
+and the read register's setup is this.
+
+===========  ===============  ===============  ===============
+Macros       Clock to output  With 5% derate   Left
+===========  ===============  ===============  ===============
+single-port  5.15 to 5.46 ns  5.41 to 5.73 ns  0.71 to 1.03 ns
+two-port     up to 5.44 ns    5.71 ns          0.73 ns
+===========  ===============  ===============  ===============
+
+The read registers therefore sit in the band of eight rows along each
+macro's pin edge (see Lane outline). Where a report shows that short, a
+macro's clock may be planned to arrive earlier than its read registers'
+clocks by a fixed amount, about 0.3 ns. The macro's input paths lose that
+amount. Their address and data setup is negative, but ``MEN``, ``WEN`` and
+``REN`` need up to 0.97 ns of setup at the slow corner, so their drivers sit
+next to the pins.
 
 
 Resets
@@ -603,7 +701,7 @@ logic itself needs very little of each reset:
    release (two for the reset synchronizer, two for the request
    synchronizer), and the fabric side sees the core-in-reset flag fall up to
    3 ``hclk`` cycles later. The flag is set at the assertion and stays up for
-   at least those 4 ``clk`` cycles (30 ns), so the fabric side sees even the
+   at least those 4 ``clk`` cycles (26.7 ns), so the fabric side sees even the
    shortest pulse and ends an open transfer with ERROR.
 
 ``hresetn``
@@ -675,6 +773,35 @@ asserted and released. In the run of release 1.0 (``a3a9776``) the scan check
 shifted through every chain of the final netlists and found each 1,064 or
 1,065 flops long (0.09% apart). The chain order comes with the hand-off views
 (*gahnite-acl integration notes*, Scan chains).
+
+
+At-speed capture and the core reset
+-----------------------------------
+
+Capture runs ``clk`` at 6.666 ns and ``hclk`` at 10 ns. With ``test_mode`` = 1
+the core reset bypasses its synchronizer, so in capture ``rst_n`` runs from
+the south port over the spine into the reset tree of every lane. In the run
+of release 1.1's layout (``949fec1``) that path was the tightest of flat
+timing at 7.5 ns, met by +0.012 ns, and at 6.666 ns it has 0.834 ns less. The
+test procedure therefore keeps the reset out of at-speed capture:
+
+* ``rst_n`` is held high from the last shift cycle of a load through every
+  capture pulse at the functional periods.
+* Reset faults are tested in slow capture. A pattern that asserts or
+  releases ``rst_n`` captures at the 40 ns cycle of shift.
+
+The capture mode's constraints hold ``rst_n`` at 1 by case analysis, with
+this procedure as the reason. The reset's paths from the pin are still timed,
+in shift, at the 40 ns cycle and with the 10 ns budget of the test ports, and
+those are the paths that slow capture uses. For example, a reset pin of a
+lane flop stuck at 1 is found by a pattern that loads 1 into the flop, pulses
+``rst_n`` in a 40 ns capture cycle and unloads 1 where 0 was expected.
+
+A reset stage inside the block, cleared by the pin and released on ``clk``,
+would time the reset at speed as well. It is not used. A scanned flop on the
+lanes' asynchronous resets would clear their chains in the middle of a shift,
+and a stage kept off the chains would change the frozen RTL for a path that
+the procedure already covers.
 
 
 Size
@@ -1226,4 +1353,9 @@ bits [27:0] from ``IDCODE_FIXED``                      read the same IDCODE. Rel
                                                        its version into the logic. Design review
                                                        DR-E6 for a tie cell of each value beside
                                                        every bit
+TAP and ID register: part number 0xAC15 in             release 2.0: a new base at 150 MHz, and
+``IDCODE_FIXED`` and ``IDCODE_VERSION`` = 1, so the    version 3 of part 0xAC10 is what a metal
+IDCODE reads 0x1AC1_5001, and ``ID_VALUE`` =           revision of 1.1 reads, so a tester picking
+0x0AC1_5100, with the reference model's values         6.666 ns patterns by IDCODE would run them
+                                                       on a 1.1 part. Design review DR-S4
 =====================================================  ==========================================

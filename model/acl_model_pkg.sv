@@ -18,8 +18,8 @@ package acl_model_pkg;
   localparam int unsigned OFFSET_RULE        = 'h1000;
 
   // Fixed values
-  localparam logic [31:0] ID_VALUE     = 32'h0AC1_0100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h2AC1_0001;
+  localparam logic [31:0] ID_VALUE     = 32'h0AC1_5100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1AC1_5001;
   localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
   localparam int LANES         = 4;
   localparam int RING_TAGS     = 64;

@@ -10,7 +10,8 @@ package acl_cfg_pkg;
   localparam logic [15:0] ADDR_BIST_CTRL   = 16'h000C;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0010;
 
-  localparam logic [31:0] ID_VALUE         = 32'h0AC1_0100;
+  // the IDCODE's part number in [27:12]
+  localparam logic [31:0] ID_VALUE         = 32'h0AC1_5100;
 
   // counter, token and policer configuration windows at 0x1000, 0x1400, 0x1800
   localparam logic [3:0]  MEMORY_PAGE      = 4'h1;
@@ -43,9 +44,11 @@ package acl_cfg_pkg;
   localparam logic [3:0] IR_BYPASS      = 4'b1111;
   localparam logic [3:0] IR_CAPTURE     = 4'b0101;
 
-  // IDCODE: version [31:28], set in metal, then part number 0xAC10,
-  // manufacturer field 0 and the mandatory 1
-  localparam logic [3:0]  IDCODE_VERSION = 4'd2;
-  localparam logic [27:0] IDCODE_FIXED   = 28'hAC1_0001;
+  // IDCODE: version [31:28], set in metal, then part number 0xAC15,
+  // manufacturer field 0 and the mandatory 1. Versions count per part number,
+  // and 2.0 has a part number of its own so that it never reads like a metal
+  // revision of 1.1 (part 0xAC10).
+  localparam logic [3:0]  IDCODE_VERSION = 4'd1;
+  localparam logic [27:0] IDCODE_FIXED   = 28'hAC1_5001;
 
 endpackage

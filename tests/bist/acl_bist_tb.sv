@@ -1,6 +1,6 @@
 // Memory BIST of acl_top, started from AHB or the TAP, with stuck-at faults on
 // read data bits of named macros at named addresses
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 // A stuck-at fault: while the macro's last read on that port was of the fault
 // address, the read data bit is forced to the fault value. Reads of the address,
@@ -36,6 +36,7 @@
 
 module acl_bist_tb;
   import acl_model_pkg::IDCODE_VALUE;
+  import acl_model_pkg::ID_VALUE;
 
   localparam int      LANES = 4;
   localparam int      WATCHDOG_CYCLES = 60000;
@@ -46,17 +47,27 @@ module acl_bist_tb;
   localparam logic [15:0] ADDR_STATUS      = 16'h0004;
   localparam logic [15:0] ADDR_BIST_CTRL   = 16'h000C;
   localparam logic [15:0] ADDR_BIST_STATUS = 16'h0010;
-  localparam logic [31:0] ID_VALUE         = 32'h0AC1_0100;
   localparam logic [3:0]  IR_BIST_CTRL     = 4'b1000;
   localparam logic [3:0]  IR_BIST_STATUS   = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE       = 4'b0101;
 
-  // Clocks, offset so that no edges of two clocks meet
+  // Clocks, offset so that no edges of two clocks meet. The core period comes
+  // from the run. clk starts half a picosecond late because at 6.666 ns its
+  // edges would otherwise meet one of hclk every 16.665 us on the picosecond grid.
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
+  real  core_period_ns;
 
-  initial forever #3.75 clk = ~clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !(core_period_ns > 0.0)) begin
+      $display("BIST ERROR +period_ns=NS missing");
+      $error("arguments");
+      $finish;
+    end
+    #0.0005;
+    forever #(core_period_ns / 2.0) clk = ~clk;
+  end
 
   initial begin
     #1.3;
