@@ -440,6 +440,95 @@ proc spare_place_groups {pitch_x pitch_y reach halo regions keepout_boxes clock_
     return $group
 }
 
+# Box of every spare group placed, by group number
+proc spare_group_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_(\d+)_\S+$} [$inst getName] -> group]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[dict exists $boxes $group]} {
+            lassign [dict get $boxes $group] x0 y0 x1 y1
+            dict set boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Groups at given points, after the grid's and numbered on from them, for
+# places that fill only after the first placement (logic that overflows a
+# channel, repair buffers), where the grid's count of placed cells finds too
+# few. A point needs no count, but gets no group where one already stands
+# within reach of it. Each group goes to the free place nearest to its point,
+# as on the grid, and the cover count of spare_place_groups goes on.
+proc spare_place_points {points reach halo regions keepout_boxes clock_port enable_port delay_boxes report} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm $clock_port] getNet]
+    set enable_net [[$block findBTerm $enable_port] getNet]
+    set spans [spare_row_spans]
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set placed [spare_group_boxes]
+    set keepouts [concat [spare_keepouts $halo $regions] $keepout_boxes [dict values $placed]]
+    set group [expr {[dict size $placed] == 0 ? 0 : [tcl::mathfunc::max {*}[dict keys $placed]] + 1}]
+
+    set made 0
+    set beside 0
+    set skipped 0
+    set file [open $report a]
+    foreach point $points {
+        lassign $point x y
+        set near 0
+        foreach box [dict values $placed] {
+            lassign $box x0 y0 x1 y1
+            if {hypot(($x0 + $x1) / 2 - $x, ($y0 + $y1) / 2 - $y) <= $reach} {
+                set near 1
+            }
+        }
+        if {$near} {
+            incr beside
+            continue
+        }
+        set delays 2
+        foreach box $delay_boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+                set delays 4
+            }
+        }
+        set rows [spare_rows $delays]
+        set widths [lmap row $rows {spare_row_width $row}]
+        set place [spare_find_place $x $y $widths $reach $keepouts $spans]
+        if {$place eq ""} {
+            incr skipped
+            continue
+        }
+        lassign $place x0 y0
+        set x1 [expr {$x0 + [tcl::mathfunc::max {*}$widths]}]
+        set y1 [expr {$y0 + [llength $rows] * $height}]
+        set centre_x [expr {($x0 + $x1) / 2}]
+        set centre_y [expr {($y0 + $y1) / 2}]
+        set new [spare_cover $centre_x $centre_y [dbu 100] 1]
+        set cells [spare_make_group $group $place $rows $clock_net $enable_net]
+        lappend keepouts [list $x0 $y0 $x1 $y1]
+        dict set placed $group [list $x0 $y0 $x1 $y1]
+        puts $file [format "%d\t%.2f\t%.2f\t%d\t%d\t%d" $group [microns $centre_x] [microns $centre_y] \
+            $delays [dict size $cells] $new]
+        incr group
+        incr made
+    }
+    set total [llength $::spare_cell_x]
+    set uncovered [expr {$total - [array size ::spare_covered]}]
+    puts $file "# $made groups at given points, $beside points beside a group, $skipped points without room, $uncovered of $total placed cells beyond 100 um"
+    close $file
+    puts "spares: $made groups at given points, $beside beside a group, $skipped without room,\
+        $uncovered of $total placed cells beyond 100 um of a group"
+    return $made
+}
+
 # A pair of tie cells of a constant set in metal, placed beside the flop that
 # captures it, fixed and left alone
 proc spare_place_pair {cells flop} {
@@ -471,7 +560,6 @@ proc spare_place_pair {cells flop} {
 # Counts, area and the distance from every functional cell to its nearest group
 proc spare_report {report} {
     set block [ord::get_db_block]
-    set extents {}
     set spare_area 0
     set spare_cells 0
     set cell_area 0
@@ -483,23 +571,15 @@ proc spare_report {report} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight]}]
-        if {[regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> group kind]} {
+        if {[regexp {^spare_\d+_\S+$} [$inst getName]]} {
             incr spare_cells
             set spare_area [expr {$spare_area + $area}]
             dict incr kinds [$master getName]
-            set box [$inst getBBox]
-            if {[dict exists $extents $group]} {
-                lassign [dict get $extents $group] x0 y0 x1 y1
-                dict set extents $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-            } else {
-                dict set extents $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
         } else {
             set cell_area [expr {$cell_area + $area}]
         }
     }
-    set centres [lmap {group box} $extents {
+    set centres [lmap {group box} [spare_group_boxes] {
         lassign $box x0 y0 x1 y1
         list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
     }]
