@@ -14,7 +14,10 @@ and final outputs (``acl_lane/`` and ``acl_top/`` with ``final.odb``,
 views). ``make metal-change CHANGE=NAME BASE=BUILD`` writes both levels of the
 change to ``build/changes/NAME/acl_lane`` and ``build/changes/NAME/acl_top``,
 laid out like the base, so that the flow's own rules and checks can be pointed
-at them. ``BASE`` is ``build`` unless given.
+at them. ``BASE`` is ``build`` unless given, and ``CHANGES_OUT`` moves
+``build/changes`` elsewhere. It must be a path relative to the checkout,
+because the top's GDS merge places the lanes correctly only when it does not
+find the lane's abstract, as with the relative paths of a release build.
 
 The change folder
 =================
@@ -43,9 +46,11 @@ Edit lists
 ==========
 
 An edit list has one edit a line, and ``#`` starts a comment. A pin is written
-``INSTANCE/PIN``, split at its last ``/``. Names are those of the netlist;
-brackets may be written with or without the backslashes that the database
-puts before them.
+``INSTANCE/PIN``, split at its last ``/``. Names are those of the netlist,
+and brackets may be written with or without the backslashes that the database
+puts before them. A register may be named as in the RTL, without the kind of
+flop that synthesis adds to its name (``u_ring.tags_in_ring[6]`` for
+``u_ring.tags_in_ring[6]$_DFF_PN0_``).
 
 ================================  ============================================
 Edit                              Effect
@@ -60,19 +65,52 @@ Edit                              Effect
 ================================  ============================================
 
 Edits run in the order written, so a driver is disconnected from a net
-before another one is connected to it. For example, version 3 of the IDCODE
-moves bit 28 from the tie-low cell of its pair to the tie-high cell. The
-bit's net is named by synthesis (``_06536_`` in release 1.1's top), so an
-edit list holds for the build that it names::
+before another one is connected to it.
 
-    # IDCODE version 3: bit 28 on its tie-high cell
-    disconnect u_tap.u_version0.u_low/L_LO
-    connect u_tap.u_version0.u_high/L_HI _06536_
+Synthesis names most nets and gates itself (``_06536_``, ``net4876``), and a
+level built anew gives the same names to other objects. An edit list
+therefore names a net or gate through the registers, ports and spare cells
+around it, by these references:
+
+========================  ===================================================
+Reference                 Meaning
+========================  ===================================================
+``@INSTANCE/PIN``         the net on the pin, where an edit takes a net
+``@PORT``                 the net on a port of the level
+``INSTANCE/PIN<PIN2``     pin ``PIN2`` of the cell that drives the net on
+                          ``INSTANCE/PIN``, where an edit takes a pin or
+                          after ``@``. Steps may follow each other, as in
+                          ``u_cfg.cfg_rdata[6]/D<A1<C``.
+========================  ===================================================
+
+Every reference is looked up in the base before the first edit runs, so it
+finds the base's wiring whatever the edits above it have changed, and the
+log gives the net or pin that it found. For example, version 2 of part
+0xAC15 moves bit 28 from the tie-high cell of its pair back to the tie-low
+cell, and bit 29 from the tie-low cell to the tie-high cell. Each bit's net
+is named through the tie cell that drives it in the base::
+
+    # Bit 28 back to its tie-low cell
+    disconnect u_tap.u_version0.u_high/L_HI
+    connect u_tap.u_version0.u_low/L_LO @u_tap.u_version0.u_high/L_HI
+
+    # Bit 29 to its tie-high cell
+    disconnect u_tap.u_version1.u_low/L_LO
+    connect u_tap.u_version1.u_high/L_HI @u_tap.u_version1.u_low/L_LO
+
+A step back follows the gates that synthesis built, so a path of several
+steps holds only while the cone is built alike, and its comment names the
+gates it passes. On another build it stops at a missing pin or finds
+another net, which the equivalence of the change then fails. Where no
+reference reaches a net, the edit list names it as synthesis did, says why
+in a comment, and holds only for the base that it names.
 
 The stage refuses, before it changes anything, an edit that names a verb
 other than these four (``add``, ``remove``, ``move``, ``resize``, ``swap`` and
-their like are named as refused), a supply pin or net, an instance or net that
-does not exist, and ``tie`` on a cell that is not a spare. After the edits it
+their like are named as refused), a supply pin or net, an instance, pin, net
+or port that does not exist, a reference to an open pin, a step back to a
+net that is not driven by exactly one cell, a name that fits more than one
+instance, and ``tie`` on a cell that is not a spare. After the edits it
 fails on a touched net with two drivers, or with loads and no driver, and on
 an input of an edited cell that is left open.
 
@@ -146,7 +184,10 @@ final layout.
 
 ``make metal-change-self-test`` runs the stage on the base lane with each
 edit list of ``tests/cases/metal_refused``, each of which must be refused with
-its own message, and sees the cell check name a moved, a resized, a turned and
-an added cell. ``make metal-change-equivalence-self-test`` builds a change
-that ties a data flop's input high, which must route and then fail the
-equivalence. Both use names of release 1.0.
+its own message, among them a reference to a pin that the cell does not have
+and one to an open pin, and sees the cell check name a moved, a resized, a
+turned and an added cell. ``make metal-change-equivalence-self-test`` builds
+a change that ties a data flop's input high, which must route and then fail
+the equivalence. Both use names that the flow gives (lockup latches, their
+tie cells and spare cells) or that the RTL fixes, so they run on the base of
+every release from 1.1 on.

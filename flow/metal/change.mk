@@ -9,9 +9,11 @@ BASE        ?= build
 # The commit that the base was built from, where it is not the checkout's own
 BASE_SOURCE ?=
 BASE_XOR    ?= flow/metal/base_xor.sh
+# Where the changes are built, each in a folder of its name
+CHANGES_OUT ?= build/changes
 
 CHANGE_CASE := $(CHANGES_DIR)/$(CHANGE)
-CHANGE_OUT  := build/changes/$(CHANGE)
+CHANGE_OUT  := $(CHANGES_OUT)/$(CHANGE)
 CHANGE_SRC  := $(CHANGE_OUT)/src
 CHANGE_LANE := $(CHANGE_OUT)/acl_lane
 CHANGE_TOP  := $(CHANGE_OUT)/acl_top
@@ -222,7 +224,7 @@ change-equivalence-top:
 # cases must stop it with the message that its first line expects, and the
 # check of the cells must name a moved, a resized, a turned and an added cell
 METAL_REFUSED   := $(sort $(wildcard tests/cases/metal_refused/*.edits))
-METAL_SELF_TEST := build/changes/self-test
+METAL_SELF_TEST := $(CHANGES_OUT)/self-test
 
 metal-change-self-test: LAYOUT_ALLOW := $(ALLOW_TWO_CORNERS),$(ALLOW_ROUTER_RULES)
 metal-change-self-test:
@@ -260,7 +262,7 @@ metal-change-equivalence-self-test:
 	@if $(MAKE) --no-print-directory metal-change-equivalence CHANGE=metal_wrong_function; then \
 		echo "metal-change-equivalence-self-test: the wrong change proved equivalent"; exit 1; \
 	fi; \
-	grep -q 'Verdict: NOT-EQUIVALENT' build/changes/metal_wrong_function/equivalence/acl_lane/equivalence.log \
+	grep -q 'Verdict: NOT-EQUIVALENT' $(CHANGES_OUT)/metal_wrong_function/equivalence/acl_lane/equivalence.log \
 		|| { echo "metal-change-equivalence-self-test: the lane's check failed without finding a difference"; exit 1; }
 	@echo "metal-change-equivalence-self-test: the wrong change fails the lane's equivalence"
 

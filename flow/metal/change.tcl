@@ -25,7 +25,7 @@ proc step_done {name} {
 }
 step_done read
 
-set edits [metal_read_edits [flow_setting METAL_EDITS]]
+set edits [metal_resolve_edits [metal_read_edits [flow_setting METAL_EDITS]]]
 set base_cells [metal_cell_states]
 
 # Edits

@@ -3,32 +3,87 @@
 
 set ::metal_refused_verbs {add insert create_cell remove delete move place resize size swap replace}
 
-# A name as the database holds it
-proc metal_find {kind name} {
+# An instance, net or port as the database holds it, its brackets written
+# with or without backslashes. An instance that is not found by its name is
+# looked for as a register by its RTL name, to which synthesis adds the kind
+# of flop (u_ring.tags_in_ring[6] for u_ring.tags_in_ring[6]$_DFF_PN0_).
+proc metal_find {kind name where} {
     set block [ord::get_db_block]
-    foreach candidate [list $name [string map {\[ \\\[ \] \\\]} $name]] {
-        set object [$block find$kind $candidate]
+    set forms [lsort -unique [list $name [string map {\[ \\\[ \] \\\]} $name]]]
+    set found {}
+    foreach form $forms {
+        set object [$block find$kind $form]
         if {$object ne "NULL"} {
-            return $object
+            lappend found $object
         }
     }
-    return NULL
+    if {[llength $found] == 0 && $kind eq "Inst"} {
+        foreach inst [$block getInsts] {
+            foreach form $forms {
+                if {[string equal -length [expr {[string length $form] + 2}] "${form}\$_" [$inst getName]]} {
+                    lappend found $inst
+                }
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] > 1} {
+        fail_stage "$where: $name finds [llength $found] candidates: [lmap object $found {$object getName}]"
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : "NULL"}]
 }
 
+# The cell that drives a net, which must be exactly one cell
+proc metal_driver {net text where} {
+    set cells {}
+    set ports {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] in {OUTPUT INOUT}} {
+            lappend cells [$iterm getInst]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} {
+            lappend ports [$bterm getName]
+        }
+    }
+    if {[llength $cells] != 1 || [llength $ports] > 0} {
+        set drivers [join [concat [lmap inst $cells {$inst getName}] [lmap port $ports {string cat "port " $port}]] ", "]
+        fail_stage "$where: $text finds [llength $cells] cells and [llength $ports] ports driving\
+            [$net getName] ($drivers), where exactly one cell must"
+    }
+    return [lindex $cells 0]
+}
+
+# A pin, INSTANCE/PIN, followed by <PIN for each step back to the cell that
+# drives the net on the pin before it
 proc metal_iterm {text where} {
-    set split [string last / $text]
-    if {$split <= 0 || $split == [string length $text] - 1} {
+    set steps [lassign [split $text <] first]
+    set split [string last / $first]
+    if {$split <= 0 || $split == [string length $first] - 1} {
         fail_stage "$where: '$text' is no INSTANCE/PIN"
     }
-    set name [string range $text 0 [expr {$split - 1}]]
-    set pin [string range $text [expr {$split + 1}] end]
-    set inst [metal_find Inst $name]
+    set name [string range $first 0 [expr {$split - 1}]]
+    set inst [metal_find Inst $name $where]
     if {$inst eq "NULL"} {
         fail_stage "$where: no instance $name"
     }
+    set pin [string range $first [expr {$split + 1}] end]
     set iterm [$inst findITerm $pin]
+    foreach step $steps {
+        if {$iterm eq "NULL"} {
+            break
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            fail_stage "$where: $text finds no cell, since [$inst getName]/$pin is open"
+        }
+        set inst [metal_driver $net $text $where]
+        set pin $step
+        set iterm [$inst findITerm $pin]
+    }
     if {$iterm eq "NULL"} {
-        fail_stage "$where: [[$inst getMaster] getName] $name has no pin $pin"
+        fail_stage "$where: [[$inst getMaster] getName] [$inst getName] has no pin $pin"
     }
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         fail_stage "$where: $text is a supply pin"
@@ -36,8 +91,26 @@ proc metal_iterm {text where} {
     return $iterm
 }
 
+# The net on a pin of the base, for @INSTANCE/PIN, or on a port, for @PORT
+proc metal_net_reference {text where} {
+    set reference [string range $text 1 end]
+    if {[string first / $reference] < 0} {
+        set port [metal_find BTerm $reference $where]
+        if {$port eq "NULL"} {
+            fail_stage "$where: $text finds no net, since there is no port $reference"
+        }
+        set net [$port getNet]
+    } else {
+        set net [[metal_iterm $reference $where] getNet]
+    }
+    if {$net eq "NULL"} {
+        fail_stage "$where: $text finds no net, since $reference is open"
+    }
+    return $net
+}
+
 proc metal_signal_net {name where} {
-    set net [metal_find Net $name]
+    set net [metal_find Net $name $where]
     if {$net eq "NULL"} {
         fail_stage "$where: no net $name (declare a new one with 'net $name')"
     }
@@ -75,6 +148,10 @@ proc metal_read_edits {file} {
             close $channel
             fail_stage "$where: '$verb' takes [expr {[dict get $counts $verb] - 1}] arguments"
         }
+        if {$verb eq "net" && [regexp {^@|[/<]} [lindex $words 1]]} {
+            close $channel
+            fail_stage "$where: a new net's name holds no '/' or '<' and does not start with '@'"
+        }
         if {$verb eq "tie" && [lindex $words 2] ni {high low}} {
             close $channel
             fail_stage "$where: a pin is tied high or low, not '[lindex $words 2]'"
@@ -86,6 +163,40 @@ proc metal_read_edits {file} {
         fail_stage "[file tail $file] holds no edit"
     }
     return $edits
+}
+
+# The references of every edit, looked up in the base before the first edit
+# runs, so that no edit sees the wiring of another. The edits come back with
+# plain instance, pin and net names.
+proc metal_resolve_edits {edits} {
+    set resolved {}
+    set declared {}
+    foreach edit $edits {
+        set arguments [lassign $edit where verb]
+        if {$verb eq "net"} {
+            lappend declared [lindex $arguments 0]
+        } else {
+            set pin [lindex $arguments 0]
+            if {[string index $pin 0] eq "@"} {
+                fail_stage "$where: $pin names a net where a pin is expected"
+            }
+            set iterm [metal_iterm $pin $where]
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$name ne $pin} {
+                puts "metal: $where: $pin is $name"
+            }
+            lset arguments 0 $name
+        }
+        if {$verb eq "connect" && [string index [lindex $arguments 1] 0] eq "@"} {
+            set net [metal_net_reference [lindex $arguments 1] $where]
+            puts "metal: $where: [lindex $arguments 1] is net [$net getName]"
+            lset arguments 1 [$net getName]
+        } elseif {$verb eq "connect" && [lindex $arguments 1] ni $declared} {
+            metal_signal_net [lindex $arguments 1] $where
+        }
+        lappend resolved [list $where $verb {*}$arguments]
+    }
+    return $resolved
 }
 
 # The tie net of a spare cell's group, of the given level, nearest to the cell
@@ -155,7 +266,7 @@ proc metal_apply_edits {edits} {
         switch $verb {
             net {
                 set name [lindex $arguments 0]
-                if {[metal_find Net $name] ne "NULL"} {
+                if {[metal_find Net $name $where] ne "NULL"} {
                     fail_stage "$where: net $name exists already"
                 }
                 odb::dbNet_create $block $name
