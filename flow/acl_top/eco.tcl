@@ -122,6 +122,29 @@ dict for {leaf pins} $far_sinks {
 }
 puts "eco: $clock_repeaters clock buffers for registers far out on their leaf"
 
+# The BIST start pulse reaches the core's synchronizer through two delay
+# cells. A trst_n up to 1.25 ns after a core edge at the pins must not cancel
+# a start (interface, Test access port), but the synchronizer's clock arrives
+# about 2.5 ns after the pin's edge at the slow corner, and without them the
+# short path from trst_n through the start flop's clear reached it first, by
+# 0.36 ns (release candidate 503aaea). They go in here, on the routed top,
+# so that placement and the tree stay as they are. The TAP window check
+# times both sides.
+set tap_start_sink [get_pins {u_bist.u_tap_sync.first*/D}]
+if {[llength $tap_start_sink] != 1} {
+    error "eco: [llength $tap_start_sink] synchronizer inputs for the TAP start, one expected"
+}
+lassign [[$block findInst [get_full_name [get_cells -of_objects $tap_start_sink]]] getLocation] sync_x sync_y
+set tap_start_delays {}
+foreach stage {1 0} {
+    set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $tap_start_sink \
+        -location [list [expr {$sync_x / 1000.0}] [expr {$sync_y / 1000.0}]] -buffer_name tap_start_delay_$stage]
+    lappend tap_start_delays $delay
+    set tap_start_sink [get_pins [get_full_name $delay]/A]
+}
+set_dont_touch $tap_start_delays
+puts "eco: two delay cells ahead of the TAP start's synchronizer"
+
 # A buffer behind every switching input port. The north ports run straight
 # into the lanes' pins, and a few AHB and test inputs into one gate each, so
 # repair gave them none.
