@@ -434,13 +434,14 @@ in metal).
 ==================  =============  ==============  =================  ==================
 Level               Groups         Spare cells     Area               Share of cells
 ==================  =============  ==============  =================  ==================
-``acl_lane``        28 (5 with     491             6,702 um2          1.96%
+``acl_lane``        34 (11 with    611             8,335 um2          2.49%
                     four delays)
-``acl_top``         34 (12 with    614             8,375 um2          2.49%
+``acl_top``         36 (12 with    648             8,840 um2          2.61%
                     four delays)
 ==================  =============  ==============  =================  ==================
 
-Figures of the clean run of release 1.1's layout (``949fec1``). Each group
+Figures of release 2.0's layout (the build of ``b08823a``). Release 1.1 had
+28 groups in the lane and 34 in the top (1.96% and 2.49%). Each group
 holds a scan flop with reset (``sg13g2_sdfrbp_1``), a 2:1 mux, an XOR2, an
 AOI21, an OAI21, inverters and buffers in two drives (``inv_1``, ``inv_4``,
 ``buf_1``, ``buf_4``), a NAND2, a NOR2, two or four

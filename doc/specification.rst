@@ -365,6 +365,19 @@ with the synchronizer's setup and hold, within that margin. At 6.666 ns the
 sampling edge comes at most 1.25 + 6.666 = 7.916 ns after the update, well
 inside the 50 ns pulse.
 
+The pulse reaches the synchronizer's first flop (``u_bist.u_tap_sync.first``)
+through two ``sg13g2_dlygate4sd3_1`` cells, which the top's ECO puts beside
+that flop on the routed top. At the slow corner the flop's clock arrives
+about 2.5 ns after the edge at the ``clk`` pin, while the path from
+``trst_n`` through the start flop's clear to the synchronizer is short.
+Without the delay cells, a ``trst_n`` 1.25 ns after a core edge took the
+pulse away from the flop's input before that edge arrived, and the TAP
+window check, which times both races on the final layout, failed by
+0.360 ns (build of ``503aaea``). With them every side keeps at least
+0.845 ns beyond the margin at the slow corner and 1.146 ns at the fast
+corner. Release 1.1 met the same window by 0.104 ns, only because repair
+had grown a chain of buffers on the TAP's reset tree.
+
 The testbench's ``trst_n`` sweep has a known gap at this period. Its updates
 fall at multiples of the 50 ns ``tck`` cycle, which is 7.5 core periods, so
 the sampling edge meets only two positions within a core period, and about
@@ -810,32 +823,27 @@ Size
 The requirements estimated 17,000 cells in each lane and 12,000 in the top's
 own logic, about 80,000 in all, and 29,000 unique. The design is far
 smaller. The counts below are of standard cells, without the macros, and
-come from the clean run of release 1.1's layout (``949fec1``): synthesis as sign-off
-counts it, and the cell area of the final layouts with the spare cells
-counted apart.
+come from release 2.0's layout (the build of ``b08823a``): synthesis as
+sign-off counts it, and the cells and cell area of the final layouts with
+the spare cells counted apart. Clock trees, repair buffers and hold cells
+raise the final count above the synthesis count.
 
-========================  ========  =========  ===============  ======================
-Level                     Estimate  Synthesis  Final cell area  Spare cells
-========================  ========  =========  ===============  ======================
-lane, 12 ingress entries  17,000    10,175     341,574 um2      491 in 6,702 um2
-top's own logic           12,000    9,459      336,421 um2      614 in 8,375 um2
-block                     80,000    50,159     1,702,715 um2    2,578 in 35,185 um2
-========================  ========  =========  ===============  ======================
+========================  ========  =========  ===========  ===============  ======================
+Level                     Estimate  Synthesis  Final cells  Final cell area  Spare cells
+========================  ========  =========  ===========  ===============  ======================
+lane, 12 ingress entries  17,000    10,135     14,992       334,537 um2      611 in 8,335 um2
+top's own logic           12,000    9,549      16,894       339,037 um2      648 in 8,840 um2
+block                     80,000    50,089     76,862       1,677,186 um2    3,092 in 42,181 um2
+========================  ========  =========  ===========  ===============  ======================
 
-Release 1.0 (``a3a9776``) counted the same 10,175 in the lane and 9,440 in
-the top. The top's 19 more cells come with its one RTL change since, the
-version field's eight tie cells and the capture logic that can no longer
-fold the version in. Its final cell areas were 335,141 um2 and
-331,260 um2, without spares.
-
-The lane counted the same 10,175 in its earlier whole sign-off runs, and the
-top counted 9,513 in the whole sign-off run of ``4931e12``, before the
-changes after the freeze. So each lane is about 10,200 cells, the
-top's own logic about 9,500 and the block about 50,000, with 19,634 unique
-in 1.1.
-The records of that run give the final layouts' cell area but not
-their cell count, which the clock trees, repair buffers and hold cells raise
-above the synthesis count.
+Release 2.0 has release 1.1's RTL but for the top's identity constants.
+With the constraints at 6.666 ns, synthesis gives 40 cells fewer in the lane
+and 90 more in the top than in release 1.1, so each lane is about 10,100 cells,
+the top's own logic about 9,500 and the block about 50,000, with 19,684
+unique. Release 1.0 (``a3a9776``) counted 10,175 cells in the lane and 9,440
+in the top, with final cell areas of 335,141 um2 and 331,260 um2 and no
+spares, and release 1.1 (``949fec1``) counted 10,175 and 9,459, with
+341,574 um2 and 336,421 um2 and spare cells of 6,702 um2 and 8,375 um2.
 
 The requirements do not break the estimates down, but two things show where
 they and the design part. The first is the size of a cell. The plan sizes a
@@ -1293,14 +1301,34 @@ group goes to the place of least overlap with the placed cells within 80 um
 of its point, clear of macros and of other groups. A point gets a group only
 where that group would be the first within 100 um of at least 50 placed
 cells, so empty rows, and points that a macro pushes next to a neighbouring
-group, get none. In the lane the groups keep out of the read-register bands
-and out of the rule ways' channel, whose four rows between the bands hold
-the rule write staging; that channel's groups stand at its two mouths. The
-descriptor and state channel, 48 rows high, takes groups between its bands,
-beside the pass pipeline. In the top the strip between the memory row and the spine's
-north edge gets no group, because it holds the north lanes' port buffers
-under the descriptor wires (a group there kept the route over lane 0 from
-closing), and the reset synchronizer's small region is kept clear.
+group, get none.
+
+In the lane the grid's groups keep out of the read-register bands and out of
+the rule ways' channel, whose four rows between the bands hold the rule write
+staging. The descriptor and state channel, 48 rows high, takes groups
+between its bands, beside the pass pipeline. The rule ways' channel fills up
+only after the first placement, when the staging logic overflows its rows
+and spills out of the east mouth towards the scheduler, and repair adds
+buffers in both places. The grid counts the cells placed at its own step, so it
+finds too few there. After the grid, ``spare_place_points`` therefore gives
+that channel a line of groups of its own, at most 190 um apart, in the two
+rows at the top edge of rule1's read band. The placer leaves those rows
+empty, because neither the read registers nor the staging logic take the
+row across the band's edge, and the read registers keep to the rows nearer
+their pins. So the line stays out of the staging rows, where groups had cost
+the rule write staging 0.28 ns of setup. Each mouth gets a group too, unless
+one already stands within 80 um of it. In release 2.0's layout that is five
+groups along the channel and one at the east mouth, all with four delay
+cells, while a grid group already stands at the west mouth.
+
+In the top the reset synchronizer's small region is kept clear, and the
+strip between the memory row and the spine's north edge still gets no
+group. In the trial that set this rule, a group there pushed the north
+lanes' port buffers aside and kept the route over lane 0 from closing.
+Since then the flow places the first cell of every north input itself, in
+the strip's top two rows, so that reason may no longer hold. A group in the
+strip has not been tried since, and covering the strip would take about six
+groups, about 0.5% more of the top's cell area.
 
 Spares are fixed and closed to repair, the flops once the tree is built.
 The final stage of each level checks every spare (master, fixed, inputs on

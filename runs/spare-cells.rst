@@ -131,3 +131,91 @@ skew across partitions (slow)      0.076 ns    0.076 ns    0.158 ns
 
 These are the flow's own figures on the build of ``94069ba``'s layout files;
 the sign-off figures are in the release record.
+
+Release 2.0: a line of groups in the rule ways' channel
+--------------------------------------------------------
+
+The first build at 6.666 ns (the flow of ``9b5d0aa``, rebuilt in a folder of
+its own) left 1,658 of the lane's 15,163 cells beyond 100 um of a group, the
+farthest 302 um away, against 1,521 in release 1.1. We mapped the uncovered
+cells of the final lane by place and kind. 855 of them are in the rule ways'
+channel, whose staging rows are full, partly with about 190 tie-high cells.
+About 460 are east of the channel, where the staging logic spills out of the
+east mouth next to the scheduler, 192 are in the descriptor and state
+channel, and about 150 are west of the memory stack or between it and the
+spine edge.
+
+The cause is the order of the steps. The grid counts the cells that the
+first placement put near each point. At that stage the channel is not yet
+full and only 5 cells stand east of its mouth, so neither gets a group.
+The staging logic overflows and repair adds its buffers only later. In
+release 1.1 groups were kept out of the channel because they cost the rule
+write staging 0.28 ns of setup, but those groups stood in the staging rows
+themselves.
+
+The fix (``503aaea``) adds ``spare_place_points``, which puts groups at given
+points after the grid and skips a point that already has a group within
+80 um. The lane gives it a line of points along the channel, at most 190 um
+apart, in the two rows at the top edge of rule1's read band (the band's
+last row and the row across its edge). The placer leaves those rows empty,
+and the rest of the channel stays closed to groups. Each mouth gets a point
+too. On the release's build the line made five groups and the east mouth
+one, and the west mouth's point stood beside a grid group::
+
+    # 28 groups, 7 points without room, 10 points with fewer than 50 new cells, 397 of 9717 placed cells beyond 100 um
+    28  336.48  699.30  4  20  46
+    ...
+    33  1092.48  710.64  4  20  1
+    # 6 groups at given points, 1 points beside a group, 0 points without room, 78 of 9717 placed cells beyond 100 um
+
+The read registers stay in their bands, and the floorplan check passes::
+
+    PASS  read registers: 4 bands at the SRAM pins, 0 registers outside their band
+    28 passed, 0 failed
+
+=========================================  ====================  ====================
+Figure                                     Before (``9b5d0aa``)  After (``b08823a``)
+=========================================  ====================  ====================
+groups                                     28                    34
+spare cells, share of cell area            491, 1.98%            611, 2.49%
+placed cells beyond 100 um, placement      397 of 9,717          78 of 9,717
+cells beyond 100 um, final                 1,658 of 15,163       537 of 14,992
+of them in the rule ways' channel          855                   0
+farthest cell                              301.9 um              162.8 um
+lane's final stage, setup (slow)           +0.076 ns             +0.030 ns
+block, flat setup (slow)                   +0.038 ns             +0.127 ns
+block, flat hold (fast)                    +0.057 ns             +0.089 ns
+=========================================  ====================  ====================
+
+The lane's own worst setup path is now the recovery of ``rst_n`` into the
+BIST engine's counter, and no rule write staging path comes near it. The
+after column is release 2.0's layout, with the top's ECO for the TAP start
+(*gahnite-acl specification*, Test access port). The 537 cells still beyond
+100 um are 167 in the descriptor and state channel, 164 east of the memory
+stack by the scheduler, 114 between the stack and the spine edge and 92
+west of the stack.
+
+The top's spare step did not change, but its figures moved with its
+placement: 35 groups and 1,313 of 17,267 cells beyond 100 um (farthest
+543.6 um) before, 36 groups and 752 of 16,894 (farthest 426.8 um) after. Before, 590
+of them stood in the strip above the memory row (repair, hold and edge
+buffers), 427 at the spine's west end, 189 at its east end and 105 in its
+middle. Of the 427, 351 were the ``bus_in`` port buffers that the ECO adds
+beside the west pins, and their number swings from run to run (351, 58 and
+2 in three builds). After, the strip holds 416, mostly repair buffers and
+110 of the north inputs' first cells, the west end 123 (58 port buffers),
+the east end 107 and the middle 106.
+
+We tried two more groups at the top's west end, at points along the edge
+below the memory row, and dropped them. They took the top's share to 2.74%
+and left flat setup at +0.013 ns, against +0.129 ns without them on the
+same lane::
+
+    bist     slow    0.013      0.000      0.247     0.000     res3_ready -> g_lane[3].u_result.head_action[31]$_DFFE_PP_/D
+
+The strip above the memory row was not tried. Its reason, the route over
+lane 0 in the trial above, predates the flow placing the north inputs'
+first cells itself in the strip's top two rows, so it may no longer hold.
+Covering the strip would take about six groups, about 0.5% more share.
+Only the flow's reports, the floorplan check and flat timing were run on
+the trial builds.
