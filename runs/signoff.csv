@@ -1,18 +1,18 @@
 name,figure,value
 acl_lane,bench_bist_cycles,17959
 acl_lane,bench_lane_mpps,18.752
-acl_lane,cell_area_um2,344867
+acl_lane,cell_area_um2,342873
 acl_lane,core_area_um2,1.11405e+06
 acl_lane,die_area_um2,1.1305e+06
 acl_lane,excepted_endpoints,0
 acl_lane,exceptions,11
-acl_lane,hold_slack_ns,0.088712
+acl_lane,hold_slack_ns,0.101307
 acl_lane,period_ns,6.666
-acl_lane,power_mw,27.2633
-acl_lane,setup_slack_ns,0.032178
+acl_lane,power_mw,26.5752
+acl_lane,setup_slack_ns,0.022711
 acl_lane,synth_cells,10135
-acl_lane,timed_endpoints,39933
-acl_lane,wire_length_um,1.43238e+06
+acl_lane,timed_endpoints,39963
+acl_lane,wire_length_um,1.40837e+06
 acl_top,bench_bist_cycles,17959
 acl_top,bench_lane_mpps,18.752
 acl_top,cell_area_um2,354430
