@@ -15,16 +15,16 @@ acl_lane,timed_endpoints,39963
 acl_lane,wire_length_um,1.40837e+06
 acl_top,bench_bist_cycles,17959
 acl_top,bench_lane_mpps,18.752
-acl_top,cell_area_um2,354430
+acl_top,cell_area_um2,347877
 acl_top,core_area_um2,1.48988e+06
 acl_top,die_area_um2,6.2868e+06
-acl_top,excepted_endpoints,970
+acl_top,excepted_endpoints,986
 acl_top,exceptions,21
-acl_top,hold_slack_ns,0.085848
+acl_top,hold_slack_ns,0.055703
 acl_top,max_delays_ns,6.666
 acl_top,period_ns,6.666
-acl_top,power_mw,162.339
-acl_top,setup_slack_ns,0.089977
-acl_top,synth_cells,9549
+acl_top,power_mw,158.471
+acl_top,setup_slack_ns,0.200023
+acl_top,synth_cells,9523
 acl_top,timed_endpoints,41010
-acl_top,wire_length_um,4.21927e+06
+acl_top,wire_length_um,4.26422e+06
