@@ -426,3 +426,102 @@ way, and seven faults were found, four of them serious.
        the strict antenna deck found 0 markers on the changed tops. The
        stage's refusal on an antenna violation was not seen on a real
        layout, since no rehearsal breaks a rule.
+
+
+Later review of the 150 MHz grade
+=================================
+
+After release 1.1 the block is to close its core clock at 150 MHz as a new
+base on the same outline and pins, with the testbench kept as it was at 1.1.
+The plan of that grade was reviewed against the requirements, the
+architecture, the locked limits and testbench, the kit's SRAM views and 1.1's
+run records, and five faults and six minor cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 30 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-S1
+     - high
+     - A ninth pass cycle between the state read (end of C0) and the state
+       write moves the write onto the edge of the next slot's state read on
+       the single-port macro. At full rate the lane falls to four slots on
+       and four off, 37.5 M passes/s or 9.4 Mpps at four passes.
+     - A ninth cycle may go only ahead of the descriptor and state read
+       edge. None was needed: the trial at 6.666 ns found no failing class,
+       and the pass pipeline keeps its eight cycles (*Trial of the 150 MHz
+       grade*).
+     - Testbench ``workload`` at 6.666 ns: 18.752 Mpps in every lane, in
+       both levels' sign-off (*Release 2.0*, the release run); the specification's pipeline table,
+       unchanged.
+   * - DR-S2
+     - high
+     - At 6.667 ns the simulator rounds the 3.3335 ns half period to whole
+       picoseconds, the clock runs at 6.668 ns while the testbench counts
+       6,667 ps, and the TAP sweep misses its foreseen edge at every point.
+     - The grade's period is 6.666 ns, set once in the constraints' core
+       clock file. The design descriptions give the testbench the same
+       figure, and ``make period-check`` holds them to it (seen failing on
+       designs at 7.5 ns).
+     - Testbench ``tap`` and ``sweep`` at 6.666 ns on RTL and on both
+       netlists (sign-off's bench and gate-level runs, *Release 2.0*, the release run).
+   * - DR-S3
+     - high
+     - The locked limits allow ``clk`` up to 7.5 ns in every mode, so a
+       capture SDC left at 7.5 ns would pass sign-off beside a function SDC
+       at 6.666 ns.
+     - Every mode file of both levels sources the one core clock file. The
+       release record quotes the period of each mode as the sign-off
+       command's own constraints read it.
+     - Release record *Release 2.0*, the release run: ``clk`` at 6.666 ns in ``func``,
+       ``capture``, ``bist`` and ``tap`` and 40 ns in ``shift``, at both
+       levels and all three corners.
+   * - DR-S4
+     - medium
+     - The plan gave 2.0 IDCODE version 3, which a metal revision of 1.1
+       also reads, with the same part number and ID register.
+     - Versions count per base. 2.0 has part number 0xAC15, version 1
+       (0x1AC1_5001), and ID 0x0AC1_5100.
+     - Testbench IDCODE and ID reads; the BIST bench's IDCODE and ID checks,
+       seen failing on 1.1's ID and on 0x3AC1_0001.
+   * - DR-S5
+     - medium
+     - The plan's registered reset per lane puts a scanned flop on the
+       lanes' asynchronous resets, which would clear the lane's chains in the
+       middle of a shift.
+     - The test procedure holds ``rst_n`` inactive through every at-speed
+       capture, ``capture.sdc`` follows it by case analysis, and reset faults
+       are tested in slow capture (specification, At-speed capture and the
+       core reset). No flop is added to the reset.
+     - Flat scan shift on the final netlists, testbench ``resets`` and
+       ``capture`` (``rst_n`` falling while ``scan_en`` is high), flat timing
+       in ``capture`` at both corners (*Release 2.0*, the release run). Timed at speed, the path
+       would miss by 2.770 ns (*Trial of the 150 MHz grade*).
+
+Minor, in the same review:
+
+* ``MEN``, ``WEN`` and ``REN`` need up to 0.97 ns of setup at the slow
+  corner, so a macro clock planned early costs their paths. No macro clock is
+  planned early in 2.0, because the memory reads met without it (SRAM reads
+  of the top +0.092 ns flat in the trial).
+* The two-port macros' clock-to-output reaches 5.44 ns and leaves 0.7 ns, not
+  0.8. The specification's memory read table gives the figure.
+* At 6.666 ns the TAP sweep meets only two sampling positions in a core
+  period, so one third of the period is never swept. It is a weakness of the
+  locked testbench, listed as ``bench_tap_sweep_positions`` in the open
+  items; the TAP window check times both sides of the sampling edge on the
+  final layout instead.
+* The update pipeline's forward compares are already a cycle early, and U3
+  also holds the refill cap and the token compare and subtract. U3 met
+  without a change (+0.287 ns flat in the trial).
+* A ninth pass cycle would lengthen an eight-pass descriptor by about 15
+  cycles against the testbench's burst bound of 140. No ninth cycle was
+  added, so the bound was not measured with one.
+* The version-3 edit list of 1.1 cannot apply to 2.0. The rehearsals were made
+  again on 2.0's base, with edit lists that find their nets through
+  registers, ports and spare cells (*Changes in metal only*, the record of the rehearsals on 2.0's base).

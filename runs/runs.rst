@@ -60,9 +60,17 @@ top       1.1 layout, 949fec1          final        +0.118     0        +0.035  
 top       1.1, version 3 in metal      in metal     +0.118     0        +0.035  --                0      344,796 um2
 lane      1.1, sticky bit in metal     in metal     +0.064     0        +0.067  --                0      348,276 um2
 top       1.1, sticky bit in metal     in metal     +0.118     0        +0.035  --                0      344,796 um2
+lane      2.0 trial, 9b5d0aa           final        +0.076     0        +0.089  --                0      --
+top       2.0 trial, 9b5d0aa           final        +0.038     0        +0.096  --                0      --
+top       2.0 trial, flat              final        +0.038     0        +0.057  --                --     --
+lane      2.0 spares along channel     final        +0.030     0        +0.098  --                0      --
+lane      2.0 candidate 503aaea (s/o)  final        +0.023     0        +0.101  0                 0      342,873 um2
+top       503aaea, TAP window -0.360   ECO          +0.192     0        +0.080  --                0      --
+top       TAP start delays, b08823a    ECO          +0.197     0        +0.081  --                0      --
+top       b08823a, flat                final        +0.127     0        +0.089  --                --     --
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
-The rows from "spares, 30 groups" on bring the spare cells in, with the
+The rows of 2.0 are the first build at 6.666 ns (the trial, ``trial-6666.rst``, four threads, its hold the fast corner's), the lane's spares along the rule ways' channel (``spare-cells.rst``, four threads), the sign-off run of the candidate ``503aaea`` (s/o), and the top's TAP start delays (``release-2.0.rst``); the release run's rows follow it. The rows from "spares, 30 groups" on bring the spare cells in, with the
 flow's own figures but the first row's, which is the lane's sign-off timing;
 their record is ``spare-cells.rst``. The last five rows are the sign-off
 command's figures of release 1.1's layout, from the clean run of ``949fec1``,
