@@ -176,8 +176,8 @@ spare, and eight-pass frames cover it for frames of 114 bytes and longer
 pass, so five active tags keep the pipeline full, and the rest of the 64 tags
 cover the retire and result latency. The testbench's sustained workload run
 measured the slowest lane at 16.667 Mpps at 7.5 ns (run of release 1.0,
-``a3a9776``), the full rate of four-pass frames at that period. At 6.666 ns
-the same run must show 18.75 Mpps.
+``a3a9776``), and at 18.752 Mpps at 6.666 ns (release run of 2.0), the full
+rate of four-pass frames at each period.
 
 
 Act port and configuration
@@ -1164,6 +1164,13 @@ block at the typical corner, the lanes included, against the 32.8 mW and
 168 mW estimated above at the slow corner. The drops were 0.19% (VDD) and
 0.23% (VSS) in the lane, against its 0.6%, and 0.168% and 0.165% at the top,
 against its 1.0% and well under the 0.75% of the hand estimate.
+
+The estimate above counts at 133 MHz. Energy per cycle does not change with
+the clock, so at 150 MHz the same loads take 12.5% more, about 37 mW for a
+lane and 189 mW for the block. The release run of 2.0 computed 26.58 mW for
+each lane and 158.5 mW for the block at the typical corner (release 1.1:
+24.27 mW and 144.6 mW at 133 MHz), and drops of 0.264% in the lane and
+0.215% at the top, on the worse rail of each.
 
 
 Hold buffers
