@@ -111,3 +111,10 @@ held CPUs 0 to 7, and passed in 624 s (``ci: every check passed``).
 The clean clone of ``e3df21e``, with the records of release 1.1, ran
 ``.ci/run`` with ``CPUS=0-7 THREADS=8`` and an empty home folder on an
 otherwise idle machine, and passed in 513 s (``ci: every check passed``).
+
+The clean clone of ``975a73d``, with the records of release 2.0's run, ran
+``.ci/run`` with ``CPUS=8-14 THREADS=7`` and an empty home folder while the
+rehearsals' top sign-offs shared those CPUs and a repeat of the release run
+held CPUs 0 to 7, and passed in 2,014 s (``ci: every check passed``, the
+period check first). The load average stood near 27 on 15 CPUs, which sets
+the time; the commits after it add records and the README only.

@@ -138,7 +138,7 @@ constraint check. The top's function checks, the lane's testbench and the rest
 run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `3a419c9`, with release 1.0's records, passed in 418 s on CPUs 0
 to 7 with an empty home folder, and a clean clone of `221fc13`, with the 1.1
-work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run, and one of `e3df21e`, with its records, in 513 s on CPUs 0 to 7 (`runs/landing-check.rst`). `make antenna-self-test`, `make
+work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run, one of `e3df21e`, with its records, in 513 s on CPUs 0 to 7, and one of `975a73d`, with release 2.0's records, in 2,014 s on CPUs 8 to 14 shared with two sign-off runs (`runs/landing-check.rst`). `make antenna-self-test`, `make
 tap-window-self-test`, `make handoff-self-test`, `make metal-xor-self-test`,
 `make metal-change-self-test` and `make metal-change-equivalence-self-test`
 repeat the own checks' tests on bad inputs, as does `make period-check-self-test` for the check that holds the design descriptions' clock period to `constraints/core_clock.sdc` (`make period-check`, the first step of `make ci` and `make signoff`). `make path-classes` lists the setup paths of each level's placed stage by class, as the trial of the 150 MHz grade did (`runs/trial-6666.rst`).
