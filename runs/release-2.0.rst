@@ -10,8 +10,14 @@ with an empty build folder and ended with exit 0 after 3,760 s. It recorded the 
 ``be61e40`` adds to ``runs/signoff.csv``; the lane's figures equal those that
 commit ``0f9e565`` had recorded from the candidate ``503aaea``, whose lane is
 the same to the byte. ``be61e40`` changes nothing else that the build or the
-sign-off reads, so its ``make signoff`` repeats this run with the record check
-comparing against these figures. That repeat has not been run yet.
+sign-off reads. A clean clone of ``975a73d``, which holds those figures and
+the records of this run, repeated it with ``make -k CPUS=0-7 THREADS=8
+signoff``: exit 0 after 3,302 s, lane SIGNOFF PASS with 30 checks and top
+SIGNOFF PASS with 31, the record check comparing against the committed
+figures and passing at both levels, every own check passing, and both
+levels' final DEF equal to this run's byte for byte. ``make handoff`` and
+``make handoff-check`` then passed on that build too (43 checks, both
+abstracts as 1.0's).
 
 Verdicts
 ========
@@ -96,6 +102,4 @@ of the build in ``base-2.0`` that they take as their base.
 What was not run
 ================
 
-``make signoff`` of ``be61e40`` itself, with the record check against its
-figures, and the release bars (``signoff run --release``) were not run in
-this session. Metal density was not checked, since the block has no fill.
+The release bars (``signoff run --release``) were not run. Metal density was not checked, since the block has no fill.

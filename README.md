@@ -34,9 +34,9 @@ figures `be61e40` commits; `make handoff` and `make handoff-check` passed
 after it, both abstracts equal to 1.0's and every row of the top's timing
 views within 11 ps of flat timing (`runs/release-2.0.rst`). `be61e40`
 changes nothing that the build reads. A clean clone of `975a73d`, with those
-figures committed, was running `make signoff` again, with the record check
-comparing against them, when this README was written; its lane had passed,
-30 checks with the record.
+figures committed, passed `make signoff` again in 3,302 s with the record
+check comparing against them at both levels, the same layout to the byte,
+and `make handoff` and `make handoff-check` after it.
 
 Release 1.1 (commit `274448d`, tag `v1.1`) and release 1.0 (commit
 `a3a9776`, tag `v1.0`) stay buildable from their commits: a clean clone
