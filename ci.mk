@@ -3,7 +3,8 @@
 
 CI := build/ci
 
-.PHONY: ci period-check period-check-self-test ci-function ci-lane-function ci-flow ci-flow-steps ci-lane ci-top ci-xcheck ci-bist ci-scan
+.PHONY: ci period-check period-check-self-test ci-function ci-lane-function ci-flow ci-flow-steps ci-lane ci-top ci-xcheck ci-bist ci-scan \
+	ci-lane-cfg
 
 # CPU groups, carved from the range in CPUS (0-7 gives 0-5, 6 and 7). The
 # top's function checks set the landing check's time, mostly in the mutant
@@ -52,9 +53,10 @@ ci-flow:
 	taskset -c $(CI_FLOW_CPUS) $(MAKE) --no-print-directory CI_SERIAL=1 \
 		CPUS=$(CI_FLOW_CPUS) THREADS=$(CI_FLOW_THREADS) XCHECK_THREADS=$(CI_FLOW_THREADS) \
 		BIST_CPUS=$(CI_FLOW_CPUS) BIST_THREADS=$(CI_FLOW_THREADS) SCAN_CPUS=$(CI_FLOW_CPUS) SCAN_THREADS=$(CI_FLOW_THREADS) \
+		LANE_CFG_CPUS=$(CI_FLOW_CPUS) LANE_CFG_THREADS=$(CI_FLOW_THREADS) \
 		ci-flow-steps
 
-ci-flow-steps: ci-lane ci-scan ci-top ci-xcheck ci-bist
+ci-flow-steps: ci-lane ci-scan ci-top ci-xcheck ci-bist ci-lane-cfg
 
 # Control outputs known after reset, in four states
 ci-xcheck:
@@ -63,6 +65,11 @@ ci-xcheck:
 # BIST from AHB and the TAP, with stuck-at faults on every kind of macro
 ci-bist:
 	tests/bist/run.sh --name ci
+
+# Configuration requests through a lane's post-reset clear, with the lane's
+# assertions on
+ci-lane-cfg:
+	tests/lane_cfg/run.sh --name ci
 
 # The placed lane's four chains shifted through
 ci-scan: lane-place

@@ -10,9 +10,10 @@ SIGNOFF_TESTS ?= signoff
 SIGNOFF_RTL   ?= rtl
 SIGNOFF_MODEL ?= model/acl_model_pkg.sv
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test
+.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test \
+	signoff-lane-cfg
 
-signoff: period-check signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-scan signoff-bist signoff-antenna
+signoff: period-check signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-lane-cfg signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
 # One whole sign-off run at a time: the top's waits for the lane's.
@@ -44,6 +45,11 @@ tap-window-self-test: top-final
 # Control outputs known after reset, on the final netlists
 signoff-xcheck: top-final
 	tests/xcheck/run.sh --rtl $(SIGNOFF_RTL) --lane $(LANE)/final.v --top $(TOP)/final.v --name $(SIGNOFF_TESTS)
+
+# Configuration requests through a lane's post-reset clear, on the RTL with its
+# assertions on
+signoff-lane-cfg:
+	tests/lane_cfg/run.sh --rtl $(SIGNOFF_RTL) --name $(SIGNOFF_TESTS)
 
 # Every chain shifted through at each level and flat; the flat run writes the
 # hand-off file of the chain order, which is copied beside the results

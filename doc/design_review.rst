@@ -108,7 +108,8 @@ that covers it.
      - Until the clear ends, memory and lane accesses get ERROR and refills
        stay off. ID and STATUS answer, and STATUS has an initialized bit.
      - Testbench: configuration accesses in the first cycle after ``rst_n``
-       ends and through the clear.
+       ends and through the clear. Lane configuration test: requests from
+       both edge parities through a lane's clear, with its assertions on.
    * - DR-8
      - medium
      - The state memory is never cleared, so a new tag's first pass merges

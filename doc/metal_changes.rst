@@ -170,7 +170,8 @@ Target                                   Check
 ``make metal-change-signoff-lane``       one level's whole sign-off alone, the lane's before
 ``make metal-change-signoff-top``        the top's, whose levels check reads the lane's report
 ``make metal-change-checks``             the own checks alone: flat timing, scan, BIST, the
-                                         X check, the TAP window and the strict antenna deck
+                                         X check, the lane configuration test, the TAP window
+                                         and the strict antenna deck
 =======================================  =====================================================
 
 The sign-off configurations of a change are ``signoff/changes/acl_lane.toml``

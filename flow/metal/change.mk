@@ -177,7 +177,7 @@ metal-change-signoff-top: change_named
 # The own checks of make signoff on the change's folders
 metal-change-checks: metal-change-source
 	$(MAKE) --no-print-directory $(change_checks) signoff-flat signoff-scan signoff-bist signoff-xcheck \
-		signoff-tap-window signoff-antenna
+		signoff-lane-cfg signoff-tap-window signoff-antenna
 
 # Final netlists of both levels against the changed RTL
 metal-change-equivalence: metal-change-source

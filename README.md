@@ -110,7 +110,7 @@ version field set in metal, and 2.0's identity.
 | `rtl/` | SystemVerilog: `lane/`, `top/`, and `common/` for the SRAM, clock gate and synchronizer wrappers |
 | `model/` | transaction-level reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM models with their fault hook |
-| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), strict antenna deck (`antenna`); `cases/` holds faulty copies of the RTL, as patches, that the testbench was seen to fail on, the two rehearsed changes in metal (patches and edit lists) and the edit lists that the stage in metal must refuse; `base_xor/` builds the XOR check's bad layouts. No test input is taken from elsewhere. |
+| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), configuration requests through a lane's post-reset clear (`lane_cfg`), strict antenna deck (`antenna`); `cases/` holds faulty copies of the RTL, as patches, that the testbench was seen to fail on, the two rehearsed changes in metal (patches and edit lists) and the edit lists that the stage in metal must refuse; `base_xor/` builds the XOR check's bad layouts. No test input is taken from elsewhere. |
 | `constraints/` | SDC of both levels, one file for each mode (`func`, `shift`, `capture`, `bist`, `tap`) |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO scripts of each level, the own timing checks (`signoff/`), the hand-off (`handoff/`) and changes in metal only (`metal/`) |
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, and which tool runs each step |
@@ -131,11 +131,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock, design, testbench, coverage and mutation checks, the
-four-state reset check, BIST with injected faults, the lane's flow through
-global placement with its equivalence proof, constraint check, floorplan check
-and scan shift, and the top's synthesis with its equivalence proof and
-constraint check. The top's function checks, the lane's testbench and the rest
-run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
+four-state reset check, BIST with injected faults, the lane configuration
+test, the lane's flow through global placement with its equivalence proof,
+constraint check, floorplan check and scan shift, and the top's synthesis
+with its equivalence proof and constraint check. The top's function checks,
+the lane's testbench and the rest run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `3a419c9`, with release 1.0's records, passed in 418 s on CPUs 0
 to 7 with an empty home folder, and a clean clone of `221fc13`, with the 1.1
 work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run, one of `e3df21e`, with its records, in 513 s on CPUs 0 to 7, and one of `975a73d`, with release 2.0's records, in 2,014 s on CPUs 8 to 14 shared with two sign-off runs (`runs/landing-check.rst`). `make antenna-self-test`, `make
@@ -146,11 +146,11 @@ repeat the own checks' tests on bad inputs, as does `make period-check-self-test
 `make signoff` (outside CI) rebuilds both levels to GDS, runs the sign-off
 command on each, then flat timing, skew and hold share, the TAP window check,
 the four-state reset check, the scan shift at lane level and flat and BIST
-with injected faults on the final netlists, and the strict antenna deck on
-the top's GDS; `make -k signoff` goes on past a failing step. `make handoff`
-then writes the hand-off folders under `build/handoff`, and `make
-handoff-check` reads them back (`doc/integration.rst`, section Hand-off
-views).
+with injected faults on the final netlists, the lane configuration test on
+the RTL, and the strict antenna deck on the top's GDS; `make -k signoff`
+goes on past a failing step. `make handoff` then writes the hand-off folders
+under `build/handoff`, and `make handoff-check` reads them back
+(`doc/integration.rst`, section Hand-off views).
 
 `make metal-change CHANGE=NAME BASE=BUILD` applies the change folder
 `tests/cases/NAME` (RTL and testbench patches, an edit list for each level)
