@@ -1393,4 +1393,11 @@ TAP and ID register: part number 0xAC15 in             release 2.0: a new base a
 IDCODE reads 0x1AC1_5001, and ``ID_VALUE`` =           revision of 1.1 reads, so a tester picking
 0x0AC1_5100, with the reference model's values         6.666 ns patterns by IDCODE would run them
                                                        on a 1.1 part. Design review DR-S4
+Lane configuration port: the assertion on a request    failing test, the lane configuration
+checks only the request's own state                    test (``make signoff-lane-cfg``): a
+(``rule_pending``, ``rule_active``,                    legal request during the post-reset clear
+``rule_read_data``, ``rule_read_captured``,            fired it, since ``busy`` also holds the
+``request``), not ``busy``, which keeps the clear's    clear's rule writes. Synthesis leaves
+writes for ``bist_quiet``                              assertions out, and the lane's netlist is
+                                                       unchanged
 =====================================================  ==========================================

@@ -317,7 +317,10 @@ module acl_lane_cfg (
   assign busy = rule_pending | rule_active | rule_read_data | rule_read_captured | even_men0 | even_men1;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) cfg_req |-> !busy && !request);
+  // A request may arrive during the post-reset clear, whose own writes keep
+  // busy high, so only the request's own state is checked here
+  assert property (@(posedge clk) disable iff (!rst_n)
+    cfg_req |-> !(rule_pending || rule_active || rule_read_data || rule_read_captured) && !request);
   assert property (@(posedge clk) disable iff (!rst_n) rule_issue |-> !clear_issue);
 
 endmodule

@@ -40,7 +40,7 @@ module acl_bist_ctrl
     CONTROL_DONE
   } control_step_t;
 
-  // The report goes out 8 cycles (60 ns) before the done bit. The status word is
+  // The report goes out 8 cycles (53.3 ns at 150 MHz) before the done bit. The status word is
   // synchronized bit by bit into hclk and tck, so a copy that shows done also
   // shows the final report.
   localparam int REPORT_LEAD = 8;
