@@ -11,7 +11,12 @@ SDC_HELPERS  ?= /opt/signoff
 CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELL_SLOW    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_lef      = $(PLATFORM_DIR)/lef/$(1).lef
-sram_slow     = $(PLATFORM_DIR)/lib/$(1)_slow_1p08V_125C.lib
+
+# SRAM Liberty from the kit itself. The platform's copies give the read data
+# outputs a max_capacitance of "6.4e-14" in a file counted in pF, where the
+# kit's give 0.064.
+KIT_SRAMS    ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram_slow     = $(KIT_SRAMS)/lib/$(1)_slow_1p08V_125C.lib
 
 # Cell and SRAM Liberty at each corner of sign-off
 CELL_LIB_slow  := $(CELL_SLOW)
@@ -20,7 +25,7 @@ CELL_LIB_fast  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_CORNER_slow := slow_1p08V_125C
 SRAM_CORNER_typ  := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
-sram_lib      = $(PLATFORM_DIR)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
+sram_lib      = $(KIT_SRAMS)/lib/$(1)_$(SRAM_CORNER_$(2)).lib
 
 # Cells that synthesis leaves alone: the ungated clock gate, the hold cell,
 # the double flop without a scan twin in use, and scan flops, which come later

@@ -68,11 +68,6 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 pF, a farad figure in a file counted in pF
-[[timing.macro_pin]]
-name = ["u_*.u_macro/A_DOUT*"]
-reason = "the read data outputs' own limit is a units slip that no load meets; they are held to the design limit of the SDC, and the read registers beside the pins load them with about 10 fF against the 64 fF that their tables reach"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

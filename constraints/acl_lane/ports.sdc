@@ -7,9 +7,8 @@ if {![info exists port_drivers] || $port_drivers} {
 }
 set_load 0.020 [get_ports *]
 
-# The kit's SRAM views give the read data outputs a max_capacitance of 6.4e-14 pF, the farad figure in a
-# file counted in pF, which no load meets; their delay tables reach 0.064 pF. Sign-off holds those pins to the
-# design's limit instead, which is the library's default limit and the smallest limit of any cell.
+# The library's default limit and the smallest of any cell. The SRAMs' read data outputs keep their own
+# 0.064 pF.
 set_max_capacitance 0.3 [current_design]
 
 # Lane budgets, derived from the top's and from the core period of the grade (core_clock.sdc)

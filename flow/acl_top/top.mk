@@ -14,7 +14,6 @@ TOP_MODE_SDCS := $(foreach mode,func shift capture bist tap,constraints/acl_top/
 TOP_SDC_FILES := constraints/core_clock.sdc $(sort $(wildcard constraints/acl_top/*.sdc))
 
 # The two-port memory is in the kit, not in the flow's platform
-KIT_SRAMS     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAM      := RM_IHPSG13_2P_256x32_c2_bm_bist
 LANE_ABSTRACT ?= $(LANE)/acl_lane.lef
 LANE_TIMING   ?= $(LANE)/acl_lane_slow.lib

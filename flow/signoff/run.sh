@@ -131,7 +131,7 @@ lane_sram_libs() {
     local sram_corner libs=
     eval sram_corner=\$sram_corner_$1
     for sram in $lane_srams; do
-        libs="$libs $platform/lib/${sram}_$sram_corner.lib"
+        libs="$libs $kit_srams/${sram}_$sram_corner.lib"
     done
     echo $libs
 }
