@@ -36,9 +36,11 @@ set margin 20.0
 set channel 40.0
 set spine_height 560.0
 
+# The channel may not exceed 40 um, so the east column snaps west and the
+# east margin takes what whole sites leave over
 set west_x [snap_up $margin $site_width]
-set east_x [snap_up [expr {$west_x + $lane_width + $channel}] $site_width]
-set die_width [snap_up [expr {$east_x + $lane_width + $margin}] $site_width]
+set east_x [snap_down [expr {$west_x + $lane_width + $channel}] $site_width]
+set die_width [snap_up [expr {2 * $west_x + 2 * $lane_width + $channel}] $site_width]
 
 set south_y [snap_up $margin $row_height]
 set spine_bottom [snap_up [expr {$south_y + $lane_height}] $row_height]
@@ -62,6 +64,29 @@ place_macro -macro_name u_lane0 -location [list $west_x $spine_top] -orientation
 place_macro -macro_name u_lane1 -location [list $east_x $spine_top] -orientation MY -exact
 place_macro -macro_name u_lane2 -location [list $west_x $south_y] -orientation MX -exact
 place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180 -exact
+
+# Channel and margins as built
+set lane_boxes [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $name] getBBox}]
+lassign $lane_boxes north_west north_east south_west south_east
+foreach {west east} [list $north_west $north_east $south_west $south_east] {
+  set gap [microns [expr {[$east xMin] - [$west xMax]}]]
+  if {$gap > $channel + 1e-6 || $gap <= 0} {
+    fail_stage [format "floorplan: channel of %.2f um between the lane columns (at most %.2f)" $gap $channel]
+  }
+}
+set die_box [$block getDieArea]
+set margins [list \
+  [microns [expr {[$north_west xMin] - [$die_box xMin]}]] \
+  [microns [expr {[$die_box xMax] - [$north_east xMax]}]] \
+  [microns [expr {[$south_west yMin] - [$die_box yMin]}]] \
+  [microns [expr {[$die_box yMax] - [$north_west yMax]}]]]
+foreach side {west east south north} value $margins {
+  if {$value < $margin - 1e-6} {
+    fail_stage [format "floorplan: %s margin of %.2f um (at least %.2f)" $side $value $margin]
+  }
+}
+puts [format "floorplan: channel %.2f um, margins %.2f west, %.2f east, %.2f south, %.2f north, die %.2f x %.2f um" \
+  $gap {*}$margins [microns [$die_box dx]] [microns [$die_box dy]]]
 
 # Update memories in one row in the spine, counters west, token levels in the
 # middle and policer configuration east. Their pins face south, into the
