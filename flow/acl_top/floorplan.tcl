@@ -65,13 +65,15 @@ place_macro -macro_name u_lane1 -location [list $east_x $spine_top] -orientation
 place_macro -macro_name u_lane2 -location [list $west_x $south_y] -orientation MX -exact
 place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180 -exact
 
-# Channel and margins as built
+# Channel and margins as built, against the required bounds
+set max_channel 40.0
+set min_margin 20.0
 set lane_boxes [lmap name {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $name] getBBox}]
 lassign $lane_boxes north_west north_east south_west south_east
 foreach {west east} [list $north_west $north_east $south_west $south_east] {
   set gap [microns [expr {[$east xMin] - [$west xMax]}]]
-  if {$gap > $channel + 1e-6 || $gap <= 0} {
-    fail_stage [format "floorplan: channel of %.2f um between the lane columns (at most %.2f)" $gap $channel]
+  if {$gap > $max_channel + 1e-6 || $gap <= 0} {
+    fail_stage [format "floorplan: channel of %.2f um between the lane columns (at most %.2f)" $gap $max_channel]
   }
 }
 set die_box [$block getDieArea]
@@ -81,8 +83,8 @@ set margins [list \
   [microns [expr {[$south_west yMin] - [$die_box yMin]}]] \
   [microns [expr {[$die_box yMax] - [$north_west yMax]}]]]
 foreach side {west east south north} value $margins {
-  if {$value < $margin - 1e-6} {
-    fail_stage [format "floorplan: %s margin of %.2f um (at least %.2f)" $side $value $margin]
+  if {$value < $min_margin - 1e-6} {
+    fail_stage [format "floorplan: %s margin of %.2f um (at least %.2f)" $side $value $min_margin]
   }
 }
 puts [format "floorplan: channel %.2f um, margins %.2f west, %.2f east, %.2f south, %.2f north, die %.2f x %.2f um" \
