@@ -961,13 +961,17 @@ sizes below are those of the floorplan script with the current lane.
 ==========================  =============================================  ============
 Size                        Derivation                                     Value
 ==========================  =============================================  ============
-die width                   2 x 1,300.32 + 40 (channel) + 2 x 20, on       2,681.28 um
+die width                   2 x 1,300.32 + 40 (channel) + 2 x 20.16, on    2,681.28 um
                             whole sites
 die height                  2 x 869.40 + 560 (spine) + 2 x 20, on whole    2,344.70 um
                             rows
 die area                                                                   6.29 mm2
-channel between columns     plain, routing and top straps only             40 um
-edge margins (all four)     pins and the top's supply straps               20 um
+channel between columns     plain, routing and top straps only, at most    39.84 um
+                            40 um, on whole sites
+west margin                 20 um on whole sites                           20.16 um
+east margin                 what the die width leaves                      20.64 um
+south margin                20 um on whole rows                            22.68 um
+north margin                20 um                                          20.00 um
 ==========================  =============================================  ============
 
 The top trial placement ran with the abstract of an earlier lane run (1,277.76
