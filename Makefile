@@ -21,6 +21,8 @@ help:
 	@echo "make top-picture top-ir                              picture, IR estimate at the taps"
 	@echo "make ci                                              the landing check (.ci/run)"
 	@echo "make signoff                                         both levels rebuilt to GDS, signed off, and the own checks"
+	@echo "make lane-feed lane-feed-check                       the lane's supply feed points from the top's grid; their check"
+	@echo "make lane-feed-self-test                             that check on a top whose TopMetal2 straps moved"
 	@echo "make antenna-self-test                               the strict antenna check on one good and two bad layouts"
 	@echo "make tap-window-self-test                            the TAP window check with a margin that the layout exceeds"
 	@echo "make handoff handoff-check HANDOFF_FROM=BUILD        hand-off folders of both levels, and their read-back"

@@ -10,10 +10,10 @@ SIGNOFF_TESTS ?= signoff
 SIGNOFF_RTL   ?= rtl
 SIGNOFF_MODEL ?= model/acl_model_pkg.sv
 
-.PHONY: signoff signoff-lane signoff-top signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test \
+.PHONY: signoff signoff-lane signoff-top lane-feed lane-feed-check lane-feed-self-test signoff-flat signoff-tap-window tap-window-self-test signoff-xcheck signoff-scan signoff-bist signoff-antenna antenna-self-test \
 	signoff-lane-cfg
 
-signoff: period-check signoff-lane signoff-top signoff-flat signoff-tap-window signoff-xcheck signoff-lane-cfg signoff-scan signoff-bist signoff-antenna
+signoff: period-check signoff-lane signoff-top lane-feed-check signoff-flat signoff-tap-window signoff-xcheck signoff-lane-cfg signoff-scan signoff-bist signoff-antenna
 	@echo "signoff: both levels and every own check passed; results in $(SIGNOFF_OUT)"
 
 # One whole sign-off run at a time: the top's waits for the lane's.
@@ -25,6 +25,36 @@ signoff-lane: lane-final lane-views
 
 signoff-top: top-final | signoff-lane
 	$(PINNED) signoff run signoff/acl_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/acl_top $(SIGNOFF_FLAGS)
+
+# Supply feed points of the lane's IR run: the crossings of the top's
+# TopMetal2 straps with the lane's TopMetal1 straps, in the frame of one lane.
+# The south lanes' set is taken because it gives the slightly higher drop.
+LANE_FEED_FROM  ?= u_lane2
+LANE_FEED_FILES := signoff/acl_lane.toml signoff/changes/acl_lane.toml
+lane_feed = $(PINNED) python3 flow/signoff/lane_feed.py --lane-lef $(LANE_ABSTRACT) --instance $(LANE_FEED_FROM)
+
+lane-feed: $(TOP)/2_floorplan.odb
+	$(lane_feed) --top-def $(TOP)/2_floorplan.def --write $(LANE_FEED_FILES)
+
+lane-feed-check: $(TOP)/2_floorplan.odb
+	$(lane_feed) --top-def $(TOP)/2_floorplan.def --check $(LANE_FEED_FILES)
+
+# Own test of that check: a block made from the top as built passes, and the
+# same top with its TopMetal2 straps 5 um higher must fail
+LANE_FEED_SELF := build/tests/lane_feed
+lane-feed-self-test: $(TOP)/2_floorplan.odb
+	rm -rf $(LANE_FEED_SELF) && mkdir -p $(LANE_FEED_SELF)
+	printf '%s\n' '# BEGIN lane-feed' '# END lane-feed' > $(LANE_FEED_SELF)/acl_lane.toml
+	awk '/ TopMetal2 [0-9]+ .*\) +\(/ { for (i = 1; i < NF - 2; i++) if ($$i == "(" && $$(i + 3) == ")") $$(i + 2) += 5000 } { print }' \
+		$(TOP)/2_floorplan.def > $(LANE_FEED_SELF)/shifted.def
+	! cmp -s $(TOP)/2_floorplan.def $(LANE_FEED_SELF)/shifted.def || { echo "lane-feed-self-test: no TopMetal2 strap was moved"; exit 1; }
+	$(lane_feed) --top-def $(TOP)/2_floorplan.def --write $(LANE_FEED_SELF)/acl_lane.toml
+	$(lane_feed) --top-def $(TOP)/2_floorplan.def --check $(LANE_FEED_SELF)/acl_lane.toml
+	$(lane_feed) --top-def $(LANE_FEED_SELF)/shifted.def --check $(LANE_FEED_SELF)/acl_lane.toml > $(LANE_FEED_SELF)/shifted.log; \
+		status=$$?; cat $(LANE_FEED_SELF)/shifted.log; \
+		test $$status -eq 1 && grep -q "^lane-feed-check FAIL" $(LANE_FEED_SELF)/shifted.log \
+		|| { echo "lane-feed-self-test: the check did not fail the moved grid (exit $$status)"; exit 1; }
+	@echo "lane-feed-self-test: the check fails the moved grid"
 
 # Flat timing of the top with its lanes in all five modes at the slow and fast
 # corners, skew across partitions and the hold buffers' share of cell area
