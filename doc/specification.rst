@@ -1154,12 +1154,30 @@ adds about 0.1 mV. The top's drop is then about 8.1 mV, 0.75% against its
 drop 27 mV (2.5%). This hand estimate is for the current lane and a
 480-um spine; at 560 um the spine's part grows by about 0.02 mV.
 
-**Lane.** The lane's own analysis is fed only at the TopMetal2 crossings,
-about every 100 um along each strap, so the drop along its straps is counted
-in its share. Along a TopMetal1 strap between crossings it is 0.01 mV, along a
-Metal1 rail between straps 218 um apart 0.16 mV, and through the via stack
-from rail to strap 0.14 mV. With the macros' feeds and local peaks of three
-times the average we expect about 1 mV, 0.1% against the lane's 0.6%.
+**Lane.** The lane's own analysis is fed only where the top's TopMetal2
+straps cross the lane's TopMetal1 straps of the same net, so the drop along
+its straps is counted in its share. Along a TopMetal1 strap between crossings
+it is 0.01 mV, along a Metal1 rail between straps 218 um apart 0.16 mV, and
+through the via stack from rail to strap 0.14 mV. With the macros' feeds and
+local peaks of three times the average we expect about 1 mV, 0.1% against the
+lane's 0.6%.
+
+The feed points follow from the top's grid as built. Its 21 TopMetal2 pairs
+span the core height (2,324.70 - 22.68 = 2,302.02 um with the 560-um spine).
+Their pitch is (2,302.02 - 2 x 20 - 5) / 20 = 112.851 um, rounded down to
+112.85 um, and the outermost VDD straps are at 32.68 and 2,289.68 um. Each of
+the lane's six straps per rail then meets eight straps of its own net, 48
+points per rail. The heights depend on where the lane sits. A north lane (R0,
+MY), whose south edge is at 1,455.30 um, meets VDD at 44.43 um and VSS at
+69.43 um above that edge. A south lane (MX, R180) meets VDD at 69.45 um and
+VSS at 44.45 um in its own frame. Each row repeats every 112.85 um. The lane's
+sign-off takes one set, and we take the south lanes' because it gives the
+slightly higher drop on both rails (on VSS, the worse rail, 0.2640% against
+0.2639%). ``make lane-feed`` computes the crossings from the top's floorplan
+DEF and the lane's abstract and writes them into the lane's sign-off
+configurations. ``make lane-feed-check``, which ``make signoff`` runs, fails
+when the committed points no longer match the top, for example after a change
+of the spine or of the TopMetal2 pitch.
 
 The IR runs of both levels use the activity of the testbench's workload run,
 and the top's run is fed at its six taps per rail. In the run of release 1.0

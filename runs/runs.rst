@@ -96,6 +96,10 @@ at both corners, in tables that ``flow/metal/timing_table.py`` makes from
 the runs' reports. The candidates of release 1.1 and their clean runs are in
 ``release-candidates-1.1.rst``.
 
+The lane's supply feed points, now computed from the top's grid, and the IR
+runs that chose between the north and the south lanes' points are recorded in
+``lane-feed.rst``.
+
 The release run of ``e5254fb`` (``make signoff`` from a clean checkout) is
 recorded in ``release-e5254fb.rst``, and that of release 1.0, ``a3a9776``, in
 ``release-a3a9776.rst``, where the top's clock pin nets are routed wide for
