@@ -13,6 +13,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 {*}[flow_setting FLOW_CTS_OPTIONS]
 set_propagated_clock [all_clocks]
 
+# Registers, latches and clock gates stay where the tree reaches them. Repair
+# may otherwise move a sink far from its leaf buffer, which then drives a long
+# wire: one register moved 270 um, its leaf's slew broke the clock limit and
+# its paths lost 0.3 ns to skew.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints
