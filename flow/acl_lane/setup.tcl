@@ -18,6 +18,14 @@ if {[info exists ::env(FLOW_INPUT)] && [string match *.odb $::env(FLOW_INPUT)]} 
 if {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)} {
     set ::clock_tree_built 1
 }
+
+# The layout's own bound on slew, far under the library's 2.5 ns. A weak cell
+# on a long wire passes placement and global route with slack to spare, and
+# then loses it to the extracted wires: 1.4 ns on one BIST path. The timing
+# views leave it out, since it binds only this layout.
+if {![info exists ::env(VIEW_LIB)] && ![info exists ::env(VIEW_LEF)]} {
+    set ::layout_max_transition 0.75
+}
 read_constraints
 
 # Cells that repair and placement leave alone

@@ -32,6 +32,9 @@ proc read_constraints {} {
         read_sdc $sdc
     }
     source [file join [flow_setting PLATFORM_DIR] setRC.tcl]
+    if {[info exists ::layout_max_transition]} {
+        set_max_transition $::layout_max_transition [current_design]
+    }
 }
 
 proc save_stage {name} {
