@@ -110,7 +110,7 @@ version field set in metal, and 2.0's identity.
 | `rtl/` | SystemVerilog: `lane/`, `top/`, and `common/` for the SRAM, clock gate and synchronizer wrappers |
 | `model/` | transaction-level reference model, used by the testbench |
 | `tb/` | self-checking top-level testbench and the SRAM models with their fault hook |
-| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), configuration requests through a lane's post-reset clear (`lane_cfg`), strict antenna deck (`antenna`); `cases/` holds faulty copies of the RTL, as patches, that the testbench was seen to fail on, the two rehearsed changes in metal (patches and edit lists) and the edit lists that the stage in metal must refuse; `base_xor/` builds the XOR check's bad layouts. No test input is taken from elsewhere. |
+| `tests/` | own checks: four-state reset check (`xcheck`), scan shift (`scan`), BIST with injected faults (`bist`), configuration requests through a lane's post-reset clear (`lane_cfg`), strict antenna deck (`antenna`), rate of one- to eight-pass frames in the top (`throughput`, record in `runs/throughput-short-frames.rst`); `cases/` holds faulty copies of the RTL, as patches, that the testbench was seen to fail on, the two rehearsed changes in metal (patches and edit lists) and the edit lists that the stage in metal must refuse; `base_xor/` builds the XOR check's bad layouts. No test input is taken from elsewhere. |
 | `constraints/` | SDC of both levels, one file for each mode (`func`, `shift`, `capture`, `bist`, `tap`) |
 | `flow/` | floorplan, power grid, scan, spare cells, placement, clock tree, routing and ECO scripts of each level, the own timing checks (`signoff/`), the hand-off (`handoff/`) and changes in metal only (`metal/`) |
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, and which tool runs each step |
