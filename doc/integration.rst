@@ -265,11 +265,13 @@ BIST procedure
 BIST runs March C- on all 19 SRAMs at once through their BIST ports, at the
 functional ``clk`` period, with seven word backgrounds for each word width.
 Done is set at most 18,000 ``clk`` cycles (120 us at 150 MHz) after the
-start reaches the core. In the run of release 1.0 the testbench's BIST run took
-17,958 cycles. The BIST check on the final netlists took at most 17,967
-cycles over its 11 cases, counted up to the read that showed done. Its cases
-start BIST from the TAP and from AHB-Lite, with no fault and with stuck-at
-faults forced into macros of both kinds, and read the report over both ports.
+write to BIST_CTRL completes, or after the falling edge of ``tck`` in
+Update-DR of the TAP's start. In the run of release 1.0 the testbench's BIST
+run took 17,958 cycles. The BIST check on the final netlists took at most
+17,967 cycles over its 11 cases, counted up to the read that showed done. Its
+cases start BIST from the TAP and from AHB-Lite, with no fault and with
+stuck-at faults forced into macros of both kinds, and read the report over
+both ports.
 
 Before a start from either side:
 

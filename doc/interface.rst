@@ -40,9 +40,10 @@ Release 2.0 runs ``clk`` at 150 MHz. Releases 1.0 and 1.1 ran it at 7.5 ns
 (133.3 MHz), and every other period and every port budget below is the same
 in nanoseconds as in those releases.
 
-The three clocks are asynchronous to each other. ``tck`` must run at less
-than half the frequency of ``clk``, because the TAP's BIST start is a
-one-``tck`` pulse that the core samples with ``clk``.
+The three clocks are asynchronous to each other. Each clock may also run
+slower than its table value, with ``tck`` still below half the ``clk``
+frequency. That limit holds because the TAP's BIST start is a one-``tck``
+pulse that the core samples with ``clk``.
 
 
 Resets
@@ -68,10 +69,11 @@ ports).
 These lengths hold margin over what the logic itself needs (*gahnite-acl
 specification*, Resets), and a testbench applies them as given.
 
-The clocks named in the last column must be running while the reset is low.
-The TAP can also be reset without ``trst_n`` by five ``tck`` cycles with TMS at
-1. In test mode (``test_mode`` = 1) the core reset bypasses its synchronizer
-and acts directly.
+The clocks named in the Minimum low time column must be running while the
+reset is low. ``trst_n`` puts the TAP into Test-Logic-Reset at once, also while
+``tck`` is stopped, as IEEE 1149.1 requires. The TAP can also be reset without
+``trst_n`` by five ``tck`` cycles with TMS at 1. In test mode (``test_mode`` =
+1) the core reset bypasses its synchronizer and acts directly.
 
 What each reset does alone, as seen at the ports:
 
@@ -129,10 +131,13 @@ Port                    Direction  Width  Clock    Budget
 
 ``desc{i}_ready`` comes from a flop and never depends on ``desc{i}_valid`` in
 the same cycle. The parser may raise and drop ``desc{i}_valid`` as it likes,
-and data is taken only at a transfer. ``desc{i}_ready`` is 0 during a core
-reset and the post-reset clear, and from the start of BIST until the next core
-reset. Otherwise it is 1 whenever the lane can take a descriptor. A lane holds
-up to 12 descriptors in its ingress queue and up to 64 in classification.
+and data is taken only at a transfer. ``desc{i}_ready`` stays 1 until the
+lane's 12-entry ingress queue and its 64 tags are full. Behind a stalled result
+port a lane therefore takes 82 descriptors: 64 tags, 12 in its queue, 2 in the
+top's input buffer and 4 in its result FIFO. ``desc{i}_ready`` is 0 during a
+core reset and the post-reset clear, and after a BIST start until the next
+core reset. The last edge at which a descriptor can still transfer after a
+BIST start is given under BIST.
 
 Each accepted descriptor gives exactly one result on ``res{i}_*``, and results
 leave in the order in which the descriptors were accepted. Ports do not wait
@@ -170,10 +175,9 @@ Once ``res{i}_valid`` is 1, it and ``res{i}_action`` hold until the transfer.
 one result per cycle. A port may hold ``res{i}_ready`` at 0 for as long as it
 likes. Its lane then stops and ``desc{i}_ready`` falls when that lane is full,
 while the other three lanes keep their full rate. ``res{i}_valid`` is 0 during
-a core reset and from the start of BIST until the next core reset, and the
-results that were waiting are lost. At a BIST start it falls at the second
-``clk`` edge after the start reaches the core, so a result may still transfer
-at the first.
+a core reset and after a BIST start until the next core reset, and the results
+that were waiting are lost. The last edge at which a result can still transfer
+after a BIST start is given under BIST.
 
 =======  ===============  ======================================================
 Bits     Field            Meaning
@@ -234,9 +238,10 @@ level above the burst limit (written by software) therefore drops to the
 limit at its next refill. A policer's rate is its refill amount per 4,096
 cycles, so one amount gives a 12.5% higher rate at 150 MHz than at the
 133.3 MHz of releases 1.0 and 1.1 (30.7 us between refills). Refills start
-after the post-reset clear and stop at BIST start. The order restarts at
-policer 0 after every core reset, and a refill enable that is turned off and
-on again goes on where it stopped.
+once the top's 256-cycle clear of its three memories has ended, before the
+lanes' clear ends, and they stop at BIST start. The order restarts at policer 0
+after every core reset, and a refill enable that is turned off and on again
+goes on where it stopped.
 
 
 Frame bus
@@ -381,7 +386,7 @@ Macros are numbered 4 *L* + 0 (lane *L* rule way 0), 4 *L* + 1 (rule way 1),
 4 *L* + 2 (descriptor memory) and 4 *L* + 3 (state memory) for *L* = 0 to 3,
 then 16 (counters), 17 (token levels) and 18 (policer configuration). The
 64-word macros report addresses 0 to 63. Fail, macro and address settle 8
-``clk`` cycles (60 ns) before done rises, so any synchronized copy that shows
+``clk`` cycles (53.3 ns) before done rises, so any synchronized copy that shows
 done also shows the final fields.
 
 **COUNTER[n]** is the 32-bit byte count of counter *n*. **TOKEN[n]** is the
@@ -424,8 +429,10 @@ Bits      Field      Meaning
 With all profiles at their reset value of 0, every descriptor runs one pass
 with key 0 (bucket 0).
 
-**LANE_STATUS**: bits [6:0] give the number of descriptors in classification
-(0 to 64), not counting the ingress queue.
+**LANE_STATUS**: bits [6:0] give the lane's tags in use, 0 to 64. A tag is
+taken when its descriptor leaves the ingress queue and is freed when its action
+leaves the lane. Results waiting in the top's input buffer and result FIFO are
+not counted.
 
 **RULE window**: offset bit [11] selects the way, bits [10:3] the bucket and
 bit [2] the word (0 for bits [31:0] of the entry, 1 for bits [63:32]). For
@@ -478,9 +485,11 @@ windows
 =========================================  ==============  =================  =======================
 
 "Core in reset" here is what STATUS[1] shows. It lasts from the assertion of
-``rst_n`` until a few cycles after its release. Once STATUS[1] reads 0, core
-registers answer. Once STATUS[0] reads 1, memory accesses are served, up to
-BIST start. Near these changes the outcome of an access may go either way.
+``rst_n`` until at most 6 ``clk`` cycles and then 3 ``hclk`` cycles after its
+release, also when an AHB-Lite transfer is open at the release (*gahnite-acl
+specification*, Resets). Once STATUS[1] reads 0, core registers answer. Once
+STATUS[0] reads 1, memory accesses are served, up to BIST start. Near these
+changes the outcome of an access may go either way.
 
 During BIST no access waits for the BIST, and none returns a test pattern. A
 memory access that is still waiting in the block when BIST starts gets ERROR
@@ -518,8 +527,10 @@ Rule write and a pass reading that bucket
 
 Profile write during traffic
    A descriptor accepted after the write has completed uses the new pass count
-   and pass profile numbers. An earlier one uses the old or the new, and keeps
-   its pass count once it has entered classification.
+   and pass profile numbers. Each pass of an earlier one takes its pass profile
+   number from the old or the new value, so its passes may mix them. Its pass
+   count is also the old or the new one, and it keeps it once it has entered
+   classification.
 
 Pass profile write during traffic
    Each pass uses the whole old or the whole new value. A descriptor accepted
@@ -651,11 +662,36 @@ BIST
 
 A start from either side runs March C- on all 19 memories in parallel and
 reports in BIST_STATUS. The block first stops traffic as described in Where
-requests meet. Done is set at most 18,000 ``clk`` cycles after the start has
-reached the core (the March itself takes 17,920). The test always runs to the
-end, whether or not a macro fails. After BIST the memories hold test patterns,
-and a core reset must come before traffic. The procedure for the tester is in
-the *gahnite-acl integration notes*.
+requests meet. The test always runs to the end, whether or not a macro fails.
+After BIST the memories hold test patterns, and a core reset must come before
+traffic. The procedure for the tester is in the *gahnite-acl integration
+notes*.
+
+Each bound below counts rising ``clk`` edges from the port event of the start.
+
+=========================================  ===================  ===================  ====================
+Start                                      Last result          Last descriptor      Done set
+                                           transfer             transfer
+=========================================  ===================  ===================  ====================
+rising ``hclk`` edge that completes the    second ``clk`` edge  third ``clk`` edge   within 18,000
+write of 1 to BIST_CTRL                    after it             after it             ``clk`` cycles
+falling ``tck`` edge in Update-DR of the   fifth                sixth                within 18,000
+TAP's start                                                                          ``clk`` cycles
+=========================================  ===================  ===================  ====================
+
+The core takes a BIST_CTRL write at the ``clk`` edge at which it raises its
+acknowledge, and raises ``bist_stop`` at the next edge. The acknowledge reaches
+the fabric side through a two-flop synchronizer at the second or third ``hclk``
+edge, and the write completes two ``hclk`` edges later. The core has therefore
+taken the start more than three ``hclk`` cycles before the write completes, and
+at the periods of the clock table both ports have stopped before that edge. The
+TAP's start pulse is taken at the sampling edge defined under Test access port,
+the first or second ``clk`` edge after the falling edge of ``tck``, or at an
+early edge. It passes the second synchronizer flop at the next edge, and
+``bist_stop`` rises one edge later. In both cases a result can still transfer
+at the edge after ``bist_stop`` rises, and a descriptor one edge after that.
+Done follows about 17,950 ``clk`` cycles after the start is taken, 17,920 of
+them for the March.
 
 
 Scan and test ports
@@ -779,9 +815,10 @@ Port                       Direction  Width  Meaning
 ``scan_out[3:0]``          out        4      chain segment outputs
 =========================  =========  =====  ===================================================
 
-The descriptor handshake is the top's. Because ``desc_valid`` and
-``desc_data`` pass a pin register, the lane keeps room for the descriptor that
-may still arrive after it lowers ``desc_ready``.
+The descriptor handshake is the top's. ``desc_ready`` stays 1 until the lane
+holds 64 + ``INGRESS_DEPTH`` descriptors, its 64 tags and a full ingress queue.
+Because ``desc_valid`` and ``desc_data`` pass a pin register, the lane keeps
+room for the descriptor that may still arrive after it lowers ``desc_ready``.
 
 **Action port.** The lane holds two credits after reset. Each cycle with
 ``act_valid`` = 1 delivers one action and spends one credit, and the lane
@@ -793,29 +830,30 @@ action to the update pipeline, and raises ``act_credit`` from a flop in the
 cycle after that grant. It must be reset with the lane, so both restart from two
 credits. We use credits rather than valid/ready because ``act_credit`` arrives
 one cycle late through the pin register, and a ready signal would then take an
-action twice. From ``bist_stop`` on, ``act_valid`` stays 0.
+action twice. The last action after ``bist_stop`` is given under BIST ports.
 
 **Configuration port.** The top sends one request at a time and holds
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` until ``cfg_ack``. The lane
 answers each request with exactly one ``cfg_ack`` pulse, after at least two
 cycles (a rule table access waits for the table's free cycle). It sets
 ``cfg_err`` for an unmapped offset, for a write to LANE_STATUS, while
-``cfg_ready_state`` is 0, and from ``bist_stop`` on, and a request with
-``cfg_err`` changes nothing. The lane
-ignores ``cfg_addr[1:0]``.
+``cfg_ready_state`` is 0, and after ``bist_stop`` as given under BIST ports.
+A request with ``cfg_err`` changes nothing. The lane ignores
+``cfg_addr[1:0]``.
 
-**BIST ports.** ``bist_stop`` rises once and stays high until reset. From the
-cycle after the lane registers it, the lane takes no descriptor, issues no
-pass, neither writes nor retires a descriptor, sends no action, serves no
-configuration and stops its clear. ``bist_quiet`` rises once the last pass in
-flight has written its state. ``bist_run`` must not rise before
+**BIST ports.** ``bist_stop`` rises once and stays high until reset. One more
+action and one more descriptor may transfer at the first ``clk`` edge after the
+edge that samples ``bist_stop`` high, and none later. A configuration request
+sampled at or after that sampling edge gets ``cfg_err``, and an earlier one may
+be served. After the sampling edge the lane issues no pass, neither writes nor
+retires a descriptor and stops its clear. ``bist_quiet`` rises once the last
+pass in flight has written its state. ``bist_run`` must not rise before
 ``bist_quiet``. The lane engine then holds every memory enable low for one
 cycle, switches the macros to their BIST ports, waits one more cycle and runs
-the March. ``bist_done`` rises once the 256-word macros are done (17,920
-cycles of March, plus the switch back), and ``bist_fail``,
-``bist_fail_macro`` and ``bist_fail_addr`` settle at least two cycles
-earlier. Local macros are 0 (rule way 0), 1 (rule way 1), 2 (descriptor) and
-3 (state).
+the March. ``bist_done`` rises once the 256-word macros are done (17,920 cycles
+of March, plus the switch back), and ``bist_fail``, ``bist_fail_macro`` and
+``bist_fail_addr`` settle at least two cycles earlier. Local macros are 0 (rule
+way 0), 1 (rule way 1), 2 (descriptor) and 3 (state).
 
 **Scan ports.** The RTL leaves ``scan_in`` unread and drives ``scan_out`` to
 0. The chains are stitched after placement, four per lane with equal length,

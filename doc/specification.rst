@@ -159,16 +159,32 @@ At one pass per slot a lane runs 150 MHz / 2 = 75 M passes/s. At four passes
 per 64-byte frame that is 18.75 Mpps, against 10 Gb/s / ((64 + 20) x 8 bits)
 = 14.88 Mpps needed, a margin of 26%. A frame also costs three odd
 descriptor-memory edges (ingress write, final write, retire read), one per
-slot, so frames of one to three passes run at one per three slots.
+slot, so frames of one to three passes run at most at one per three slots.
 
-================  ===============  ===========  ===========
-Passes per frame  Slots per frame  At 6.666 ns  At 7.5 ns
-================  ===============  ===========  ===========
-1 to 3            3                25.0 Mpps    22.2 Mpps
-4                 4                18.75 Mpps   16.7 Mpps
-5                 5                15.0 Mpps    13.3 Mpps
-8                 8                9.4 Mpps     8.3 Mpps
-================  ===============  ===========  ===========
+================  ===============  =================  =================
+Passes per frame  Slots per frame  At 6.666 ns        At 7.5 ns
+================  ===============  =================  =================
+1 to 3            at least 3       at most 25.0 Mpps  at most 22.2 Mpps
+4                 4                18.75 Mpps         16.7 Mpps
+5                 5                15.0 Mpps          13.3 Mpps
+8                 8                9.4 Mpps           8.3 Mpps
+================  ===============  =================  =================
+
+The table gives the rate that each lane sustains with every lane at full
+rate, and one-pass frames and frames of four or more passes reach their rows.
+For two and three passes the first row is only the descriptor memory's limit.
+Such frames keep the memory's odd edges nearly fully busy, and a retire that
+has to wait for a credit loses its edge. The top returns a credit in the cycle
+after the action's update grant, and that grant can wait behind refills,
+configuration operations and the other lanes. With every lane offered a
+descriptor in every cycle, every result port ready, refills on and
+configuration traffic, a lane sustains at least 0.14 two- or three-pass frames
+per cycle (21.0 Mpps at 150 MHz), counted over cycles 8,000 to 14,000 after
+the first descriptor is offered. The measurement of ``29b3631`` (record *Rate
+of one- to three-pass frames*) found such lanes at 0.150 to 0.167 frames per
+cycle, and a lane can keep its lowest pattern for good. A lane that starts
+empty runs lower while its ring fills. In the same measurement a 1,000-cycle
+window in the first 8,000 cycles held as few as 129 frames (19.4 Mpps).
 
 So at 150 MHz five-pass 64-byte frames also reach line rate, with 0.8% to
 spare, and eight-pass frames cover it for frames of 114 bytes and longer
@@ -241,14 +257,15 @@ cycle. Every action passes the pipeline, also with both enables off, so
 results stay in order.
 
 The refill engine asks for one refill every 16 cycles while ``CTRL.refill`` is
-set, the clear has ended and BIST has not started, so each policer is refilled
-every 4,096 cycles (27.3 us at 150 MHz). At full rate the pipeline carries
-4 x 18.75 M + 9.4 M = 84.4 M operations/s, 0.56 per cycle, so a requester waits
-at most five cycles for its grant. Configuration reads and writes of the three
-memories pass the same pipeline and are ordered against updates. After every
-core reset the pipeline writes zero into the three memories in parallel, one
-word of each per cycle through the U4 write registers, so the top's clear
-takes 256 cycles and ends well before the lanes' 512.
+set, the top's clear has ended and BIST has not started, so each policer is
+refilled every 4,096 cycles (27.3 us at 150 MHz). At full rate the pipeline
+carries 4 x 18.75 M + 9.4 M = 84.4 M operations/s, 0.56 per cycle, so a
+requester waits at most five cycles for its grant. Configuration reads and
+writes of the three memories pass the same pipeline and are ordered against
+updates. After every core reset the pipeline writes zero into the three
+memories in parallel, one word of each per cycle through the U4 write
+registers, so the top's clear takes 256 cycles and ends well before the lanes'
+512.
 
 
 Frame bus
@@ -503,8 +520,8 @@ ports. Simultaneous operations on both ports are not tested.
 **Cycle counts.** The 256-word macros take 7 x 10 x 256 = 17,920 cycles, in
 the lanes and in the top alike, and the 64-word macros 7 x 10 x 64 = 4,480.
 With the entry and exit steps below, done is set about 17,951 cycles after the
-start reaches the core, and the interface bounds it at 18,000, within the
-25,000 that the requirements allow.
+start reaches the core, and the interface bounds it at 18,000 from the port
+event of either start, within the 25,000 that the requirements allow.
 
 =============================================================  ==============
 Step (cycles counted from the start seen in the core, s)       Edge
@@ -710,12 +727,18 @@ logic itself needs very little of each reset:
    sample taken after the release. So any pulse that the cells accept clears
    the core. Flops without reset need no cycles, because the bus stages carry
    data only and every pipeline data register is qualified by a valid bit
-   that resets. The core registers answer about 4 ``clk`` cycles after the
-   release (two for the reset synchronizer, two for the request
-   synchronizer), and the fabric side sees the core-in-reset flag fall up to
-   3 ``hclk`` cycles later. The flag is set at the assertion and stays up for
-   at least those 4 ``clk`` cycles (26.7 ns), so the fabric side sees even the
-   shortest pulse and ends an open transfer with ERROR.
+   that resets. The core-in-reset flag falls at the fifth ``clk`` edge after
+   the release (two for the reset synchronizer, two for the request
+   synchronizer and one for the flag), or at the sixth when the release is
+   too close to the first edge, and from then on the core takes requests.
+   The fabric side sees the flag fall up to 3 ``hclk`` cycles later. The
+   flag is set at the assertion and stays up for more than 4 ``clk`` cycles
+   (26.7 ns) after the release, so the fabric side sees even the shortest
+   pulse and ends an open transfer with ERROR. Because the flag falls only
+   once the core sees the request low, a transfer that is open at the
+   release could hold it up. It does not, since the fabric side starts no
+   request while it sees the core in reset and withdraws an open one within
+   4 ``hclk`` cycles of the assertion, well inside the minimum low time.
 
 ``hresetn``
    The fabric flops clear at once and the request falls with them. The
