@@ -180,7 +180,7 @@ configuration operations and the other lanes. With every lane offered a
 descriptor in every cycle, every result port ready, refills on and
 configuration traffic, a lane sustains at least 0.14 two- or three-pass frames
 per cycle (21.0 Mpps at 150 MHz), counted over cycles 8,000 to 14,000 after
-the first descriptor is offered. The measurement of ``29b3631`` (record *Rate
+the first descriptor is offered. The measurement on the RTL of ``8b91ec8`` (record *Rate
 of one- to three-pass frames*) found such lanes at 0.150 to 0.167 frames per
 cycle, and a lane can keep its lowest pattern for good. A lane that starts
 empty runs lower while its ring fills. In the same measurement a 1,000-cycle

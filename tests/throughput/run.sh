@@ -1,5 +1,6 @@
 #!/bin/sh
-# Usage: tests/throughput/run.sh [--seeds N] [--name NAME]  (output in build/tests/throughput/NAME, exit 1 on any failure)
+# Usage: tests/throughput/run.sh [--seeds N] [--floor RATE] [--name NAME]  (output in build/tests/throughput/NAME, exit 1 on any failure)
+# Seen to fail: --seeds 1 --floor 0.170, above the 0.1667 that two- and three-pass lanes reach at most, failed all 12 two- and three-pass cases of 60 with "below the floor" and exit 1.
 
 set -u
 
@@ -10,10 +11,14 @@ fail() {
 
 seeds=20
 name=rtl
+
+# Lowest sustained rate of two- and three-pass frames, in results per cycle
+floor=0.140
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "option $1 needs a value"
   case $1 in
     --seeds) seeds=$2 ;;
+    --floor) floor=$2 ;;
     --name) name=$2 ;;
     *) fail "unknown option $1" ;;
   esac
@@ -21,6 +26,10 @@ while [ $# -gt 0 ]; do
 done
 case $seeds in
   ''|*[!0-9]*) fail "--seeds takes a number" ;;
+esac
+case $floor in
+  0.[0-9]*) ;;
+  *) fail "--floor takes a rate under 1, such as 0.140" ;;
 esac
 
 cd "$(dirname "$0")/../.." || fail "no repository"
@@ -88,8 +97,6 @@ echo "THROUGHPUT $name: $(grep -c . "$cases") cases, clk $period ns"
 from=8000
 to=14000
 
-# Lowest sustained rate of two- and three-pass frames, in results per cycle
-floor=0.140
 
 summary=$out/summary.tsv
 echo "passes	ahb_load	stagger	seed	lane	rate	mpps	empty_low	window_low" > "$summary"
