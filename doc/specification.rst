@@ -984,18 +984,22 @@ sizes below are those of the floorplan script with the current lane.
 ==========================  =============================================  ============
 Size                        Derivation                                     Value
 ==========================  =============================================  ============
-die width                   2 x 1,300.32 + 40 (channel) + 2 x 20.16, on    2,681.28 um
-                            whole sites
+die width                   2 x 1,300.32 + 40 (channel) + 2 x 20, each     2,681.28 um
+                            column on whole sites
 die height                  2 x 869.40 + 560 (spine) + 2 x 20, on whole    2,344.70 um
                             rows
 die area                                                                   6.29 mm2
-channel between columns     plain, routing and top straps only, at most    39.84 um
-                            40 um, on whole sites
-west margin                 20 um on whole sites                           20.16 um
-east margin                 what the die width leaves                      20.64 um
+channel between columns     plain, routing and top straps only, 40 um      40.32 um
+                            required; the east column on whole sites
+west and east margins       20 um on whole sites                           20.16 um
 south margin                20 um on whole rows                            22.68 um
 north margin                20 um                                          20.00 um
 ==========================  =============================================  ============
+
+The channel misses the required 40 um by 0.32 um. On whole sites it is
+either 40.32 or 39.84 um, and with either column moved to give 39.84 um the
+top no longer closed (record *Channel between the lane columns*). It is listed
+as open.
 
 The top trial placement ran with the abstract of an earlier lane run (1,277.76
 x 854.28 um), and its die is 2,636.16 x 2,231.30 um (measured, top trial
