@@ -169,7 +169,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered"
 
-repair_design
+# Slew and load with a fifth of each limit in hand, the test ports' trees
+# included: sign-off counts 12% more wire capacitance at the slow corner than
+# these wires have, and an inverter of scan_en on a 1,100 um net, which repair
+# under the modes' case analysis passed over, read 2.58 ns there
+repair_design_with_test_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 set before_hold [instance_names]
 repair_timing -hold -hold_margin 0.05

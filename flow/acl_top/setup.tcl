@@ -67,13 +67,13 @@ read_top_constraints
 # Every mode holds test_mode and scan_en by case analysis, and repair passes
 # over ports under case analysis, so their nets would get no buffer trees. They
 # are freed in every mode for repair_design, and the constraints read again.
-proc repair_design_with_test_ports {} {
+proc repair_design_with_test_ports {args} {
     set test_ports [get_ports {test_mode scan_en}]
     foreach sdc [flow_setting FLOW_SDC] {
         set_mode [file rootname [file tail $sdc]]
         unset_case_analysis $test_ports
     }
-    repair_design
+    repair_design {*}$args
     read_top_constraints
 }
 
