@@ -436,13 +436,15 @@ in metal).
 ==================  =============  ==============  =================  ==================
 Level               Groups         Spare cells     Area               Share of cells
 ==================  =============  ==============  =================  ==================
-``acl_lane``        34 (11 with    611             8,335 um2          2.49%
+``acl_lane``        34 (11 with    611             8,335 um2          2.43%
                     four delays)
-``acl_top``         36 (12 with    648             8,840 um2          2.61%
+``acl_top``         36 (13 with    651             8,880 um2          2.55%
                     four delays)
 ==================  =============  ==============  =================  ==================
 
-Figures of release 2.0's layout (the build of ``b08823a``). Release 1.1 had
+Figures of release 2.0.1's layout (the release run of ``576d5b0``). Release
+2.0 had 648 spare cells in the top, 12 groups with four delays, and shares of
+2.49% and 2.61%. Release 1.1 had
 28 groups in the lane and 34 in the top (1.96% and 2.49%). Each group
 holds a scan flop with reset (``sg13g2_sdfrbp_1``), a 2:1 mux, an XOR2, an
 AOI21, an OAI21, inverters and buffers in two drives (``inv_1``, ``inv_4``,

@@ -391,8 +391,8 @@ Without the delay cells, a ``trst_n`` 1.25 ns after a core edge took the
 pulse away from the flop's input before that edge arrived, and the TAP
 window check, which times both races on the final layout, failed by
 0.360 ns (build of ``503aaea``). With them every side keeps at least
-0.845 ns beyond the margin at the slow corner and 1.146 ns at the fast
-corner. Release 1.1 met the same window by 0.104 ns, only because repair
+1.125 ns beyond the margin at the slow corner and 1.169 ns at the fast
+corner (release run of 2.0.1; 0.845 ns and 1.146 ns in 2.0). Release 1.1 met the same window by 0.104 ns, only because repair
 had grown a chain of buffers on the TAP's reset tree.
 
 The testbench's ``trst_n`` sweep has a known gap at this period. Its updates
@@ -846,18 +846,22 @@ Size
 The requirements estimated 17,000 cells in each lane and 12,000 in the top's
 own logic, about 80,000 in all, and 29,000 unique. The design is far
 smaller. The counts below are of standard cells, without the macros, and
-come from release 2.0's layout (the build of ``b08823a``): synthesis as
-sign-off counts it, and the cells and cell area of the final layouts with
+come from release 2.0.1's layout (the release run of ``576d5b0``): synthesis
+as sign-off counts it, and the cells and cell area of the final layouts with
 the spare cells counted apart. Clock trees, repair buffers and hold cells
 raise the final count above the synthesis count.
 
 ========================  ========  =========  ===========  ===============  ======================
 Level                     Estimate  Synthesis  Final cells  Final cell area  Spare cells
 ========================  ========  =========  ===========  ===============  ======================
-lane, 12 ingress entries  17,000    10,135     14,992       334,537 um2      611 in 8,335 um2
-top's own logic           12,000    9,549      16,894       339,037 um2      648 in 8,840 um2
-block                     80,000    50,089     76,862       1,677,186 um2    3,092 in 42,181 um2
+lane, 12 ingress entries  17,000    10,135     15,734       343,090 um2      611 in 8,335 um2
+top's own logic           12,000    9,527      18,162       348,780 um2      651 in 8,880 um2
+block                     80,000    50,067     81,098       1,721,141 um2    3,095 in 42,221 um2
 ========================  ========  =========  ===========  ===============  ======================
+
+Release 2.0's layout counted 14,992 and 16,894 final cells with 334,537 um2
+and 339,037 um2. The lane's slew bound and the top ECO's margins of 2.0.1
+add the difference.
 
 Release 2.0 has release 1.1's RTL but for the top's identity constants.
 With the constraints at 6.666 ns, synthesis gives 40 cells fewer in the lane
@@ -1216,10 +1220,11 @@ against its 1.0% and well under the 0.75% of the hand estimate.
 
 The estimate above counts at 133 MHz. Energy per cycle does not change with
 the clock, so at 150 MHz the same loads take 12.5% more, about 37 mW for a
-lane and 189 mW for the block. The release run of 2.0 computed 26.58 mW for
-each lane and 158.5 mW for the block at the typical corner (release 1.1:
-24.27 mW and 144.6 mW at 133 MHz), and drops of 0.264% in the lane and
-0.215% at the top, on the worse rail of each.
+lane and 189 mW for the block. The release run of 2.0.1 computed 26.83 mW
+for each lane and 160.5 mW for the block at the typical corner (2.0: 26.58 mW
+and 158.5 mW; 1.1: 24.27 mW and 144.6 mW at 133 MHz), and drops of 0.293% in
+the lane, fed at the points above, and 0.208% at the top, on the worse rail
+of each.
 
 
 Hold buffers

@@ -118,3 +118,13 @@ rehearsals' top sign-offs shared those CPUs and a repeat of the release run
 held CPUs 0 to 7, and passed in 2,014 s (``ci: every check passed``, the
 period check first). The load average stood near 27 on 15 CPUs, which sets
 the time; the commits after it add records and the README only.
+
+The clean clone of ``b31b3df``, with 2.0.1's changes up to the lane's slew
+bound and before the top's floorplan and ECO changes,
+ran ``.ci/run`` with ``CPUS=8-14 THREADS=4`` and an empty home folder while a
+sign-off run held CPUs 0 to 7, and passed in 694 s (``ci: every check
+passed``, the lane configuration test among the flow's steps).
+
+The clean clone of ``576d5b0``, the build of release 2.0.1, ran ``.ci/run``
+with ``CPUS=8-14 THREADS=4`` and an empty home folder while its release run
+held CPUs 0 to 7, and passed in 675 s (``ci: every check passed``).

@@ -68,9 +68,18 @@ lane      2.0 candidate 503aaea (s/o)  final        +0.023     0        +0.101  
 top       503aaea, TAP window -0.360   ECO          +0.192     0        +0.080  --                0      --
 top       TAP start delays, b08823a    ECO          +0.197     0        +0.081  --                0      --
 top       b08823a, flat                final        +0.127     0        +0.089  --                --     --
+lane      kit SRAM views, be93b7e      final        -0.425     -1.057   +0.080  --                0      --
+lane      same, sign-off (s/o)         final        -0.534     -0.748   +0.097  --                0      --
+lane      sinks fixed behind tree      final        -0.214     -1.910   +0.081  --                0      --
+lane      slew bound 0.75 ns           final        +0.056     0        +0.082  --                0      --
+top       east column 0.48 west        route        --         --       --      --                378    --
+top       2.0's places, 2.0.1 lane     ECO          +0.083     0        +0.090  --                0      --
+lane      release 2.0.1 (s/o)          final        +0.069     0        +0.073  --                0      351,426 um2
+top       release 2.0.1 (s/o)          final        +0.117     0        +0.086  --                0      357,660 um2
+top       release 2.0.1, flat          final        +0.083     0        +0.082  --                --     --
 ========  ===========================  ===========  =========  =======  ======  ================  =====  ===========
 
-The rows of 2.0 are the first build at 6.666 ns (the trial, ``trial-6666.rst``, four threads, its hold the fast corner's), the lane's spares along the rule ways' channel (``spare-cells.rst``, four threads), the sign-off run of the candidate ``503aaea`` (s/o), and the top's TAP start delays (``release-2.0.rst``); the release run's rows follow it. The rows from "spares, 30 groups" on bring the spare cells in, with the
+The rows of 2.0.1 are the lane built with the kit's SRAM views, without and then with the fixes that its sign-off called for, the top's route with the east column moved (``top-channel.rst``) and at 2.0's places, and the release run of ``576d5b0`` (``release-2.0.1.rst``); the lane rows before the release are the flow's figures but the one marked s/o, and their hold is the fast corner's. The rows of 2.0 are the first build at 6.666 ns (the trial, ``trial-6666.rst``, four threads, its hold the fast corner's), the lane's spares along the rule ways' channel (``spare-cells.rst``, four threads), the sign-off run of the candidate ``503aaea`` (s/o), and the top's TAP start delays (``release-2.0.rst``); the release run's rows follow it. The rows from "spares, 30 groups" on bring the spare cells in, with the
 flow's own figures but the first row's, which is the lane's sign-off timing;
 their record is ``spare-cells.rst``. The last five rows are the sign-off
 command's figures of release 1.1's layout, from the clean run of ``949fec1``,
