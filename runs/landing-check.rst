@@ -128,3 +128,8 @@ passed``, the lane configuration test among the flow's steps).
 The clean clone of ``576d5b0``, the build of release 2.0.1, ran ``.ci/run``
 with ``CPUS=8-14 THREADS=4`` and an empty home folder while its release run
 held CPUs 0 to 7, and passed in 675 s (``ci: every check passed``).
+
+The clean clone of ``c4d4f8b``, with release 2.0.1's records and README, ran
+``.ci/run`` with ``CPUS=8-14 THREADS=4`` and an empty home folder while a
+repeat of the release run held CPUs 0 to 7, and passed in 596 s (``ci: every
+check passed``).

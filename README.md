@@ -46,8 +46,10 @@ the TAP start's synchronizer. Both rehearsals of a change in metal were made
 on its base and passed the stage, XOR, equivalence and both levels' sign-off
 (`runs/metal-change-2.0.rst`). Their edit lists and patches stay in
 `tests/cases` (`version2`, `lane_sticky`) and run on 2.0's build, a clean
-clone of `v2.0` built with `make signoff`; they were not made again on 2.0.1,
-whose lane is a new layout.
+clone of `v2.0` built with `make signoff`. On 2.0.1's build `version2` passed
+the stage, XOR and equivalence again, and `lane_sticky`'s edit list reaches a
+repair buffer on the new lane, so it runs at `v2.0` only
+(`runs/metal-change-2.0.1.rst`).
 
 Release 1.1 (commit `274448d`, tag `v1.1`) and release 1.0 (commit
 `a3a9776`, tag `v1.0`) stay buildable from their commits: a clean clone
@@ -107,7 +109,7 @@ top's grid; the document corrections listed above.
 
 Open (`signoff/pending` and above):
 - the channel between the lane columns is 40.32 um against the required 40 um: with either column moved by one site the top's router left 378 to 414 violations over lane 1, or the top's ECO a setup miss of 0.261 ns (`top_channel`, `runs/top-channel.rst`);
-- the rehearsals of a change in metal were made on 2.0's base and not again on 2.0.1's new lane layout;
+- on 2.0.1's base only `version2` was made again, through the stage, XOR and equivalence but no sign-off, and `lane_sticky` would need its edit list written again for the new lane (`runs/metal-change-2.0.1.rst`);
 - the locked testbench's TAP sweep meets only two sampling positions in a core period at 6.666 ns, so a third of the period is never swept (`bench_tap_sweep_positions`);
 - the spare groups' cover: 637 lane and 1,007 top cells beyond 100 um of a group (`spare_cover`);
 - five of the lane's mutants that change no output of the top (`bench_lane_mutant_survivors`) and the BIST engine's background load (`bench_bist_background_load`), as in 1.0;
@@ -160,7 +162,7 @@ with its equivalence proof and constraint check. The top's function checks,
 the lane's testbench and the rest run side by side, each pinned to its own share of the CPUs in `CPUS`. A clean
 clone of `3a419c9`, with release 1.0's records, passed in 418 s on CPUs 0
 to 7 with an empty home folder, and a clean clone of `221fc13`, with the 1.1
-work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run, one of `e3df21e`, with its records, in 513 s on CPUs 0 to 7, one of `975a73d`, with release 2.0's records, in 2,014 s on CPUs 8 to 14 shared with two sign-off runs, and one of `576d5b0`, release 2.0.1's build, in 675 s on CPUs 8 to 14 beside its release run (`runs/landing-check.rst`). `make antenna-self-test`, `make
+work, in 510 s on CPUs 8 to 14, one of `0baa26f`, with candidate `949fec1`'s records, in 532 s on CPUs 0 to 7, one of `274448d`, release 1.1, in 624 s on CPUs 8 to 14 beside the release run, one of `e3df21e`, with its records, in 513 s on CPUs 0 to 7, one of `975a73d`, with release 2.0's records, in 2,014 s on CPUs 8 to 14 shared with two sign-off runs, one of `576d5b0`, release 2.0.1's build, in 675 s on CPUs 8 to 14 beside its release run, and one of `c4d4f8b`, with its records, in 596 s (`runs/landing-check.rst`). `make antenna-self-test`, `make
 tap-window-self-test`, `make handoff-self-test`, `make metal-xor-self-test`,
 `make metal-change-self-test` and `make metal-change-equivalence-self-test`
 repeat the own checks' tests on bad inputs, as do `make lane-feed-self-test` for the lane's feed points and `make period-check-self-test` for the check that holds the design descriptions' clock period to `constraints/core_clock.sdc` (`make period-check`, the first step of `make ci` and `make signoff`). `make path-classes` lists the setup paths of each level's placed stage by class, as the trial of the 150 MHz grade did (`runs/trial-6666.rst`).
