@@ -1,7 +1,7 @@
 # gahnite-acl
 
 gahnite-acl is the multi-pass ACL classification engine of an automotive
-Ethernet switch, built in IHP SG13G2. Release 2.0 runs its core clock at
+Ethernet switch, built in IHP SG13G2. Releases 2.0 and 2.0.1 run the core clock at
 150 MHz (6.666 ns); releases 1.0 and 1.1 ran it at 133 MHz (7.5 ns). Four lane
 partitions (`acl_lane`, one for each 10 Gb/s port group) take 64-bit key
 descriptors and classify each in up to eight passes over a hashed two-way rule
