@@ -32,7 +32,10 @@ whose figures `ceeb20a` commits; `make handoff` and `make handoff-check`
 passed after it, both abstracts equal to 1.0's and every row of the top's
 timing views within 18 ps of flat timing (`runs/release-2.0.1.rst`).
 `ceeb20a` adds records and documents only: of what the build and sign-off
-read, it changes the recorded figures and the wording of one open row.
+read, it changes the recorded figures and the wording of one open row. A
+clean clone of `ceeb20a` passed `make signoff` again in 3,339 s with the
+record check comparing against those figures at both levels and the same
+final layouts to the byte.
 
 ## Release 2.0
 
